@@ -345,6 +345,11 @@ coarse cost to box           ``cc_go``                    ``cc_cost[159:0]`` (di
 box to coarse rows           ``cb_go``                    ``cb_winner[4:0]``, ``cb_x[7:0]``, ``cb_field[2:0]``, ``cb_parity``
 ============================ ============================ ===================================================================================
 
+Side bands carry the later units' descriptors down the pipeline: ``dpd_census7`` takes ``fs_fcap_*`` and ``fs_flt_*`` at ``fs_go`` as the 40-bit ``c7_side`` (``{fcap_valid, fcap_y[11:0], fcap_top[1:0], fcap_bottom[1:0], flt_valid, flt_x[8:0], flt_y[11:0], flt_ctx}``, first named field in the top bits), and each later unit delays it with its own data (``fc_side``, ``sg_side``, ``se_side``).
+``dpd_census7`` likewise passes ``fs_cen_field``, ``fs_cen_field_up`` and ``fs_cen_parity`` on as ``c7_field``, ``c7_field_up`` and ``c7_parity``.
+On the coarse side, ``dpd_census5`` takes ``hs_bcap_*``, ``hs_box_valid``, ``hs_box_x``, ``hs_box_field`` and ``hs_box_parity`` as the 29-bit ``c5_side`` (``{bcap_valid, bcap_y[10:0], bcap_top[1:0], bcap_bottom[1:0], box_valid, box_x[7:0], box_field[2:0], box_parity}``), and ``dpd_coarse_cost`` delays it as ``cc_side``.
+Every strobe of the chain fires once for each slot, whether its pixel is valid or not.
+
 The fine cost unit reads the CD ring through ``dpd_coarse_rows``: ``cd_rd_req`` and ``cd_rd_col[7:0]`` in one cycle, ``cd_rd_word[29:0]`` and ``cd_rd_parity[5:0]`` two cycles later.
 ``dpd_coarse_rows`` pulses ``cd_row_done`` when it has written column 255 of a row.
 ``dpd_output`` raises ``out_space_ok`` while its FIFO has room for every fine slot in flight, counting each ``fs_go`` until that slot's ``fl_go`` has passed.
