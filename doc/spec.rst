@@ -101,7 +101,8 @@ Edge-aware filter
 ~~~~~~~~~~~~~~~~~
 
 The filter takes the 5x5 window around ``p`` at clamped coordinates.
-A neighbour ``n`` takes part when ``|Y(n) - Y(p)|`` is at most ``FILT_EDGE`` and ``K(n)`` is at least ``FILT_CONF``; the centre always takes part.
+Each of the 25 window positions is a neighbour ``n``, also where clamping repeats a pixel.
+A neighbour takes part when ``|Y(n) - Y(p)|`` is at most ``FILT_EDGE`` and ``K(n)`` is at least ``FILT_CONF``, and the centre position (offset 0, 0) always takes part.
 With ``count`` taking part (1 to 25) and ``sum`` the sum of their ``D``, the filtered disparity in unsigned 6.2 format is
 ``F(p) = (sum * RECIP[count] + 8192) >> 14``, where ``RECIP[n] = floor((131072 + n) / (2n))`` (65536 divided by ``n``, rounded).
 ``F`` lies in 0 to 252.
