@@ -1,0 +1,225 @@
+// Seven-by-seven census of the full-resolution left and right images.
+module dpd_census7 (
+  input  wire         clk,
+  input  wire         core_rst,
+  input  wire         scan_en,
+
+  // FINE SLOT, HELD UNTIL THE NEXT FS_GO
+  input  wire [9:0]   fs_left,
+  input  wire [9:0]   fs_right,
+  input  wire [1:0]   fs_cap_top,
+  input  wire [1:0]   fs_cap_bottom,
+  input  wire         fs_cen_valid,
+  input  wire [8:0]   fs_cen_x,
+  input  wire [11:0]  fs_cen_y,
+  input  wire         fs_cen_ctx,
+  input  wire [2:0]   fs_cen_field,
+  input  wire [2:0]   fs_cen_field_up,
+  input  wire         fs_cen_parity,
+  input  wire         fs_fcap_valid,
+  input  wire [11:0]  fs_fcap_y,
+  input  wire [1:0]   fs_fcap_top,
+  input  wire [1:0]   fs_fcap_bottom,
+  input  wire         fs_flt_valid,
+  input  wire [8:0]   fs_flt_x,
+  input  wire [11:0]  fs_flt_y,
+  input  wire         fs_flt_ctx,
+
+  // STORED ROWS
+  input  wire         lines_go,
+  input  wire [119:0] lines_rows,
+
+  // CENSUS OUTPUT
+  output reg          c7_go,
+  output reg          c7_valid,
+  output reg  [8:0]   c7_x,
+  output reg  [11:0]  c7_y,
+  output reg          c7_ctx,
+  output reg  [47:0]  c7_census_left,
+  output reg  [47:0]  c7_census_right,
+  output reg  [9:0]   c7_luma_c,
+  output reg  [9:0]   c7_luma_l,
+  output reg  [9:0]   c7_luma_ul,
+  output reg  [9:0]   c7_luma_u,
+  output reg  [9:0]   c7_luma_ur,
+  output reg  [2:0]   c7_field,
+  output reg  [2:0]   c7_field_up,
+  output reg          c7_parity,
+  output reg  [39:0]  c7_side
+);
+
+  // Everything below moves on lines_go, three cycles after fs_go. The slot
+  // descriptor is still held then, because fs_go strobes are at least four
+  // cycles apart, so it is used directly without a capture stage.
+
+  // ENTERING COLUMN WITH VERTICAL CLAMP
+  // Row r of a column is image row y+r-3. Row 6 is the entering pixel and rows
+  // 0 to 5 come from the line buffer, oldest first.
+  wire [69:0] raw_left;
+  wire [69:0] raw_right;
+  wire [2:0]  row_low;
+  wire [2:0]  row_high;
+  wire [69:0] column_left;
+  wire [69:0] column_right;
+
+  assign row_low = 3'd3 - {1'b0, fs_cap_top};
+  assign row_high = 3'd3 + {1'b0, fs_cap_bottom};
+
+  genvar row;
+  generate
+    for (row = 0; row < 6; row = row + 1) begin : g_raw
+      assign raw_left[10*row +: 10] = lines_rows[20*(5-row) +: 10];
+      assign raw_right[10*row +: 10] = lines_rows[20*(5-row)+10 +: 10];
+    end
+  endgenerate
+
+  assign raw_left[69:60] = fs_left;
+  assign raw_right[69:60] = fs_right;
+
+  generate
+    for (row = 0; row < 7; row = row + 1) begin : g_clamp
+      localparam [2:0] ROW = row;
+      wire [2:0] source;
+      if (row < 3) begin : g_top
+        assign source = (ROW < row_low) ? row_low : ROW;
+      end else if (row > 3) begin : g_bottom
+        assign source = (ROW > row_high) ? row_high : ROW;
+      end else begin : g_middle
+        assign source = 3'd3;
+      end
+      assign column_left[10*row +: 10] = raw_left[10*source +: 10];
+      assign column_right[10*row +: 10] = raw_right[10*source +: 10];
+    end
+  endgenerate
+
+  // WINDOW
+  // Column k of the next window holds image column x+k-3 of the output pixel.
+  // Only its newest six columns are kept for the slot after.
+  wire        window_clk;
+  reg  [419:0] window_left;
+  reg  [419:0] window_right;
+  wire [489:0] next_left;
+  wire [489:0] next_right;
+
+  dpd_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (lines_go | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  assign next_left = {column_left, window_left};
+  assign next_right = {column_right, window_right};
+
+  always @(posedge window_clk) begin
+    if (lines_go) begin
+      window_left <= next_left[489:70];
+      window_right <= next_right[489:70];
+    end
+  end
+
+  // HORIZONTAL CLAMP
+  // Window columns beyond the row ends read the columns of 0 or 511. Comparing
+  // first and then choosing among the comparison bits keeps the 10-bit muxes
+  // off the census path.
+  wire [2:0] column_low;
+  wire [2:0] column_high;
+
+  assign column_low = (fs_cen_x < 9'd3) ? (3'd3 - fs_cen_x[2:0]) : 3'd0;
+  assign column_high = (fs_cen_x > 9'd508) ? (3'd3 + (3'd7 - fs_cen_x[2:0])) : 3'd6;
+
+  // COMPARISONS
+  wire [9:0]  centre_left;
+  wire [9:0]  centre_right;
+  wire [48:0] less_left;                  // bit 7r+k: window row r, column k below the centre
+  wire [48:0] less_right;
+
+  assign centre_left = next_left[3*70+30 +: 10];
+  assign centre_right = next_right[3*70+30 +: 10];
+
+  genvar column;
+  generate
+    for (column = 0; column < 7; column = column + 1) begin : g_column
+      for (row = 0; row < 7; row = row + 1) begin : g_row
+        if (column == 3 && row == 3) begin : g_centre
+          assign less_left[7*row+column] = 1'b0;
+          assign less_right[7*row+column] = 1'b0;
+        end else begin : g_compare
+          assign less_left[7*row+column] = next_left[70*column+10*row +: 10] < centre_left;
+          assign less_right[7*row+column] = next_right[70*column+10*row +: 10] < centre_right;
+        end
+      end
+    end
+  endgenerate
+
+  // CENSUS BITS
+  wire [47:0] census_left;
+  wire [47:0] census_right;
+
+  generate
+    for (row = 0; row < 7; row = row + 1) begin : g_bit_row
+      for (column = 0; column < 7; column = column + 1) begin : g_bit_column
+        if (!(column == 3 && row == 3)) begin : g_bit
+          localparam integer INDEX = 7*row + column;
+          localparam integer BIT = (INDEX < 24) ? INDEX : INDEX - 1;
+          localparam [2:0] COLUMN = column;
+          wire [2:0] source;
+          if (column < 3) begin : g_low
+            assign source = (COLUMN < column_low) ? column_low : COLUMN;
+          end else if (column > 3) begin : g_high
+            assign source = (COLUMN > column_high) ? column_high : COLUMN;
+          end else begin : g_middle
+            assign source = 3'd3;
+          end
+          assign census_left[BIT] = less_left[7*row+source];
+          assign census_right[BIT] = less_right[7*row+source];
+        end
+      end
+    end
+  endgenerate
+
+  // NEIGHBOUR LUMA
+  wire [2:0] left_column;
+  wire [2:0] right_column;
+
+  assign left_column = (column_low > 3'd2) ? column_low : 3'd2;
+  assign right_column = (column_high < 3'd4) ? column_high : 3'd4;
+
+  // OUTPUT REGISTERS
+  always @(posedge window_clk) begin
+    if (core_rst) begin
+      c7_valid <= 1'b0;
+      c7_side <= 40'd0;
+    end else if (lines_go) begin
+      c7_valid <= fs_cen_valid;
+      c7_side <= {fs_fcap_valid, fs_fcap_y, fs_fcap_top, fs_fcap_bottom, fs_flt_valid, fs_flt_x, fs_flt_y, fs_flt_ctx};
+    end
+  end
+
+  always @(posedge window_clk) begin
+    if (lines_go) begin
+      c7_x <= fs_cen_x;
+      c7_y <= fs_cen_y;
+      c7_ctx <= fs_cen_ctx;
+      c7_field <= fs_cen_field;
+      c7_field_up <= fs_cen_field_up;
+      c7_parity <= fs_cen_parity;
+      c7_census_left <= census_left;
+      c7_census_right <= census_right;
+      c7_luma_c <= centre_left;
+      c7_luma_l <= next_left[70*left_column+30 +: 10];
+      c7_luma_ul <= next_left[70*left_column+20 +: 10];
+      c7_luma_u <= next_left[3*70+20 +: 10];
+      c7_luma_ur <= next_left[70*right_column+20 +: 10];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (core_rst) begin
+      c7_go <= 1'b0;
+    end else begin
+      c7_go <= lines_go;
+    end
+  end
+
+endmodule

@@ -1,0 +1,375 @@
+// Sixteen fine matching costs around twice the coarse disparity, with the window bases of the pixel and its predecessors.
+module dpd_fine_cost (
+  input  wire         clk,
+  input  wire         core_rst,
+  input  wire         scan_en,
+
+  // CENSUS INPUT
+  input  wire         c7_go,
+  input  wire         c7_valid,
+  input  wire [8:0]   c7_x,
+  input  wire [11:0]  c7_y,
+  input  wire         c7_ctx,
+  input  wire [47:0]  c7_census_left,
+  input  wire [47:0]  c7_census_right,
+  input  wire [9:0]   c7_luma_c,
+  input  wire [9:0]   c7_luma_l,
+  input  wire [9:0]   c7_luma_ul,
+  input  wire [9:0]   c7_luma_u,
+  input  wire [9:0]   c7_luma_ur,
+  input  wire [2:0]   c7_field,
+  input  wire [2:0]   c7_field_up,
+  input  wire         c7_parity,
+  input  wire [39:0]  c7_side,
+
+  // COARSE DISPARITY READ PORT
+  output reg          cd_rd_req,
+  output reg  [7:0]   cd_rd_col,
+  input  wire [29:0]  cd_rd_word,
+  input  wire [5:0]   cd_rd_parity,
+
+  // COST OUTPUT
+  output reg          fc_go,
+  output reg          fc_valid,
+  output reg  [8:0]   fc_x,
+  output reg  [11:0]  fc_y,
+  output reg          fc_ctx,
+  output reg  [95:0]  fc_cost,
+  output reg  [5:0]   fc_base,
+  output reg  [5:0]   fc_base_l,
+  output reg  [5:0]   fc_base_ul,
+  output reg  [5:0]   fc_base_u,
+  output reg  [5:0]   fc_base_ur,
+  output reg  [9:0]   fc_luma_c,
+  output reg  [9:0]   fc_luma_l,
+  output reg  [9:0]   fc_luma_ul,
+  output reg  [9:0]   fc_luma_u,
+  output reg  [9:0]   fc_luma_ur,
+  output reg  [39:0]  fc_side,
+  output reg          err_parity
+);
+
+  // HELPERS
+  function [4:0] field_value;
+    input [29:0] word;
+    input [2:0]  field;
+    begin
+      case (field)
+        3'd0:    field_value = word[4:0];
+        3'd1:    field_value = word[9:5];
+        3'd2:    field_value = word[14:10];
+        3'd3:    field_value = word[19:15];
+        3'd4:    field_value = word[24:20];
+        default: field_value = word[29:25];
+      endcase
+    end
+  endfunction
+
+  function [5:0] window_base;
+    input [4:0] coarse;
+    begin
+      if (coarse < 5'd4) begin
+        window_base = 6'd0;
+      end else if (coarse > 5'd27) begin
+        window_base = 6'd48;
+      end else begin
+        window_base = {coarse, 1'b0} - 6'd8;
+      end
+    end
+  endfunction
+
+  function [3:0] ones8;
+    input [7:0] bits;
+    integer i;
+    begin
+      ones8 = 4'd0;
+      for (i = 0; i < 8; i = i + 1) begin
+        ones8 = ones8 + {3'd0, bits[i]};
+      end
+    end
+  endfunction
+
+  // SLOT SEQUENCE
+  // phase[n] is high n cycles after c7_go. The costs are counted in phases 1
+  // to 5 and fc_go follows phase 5.
+  reg [5:1] phase;
+  reg [1:0] group;
+
+  always @(posedge clk) begin
+    if (core_rst) begin
+      phase <= 5'd0;
+      fc_go <= 1'b0;
+    end else begin
+      phase <= {phase[4:1], c7_go};
+      fc_go <= phase[5];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (c7_go) begin
+      group <= 2'd0;
+    end else begin
+      group <= group + 2'd1;
+    end
+  end
+
+  // CD READS
+  // Column floor((x+1)/2) is read when it is new, at x = 0 and at every odd x.
+  // At x = 511 the read is clamped to column 255 so that the two kept words
+  // stay in step.
+  reg        cd_wait;
+  reg        cd_arrive;
+  reg [29:0] word_old;
+  reg [29:0] word_new;
+  reg [5:0]  parity_old;
+  reg [5:0]  parity_new;
+
+  always @(posedge clk) begin
+    if (core_rst) begin
+      cd_rd_req <= 1'b0;
+      cd_wait <= 1'b0;
+      cd_arrive <= 1'b0;
+    end else begin
+      cd_rd_req <= c7_go & c7_valid & (c7_x[0] | (c7_x == 9'd0));
+      cd_wait <= cd_rd_req;
+      cd_arrive <= cd_wait;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (c7_go) begin
+      cd_rd_col <= (c7_x[8:1] == 8'd255) ? 8'd255 : c7_x[8:1] + {7'd0, c7_x[0]};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (cd_arrive) begin
+      word_old <= word_new;
+      word_new <= cd_rd_word;
+      parity_old <= parity_new;
+      parity_new <= cd_rd_parity;
+    end
+  end
+
+  // TAP BLOCKS
+  // Lane l takes history tap 16*block+l. The block is chosen from the newer CD
+  // word before this slot's own read returns. That word already holds column
+  // floor(x/2) for every x but 0, and at x = 0 every lane but lane 0 reads 63
+  // anyway, so block 0 is forced there.
+  wire [5:0]  early_base;
+  wire [31:0] early_block;
+  reg  [31:0] lane_block;
+
+  assign early_base = window_base(field_value(word_new, c7_field));
+
+  genvar lane;
+  generate
+    for (lane = 0; lane < 16; lane = lane + 1) begin : g_block
+      localparam [3:0] LANE = lane;
+      wire [3:0] offset;
+      wire [5:0] disparity;
+      assign offset = LANE - early_base[3:0];
+      assign disparity = early_base + {2'd0, offset};
+      assign early_block[2*lane +: 2] = (c7_x == 9'd0) ? 2'd0 : disparity[5:4];
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (c7_go) begin
+      lane_block <= early_block;
+    end
+  end
+
+  // RIGHT CENSUS HISTORY
+  // Tap d in bits 48d+47:48d holds the right census of column x-d.
+  wire         history_clk;
+  reg  [3071:0] history;
+  reg  [47:0]  census_left;
+
+  dpd_clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (c7_go | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
+  always @(posedge history_clk) begin
+    if (c7_go) begin
+      history <= {history[3023:0], c7_census_right};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (c7_go) begin
+      census_left <= c7_census_left;
+    end
+  end
+
+  // POPCOUNT UNITS
+  // Four units serve the sixteen lanes, lanes 4g to 4g+3 in phase g+1. The
+  // first stage counts eight-bit groups, the second adds them up.
+  wire [23:0] counts;                     // unit u in bits 6u+5:6u
+
+  genvar unit;
+  generate
+    for (unit = 0; unit < 4; unit = unit + 1) begin : g_unit
+      localparam [1:0] UNIT = unit;
+      wire [1:0]  block;
+      wire [5:0]  tap;
+      wire [47:0] difference;
+      reg  [23:0] partial;
+      integer part;
+
+      assign block = lane_block[{group, UNIT, 1'b0} +: 2];
+      assign tap = {block, group, UNIT};
+      assign difference = history[48*tap +: 48] ^ census_left;
+
+      always @(posedge clk) begin
+        for (part = 0; part < 6; part = part + 1) begin
+          partial[4*part +: 4] <= ones8(difference[8*part +: 8]);
+        end
+      end
+
+      assign counts[6*unit +: 6] = {2'd0, partial[3:0]} + {2'd0, partial[7:4]} + {2'd0, partial[11:8]}
+                                 + {2'd0, partial[15:12]} + {2'd0, partial[19:16]} + {2'd0, partial[23:20]};
+    end
+  endgenerate
+
+  reg [71:0] staged;
+
+  always @(posedge clk) begin
+    if (phase[2]) begin
+      staged[23:0] <= counts;
+    end
+    if (phase[3]) begin
+      staged[47:24] <= counts;
+    end
+    if (phase[4]) begin
+      staged[71:48] <= counts;
+    end
+  end
+
+  // SLOT CAPTURE
+  // The census outputs are held for at least four cycles, so they are taken
+  // one cycle after c7_go and then stay valid up to phase 5.
+  reg        slot_valid;
+  reg [8:0]  slot_x;
+  reg [11:0] slot_y;
+  reg        slot_ctx;
+  reg [2:0]  slot_field;
+  reg [2:0]  slot_field_up;
+  reg        slot_parity;
+  reg [49:0] slot_luma;
+  reg [39:0] slot_side;
+
+  always @(posedge clk) begin
+    if (phase[1]) begin
+      slot_valid <= c7_valid;
+      slot_x <= c7_x;
+      slot_y <= c7_y;
+      slot_ctx <= c7_ctx;
+      slot_field <= c7_field;
+      slot_field_up <= c7_field_up;
+      slot_parity <= c7_parity;
+      slot_luma <= {c7_luma_ur, c7_luma_u, c7_luma_ul, c7_luma_l, c7_luma_c};
+      slot_side <= c7_side;
+    end
+  end
+
+  // WINDOW BASES
+  // For even x the words hold columns x/2-1 and x/2, for odd x columns
+  // (x-1)/2 and (x+1)/2.
+  wire [29:0] word_own;
+  wire [5:0]  parity_own;
+  wire [5:0]  base_own;
+  wire [5:0]  base_left;
+  wire [5:0]  base_up;
+  wire [5:0]  base_up_left;
+  wire [5:0]  base_up_right;
+
+  assign word_own = slot_x[0] ? word_old : word_new;
+  assign parity_own = slot_x[0] ? parity_old : parity_new;
+  assign base_own = window_base(field_value(word_own, slot_field));
+  assign base_left = window_base(field_value(word_old, slot_field));
+  assign base_up = window_base(field_value(word_own, slot_field_up));
+  assign base_up_left = window_base(field_value(word_old, slot_field_up));
+  assign base_up_right = window_base(field_value(word_new, slot_field_up));
+
+  // BORDER MASK
+  wire [15:0] beyond_edge;
+
+  generate
+    for (lane = 0; lane < 16; lane = lane + 1) begin : g_mask
+      localparam [3:0] LANE = lane;
+      wire [3:0] offset;
+      wire [5:0] disparity;
+      assign offset = LANE - base_own[3:0];
+      assign disparity = base_own + {2'd0, offset};
+      assign beyond_edge[lane] = slot_x < {3'd0, disparity};
+    end
+  endgenerate
+
+  wire [95:0] cost_raw;
+  wire [95:0] cost;
+
+  assign cost_raw = {counts, staged};
+
+  generate
+    for (lane = 0; lane < 16; lane = lane + 1) begin : g_cost
+      assign cost[6*lane +: 6] = cost_raw[6*lane +: 6] | {6{beyond_edge[lane]}};
+    end
+  endgenerate
+
+  // PARITY CHECK
+  wire parity_error;
+
+  assign parity_error = slot_valid & ((parity_own[slot_field] != slot_parity) | ((slot_y != 12'd0) & (parity_own[slot_field_up] != slot_parity)));
+
+  always @(posedge clk) begin
+    if (core_rst) begin
+      err_parity <= 1'b0;
+    end else begin
+      err_parity <= phase[5] & parity_error;
+    end
+  end
+
+  // OUTPUT REGISTERS
+  wire output_clk;
+
+  dpd_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (phase[5] | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always @(posedge output_clk) begin
+    if (core_rst) begin
+      fc_valid <= 1'b0;
+      fc_side <= 40'd0;
+    end else if (phase[5]) begin
+      fc_valid <= slot_valid;
+      fc_side <= slot_side;
+    end
+  end
+
+  always @(posedge output_clk) begin
+    if (phase[5]) begin
+      fc_x <= slot_x;
+      fc_y <= slot_y;
+      fc_ctx <= slot_ctx;
+      fc_cost <= cost;
+      fc_base <= base_own;
+      fc_base_l <= base_left;
+      fc_base_ul <= base_up_left;
+      fc_base_u <= base_up;
+      fc_base_ur <= base_up_right;
+      fc_luma_c <= slot_luma[9:0];
+      fc_luma_l <= slot_luma[19:10];
+      fc_luma_ul <= slot_luma[29:20];
+      fc_luma_u <= slot_luma[39:30];
+      fc_luma_ur <= slot_luma[49:40];
+    end
+  end
+
+endmodule
