@@ -86,8 +86,6 @@ module dpd_census5 (
 
   wire [49:0] enter_left = clamp_rows(hl_left, row_low, row_high);
   wire [49:0] enter_right = clamp_rows(hl_right, row_low, row_high);
-  integer     i;
-  integer     j;
 
   // WINDOW HISTORY
   // Only the last four columns are kept, the entering one is used as it arrives.
@@ -121,6 +119,8 @@ module dpd_census5 (
   reg [9:0]  centre_left;
   reg [9:0]  centre_right;
   integer    bit_index;
+  integer    i;
+  integer    j;
 
   always @* begin
     column_left[0] = column_low[1] ? window_left[4] : (column_low[0] ? window_left[3] : window_left[2]);

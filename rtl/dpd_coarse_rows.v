@@ -29,8 +29,9 @@ module dpd_coarse_rows (
 
   // PORT SCHEDULE
   // A fine read always takes the port, then a pending write, then the read of
-  // the next winner. Reads of winners are at least two cycles apart, so the
-  // write of one winner is issued before the read data of the next arrives.
+  // the next winner. Reads of winners are at least two cycles apart and fine
+  // reads at least four, so the write of one winner is issued before the
+  // read data of the next arrives.
   reg        write_pending;
   reg        read_stage_1;
   reg        read_stage_2;
@@ -124,6 +125,9 @@ module dpd_coarse_rows (
   reg  [29:0] ram_wdata;
   reg         write_last;
 
+  // The fine request enters only the last select of each pin, because it
+  // comes from the fine pass late in the cycle. The address of an idle
+  // cycle does not matter.
   always @(posedge clk) begin
     if (core_rst) begin
       ram_ce <= 1'b0;
@@ -131,7 +135,7 @@ module dpd_coarse_rows (
       write_last <= 1'b0;
       cd_row_done <= 1'b0;
     end else begin
-      ram_ce <= fine_now | write_now | read_now;
+      ram_ce <= fine_now | write_pending | (request_pending & ~read_stage_1);
       ram_we <= write_now;
       write_last <= write_now && write_column == 8'd255;
       cd_row_done <= write_last;
@@ -139,14 +143,8 @@ module dpd_coarse_rows (
   end
 
   always @(posedge clk) begin
-    if (fine_now) begin
-      ram_addr <= cd_rd_col;
-    end else if (write_now) begin
-      ram_addr <= write_column;
-    end else if (read_now) begin
-      ram_addr <= request_column;
-    end
-    if (write_now) begin
+    ram_addr <= fine_now ? cd_rd_col : (write_pending ? write_column : request_column);
+    if (write_pending) begin
       ram_wdata <= write_word;
     end
   end
