@@ -52,6 +52,25 @@ module dpd_census7 (
   // descriptor is still held then, because fs_go strobes are at least four
   // cycles apart, so it is used directly without a capture stage.
 
+  // CLAMP CONTROLS
+  // The clamp distances and the border flags are sampled on every cycle, so by
+  // lines_go they hold the current slot and reach the muxes straight from flops.
+  reg [1:0] cap_top;
+  reg [1:0] cap_bottom;
+  reg [1:0] column_low;                   // first real window column, 0 to 3
+  reg [1:0] column_high;                  // last real window column less 3
+  reg       first_column;
+  reg       last_column;
+
+  always @(posedge clk) begin
+    cap_top <= fs_cap_top;
+    cap_bottom <= fs_cap_bottom;
+    column_low <= (fs_cen_x < 9'd3) ? (2'd3 - fs_cen_x[1:0]) : 2'd0;
+    column_high <= (fs_cen_x > 9'd508) ? ~fs_cen_x[1:0] : 2'd3;
+    first_column <= fs_cen_x == 9'd0;
+    last_column <= fs_cen_x == 9'd511;
+  end
+
   // ENTERING COLUMN WITH VERTICAL CLAMP
   // Row r of a column is image row y+r-3. Row 6 is the entering pixel and rows
   // 0 to 5 come from the line buffer, oldest first.
@@ -62,8 +81,8 @@ module dpd_census7 (
   wire [69:0] column_left;
   wire [69:0] column_right;
 
-  assign row_low = 3'd3 - {1'b0, fs_cap_top};
-  assign row_high = 3'd3 + {1'b0, fs_cap_bottom};
+  assign row_low = 3'd3 - {1'b0, cap_top};
+  assign row_high = 3'd3 + {1'b0, cap_bottom};
 
   genvar row;
   generate
@@ -111,22 +130,12 @@ module dpd_census7 (
   assign next_left = {column_left, window_left};
   assign next_right = {column_right, window_right};
 
+  // The gated registers load on every edge that their gate lets through, so
+  // they need no enable of their own.
   always @(posedge window_clk) begin
-    if (lines_go) begin
-      window_left <= next_left[489:70];
-      window_right <= next_right[489:70];
-    end
+    window_left <= next_left[489:70];
+    window_right <= next_right[489:70];
   end
-
-  // HORIZONTAL CLAMP
-  // Window columns beyond the row ends read the columns of 0 or 511. Comparing
-  // first and then choosing among the comparison bits keeps the 10-bit muxes
-  // off the census path.
-  wire [2:0] column_low;
-  wire [2:0] column_high;
-
-  assign column_low = (fs_cen_x < 9'd3) ? (3'd3 - fs_cen_x[2:0]) : 3'd0;
-  assign column_high = (fs_cen_x > 9'd508) ? (3'd3 + (3'd7 - fs_cen_x[2:0])) : 3'd6;
 
   // COMPARISONS
   wire [9:0]  centre_left;
@@ -153,6 +162,9 @@ module dpd_census7 (
   endgenerate
 
   // CENSUS BITS
+  // Window columns beyond the row ends read the columns of 0 or 511. Comparing
+  // first and then choosing among the comparison bits keeps the 10-bit muxes
+  // off the census path.
   wire [47:0] census_left;
   wire [47:0] census_right;
 
@@ -162,56 +174,55 @@ module dpd_census7 (
         if (!(column == 3 && row == 3)) begin : g_bit
           localparam integer INDEX = 7*row + column;
           localparam integer BIT = (INDEX < 24) ? INDEX : INDEX - 1;
-          localparam [2:0] COLUMN = column;
-          wire [2:0] source;
           if (column < 3) begin : g_low
-            assign source = (COLUMN < column_low) ? column_low : COLUMN;
+            localparam [1:0] COLUMN = column;
+            assign census_left[BIT] = (COLUMN < column_low) ? less_left[7*row+column_low] : less_left[INDEX];
+            assign census_right[BIT] = (COLUMN < column_low) ? less_right[7*row+column_low] : less_right[INDEX];
           end else if (column > 3) begin : g_high
-            assign source = (COLUMN > column_high) ? column_high : COLUMN;
+            localparam [2:0] COLUMN = column;
+            assign census_left[BIT] = (COLUMN > 3'd3 + column_high) ? less_left[7*row+3+column_high] : less_left[INDEX];
+            assign census_right[BIT] = (COLUMN > 3'd3 + column_high) ? less_right[7*row+3+column_high] : less_right[INDEX];
           end else begin : g_middle
-            assign source = 3'd3;
+            assign census_left[BIT] = less_left[INDEX];
+            assign census_right[BIT] = less_right[INDEX];
           end
-          assign census_left[BIT] = less_left[7*row+source];
-          assign census_right[BIT] = less_right[7*row+source];
         end
       end
     end
   endgenerate
 
   // NEIGHBOUR LUMA
-  wire [2:0] left_column;
-  wire [2:0] right_column;
+  wire [19:0] left_rows;                  // rows 2 and 3 of column x-1
+  wire [9:0]  up_right;
 
-  assign left_column = (column_low > 3'd2) ? column_low : 3'd2;
-  assign right_column = (column_high < 3'd4) ? column_high : 3'd4;
+  assign left_rows = first_column ? next_left[3*70+20 +: 20] : next_left[2*70+20 +: 20];
+  assign up_right = last_column ? next_left[3*70+20 +: 10] : next_left[4*70+20 +: 10];
 
   // OUTPUT REGISTERS
   always @(posedge window_clk) begin
     if (core_rst) begin
       c7_valid <= 1'b0;
       c7_side <= 40'd0;
-    end else if (lines_go) begin
+    end else begin
       c7_valid <= fs_cen_valid;
       c7_side <= {fs_fcap_valid, fs_fcap_y, fs_fcap_top, fs_fcap_bottom, fs_flt_valid, fs_flt_x, fs_flt_y, fs_flt_ctx};
     end
   end
 
   always @(posedge window_clk) begin
-    if (lines_go) begin
-      c7_x <= fs_cen_x;
-      c7_y <= fs_cen_y;
-      c7_ctx <= fs_cen_ctx;
-      c7_field <= fs_cen_field;
-      c7_field_up <= fs_cen_field_up;
-      c7_parity <= fs_cen_parity;
-      c7_census_left <= census_left;
-      c7_census_right <= census_right;
-      c7_luma_c <= centre_left;
-      c7_luma_l <= next_left[70*left_column+30 +: 10];
-      c7_luma_ul <= next_left[70*left_column+20 +: 10];
-      c7_luma_u <= next_left[3*70+20 +: 10];
-      c7_luma_ur <= next_left[70*right_column+20 +: 10];
-    end
+    c7_x <= fs_cen_x;
+    c7_y <= fs_cen_y;
+    c7_ctx <= fs_cen_ctx;
+    c7_field <= fs_cen_field;
+    c7_field_up <= fs_cen_field_up;
+    c7_parity <= fs_cen_parity;
+    c7_census_left <= census_left;
+    c7_census_right <= census_right;
+    c7_luma_c <= centre_left;
+    c7_luma_l <= left_rows[19:10];
+    c7_luma_ul <= left_rows[9:0];
+    c7_luma_u <= next_left[3*70+20 +: 10];
+    c7_luma_ur <= up_right;
   end
 
   always @(posedge clk) begin

@@ -65,6 +65,21 @@ module dpd_fine_cost (
     end
   endfunction
 
+  function field_parity;
+    input [5:0] parity;
+    input [2:0] field;
+    begin
+      case (field)
+        3'd0:    field_parity = parity[0];
+        3'd1:    field_parity = parity[1];
+        3'd2:    field_parity = parity[2];
+        3'd3:    field_parity = parity[3];
+        3'd4:    field_parity = parity[4];
+        default: field_parity = parity[5];
+      endcase
+    end
+  endfunction
+
   function [5:0] window_base;
     input [4:0] coarse;
     begin
@@ -75,6 +90,15 @@ module dpd_fine_cost (
       end else begin
         window_base = {coarse, 1'b0} - 6'd8;
       end
+    end
+  endfunction
+
+  // Lane l holds the window disparity base + ((l - base) mod 16).
+  function [5:0] lane_disparity;
+    input [5:0] base;
+    input [3:0] lane;
+    begin
+      lane_disparity = base + {2'd0, lane - base[3:0]};
     end
   endfunction
 
@@ -110,6 +134,33 @@ module dpd_fine_cost (
       group <= 2'd0;
     end else begin
       group <= group + 2'd1;
+    end
+  end
+
+  // SLOT CAPTURE
+  // The census outputs are held for at least four cycles, so they are taken
+  // one cycle after c7_go and then stay valid up to phase 5.
+  reg        slot_valid;
+  reg [8:0]  slot_x;
+  reg [11:0] slot_y;
+  reg        slot_ctx;
+  reg [2:0]  slot_field;
+  reg [2:0]  slot_field_up;
+  reg        slot_parity;
+  reg [49:0] slot_luma;
+  reg [39:0] slot_side;
+
+  always @(posedge clk) begin
+    if (phase[1]) begin
+      slot_valid <= c7_valid;
+      slot_x <= c7_x;
+      slot_y <= c7_y;
+      slot_ctx <= c7_ctx;
+      slot_field <= c7_field;
+      slot_field_up <= c7_field_up;
+      slot_parity <= c7_parity;
+      slot_luma <= {c7_luma_ur, c7_luma_u, c7_luma_ul, c7_luma_l, c7_luma_c};
+      slot_side <= c7_side;
     end
   end
 
@@ -152,31 +203,33 @@ module dpd_fine_cost (
   end
 
   // TAP BLOCKS
-  // Lane l takes history tap 16*block+l. The block is chosen from the newer CD
-  // word before this slot's own read returns. That word already holds column
-  // floor(x/2) for every x but 0, and at x = 0 every lane but lane 0 reads 63
-  // anyway, so block 0 is forced there.
+  // Lane l takes history tap 16*block+l. The block is chosen in the c7_go cycle
+  // from the newer CD word and the field of the slot before, which is the same
+  // row. That word already holds column floor(x/2) for every x but 0, and at
+  // x = 0 every lane but lane 0 reads 63 anyway, so block 0 is forced there.
+  // Taking both from flops keeps the census outputs off this path.
   wire [5:0]  early_base;
   wire [31:0] early_block;
   reg  [31:0] lane_block;
 
-  assign early_base = window_base(field_value(word_new, c7_field));
+  assign early_base = window_base(field_value(word_new, slot_field));
 
   genvar lane;
   generate
     for (lane = 0; lane < 16; lane = lane + 1) begin : g_block
       localparam [3:0] LANE = lane;
-      wire [3:0] offset;
       wire [5:0] disparity;
-      assign offset = LANE - early_base[3:0];
-      assign disparity = early_base + {2'd0, offset};
+      assign disparity = lane_disparity(early_base, LANE);
       assign early_block[2*lane +: 2] = (c7_x == 9'd0) ? 2'd0 : disparity[5:4];
     end
   endgenerate
 
+  // Lanes 4g to 4g+3 sit in the low byte in phase g+1.
   always @(posedge clk) begin
     if (c7_go) begin
       lane_block <= early_block;
+    end else begin
+      lane_block <= {8'd0, lane_block[31:8]};
     end
   end
 
@@ -193,10 +246,10 @@ module dpd_fine_cost (
     .gated_clk   (history_clk)
   );
 
+  // The gated registers load on every edge that their gate lets through, so
+  // they need no enable of their own.
   always @(posedge history_clk) begin
-    if (c7_go) begin
-      history <= {history[3023:0], c7_census_right};
-    end
+    history <= {history[3023:0], c7_census_right};
   end
 
   always @(posedge clk) begin
@@ -220,7 +273,7 @@ module dpd_fine_cost (
       reg  [23:0] partial;
       integer part;
 
-      assign block = lane_block[{group, UNIT, 1'b0} +: 2];
+      assign block = lane_block[2*unit +: 2];
       assign tap = {block, group, UNIT};
       assign difference = history[48*tap +: 48] ^ census_left;
 
@@ -249,33 +302,6 @@ module dpd_fine_cost (
     end
   end
 
-  // SLOT CAPTURE
-  // The census outputs are held for at least four cycles, so they are taken
-  // one cycle after c7_go and then stay valid up to phase 5.
-  reg        slot_valid;
-  reg [8:0]  slot_x;
-  reg [11:0] slot_y;
-  reg        slot_ctx;
-  reg [2:0]  slot_field;
-  reg [2:0]  slot_field_up;
-  reg        slot_parity;
-  reg [49:0] slot_luma;
-  reg [39:0] slot_side;
-
-  always @(posedge clk) begin
-    if (phase[1]) begin
-      slot_valid <= c7_valid;
-      slot_x <= c7_x;
-      slot_y <= c7_y;
-      slot_ctx <= c7_ctx;
-      slot_field <= c7_field;
-      slot_field_up <= c7_field_up;
-      slot_parity <= c7_parity;
-      slot_luma <= {c7_luma_ur, c7_luma_u, c7_luma_ul, c7_luma_l, c7_luma_c};
-      slot_side <= c7_side;
-    end
-  end
-
   // WINDOW BASES
   // For even x the words hold columns x/2-1 and x/2, for odd x columns
   // (x-1)/2 and (x+1)/2.
@@ -296,18 +322,17 @@ module dpd_fine_cost (
   assign base_up_right = window_base(field_value(word_new, slot_field_up));
 
   // BORDER MASK
-  wire [15:0] beyond_edge;
+  // The mask is sampled on every cycle. The words and the slot are steady from
+  // phase 4, so in phase 5 it holds this slot.
+  reg [15:0] beyond_edge;
 
-  generate
-    for (lane = 0; lane < 16; lane = lane + 1) begin : g_mask
-      localparam [3:0] LANE = lane;
-      wire [3:0] offset;
-      wire [5:0] disparity;
-      assign offset = LANE - base_own[3:0];
-      assign disparity = base_own + {2'd0, offset};
-      assign beyond_edge[lane] = slot_x < {3'd0, disparity};
+  integer mask_lane;
+
+  always @(posedge clk) begin
+    for (mask_lane = 0; mask_lane < 16; mask_lane = mask_lane + 1) begin
+      beyond_edge[mask_lane] <= slot_x < {3'd0, lane_disparity(base_own, mask_lane[3:0])};
     end
-  endgenerate
+  end
 
   wire [95:0] cost_raw;
   wire [95:0] cost;
@@ -323,7 +348,8 @@ module dpd_fine_cost (
   // PARITY CHECK
   wire parity_error;
 
-  assign parity_error = slot_valid & ((parity_own[slot_field] != slot_parity) | ((slot_y != 12'd0) & (parity_own[slot_field_up] != slot_parity)));
+  assign parity_error = slot_valid & ((field_parity(parity_own, slot_field) != slot_parity)
+                                    | ((slot_y != 12'd0) & (field_parity(parity_own, slot_field_up) != slot_parity)));
 
   always @(posedge clk) begin
     if (core_rst) begin
@@ -347,29 +373,27 @@ module dpd_fine_cost (
     if (core_rst) begin
       fc_valid <= 1'b0;
       fc_side <= 40'd0;
-    end else if (phase[5]) begin
+    end else begin
       fc_valid <= slot_valid;
       fc_side <= slot_side;
     end
   end
 
   always @(posedge output_clk) begin
-    if (phase[5]) begin
-      fc_x <= slot_x;
-      fc_y <= slot_y;
-      fc_ctx <= slot_ctx;
-      fc_cost <= cost;
-      fc_base <= base_own;
-      fc_base_l <= base_left;
-      fc_base_ul <= base_up_left;
-      fc_base_u <= base_up;
-      fc_base_ur <= base_up_right;
-      fc_luma_c <= slot_luma[9:0];
-      fc_luma_l <= slot_luma[19:10];
-      fc_luma_ul <= slot_luma[29:20];
-      fc_luma_u <= slot_luma[39:30];
-      fc_luma_ur <= slot_luma[49:40];
-    end
+    fc_x <= slot_x;
+    fc_y <= slot_y;
+    fc_ctx <= slot_ctx;
+    fc_cost <= cost;
+    fc_base <= base_own;
+    fc_base_l <= base_left;
+    fc_base_ul <= base_up_left;
+    fc_base_u <= base_up;
+    fc_base_ur <= base_up_right;
+    fc_luma_c <= slot_luma[9:0];
+    fc_luma_l <= slot_luma[19:10];
+    fc_luma_ul <= slot_luma[29:20];
+    fc_luma_u <= slot_luma[39:30];
+    fc_luma_ur <= slot_luma[49:40];
   end
 
 endmodule
