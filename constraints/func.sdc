@@ -1,0 +1,86 @@
+# CORE CLOCK
+set clk_period 689.6
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 20.7 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# APB CLOCK
+set pclk_period 5000
+create_clock -name pclk -period $pclk_period [get_ports pclk]
+set_clock_uncertainty -setup 150 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# TEST MODE
+# Functional mode holds scan shift and the reset bypass off.
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode holds scan shift and the reset bypass off.
+set_case_analysis 0 [get_ports scan_mode]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM models have a typical view only, so their arcs carry twice the
+# derate of the cells that have slow and fast views.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# PORT ELECTRICAL
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_load 4 [all_outputs]
+
+# PIXEL STREAMS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set stream_inputs [get_ports {fr_valid fr_left[*] fr_right[*] fr_sos fr_stripe[*] hr_valid hr_left[*] hr_right[*] hr_sos hr_stripe[*]}]
+set_input_delay {*}$outside -max 280 $stream_inputs
+set_input_delay {*}$outside -min 0 $stream_inputs
+set_output_delay {*}$outside -max 280 [get_ports {fr_ready hr_ready}]
+set_output_delay {*}$outside -min 0 [get_ports {fr_ready hr_ready}]
+
+# OUTPUT STREAM
+set_output_delay {*}$outside -max 310 [get_ports {out_valid out_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {out_valid out_data[*]}]
+set_input_delay {*}$outside -max 310 [get_ports out_ready]
+set_input_delay {*}$outside -min 0 [get_ports out_ready]
+
+# APB
+set apb_outside [at_mean_arrival pclk]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$apb_outside -max 2500 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max 2500 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# SCAN PORTS
+set_input_delay {*}$outside -max 280 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 280 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# ASYNCHRONOUS RESETS
+# rst_n and presetn only clear their reset synchronisers, so the path is bounded
+# to one core period from the pin instead of being timed against a clock.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n presetn}]
+# Assertion is asynchronous and release passes two synchroniser stages.
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# APB CROSSING
+# The only paths between the clocks are the bridge request and acknowledge into
+# two-flop synchronisers, the address, write data and read data held stable
+# while the handshake runs, and the core reset state into its synchroniser.
+# Each is bounded to one core period so that held data settles before the
+# synchronised request or acknowledge can sample it.
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks pclk] -to [get_clocks clk]
+# Same crossing, other direction.
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks pclk]
+# Hold between unrelated clocks has no meaning on these paths.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# Same crossing, other direction.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -1,0 +1,78 @@
+# CLOCKS
+set shift_period 10000
+create_clock -name clk -period $shift_period [get_ports clk]
+create_clock -name pclk -period $shift_period [get_ports pclk]
+set_clock_uncertainty -setup 300 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# TEST MODE
+# Shift mode holds the scan enable on for the whole test.
+set_case_analysis 1 [get_ports scan_en]
+# Shift mode bypasses the reset synchronisers with the reset ports.
+set_case_analysis 1 [get_ports scan_mode]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM models have a typical view only, so their arcs carry twice the
+# derate of the cells that have slow and fast views.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# PORT ELECTRICAL
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_load 4 [all_outputs]
+
+# SCAN CHAINS
+# Chains 0 to 14 shift on clk and chain 15 on pclk.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set apb_outside [at_mean_arrival pclk]
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$outside -max 3000 $core_scan_in
+set_input_delay {*}$outside -min 0 $core_scan_in
+set_output_delay {*}$outside -max 3000 $core_scan_out
+set_output_delay {*}$outside -min 0 $core_scan_out
+set_input_delay {*}$apb_outside -max 3000 [get_ports {scan_in[15]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$apb_outside -max 3000 [get_ports {scan_out[15]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[15]}]
+
+# RESETS
+# With scan_mode at 1 the reset ports drive the synchronous resets directly.
+set_input_delay {*}$outside -max 3000 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$apb_outside -max 3000 [get_ports presetn]
+set_input_delay {*}$apb_outside -min 0 [get_ports presetn]
+
+# FUNCTIONAL PORTS
+set stream_inputs [get_ports {fr_valid fr_left[*] fr_right[*] fr_sos fr_stripe[*] hr_valid hr_left[*] hr_right[*] hr_sos hr_stripe[*] out_ready}]
+set stream_outputs [get_ports {fr_ready hr_ready out_valid out_data[*]}]
+set_input_delay {*}$outside -max 3000 $stream_inputs
+set_input_delay {*}$outside -min 0 $stream_inputs
+set_output_delay {*}$outside -max 3000 $stream_outputs
+set_output_delay {*}$outside -min 0 $stream_outputs
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$apb_outside -max 3000 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max 3000 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# APB CROSSING
+# The clocks stay unrelated in shift. The functional crossings keep the
+# bound of one shift period, which holds while the chains load.
+set_max_delay -ignore_clock_latency $shift_period -from [get_clocks pclk] -to [get_clocks clk]
+# Same crossing, other direction.
+set_max_delay -ignore_clock_latency $shift_period -from [get_clocks clk] -to [get_clocks pclk]
+# Hold between unrelated clocks has no meaning on these paths.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# Same crossing, other direction.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -1,0 +1,74 @@
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+KIT_DIR ?= $(PROJECT_ROOT)/build/kit
+SYNTH_DIR ?= $(PROJECT_ROOT)/build/synth
+
+# DESIGN
+export DESIGN_NAME = dpd_engine
+export DESIGN_NICKNAME = dpd_engine
+export PLATFORM = asap7
+export PLATFORM_DIR = $(KIT_DIR)/asap7
+export SYNTH_NETLIST_FILES = $(SYNTH_DIR)/dpd_engine.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+export FLOW_SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+
+# STACK AND LIBRARIES
+# The platform assigns the technology LEF, dont-use list, tracks and RC after
+# this file is read, so those need override.
+override export TECH_LEF = $(KIT_DIR)/asap7_tech_7m.lef
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export MACRO_LIBS = $(KIT_DIR)/lib/fakeram_256x128.lib \
+                    $(KIT_DIR)/lib/fakeram_256x64.lib \
+                    $(KIT_DIR)/lib/fakeram7_256x32.lib
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+override export MAKE_TRACKS = $(PROJECT_ROOT)/flow/tracks.tcl
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/set_rc.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# FLOORPLAN
+# Die 311.904 x 194.94 um (1.6:1). The core is 718 rows high and inset 0.54 um.
+export DIE_AREA = 0 0 311.904 194.94
+export CORE_AREA = 0.54 0.54 311.364 194.40
+export MACRO_CHANNEL = 15.12
+export MACRO_HALO = 0.54
+export OUTPUT_WIDTH = 18.0
+export CENSUS5_WIDTH = 20.0
+export CLOCK_PIN_WINDOW = 4.0
+export REMOVE_ABC_BUFFERS = 0
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
+
+# MACRO PLACEMENT
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macro_place.tcl
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export MACRO_ROWS_HALO_X = $(MACRO_HALO)
+export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
+
+# TAPS AND GRID
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
+export TAP_DISTANCE = 25
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/floorplan_report.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.68
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS = 0
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
+# CHECK LIMITS
+export UTILISATION_MIN = 55
+export UTILISATION_MAX = 70

@@ -1,0 +1,28 @@
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# The M7 straps are the supply pins of the block. The chip top reaches them
+# only at the north and south die edges, so they run out to the boundary.
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 6.48 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 6.4 -offset 1.6 -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Default V6 arrays stand 34 nm apart and the deck asks for 45.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+
+# MACRO GRID
+# Wide M5 straps cover every macro and land on its M4 supply pins. Signals
+# cross the macro rows on M6 and M7, so M5 over them is left to power.
+define_pdn_grid -name macros -macro -cells {fakeram.*} -voltage_domains CORE -halo $::env(MACRO_HALO)
+add_pdn_stripe -grid macros -layer M5 -width 0.504 -pitch 2.4 -offset 0.6
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
