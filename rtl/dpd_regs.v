@@ -344,7 +344,7 @@ module dpd_regs (
   end
 
   // READ DATA
-  wire [7:0] focus_read = active_table ? focus1[focus_index] : focus0[focus_index];
+  wire [7:0] focus_read = active_table ? focus0[focus_index] : focus1[focus_index];
   reg  [31:0] read_value;
 
   always @(*) begin
