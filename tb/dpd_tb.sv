@@ -1,0 +1,1137 @@
+`timescale 1ns/1ps
+
+module dpd_tb;
+
+  // SIZES AND LIMITS
+  localparam int WIDTH = 512;
+  localparam int HALF_WIDTH = 256;
+  localparam int MAX_PIXELS = WIDTH * 32;
+  localparam int MAX_HALF_PIXELS = MAX_PIXELS / 4;
+  localparam int MAX_SCENES = 4;
+  localparam int MAX_STRIPES = 4;
+  localparam int SETTING_WORDS = 72;
+  localparam int SLOT_CYCLES = 4;
+  localparam int WATCHDOG_CYCLES = 40000;
+  localparam int RUN_LIMIT_CYCLES = 400000;
+  localparam int APB_TIMEOUT_CYCLES = 400;
+  localparam int DRAIN_CYCLES = 3000;
+  localparam real PCLK_PERIOD_NS = 5.0;
+
+  // REGISTER MAP
+  localparam logic [11:0] ADDR_CAPABILITY = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_ERROR = 12'h00C;
+  localparam logic [11:0] ADDR_HEIGHT = 12'h010;
+  localparam logic [11:0] ADDR_P1 = 12'h014;
+  localparam logic [11:0] ADDR_FILT_CONF = 12'h02C;
+  localparam logic [11:0] ADDR_STRIPES_DONE = 12'h030;
+  localparam logic [11:0] ADDR_FOCUS = 12'h100;
+
+  localparam logic [31:0] CAPABILITY_VALUE = 32'h0120_4010;
+  localparam logic [31:0] CTRL_ENABLE = 32'h1;
+  localparam logic [31:0] CTRL_COMMIT = 32'h2;
+  localparam logic [31:0] STATUS_COMMIT_PENDING = 32'h1;
+  localparam logic [31:0] STATUS_TABLE_BUSY = 32'h2;
+  localparam logic [31:0] STATUS_FINE_ACTIVE = 32'h4;
+  localparam logic [31:0] STATUS_COARSE_ACTIVE = 32'h8;
+  localparam logic [31:0] ERROR_FR_DROPPED = 32'h01;
+  localparam logic [31:0] ERROR_SOS_MISPLACED = 32'h04;
+  localparam logic [31:0] ERROR_TABLE_REJECTED = 32'h10;
+
+  // staged registers HEIGHT to FILT_CONF, in address order
+  localparam logic [31:0] STAGED_MASK [8] = '{32'h1FFF, 32'hFF, 32'hFF, 32'hFF, 32'h3FF, 32'hFF, 32'h3FF, 32'hFF};
+  localparam logic [31:0] STAGED_RESET [8] = '{32'd64, 32'd8, 32'd32, 32'd16, 32'd64, 32'd16, 32'd32, 32'd8};
+
+  // DUT PORTS
+  logic clk;
+  logic rst_n;
+  logic pclk;
+  logic presetn;
+
+  logic fr_valid;
+  logic fr_ready;
+  logic [9:0] fr_left;
+  logic [9:0] fr_right;
+  logic fr_sos;
+  logic [1:0] fr_stripe;
+
+  logic hr_valid;
+  logic hr_ready;
+  logic [9:0] hr_left;
+  logic [9:0] hr_right;
+  logic hr_sos;
+  logic [1:0] hr_stripe;
+
+  logic out_valid;
+  logic out_ready;
+  logic [31:0] out_data;
+
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  logic scan_en;
+  logic scan_mode;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  dpd_engine dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .fr_valid(fr_valid),
+    .fr_ready(fr_ready),
+    .fr_left(fr_left),
+    .fr_right(fr_right),
+    .fr_sos(fr_sos),
+    .fr_stripe(fr_stripe),
+    .hr_valid(hr_valid),
+    .hr_ready(hr_ready),
+    .hr_left(hr_left),
+    .hr_right(hr_right),
+    .hr_sos(hr_sos),
+    .hr_stripe(hr_stripe),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_data(out_data),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // SCENES
+  string scene_name [MAX_SCENES];
+  int scene_height [MAX_SCENES];
+  logic [19:0] fr_data [MAX_SCENES * MAX_PIXELS];
+  logic [19:0] hr_data [MAX_SCENES * MAX_HALF_PIXELS];
+  logic [31:0] expect_data [MAX_SCENES * MAX_PIXELS];
+  logic [31:0] settings_data [MAX_SCENES * SETTING_WORDS];
+
+  // the spare top bit marks lines that the file did not fill
+  logic [20:0] load_fr [MAX_PIXELS];
+  logic [20:0] load_hr [MAX_HALF_PIXELS];
+  logic [32:0] load_expect [MAX_PIXELS];
+  logic [32:0] load_settings [SETTING_WORDS];
+
+  // STRIPE PLAN
+  int stripe_count;
+  int stripe_scene [MAX_STRIPES];
+  int stripe_number [MAX_STRIPES];
+  bit stripe_output [MAX_STRIPES];        // whole output expected
+  bit stripe_program [MAX_STRIPES];       // own set programmed and committed before its hr_sos
+  bit stripe_hr_free [MAX_STRIPES];       // half-resolution rows not held back by the lead
+  int stripe_hr_skip [MAX_STRIPES];       // leading half-resolution beats left out
+  int stripe_fr_misplaced [MAX_STRIPES];  // beat sent with fr_sos set in mid-stripe, or -1
+  bit fr_release [MAX_STRIPES];
+  bit hr_release [MAX_STRIPES];
+  bit program_release [MAX_STRIPES];
+  bit committed [MAX_STRIPES];
+  int staged_writes [MAX_STRIPES];
+  int reject_check_stripe;
+
+  // STREAM STATE
+  string test_name;
+  int unsigned seed;
+  bit fr_gaps;
+  bit hr_gaps;
+  bit out_stalls;
+  int unsigned fr_random;
+  int unsigned hr_random;
+  int unsigned out_random;
+  int fr_stripe_index;
+  int fr_beats_taken;
+  int hr_stripe_index;
+  int hr_beats_taken;
+  bit streams_started;
+
+  // CHECKER STATE
+  longint cycle;
+  int check_stripe;
+  int check_pos;
+  int resume_stripe;
+  bit outputs_done;
+  int idle_cycles;
+  longint beat_count;
+  longint first_beat_cycle;
+  longint last_beat_cycle;
+  longint stripe_first_cycle [MAX_STRIPES];
+  longint stripe_last_cycle [MAX_STRIPES];
+  int ready_hold;
+  bit ready_level;
+  bit hold_pending;
+  logic [31:0] held_data;
+  bit reset_settled;
+  int stripes_done_expected;
+
+  // APB STATE
+  bit apb_locked;
+
+  // FAILURE
+  task automatic fail(input string message);
+    $display("ERROR: %s (cycle %0d, time %0t)", message, cycle, $realtime);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  function automatic int unsigned xorshift(input int unsigned value);
+    value ^= value << 13;
+    value ^= value >> 17;
+    value ^= value << 5;
+    return value;
+  endfunction
+
+  function automatic int gap_length(input int unsigned value);
+    int roll = int'(value % 100);
+    if (roll < 70) return 0;
+    if (roll < 99) return 1 + int'((value >> 8) % 6);
+    return 20 + int'((value >> 8) % 80);
+  endfunction
+
+  // CLOCKS
+  real period_ns;
+
+  initial begin
+    period_ns = 0.6896;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      if (period_ns <= 0.0) period_ns = 0.6896;
+    end
+    clk = 1'b0;
+    #1.0;
+    forever begin
+      clk = 1'b1;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+      #(period_ns - period_ns / 2.0);
+    end
+  end
+
+  // pclk starts at an offset that no multiple of the core period hits
+  initial begin
+    pclk = 1'b0;
+    #1.373;
+    forever begin
+      pclk = 1'b1;
+      #(PCLK_PERIOD_NS / 2.0);
+      pclk = 1'b0;
+      #(PCLK_PERIOD_NS / 2.0);
+    end
+  end
+
+  // SCENE LOADING
+  task automatic load_scene(input int slot, input string name);
+    string directory = {"tests/cases/", name, "/"};
+    int handle;
+    int height;
+    int pixels;
+
+    handle = $fopen({directory, "expect.hex"}, "r");
+    if (handle == 0) fail($sformatf("missing test data in %s", directory));
+    $fclose(handle);
+
+    for (int i = 0; i < MAX_PIXELS; i++) begin
+      load_fr[i] = 21'h100000;
+      load_expect[i] = 33'h1_0000_0000;
+    end
+    for (int i = 0; i < MAX_HALF_PIXELS; i++) load_hr[i] = 21'h100000;
+    for (int i = 0; i < SETTING_WORDS; i++) load_settings[i] = 33'h1_0000_0000;
+
+    $readmemh({directory, "fr.hex"}, load_fr);
+    $readmemh({directory, "hr.hex"}, load_hr);
+    $readmemh({directory, "expect.hex"}, load_expect);
+    $readmemh({directory, "settings.hex"}, load_settings);
+
+    if (load_settings[SETTING_WORDS - 1][32]) fail($sformatf("%ssettings.hex is short", directory));
+    height = int'(load_settings[0][31:0]);
+    if (height < 16 || height > 32 || height % 2 != 0) fail($sformatf("%s has height %0d", directory, height));
+    pixels = height * WIDTH;
+    if (load_fr[pixels - 1][20] || (pixels < MAX_PIXELS && !load_fr[pixels][20]))
+      fail($sformatf("%sfr.hex does not hold %0d lines", directory, pixels));
+    if (load_hr[pixels / 4 - 1][20] || (pixels < MAX_PIXELS && !load_hr[pixels / 4][20]))
+      fail($sformatf("%shr.hex does not hold %0d lines", directory, pixels / 4));
+    if (load_expect[pixels - 1][32] || (pixels < MAX_PIXELS && !load_expect[pixels][32]))
+      fail($sformatf("%sexpect.hex does not hold %0d lines", directory, pixels));
+
+    scene_name[slot] = name;
+    scene_height[slot] = height;
+    for (int i = 0; i < pixels; i++) begin
+      fr_data[slot * MAX_PIXELS + i] = load_fr[i][19:0];
+      expect_data[slot * MAX_PIXELS + i] = load_expect[i][31:0];
+    end
+    for (int i = 0; i < pixels / 4; i++) hr_data[slot * MAX_HALF_PIXELS + i] = load_hr[i][19:0];
+    for (int i = 0; i < SETTING_WORDS; i++) settings_data[slot * SETTING_WORDS + i] = load_settings[i][31:0];
+  endtask
+
+  task automatic plan_stripe(input int scene, input int number);
+    int s = stripe_count;
+    stripe_scene[s] = scene;
+    stripe_number[s] = number % 4;
+    stripe_output[s] = 1'b1;
+    stripe_program[s] = 1'b1;
+    stripe_hr_free[s] = 1'b0;
+    stripe_hr_skip[s] = 0;
+    stripe_fr_misplaced[s] = -1;
+    fr_release[s] = 1'b1;
+    hr_release[s] = 1'b1;
+    program_release[s] = 1'b1;
+    committed[s] = 1'b0;
+    staged_writes[s] = 0;
+    stripe_count = s + 1;
+  endtask
+
+  function automatic int stripe_pixels(input int s);
+    return scene_height[stripe_scene[s]] * WIDTH;
+  endfunction
+
+  function automatic int next_output_stripe(input int from);
+    for (int s = from; s < stripe_count; s++) begin
+      if (stripe_output[s]) return s;
+    end
+    return stripe_count;
+  endfunction
+
+  // FULL-RESOLUTION DRIVER
+  task automatic send_fr_stripes();
+    for (int s = 0; s < stripe_count; s++) begin
+      int base = stripe_scene[s] * MAX_PIXELS;
+      int pixels = stripe_pixels(s);
+
+      while (!fr_release[s]) @(negedge clk);
+      fr_stripe_index = s;
+      fr_beats_taken = 0;
+
+      for (int p = 0; p < pixels; p++) begin
+        if (fr_gaps) begin
+          fr_random = xorshift(fr_random);
+          repeat (gap_length(fr_random)) begin
+            fr_valid = 1'b0;
+            @(negedge clk);
+          end
+        end
+        fr_valid = 1'b1;
+        fr_sos = (p == 0) || (p == stripe_fr_misplaced[s]);
+        fr_stripe = stripe_number[s][1:0];
+        {fr_left, fr_right} = fr_data[base + p];
+        while (fr_ready !== 1'b1) @(negedge clk);
+        @(negedge clk);
+        fr_beats_taken = p + 1;
+        fr_valid = 1'b0;
+        fr_sos = 1'b0;
+      end
+    end
+    fr_stripe_index = stripe_count;
+  endtask
+
+  // HALF-RESOLUTION DRIVER
+  // Row j of a stripe waits until full-resolution row 2j-8 of the same stripe has started.
+  function automatic bit hr_row_allowed(input int s, input int row);
+    if (stripe_hr_free[s] || row < 4) return 1'b1;
+    if (fr_stripe_index > s) return 1'b1;
+    return fr_stripe_index == s && fr_beats_taken > (2 * row - 8) * WIDTH;
+  endfunction
+
+  task automatic send_hr_stripes();
+    for (int s = 0; s < stripe_count; s++) begin
+      int base = stripe_scene[s] * MAX_HALF_PIXELS;
+      int pixels = stripe_pixels(s) / 4;
+
+      while (!hr_release[s] || (stripe_program[s] && !committed[s])) begin
+        hr_valid = 1'b0;
+        @(negedge clk);
+      end
+      hr_stripe_index = s;
+      hr_beats_taken = 0;
+
+      for (int p = stripe_hr_skip[s]; p < pixels; p++) begin
+        if (p % HALF_WIDTH == 0) begin
+          while (!hr_row_allowed(s, p / HALF_WIDTH)) begin
+            hr_valid = 1'b0;
+            @(negedge clk);
+          end
+        end
+        if (hr_gaps) begin
+          hr_random = xorshift(hr_random);
+          repeat (gap_length(hr_random)) begin
+            hr_valid = 1'b0;
+            @(negedge clk);
+          end
+        end
+        hr_valid = 1'b1;
+        hr_sos = (p == 0);
+        hr_stripe = stripe_number[s][1:0];
+        {hr_left, hr_right} = hr_data[base + p];
+        while (hr_ready !== 1'b1) @(negedge clk);
+        @(negedge clk);
+        hr_beats_taken = p + 1;
+        hr_valid = 1'b0;
+        hr_sos = 1'b0;
+      end
+    end
+    hr_stripe_index = stripe_count;
+  endtask
+
+  // OUTPUT CHECKER
+  // Every handshake is judged at the falling edge before the rising edge that moves the beat.
+  function automatic string beat_fields(input logic [31:0] beat);
+    return $sformatf("radius %0d disparity %0d.%02d confidence %0d first %0b row-end %0b top 0x%02h",
+                     beat[7:0], beat[15:10], beat[9:8] * 25, beat[23:16], beat[24], beat[25], beat[31:26]);
+  endfunction
+
+  always @(negedge clk) begin : output_check
+    int s;
+    logic [31:0] expected;
+
+    cycle = cycle + 1;
+    if (cycle > RUN_LIMIT_CYCLES) fail("run limit reached");
+
+    if (out_stalls) begin
+      if (ready_hold == 0) begin
+        out_random = xorshift(out_random);
+        ready_hold = 1 + int'(out_random % 24);
+        ready_level = ((out_random >> 8) % 100) < 65;
+      end
+      ready_hold = ready_hold - 1;
+      out_ready = ready_level;
+    end else begin
+      out_ready = 1'b1;
+    end
+
+    if (rst_n === 1'b0 && (fr_ready !== 1'b0 || hr_ready !== 1'b0 || out_valid !== 1'b0))
+      fail($sformatf("fr_ready %b hr_ready %b out_valid %b while rst_n is low", fr_ready, hr_ready, out_valid));
+
+    if (reset_settled && rst_n === 1'b1) begin
+      if ($isunknown({fr_ready, hr_ready, out_valid})) fail("unknown handshake output");
+      if (out_valid === 1'b1 && $isunknown(out_data)) fail("unknown out_data on a valid beat");
+    end
+
+    if (hold_pending && rst_n === 1'b1 && (out_valid !== 1'b1 || out_data !== held_data))
+      fail("out_valid fell or out_data changed before the beat was taken");
+    hold_pending = rst_n === 1'b1 && out_valid === 1'b1 && out_ready !== 1'b1;
+    held_data = out_data;
+
+    if (out_valid === 1'b1 && check_stripe >= stripe_count)
+      fail($sformatf("output beat 0x%08h with no beat expected", out_data));
+
+    if (out_valid === 1'b1 && out_ready === 1'b1) begin
+      s = check_stripe;
+      expected = expect_data[stripe_scene[s] * MAX_PIXELS + check_pos];
+      if (out_data !== expected) begin
+        $display("ERROR: stripe %0d (number %0d, scene %s) pixel x %0d y %0d", s, stripe_number[s],
+                 scene_name[stripe_scene[s]], check_pos % WIDTH, check_pos / WIDTH);
+        $display("ERROR:   got      0x%08h %s", out_data, beat_fields(out_data));
+        $display("ERROR:   expected 0x%08h %s", expected, beat_fields(expected));
+        fail("output mismatch");
+      end
+      if (beat_count == 0) first_beat_cycle = cycle;
+      if (check_pos == 0) stripe_first_cycle[s] = cycle;
+      last_beat_cycle = cycle;
+      beat_count = beat_count + 1;
+      idle_cycles = 0;
+      check_pos = check_pos + 1;
+      if (check_pos == stripe_pixels(s)) begin
+        stripe_last_cycle[s] = cycle;
+        stripes_done_expected = stripes_done_expected + 1;
+        check_stripe = next_output_stripe(s + 1);
+        check_pos = 0;
+        outputs_done = check_stripe >= stripe_count;
+      end
+    end else if (streams_started && !outputs_done) begin
+      idle_cycles = idle_cycles + 1;
+      if (idle_cycles > WATCHDOG_CYCLES)
+        fail($sformatf("watchdog: no output for %0d cycles, waiting for stripe %0d pixel %0d (fr stripe %0d beat %0d, hr stripe %0d beat %0d)",
+                       WATCHDOG_CYCLES, check_stripe, check_pos, fr_stripe_index, fr_beats_taken, hr_stripe_index, hr_beats_taken));
+    end
+  end
+
+  // A core reset drops every beat in flight, so the checker moves on to the stripe that the scenario names.
+  always @(negedge rst_n) begin
+    hold_pending = 1'b0;
+    idle_cycles = 0;
+    stripes_done_expected = 0;
+    if (resume_stripe >= 0) begin
+      check_stripe = next_output_stripe(resume_stripe);
+      check_pos = 0;
+      outputs_done = check_stripe >= stripe_count;
+      resume_stripe = -1;
+    end
+    #0.001;
+    if (fr_ready !== 1'b0 || hr_ready !== 1'b0 || out_valid !== 1'b0)
+      fail("a handshake output is still high just after rst_n fell");
+  end
+
+  // APB MASTER
+  // Call right after a falling pclk edge. pready is judged at the falling edge before the completing rising edge.
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                            output logic [31:0] read_data, output bit error, output bit abandoned);
+    int waited = 0;
+    read_data = 32'h0;
+    error = 1'b0;
+    abandoned = 1'b0;
+
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write_data;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+
+    forever begin
+      @(negedge pclk);
+      if (presetn !== 1'b1) begin
+        abandoned = 1'b1;
+        break;
+      end
+      if (apb_pready === 1'b1) begin
+        if ($isunknown(apb_pslverr)) fail($sformatf("unknown apb_pslverr at 0x%03h", address));
+        error = apb_pslverr;
+        read_data = apb_prdata;
+        if (!write && !error && $isunknown(read_data)) fail($sformatf("unknown read data at 0x%03h", address));
+        @(negedge pclk);
+        break;
+      end
+      waited = waited + 1;
+      if (waited > APB_TIMEOUT_CYCLES) fail($sformatf("APB access to 0x%03h never ended", address));
+    end
+
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_lock();
+    @(negedge pclk);
+    while (apb_locked) @(negedge pclk);
+    apb_locked = 1'b1;
+  endtask
+
+  task automatic apb_unlock();
+    apb_locked = 1'b0;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output bit error);
+    bit abandoned;
+    apb_lock();
+    apb_access(1'b0, address, 32'h0, data, error, abandoned);
+    apb_unlock();
+    if (abandoned) fail($sformatf("read of 0x%03h abandoned", address));
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, output bit error);
+    logic [31:0] ignored;
+    bit abandoned;
+    apb_lock();
+    apb_access(1'b1, address, data, ignored, error, abandoned);
+    apb_unlock();
+    if (abandoned) fail($sformatf("write of 0x%03h abandoned", address));
+  endtask
+
+  task automatic write_ok(input logic [11:0] address, input logic [31:0] data);
+    bit error;
+    apb_write(address, data, error);
+    if (error) fail($sformatf("write of 0x%08h to 0x%03h ended with apb_pslverr", data, address));
+  endtask
+
+  task automatic write_error(input logic [11:0] address, input logic [31:0] data);
+    bit error;
+    apb_write(address, data, error);
+    if (!error) fail($sformatf("write of 0x%08h to 0x%03h ended without apb_pslverr", data, address));
+  endtask
+
+  task automatic read_ok(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    apb_read(address, data, error);
+    if (error) fail($sformatf("read of 0x%03h ended with apb_pslverr", address));
+  endtask
+
+  task automatic read_expect(input logic [11:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+    read_ok(address, data);
+    if (data !== expected) fail($sformatf("0x%03h reads 0x%08h, expected 0x%08h", address, data, expected));
+  endtask
+
+  task automatic read_error(input logic [11:0] address);
+    logic [31:0] data;
+    bit error;
+    apb_read(address, data, error);
+    if (!error) fail($sformatf("read of 0x%03h ended without apb_pslverr", address));
+    if (data !== 32'h0) fail($sformatf("failed read of 0x%03h returned 0x%08h", address, data));
+  endtask
+
+  // SETTINGS
+  task automatic wait_commit_taken();
+    logic [31:0] data;
+    forever begin
+      read_ok(ADDR_CTRL, data);
+      if (data[1] == 1'b0) break;
+      repeat (8) @(posedge pclk);
+    end
+  endtask
+
+  task automatic wait_table_free();
+    logic [31:0] data;
+    forever begin
+      read_ok(ADDR_STATUS, data);
+      if ((data & STATUS_TABLE_BUSY) == 0) break;
+      repeat (8) @(posedge pclk);
+    end
+  endtask
+
+  // The commit before this set switched the table, so every FOCUS write must bounce until the output stage takes it.
+  task automatic check_table_rejected(input int s);
+    logic [31:0] data;
+    read_ok(ADDR_STATUS, data);
+    if ((data & STATUS_TABLE_BUSY) == 0) fail("TABLE_BUSY reads 0 right after a commit that switched the table");
+    for (int i = 0; i < 64; i++) write_error(ADDR_FOCUS + 12'(4 * i), 32'hFF - i);
+    read_expect(ADDR_ERROR, ERROR_TABLE_REJECTED);
+    write_ok(ADDR_ERROR, ERROR_TABLE_REJECTED);
+    read_expect(ADDR_ERROR, 32'h0);
+  endtask
+
+  task automatic program_set(input int s);
+    int base = stripe_scene[s] * SETTING_WORDS;
+    wait_commit_taken();
+    for (int i = 0; i < 8; i++) begin
+      write_ok(ADDR_HEIGHT + 12'(4 * i), settings_data[base + i]);
+      staged_writes[s] = i + 1;
+    end
+    if (reject_check_stripe == s) check_table_rejected(s);
+    wait_table_free();
+    for (int i = 0; i < 64; i++) write_ok(ADDR_FOCUS + 12'(4 * i), settings_data[base + 8 + i]);
+    write_ok(ADDR_CTRL, CTRL_ENABLE | CTRL_COMMIT);
+  endtask
+
+  task automatic program_stripes();
+    for (int s = 0; s < stripe_count; s++) begin
+      if (stripe_program[s]) begin
+        while (!program_release[s]) @(posedge pclk);
+        program_set(s);
+        committed[s] = 1'b1;
+      end
+    end
+  endtask
+
+  // RESETS
+  task automatic wait_core_ready();
+    repeat (30) @(posedge clk);
+    repeat (4) @(posedge pclk);
+  endtask
+
+  task automatic core_reset_pulse(input int cycles);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    repeat (cycles) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic power_on_reset();
+    #0.5;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (3) @(posedge pclk);
+    #1.1;
+    presetn = 1'b1;
+    repeat (20) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    wait_core_ready();
+    reset_settled = 1'b1;
+  endtask
+
+  // RUN CONTROL
+  task automatic start_streams();
+    check_stripe = next_output_stripe(0);
+    check_pos = 0;
+    outputs_done = check_stripe >= stripe_count;
+    @(posedge clk);
+    streams_started = 1'b1;
+    fork
+      send_fr_stripes();
+      send_hr_stripes();
+      program_stripes();
+    join_none
+  endtask
+
+  task automatic wait_stripe_output(input int s, input int pixels);
+    while (check_stripe < s || (check_stripe == s && check_pos < pixels)) @(posedge clk);
+  endtask
+
+  task automatic check_status(input logic [31:0] error_expected);
+    read_expect(ADDR_STATUS, 32'h0);
+    read_expect(ADDR_ERROR, error_expected);
+    read_expect(ADDR_STRIPES_DONE, 32'(stripes_done_expected));
+  endtask
+
+  task automatic finish_streams(input logic [31:0] error_expected);
+    while (!outputs_done || fr_stripe_index < stripe_count || hr_stripe_index < stripe_count) @(posedge clk);
+    repeat (DRAIN_CYCLES) @(posedge clk);
+    check_status(error_expected);
+    if (error_expected != 0) begin
+      write_ok(ADDR_ERROR, error_expected);
+      read_expect(ADDR_ERROR, 32'h0);
+    end
+  endtask
+
+  // RUNS
+  task automatic run_workload();
+    longint span;
+    longint millis;
+    load_scene(0, "h16_plane");
+    load_scene(1, "h16_ends");
+    load_scene(2, "h16_flat");
+    for (int s = 0; s < 3; s++) plan_stripe(s, s);
+    start_streams();
+    finish_streams(32'h0);
+
+    span = last_beat_cycle - first_beat_cycle;
+    millis = (span * 1000 + (beat_count - 1) / 2) / (beat_count - 1);
+    $display("FIGURE cycles_per_pixel %0d.%03d", millis / 1000, millis % 1000);
+    if (span > SLOT_CYCLES * (beat_count - 1))
+      fail($sformatf("%0d beats over %0d cycles is above %0d cycles per pixel", beat_count, span, SLOT_CYCLES));
+  endtask
+
+  task automatic run_stalls();
+    logic [31:0] data;
+    bit error;
+    bit abandoned;
+    logic [31:0] staged;
+
+    load_scene(0, "h16_flat");
+    load_scene(1, "h16_reset");
+    plan_stripe(0, 1);
+    plan_stripe(1, 2);
+    fr_gaps = 1'b1;
+    hr_gaps = 1'b1;
+    out_stalls = 1'b1;
+    start_streams();
+
+    // presetn alone while both streams run
+    while (!committed[1]) @(posedge clk);
+    wait_commit_taken();
+    apb_lock();
+    #1.1;
+    presetn = 1'b0;
+    repeat (3) @(posedge pclk);
+    #1.7;
+    presetn = 1'b1;
+    @(negedge pclk);
+    apb_access(1'b0, ADDR_CAPABILITY, 32'h0, data, error, abandoned);
+    if (error || abandoned || data !== CAPABILITY_VALUE) fail("access right after presetn rose did not end normally");
+    apb_unlock();
+    read_expect(ADDR_HEIGHT, 32'd16);
+    read_ok(ADDR_FILT_CONF, staged);
+
+    // presetn before the request rises: the write must not land
+    apb_lock();
+    fork
+      apb_access(1'b1, ADDR_FILT_CONF, 32'h3C, data, error, abandoned);
+      begin
+        #1.0;
+        presetn = 1'b0;
+      end
+    join
+    if (!abandoned) fail("access was not abandoned by presetn");
+    repeat (2) @(posedge pclk);
+    #0.9;
+    presetn = 1'b1;
+    @(negedge pclk);
+    apb_access(1'b0, ADDR_FILT_CONF, 32'h0, data, error, abandoned);
+    if (error || abandoned) fail("access right after presetn rose did not end normally");
+    if (data !== staged) fail($sformatf("write abandoned before its request landed: FILT_CONF reads 0x%0h", data));
+    apb_unlock();
+
+    // presetn with the request high for more than three clk cycles: the write must land
+    apb_lock();
+    fork
+      apb_access(1'b1, ADDR_FILT_CONF, 32'h3C, data, error, abandoned);
+      begin
+        #(1.5 * PCLK_PERIOD_NS + 6.0);
+        presetn = 1'b0;
+      end
+    join
+    repeat (2) @(posedge pclk);
+    #0.9;
+    presetn = 1'b1;
+    @(negedge pclk);
+    apb_access(1'b0, ADDR_FILT_CONF, 32'h0, data, error, abandoned);
+    if (error || abandoned) fail("access right after presetn rose did not end normally");
+    if (data !== 32'h3C) fail($sformatf("write with its request long high did not land: FILT_CONF reads 0x%0h", data));
+    apb_unlock();
+
+    finish_streams(32'h0);
+  endtask
+
+  task automatic run_heights();
+    logic [31:0] data;
+    load_scene(0, "h32_slant");
+    load_scene(1, "h16_plane");
+    load_scene(2, "h32_edges");
+    for (int s = 0; s < 3; s++) plan_stripe(s, s + 3);
+    reject_check_stripe = 2;
+    fr_release[0] = 1'b0;
+    start_streams();
+
+    // the next set is half written when the first stripe's fine pass starts
+    while (staged_writes[1] < 3) @(posedge clk);
+    fr_release[0] = 1'b1;
+    while (staged_writes[1] < 8) @(posedge clk);
+    read_expect(ADDR_HEIGHT, 32'd16);
+
+    finish_streams(32'h0);
+  endtask
+
+  task automatic run_flush();
+    logic [31:0] data;
+    int gap;
+    int span;
+    load_scene(0, "h16_ends");
+    load_scene(1, "h16_plane");
+    load_scene(2, "h16_reset");
+    for (int s = 0; s < 3; s++) plan_stripe(s, s + 2);
+    fr_release[1] = 1'b0;
+    hr_release[1] = 1'b0;
+    fr_release[2] = 1'b0;
+    start_streams();
+
+    // late stripe: the flush runs alone
+    wait_stripe_output(1, 0);
+    repeat (DRAIN_CYCLES) @(posedge clk);
+    read_ok(ADDR_STATUS, data);
+    if ((data & (STATUS_FINE_ACTIVE | STATUS_COARSE_ACTIVE)) != 0)
+      fail($sformatf("STATUS 0x%08h: a pass is still active after the flush", data));
+    fr_release[1] = 1'b1;
+    hr_release[1] = 1'b1;
+
+    // next stripe arrives in flush row 2 of the late one
+    wait_stripe_output(1, (scene_height[1] - 3) * WIDTH + 250);
+    fr_release[2] = 1'b1;
+
+    finish_streams(32'h0);
+
+    // joined at flush row 3: its first beat comes three rows and one slot after the last beat of the old stripe
+    span = (3 * WIDTH + 1) * SLOT_CYCLES;
+    gap = int'(stripe_first_cycle[2] - stripe_last_cycle[1]);
+    if (gap < span - 8 || gap >= span + WIDTH * SLOT_CYCLES - 8)
+      fail($sformatf("stripe 2 started %0d cycles after stripe 1 ended, expected %0d for a join at flush row 3", gap, span));
+  endtask
+
+  task automatic run_core_reset();
+    load_scene(0, "h16_plane");
+    load_scene(1, "h16_ends");
+    plan_stripe(0, 1);
+    plan_stripe(1, 2);
+    program_release[1] = 1'b0;
+    start_streams();
+
+    while (fr_beats_taken < 8 * WIDTH + 100) @(posedge clk);
+    if (check_pos == 0) fail("no output before the core reset");
+    resume_stripe = 1;
+    core_reset_pulse(10);
+    wait_core_ready();
+    read_expect(ADDR_STATUS, 32'h0);
+    read_expect(ADDR_ERROR, 32'h0);
+    read_expect(ADDR_CTRL, 32'h0);
+    read_expect(ADDR_HEIGHT, STAGED_RESET[0]);
+    read_expect(ADDR_STRIPES_DONE, 32'h0);
+    program_release[1] = 1'b1;
+
+    finish_streams(32'h0);
+  endtask
+
+  task automatic run_reset_pairing();
+    load_scene(0, "h16_flat");
+    load_scene(1, "h16_ends");
+    load_scene(2, "h16_plane");
+    for (int s = 0; s < 3; s++) plan_stripe(s, s);
+    stripe_output[1] = 1'b0;
+    stripe_hr_free[1] = 1'b1;
+    program_release[2] = 1'b0;
+    start_streams();
+
+    while (hr_stripe_index < 1 || hr_beats_taken < 300) @(posedge clk);
+    if (fr_stripe_index != 0) fail("the full-resolution stream reached stripe 1 before the reset");
+    resume_stripe = 2;
+    core_reset_pulse(12);
+    if (fr_stripe_index != 0) fail("the full-resolution stream reached stripe 1 during the reset");
+    wait_core_ready();
+    program_release[2] = 1'b1;
+
+    finish_streams(ERROR_FR_DROPPED);
+  endtask
+
+  task automatic run_missing_sos();
+    load_scene(0, "h16_reset");
+    load_scene(1, "h16_ends");
+    load_scene(2, "h16_flat");
+    for (int s = 0; s < 3; s++) plan_stripe(s, s + 1);
+    stripe_output[1] = 1'b0;
+    stripe_program[1] = 1'b0;
+    stripe_hr_free[1] = 1'b1;
+    stripe_hr_skip[1] = HALF_WIDTH;
+    stripe_fr_misplaced[2] = 3 * WIDTH + 77;
+    start_streams();
+    finish_streams(ERROR_FR_DROPPED | ERROR_SOS_MISPLACED);
+  endtask
+
+  task automatic run_hr_valid();
+    load_scene(0, "h32_texture");
+    plan_stripe(0, 3);
+    stripe_hr_free[0] = 1'b1;
+    start_streams();
+    finish_streams(32'h0);
+  endtask
+
+  // One write meets a core reset at each phase; the core must end it and keep nothing of it.
+  task automatic reset_during_write(input int width, input int phase);
+    logic [31:0] data;
+    bit error;
+    bit abandoned;
+    apb_lock();
+    fork
+      apb_access(1'b1, ADDR_P1, 32'h5A, data, error, abandoned);
+      begin
+        repeat (phase) @(posedge clk);
+        #(period_ns * 0.3);
+        rst_n = 1'b0;
+        repeat (width) @(posedge clk);
+        #(period_ns * 0.3);
+        rst_n = 1'b1;
+      end
+    join
+    apb_unlock();
+    if (abandoned) fail("write abandoned without presetn");
+    if (phase * period_ns < PCLK_PERIOD_NS / 2.0 && !error)
+      fail($sformatf("write met by a %0d-cycle core reset before its request ended without apb_pslverr", width));
+    while (rst_n !== 1'b1) @(posedge clk);
+    wait_core_ready();
+    read_expect(ADDR_P1, STAGED_RESET[1]);
+    read_expect(ADDR_CTRL, 32'h0);
+  endtask
+
+  // An access in the first pclk cycle after rst_n rises meets the core still in reset.
+  task automatic access_after_reset(input int width);
+    logic [31:0] data;
+    bit error;
+    bit abandoned;
+    apb_lock();
+    core_reset_pulse(width);
+    @(negedge pclk);
+    apb_access(1'b1, ADDR_HEIGHT, 32'd32, data, error, abandoned);
+    if (!error) fail($sformatf("write right after a %0d-cycle core reset ended without apb_pslverr", width));
+    repeat (26) @(posedge clk);
+    repeat (3) @(posedge pclk);
+    @(negedge pclk);
+    apb_access(1'b0, ADDR_CAPABILITY, 32'h0, data, error, abandoned);
+    if (error || data !== CAPABILITY_VALUE)
+      fail($sformatf("read 26 clk and 3 pclk cycles after a %0d-cycle core reset did not end normally", width));
+    apb_unlock();
+    read_expect(ADDR_HEIGHT, STAGED_RESET[0]);
+  endtask
+
+  task automatic run_reset_pulses();
+    int widths [3] = '{1, 5, 30};
+    int phases [7] = '{2, 6, 12, 15, 19, 26, 36};
+    bit error;
+
+    foreach (widths[w]) begin
+      foreach (phases[p]) reset_during_write(widths[w], phases[p]);
+      access_after_reset(widths[w]);
+    end
+
+    // accesses while the core is held in reset
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    repeat (40) @(posedge clk);
+    apb_write(ADDR_HEIGHT, 32'd32, error);
+    if (!error) fail("write during a core reset ended without apb_pslverr");
+    apb_write(ADDR_FOCUS, 32'h11, error);
+    if (!error) fail("FOCUS write during a core reset ended without apb_pslverr");
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    wait_core_ready();
+    read_expect(ADDR_HEIGHT, STAGED_RESET[0]);
+    read_expect(ADDR_FOCUS, 32'h0);
+    check_status(32'h0);
+  endtask
+
+  task automatic run_registers();
+    logic [11:0] unlisted [6] = '{12'h034, 12'h040, 12'h0FC, 12'h200, 12'h7FC, 12'hFFC};
+    logic [11:0] misaligned [4] = '{12'h001, 12'h012, 12'h103, 12'h02E};
+
+    // reset values
+    read_expect(ADDR_CAPABILITY, CAPABILITY_VALUE);
+    read_expect(ADDR_CTRL, 32'h0);
+    read_expect(ADDR_STATUS, 32'h0);
+    read_expect(ADDR_ERROR, 32'h0);
+    for (int i = 0; i < 8; i++) read_expect(ADDR_HEIGHT + 12'(4 * i), STAGED_RESET[i]);
+    read_expect(ADDR_STRIPES_DONE, 32'h0);
+    for (int i = 0; i < 64; i++) read_expect(ADDR_FOCUS + 12'(4 * i), 32'h0);
+
+    // staged registers
+    for (int i = 1; i < 8; i++) begin
+      logic [11:0] address = ADDR_HEIGHT + 12'(4 * i);
+      write_ok(address, 32'hFFFF_FFFF);
+      read_expect(address, STAGED_MASK[i]);
+      write_ok(address, 32'hA5A5_5A5A);
+      read_expect(address, 32'hA5A5_5A5A & STAGED_MASK[i]);
+      write_ok(address, STAGED_RESET[i]);
+      read_expect(address, STAGED_RESET[i]);
+    end
+    for (int i = 0; i < 64; i++) write_ok(ADDR_FOCUS + 12'(4 * i), 32'hFFFF_FF00 | 32'((i * 37 + 11) % 256));
+    for (int i = 0; i < 64; i++) read_expect(ADDR_FOCUS + 12'(4 * i), 32'((i * 37 + 11) % 256));
+
+    // HEIGHT range
+    write_ok(ADDR_HEIGHT, 32'hFFFF_E010);
+    read_expect(ADDR_HEIGHT, 32'd16);
+    write_ok(ADDR_HEIGHT, 32'd4096);
+    read_expect(ADDR_HEIGHT, 32'd4096);
+    write_error(ADDR_HEIGHT, 32'd4098);
+    write_error(ADDR_HEIGHT, 32'd14);
+    write_error(ADDR_HEIGHT, 32'd0);
+    write_error(ADDR_HEIGHT, 32'd33);
+    write_error(ADDR_HEIGHT, 32'd4095);
+    read_expect(ADDR_HEIGHT, 32'd4096);
+    write_ok(ADDR_HEIGHT, 32'd64);
+    read_expect(ADDR_HEIGHT, 32'd64);
+
+    // CTRL and ERROR
+    write_ok(ADDR_CTRL, CTRL_ENABLE);
+    read_expect(ADDR_CTRL, CTRL_ENABLE);
+    write_ok(ADDR_CTRL, 32'hFFFF_FFFC);
+    read_expect(ADDR_CTRL, 32'h0);
+    write_ok(ADDR_ERROR, 32'hFFFF_FFFF);
+    read_expect(ADDR_ERROR, 32'h0);
+
+    // read-only registers
+    write_error(ADDR_CAPABILITY, 32'h0);
+    write_error(ADDR_STATUS, 32'hF);
+    write_error(ADDR_STRIPES_DONE, 32'h1234);
+    read_expect(ADDR_CAPABILITY, CAPABILITY_VALUE);
+    read_expect(ADDR_STATUS, 32'h0);
+    read_expect(ADDR_STRIPES_DONE, 32'h0);
+
+    // unlisted and misaligned addresses
+    foreach (unlisted[i]) begin
+      read_error(unlisted[i]);
+      write_error(unlisted[i], 32'hFFFF_FFFF);
+    end
+    foreach (misaligned[i]) begin
+      read_error(misaligned[i]);
+      write_error(misaligned[i], 32'd32);
+    end
+    read_expect(ADDR_HEIGHT, 32'd64);
+    read_expect(ADDR_FOCUS, 32'd11);
+
+    // a commit stays pending with no stream, and a second one changes nothing
+    write_ok(ADDR_CTRL, CTRL_ENABLE | CTRL_COMMIT);
+    read_expect(ADDR_CTRL, CTRL_ENABLE | CTRL_COMMIT);
+    read_expect(ADDR_STATUS, STATUS_COMMIT_PENDING);
+    write_ok(ADDR_CTRL, CTRL_ENABLE | CTRL_COMMIT);
+    read_expect(ADDR_CTRL, CTRL_ENABLE | CTRL_COMMIT);
+    read_expect(ADDR_STATUS, STATUS_COMMIT_PENDING);
+  endtask
+
+  // MAIN
+  initial begin
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    fr_valid = 1'b0;
+    fr_left = 10'h0;
+    fr_right = 10'h0;
+    fr_sos = 1'b0;
+    fr_stripe = 2'd0;
+    hr_valid = 1'b0;
+    hr_left = 10'h0;
+    hr_right = 10'h0;
+    hr_sos = 1'b0;
+    hr_stripe = 2'd0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = 12'h0;
+    apb_pwdata = 32'h0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = 16'h0;
+
+    stripe_count = 0;
+    reject_check_stripe = -1;
+    fr_gaps = 1'b0;
+    hr_gaps = 1'b0;
+    out_stalls = 1'b0;
+    fr_stripe_index = 0;
+    fr_beats_taken = 0;
+    hr_stripe_index = 0;
+    hr_beats_taken = 0;
+    streams_started = 1'b0;
+    cycle = 0;
+    check_stripe = 0;
+    check_pos = 0;
+    resume_stripe = -1;
+    outputs_done = 1'b1;
+    idle_cycles = 0;
+    beat_count = 0;
+    first_beat_cycle = 0;
+    last_beat_cycle = 0;
+    out_ready = 1'b1;
+    ready_hold = 0;
+    ready_level = 1'b1;
+    hold_pending = 1'b0;
+    held_data = 32'h0;
+    reset_settled = 1'b0;
+    stripes_done_expected = 0;
+    apb_locked = 1'b0;
+    for (int s = 0; s < MAX_STRIPES; s++) begin
+      stripe_first_cycle[s] = 0;
+      stripe_last_cycle[s] = 0;
+    end
+
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    fr_random = xorshift(seed ^ 32'h1F2E_3D4C);
+    hr_random = xorshift(seed ^ 32'h5B6A_7988);
+    out_random = xorshift(seed ^ 32'h0C1D_2E3F);
+    $display("dpd_tb: test %s seed %0d period %0.4f ns", test_name, seed, period_ns);
+
+    power_on_reset();
+
+    case (test_name)
+      "workload": run_workload();
+      "stalls": run_stalls();
+      "heights": run_heights();
+      "flush": run_flush();
+      "core_reset": run_core_reset();
+      "reset_pairing": run_reset_pairing();
+      "missing_sos": run_missing_sos();
+      "hr_valid": run_hr_valid();
+      "reset_pulses": run_reset_pulses();
+      "registers": run_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("dpd_tb: %0d beats checked in %0d cycles", beat_count, cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
