@@ -1,0 +1,65 @@
+kind = "block"
+kit = "asap7"
+cells = 160000                  # twice the planned 80,000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+[power]
+corner = "SS"
+macro_mw = { fakeram_256x128 = 1.5, fakeram_256x64 = 1.0, fakeram7_256x32 = 0.6 }
+
+# CLOCKS
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.6896
+uncertainty_ns = [0.008, 0.0207]
+
+[[timing.clock]]
+name = "pclk"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.15]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
+# PIXEL INPUTS
+[[timing.port]]
+name = "fr_*"
+modes = ["func"]
+input_ns = [0.0, 0.28]
+output_ns = [0.0, 0.28]
+
+[[timing.port]]
+name = "hr_*"
+modes = ["func"]
+input_ns = [0.0, 0.28]
+output_ns = [0.0, 0.28]
+
+# OUTPUT STREAM
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+input_ns = [0.0, 0.31]
+output_ns = [0.0, 0.31]
+
+# APB
+[[timing.port]]
+name = "apb_*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# THROUGHPUT
+[[goal]]
+figure = "bench_cycles_per_pixel"
+max = 4.0
