@@ -209,7 +209,10 @@ Stripe pairing
 ``dpd_intake`` pairs the two streams by stripe number.
 After a reset, each stream drops its beats (``ready`` high) until a beat with ``sos``.
 The coarse pass takes a half-resolution stripe and queues it with its number.
-An ``fr_sos`` is held until the queue has an entry, then:
+An ``fr_sos`` that finds the queue empty is held, unless the half-resolution stream is dropping the body of a stripe whose start it never saw.
+With the reader's lead a stripe's ``hr_sos`` comes before its ``fr_sos``, so in that case the full-resolution stripe has lost its partner: it is dropped to its next ``sos`` and ``ERROR.FR_DROPPED`` is set.
+Holding it instead would stop both streams for good, since the reader sends the rest of the half-resolution stripe only as the full-resolution one moves.
+Once the queue has an entry:
 
 * equal numbers: the stripes pair and the fine pass starts;
 * the queue's number is one ahead of the beat's: the half-resolution start of this stripe was lost, so the full-resolution stripe is dropped to its next ``sos``, and ``ERROR.FR_DROPPED`` is set;

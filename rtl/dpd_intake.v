@@ -162,6 +162,7 @@ module dpd_intake (
     .idle          (fine_idle),
     .pending       (fine_pending),
     .pending_base  (fine_pending_base),
+    .discarding    (),
     .cur_valid     (fc_valid),
     .cur_row       (fc_row),
     .cur_left      (fc_left),
@@ -205,6 +206,7 @@ module dpd_intake (
   wire [2:0]  hp_mod6;
   wire        hp_parity;
   reg  [13:0] coarse_next_base;
+  wire        coarse_discarding;
 
   dpd_intake_pass #(
     .XW    (8),
@@ -240,6 +242,7 @@ module dpd_intake (
     .idle          (),
     .pending       (),
     .pending_base  (),
+    .discarding    (coarse_discarding),
     .cur_valid     (hc_valid),
     .cur_row       (hc_row),
     .cur_left      (hc_left),
@@ -266,7 +269,11 @@ module dpd_intake (
   wire pair_ahead = (q_stripe == fine_start_stripe + 2'd1);
 
   assign pair_go = pair_look & pair_same;
-  assign fine_discard = pair_look & pair_ahead;
+  // With the reader's lead a stripe's hr_sos comes before its fr_sos, so an fr_sos that finds
+  // the queue empty while the half-resolution stream drops a stripe body has lost its partner.
+  wire pair_lost = fine_start_held & (q_count == 2'd0) & coarse_discarding & !coarse_start_held;
+
+  assign fine_discard = (pair_look & pair_ahead) | pair_lost;
   assign drop_go = pair_look & !pair_same & !pair_ahead;
   assign pair_ctx = fine_ctx_next;
 

@@ -39,6 +39,7 @@ module dpd_intake_pass #(
   output wire          idle,
   output wire          pending,
   output wire [13:0]   pending_base,
+  output reg           discarding,
 
   // CURRENT STRIPE
   output reg           cur_valid,
@@ -118,6 +119,20 @@ module dpd_intake_pass #(
   wire expect_pixel_next = start_go | join_go | (cur_input & !(advance & row_end & cur_last_input));
 
   assign sos_misplaced = take_pixel & in_sos;
+
+  // DISCARDED BODY
+  // Set once a beat of a stripe whose start was lost is dropped, cleared by the next start.
+  wire drop_beat = accept & !cur_input & !in_sos;
+
+  always @(posedge clk) begin
+    if (core_rst) begin
+      discarding <= 1'b0;
+    end else if (take_start) begin
+      discarding <= 1'b0;
+    end else if (drop_beat) begin
+      discarding <= 1'b1;
+    end
+  end
   assign start_held = ibuf_valid & ibuf_start & !pend_valid;
   assign start_stripe = ibuf_stripe;
 
