@@ -741,10 +741,37 @@ module dpd_engine #(
   );
 
   // HANDSHAKE OUTPUTS
-  // Gated by the synchronised reset, which falls with rst_n, so no beat moves at the edge where a reset begins.
-  assign fr_ready = fr_ready_q & rst_sync_n;
-  assign hr_ready = hr_ready_q & rst_sync_n;
-  assign out_valid = out_valid_q & rst_sync_n;
+  // Each handshake output is gated by a reset synchroniser of its own, which falls with rst_n, so no
+  // beat moves at the edge where a reset begins. One synchroniser per port lets each sit beside its
+  // pins: the west and east ports are 300 um apart.
+  wire fr_port_rst_n;
+  wire hr_port_rst_n;
+  wire out_port_rst_n;
+
+  dpd_reset_sync u_fr_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (fr_port_rst_n)
+  );
+
+  dpd_reset_sync u_hr_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (hr_port_rst_n)
+  );
+
+  dpd_reset_sync u_out_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (out_port_rst_n)
+  );
+
+  assign fr_ready = fr_ready_q & fr_port_rst_n;
+  assign hr_ready = hr_ready_q & hr_port_rst_n;
+  assign out_valid = out_valid_q & out_port_rst_n;
 
   // SCAN
   // Chains are stitched in the layout flow.
