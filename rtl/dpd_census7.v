@@ -48,9 +48,10 @@ module dpd_census7 (
   output reg  [39:0]  c7_side
 );
 
-  // Everything below moves on lines_go, three cycles after fs_go. The slot
+  // The window moves on lines_go, three cycles after fs_go. The slot
   // descriptor is still held then, because fs_go strobes are at least four
-  // cycles apart, so it is used directly without a capture stage.
+  // cycles apart, and it is captured with the window. The census is taken
+  // from the window registers one cycle later.
 
   // CLAMP CONTROLS
   // The clamp distances and the border flags are sampled on every cycle, so by
@@ -112,13 +113,16 @@ module dpd_census7 (
   endgenerate
 
   // WINDOW
-  // Column k of the next window holds image column x+k-3 of the output pixel.
-  // Only its newest six columns are kept for the slot after.
+  // Column k of the window holds image column x+k-3 of the output pixel.
+  // The centre is copied four times, one copy for every twelve comparisons.
   wire        window_clk;
-  reg  [419:0] window_left;
-  reg  [419:0] window_right;
+  reg  [489:0] window_left;
+  reg  [489:0] window_right;
+  reg  [9:0]  centre_left_copy [0:3];
+  reg  [9:0]  centre_right_copy [0:3];
   wire [489:0] next_left;
   wire [489:0] next_right;
+  integer     q;
 
   dpd_clock_gate u_window_gate (
     .clk         (clk),
@@ -127,24 +131,52 @@ module dpd_census7 (
     .gated_clk   (window_clk)
   );
 
-  assign next_left = {column_left, window_left};
-  assign next_right = {column_right, window_right};
+  assign next_left = {column_left, window_left[489:70]};
+  assign next_right = {column_right, window_right[489:70]};
 
   // The gated registers load on every edge that their gate lets through, so
   // they need no enable of their own.
   always @(posedge window_clk) begin
-    window_left <= next_left[489:70];
-    window_right <= next_right[489:70];
+    window_left <= next_left;
+    window_right <= next_right;
+    for (q = 0; q < 4; q = q + 1) begin
+      centre_left_copy[q] <= next_left[3*70+30 +: 10];
+      centre_right_copy[q] <= next_right[3*70+30 +: 10];
+    end
+  end
+
+  // SLOT CAPTURE
+  reg        slot_valid;
+  reg [8:0]  slot_x;
+  reg [11:0] slot_y;
+  reg        slot_ctx;
+  reg [2:0]  slot_field;
+  reg [2:0]  slot_field_up;
+  reg        slot_parity;
+  reg [39:0] slot_side;
+
+  always @(posedge window_clk) begin
+    if (core_rst) begin
+      slot_valid <= 1'b0;
+      slot_side <= 40'd0;
+    end else begin
+      slot_valid <= fs_cen_valid;
+      slot_side <= {fs_fcap_valid, fs_fcap_y, fs_fcap_top, fs_fcap_bottom, fs_flt_valid, fs_flt_x, fs_flt_y, fs_flt_ctx};
+    end
+  end
+
+  always @(posedge window_clk) begin
+    slot_x <= fs_cen_x;
+    slot_y <= fs_cen_y;
+    slot_ctx <= fs_cen_ctx;
+    slot_field <= fs_cen_field;
+    slot_field_up <= fs_cen_field_up;
+    slot_parity <= fs_cen_parity;
   end
 
   // COMPARISONS
-  wire [9:0]  centre_left;
-  wire [9:0]  centre_right;
   wire [48:0] less_left;                  // bit 7r+k: window row r, column k below the centre
   wire [48:0] less_right;
-
-  assign centre_left = next_left[3*70+30 +: 10];
-  assign centre_right = next_right[3*70+30 +: 10];
 
   genvar column;
   generate
@@ -154,8 +186,8 @@ module dpd_census7 (
           assign less_left[7*row+column] = 1'b0;
           assign less_right[7*row+column] = 1'b0;
         end else begin : g_compare
-          assign less_left[7*row+column] = next_left[70*column+10*row +: 10] < centre_left;
-          assign less_right[7*row+column] = next_right[70*column+10*row +: 10] < centre_right;
+          assign less_left[7*row+column] = window_left[70*column+10*row +: 10] < centre_left_copy[(7*row+column)/13];
+          assign less_right[7*row+column] = window_right[70*column+10*row +: 10] < centre_right_copy[(7*row+column)/13];
         end
       end
     end
@@ -195,42 +227,54 @@ module dpd_census7 (
   wire [19:0] left_rows;                  // rows 2 and 3 of column x-1
   wire [9:0]  up_right;
 
-  assign left_rows = first_column ? next_left[3*70+20 +: 20] : next_left[2*70+20 +: 20];
-  assign up_right = last_column ? next_left[3*70+20 +: 10] : next_left[4*70+20 +: 10];
+  assign left_rows = first_column ? window_left[3*70+20 +: 20] : window_left[2*70+20 +: 20];
+  assign up_right = last_column ? window_left[3*70+20 +: 10] : window_left[4*70+20 +: 10];
 
   // OUTPUT REGISTERS
-  always @(posedge window_clk) begin
+  reg  census_go;
+  wire output_clk;
+
+  always @(posedge clk) begin
+    if (core_rst) begin
+      census_go <= 1'b0;
+      c7_go <= 1'b0;
+    end else begin
+      census_go <= lines_go;
+      c7_go <= census_go;
+    end
+  end
+
+  dpd_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (census_go | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always @(posedge output_clk) begin
     if (core_rst) begin
       c7_valid <= 1'b0;
       c7_side <= 40'd0;
     end else begin
-      c7_valid <= fs_cen_valid;
-      c7_side <= {fs_fcap_valid, fs_fcap_y, fs_fcap_top, fs_fcap_bottom, fs_flt_valid, fs_flt_x, fs_flt_y, fs_flt_ctx};
+      c7_valid <= slot_valid;
+      c7_side <= slot_side;
     end
   end
 
-  always @(posedge window_clk) begin
-    c7_x <= fs_cen_x;
-    c7_y <= fs_cen_y;
-    c7_ctx <= fs_cen_ctx;
-    c7_field <= fs_cen_field;
-    c7_field_up <= fs_cen_field_up;
-    c7_parity <= fs_cen_parity;
+  always @(posedge output_clk) begin
+    c7_x <= slot_x;
+    c7_y <= slot_y;
+    c7_ctx <= slot_ctx;
+    c7_field <= slot_field;
+    c7_field_up <= slot_field_up;
+    c7_parity <= slot_parity;
     c7_census_left <= census_left;
     c7_census_right <= census_right;
-    c7_luma_c <= centre_left;
+    c7_luma_c <= window_left[3*70+30 +: 10];
     c7_luma_l <= left_rows[19:10];
     c7_luma_ul <= left_rows[9:0];
-    c7_luma_u <= next_left[3*70+20 +: 10];
+    c7_luma_u <= window_left[3*70+20 +: 10];
     c7_luma_ur <= up_right;
-  end
-
-  always @(posedge clk) begin
-    if (core_rst) begin
-      c7_go <= 1'b0;
-    end else begin
-      c7_go <= lines_go;
-    end
   end
 
 endmodule

@@ -23,15 +23,15 @@ module dpd_coarse_box (
   // stage[i] is high i cycles after cc_go. Slots are at least four cycles
   // apart, so every group of four stages holds one slot at a time, and the
   // datapath takes eight disparities a cycle from stage 3 on.
-  reg [11:1] stage;
+  reg [13:1] stage;
 
   always @(posedge clk) begin
     if (core_rst) begin
-      stage <= 11'd0;
+      stage <= 13'd0;
       cb_go <= 1'b0;
     end else begin
-      stage <= {stage[10:1], cc_go};
-      cb_go <= stage[11];
+      stage <= {stage[12:1], cc_go};
+      cb_go <= stage[13];
     end
   end
 
@@ -170,12 +170,15 @@ module dpd_coarse_box (
   // ROW CAPTURE AND TERM SELECTS
   // Term k of the vertical sum is window row k - 2. Each term picks one of
   // the four pairs by a one-hot select, and the last term may also pick the
-  // entering row.
+  // entering row. The selects are kept twice, one copy for each half of a
+  // chunk, to halve their load.
   wire         rows_clk;
+  wire         band_clk;
   reg  [159:0] band_row [0:3];
   reg  [3:0]   term_select [0:4];
+  reg  [3:0]   term_select_copy [0:4];
   reg  [3:0]   term_select_next [0:4];
-  reg          enter_select;
+  reg  [1:0]   enter_select;
   reg  [2:0]   term_age [0:4];
   integer      k;
 
@@ -184,6 +187,13 @@ module dpd_coarse_box (
     .enable      (stage[2] | core_rst),
     .test_enable (scan_en),
     .gated_clk   (rows_clk)
+  );
+
+  dpd_clock_gate u_band_gate (
+    .clk         (clk),
+    .enable      ((|stage[5:2]) | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (band_clk)
   );
 
   always @* begin
@@ -200,22 +210,36 @@ module dpd_coarse_box (
     end
   end
 
-  always @(posedge rows_clk) begin
-    for (p = 0; p < 4; p = p + 1) begin
-      band_row[p] <= {narrow_rdata[p], wide_rdata[p]};
+  // The rows shift down one chunk a cycle after the capture, so the pick
+  // reads a fixed 40 bits and needs no chunk mux behind the macros. The
+  // entering row is written in the cycle after its capture, before it first
+  // shifts.
+  always @(posedge band_clk) begin
+    if (stage[2]) begin
+      for (p = 0; p < 4; p = p + 1) begin
+        band_row[p] <= {narrow_rdata[p], wide_rdata[p]};
+      end
+      enter_cost <= cc_cost;
+    end else begin
+      for (p = 0; p < 4; p = p + 1) begin
+        band_row[p] <= {40'd0, band_row[p][159:40]};
+      end
+      enter_cost <= {40'd0, enter_cost[159:40]};
     end
-    enter_cost <= cc_cost;
+  end
+
+  always @(posedge rows_clk) begin
     for (k = 0; k < 5; k = k + 1) begin
       term_select[k] <= term_select_next[k];
+      term_select_copy[k] <= term_select_next[k];
     end
-    enter_select <= term_age[4] == 3'd0;
+    enter_select <= {2{term_age[4] == 3'd0}};
   end
 
   // TERM PICK
   // Chunk q holds disparities 8q to 8q+7, 40 bits of every row.
   wire         pick_clk;
   wire         pick_go = |stage[6:3];
-  wire [1:0]   pick_chunk = {stage[5] | stage[6], stage[4] | stage[6]};
   reg  [39:0]  term [0:4];
   reg  [39:0]  term_next [0:4];
 
@@ -230,10 +254,12 @@ module dpd_coarse_box (
     for (k = 0; k < 5; k = k + 1) begin
       term_next[k] = 40'd0;
       for (p = 0; p < 4; p = p + 1) begin
-        term_next[k] = term_next[k] | (band_row[p][40*pick_chunk +: 40] & {40{term_select[k][p]}});
+        term_next[k][19:0] = term_next[k][19:0] | (band_row[p][19:0] & {20{term_select[k][p]}});
+        term_next[k][39:20] = term_next[k][39:20] | (band_row[p][39:20] & {20{term_select_copy[k][p]}});
       end
     end
-    term_next[4] = term_next[4] | (enter_cost[40*pick_chunk +: 40] & {40{enter_select}});
+    term_next[4][19:0] = term_next[4][19:0] | (enter_cost[19:0] & {20{enter_select[0]}});
+    term_next[4][39:20] = term_next[4][39:20] | (enter_cost[39:20] & {20{enter_select[1]}});
   end
 
   always @(posedge pick_clk) begin
@@ -296,13 +322,16 @@ module dpd_coarse_box (
   end
 
   // BOX SUMS
+  // The five spans are added in two stages, three and two, and then joined.
   wire         box_clk;
-  wire         box_go = |stage[8:5];
+  wire         box_go = |stage[9:5];
   reg  [63:0]  column_tap [0:4];
   reg  [63:0]  span [0:4];
+  reg  [79:0]  near_box;
+  reg  [79:0]  near_box_next;
+  reg  [71:0]  far_box;
+  reg  [71:0]  far_box_next;
   reg  [79:0]  box_sum;
-  reg  [79:0]  box_sum_next;
-  reg  [9:0]   box_total;
 
   dpd_clock_gate u_box_gate (
     .clk         (clk),
@@ -323,91 +352,87 @@ module dpd_coarse_box (
     span[3] = span_high[0] ? column_tap[1] : column_tap[2];
     span[4] = span_high[1] ? column_tap[0] : (span_high[0] ? column_tap[1] : column_tap[2]);
     for (d = 0; d < 8; d = d + 1) begin
-      box_total = 10'd0;
-      for (k = 0; k < 5; k = k + 1) begin
-        box_total = box_total + {2'd0, span[k][8*d +: 8]};
-      end
-      box_sum_next[10*d +: 10] = box_total;
+      near_box_next[10*d +: 10] = {2'd0, span[0][8*d +: 8]} + {2'd0, span[1][8*d +: 8]} + {2'd0, span[2][8*d +: 8]};
+      far_box_next[9*d +: 9] = {1'd0, span[3][8*d +: 8]} + {1'd0, span[4][8*d +: 8]};
     end
   end
 
   always @(posedge box_clk) begin
-    box_sum <= box_sum_next;
+    near_box <= near_box_next;
+    far_box <= far_box_next;
+    for (d = 0; d < 8; d = d + 1) begin
+      box_sum[10*d +: 10] <= near_box[10*d +: 10] + {1'd0, far_box[9*d +: 9]};
+    end
   end
 
   // WINNER
   // Candidates are {cost, index} and come in rising index order. Every
-  // minimum keeps the lowest index among equal sums, so ties go to the
-  // smallest d. All compares of a minimum run side by side.
-  function [14:0] pick4;
+  // minimum keeps the lower index among equal sums, so ties go to the
+  // smallest d. The eight sums of a chunk are reduced by pairs over three
+  // stages.
+  function [14:0] pick2;
     input [14:0] first;
     input [14:0] second;
-    input [14:0] third;
-    input [14:0] fourth;
-    reg          second_less;
-    reg          third_less;
-    reg          fourth_less;
-    reg          third_below_second;
-    reg          fourth_below_second;
-    reg          fourth_below_third;
     begin
-      second_less = second[14:5] < first[14:5];
-      third_less = third[14:5] < first[14:5];
-      fourth_less = fourth[14:5] < first[14:5];
-      third_below_second = third[14:5] < second[14:5];
-      fourth_below_second = fourth[14:5] < second[14:5];
-      fourth_below_third = fourth[14:5] < third[14:5];
-      if (!second_less && !third_less && !fourth_less) begin
-        pick4 = first;
-      end else if (second_less && !third_below_second && !fourth_below_second) begin
-        pick4 = second;
-      end else if (third_less && third_below_second && !fourth_below_third) begin
-        pick4 = third;
-      end else begin
-        pick4 = fourth;
-      end
+      pick2 = (second[14:5] < first[14:5]) ? second : first;
     end
   endfunction
 
-  wire         pair_go = |stage[9:6];
-  wire [1:0]   pair_chunk = {stage[8] | stage[9], stage[7] | stage[9]};
+  wire         duel_go = |stage[10:7];
+  wire [1:0]   duel_chunk = {stage[9] | stage[10], stage[8] | stage[10]};
   reg  [14:0]  candidate [0:7];
-  reg  [14:0]  pair_best [0:1];
+  reg  [14:0]  duel_best [0:3];
   reg  [12:0]  late_slot;
+  reg  [12:0]  final_slot;
   integer      m;
 
   always @* begin
     for (m = 0; m < 8; m = m + 1) begin
-      candidate[m] = {box_sum[10*m +: 10], pair_chunk, m[2:0]};
+      candidate[m] = {box_sum[10*m +: 10], duel_chunk, m[2:0]};
     end
   end
 
   always @(posedge clk) begin
-    if (pair_go) begin
-      pair_best[0] <= pick4(candidate[0], candidate[1], candidate[2], candidate[3]);
-      pair_best[1] <= pick4(candidate[4], candidate[5], candidate[6], candidate[7]);
+    if (duel_go) begin
+      for (m = 0; m < 4; m = m + 1) begin
+        duel_best[m] <= pick2(candidate[2*m], candidate[2*m+1]);
+      end
     end
     if (stage[8]) begin
       late_slot <= box_slot;
     end
+    if (stage[12]) begin
+      final_slot <= late_slot;
+    end
+  end
+
+  // PAIR BEST
+  wire         pair_go = |stage[11:8];
+  reg  [14:0]  pair_best [0:1];
+
+  always @(posedge clk) begin
+    if (pair_go) begin
+      pair_best[0] <= pick2(duel_best[0], duel_best[1]);
+      pair_best[1] <= pick2(duel_best[2], duel_best[3]);
+    end
   end
 
   // CHUNK BEST
-  wire         chunk_go = |stage[10:7];
+  wire         chunk_go = |stage[12:9];
   reg  [14:0]  chunk_best;
 
   always @(posedge clk) begin
     if (chunk_go) begin
-      chunk_best <= (pair_best[1][14:5] < pair_best[0][14:5]) ? pair_best[1] : pair_best[0];
+      chunk_best <= pick2(pair_best[0], pair_best[1]);
     end
   end
 
   // RUNNING BEST
   // The running best holds the lower disparities, so it is kept on a tie.
   // The first chunk of a slot replaces it whatever it holds.
-  wire         run_go = |stage[11:8];
+  wire         run_go = |stage[13:10];
   reg  [14:0]  run_best;
-  wire [14:0]  run_next = (stage[8] || chunk_best[14:5] < run_best[14:5]) ? chunk_best : run_best;
+  wire [14:0]  run_next = (stage[10] || chunk_best[14:5] < run_best[14:5]) ? chunk_best : run_best;
 
   always @(posedge clk) begin
     if (run_go) begin
@@ -419,16 +444,16 @@ module dpd_coarse_box (
   always @(posedge clk) begin
     if (core_rst) begin
       cb_valid <= 1'b0;
-    end else if (stage[11]) begin
-      cb_valid <= late_slot[12];
+    end else if (stage[13]) begin
+      cb_valid <= final_slot[12];
     end
   end
 
   always @(posedge clk) begin
-    if (stage[11]) begin
-      cb_x <= late_slot[11:4];
-      cb_field <= late_slot[3:1];
-      cb_parity <= late_slot[0];
+    if (stage[13]) begin
+      cb_x <= final_slot[11:4];
+      cb_field <= final_slot[3:1];
+      cb_parity <= final_slot[0];
       cb_winner <= run_next[4:0];
     end
   end

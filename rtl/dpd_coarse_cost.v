@@ -28,7 +28,6 @@ module dpd_coarse_cost (
   // previous row are masked by x below.
   wire         capture_clk;
   reg  [767:0] history;
-  reg  [23:0]  code_left;
   reg  [7:0]   slot_x;
   reg  [10:0]  slot_y;
   reg  [28:0]  slot_side;
@@ -44,7 +43,6 @@ module dpd_coarse_cost (
 
   always @(posedge capture_clk) begin
     history <= {history[743:0], c5_census_right};
-    code_left <= c5_census_left;
     slot_x <= c5_x;
     slot_y <= c5_y;
     slot_side <= c5_side;
@@ -63,47 +61,54 @@ module dpd_coarse_cost (
   end
 
   // HAMMING DISTANCES
-  // Each 24-bit count is split into two 12-bit halves with a register
-  // between, because the whole count does not fit one cycle.
-  wire         half_clk;
-  reg  [255:0] half_count;                // low and high half counts of d in bits 8d+7:8d
-  reg  [255:0] half_count_next;
+  // Each 24-bit count is taken as four six-bit group counts with a register between, and the
+  // left code is copied for every eight disparities to keep its fan-out low.
+  wire         group_clk;
+  reg  [23:0]  code_copy [0:3];
+  reg  [383:0] group_count;               // group g of d in bits 12d+3g+2:12d+3g
+  reg  [383:0] group_count_next;
   reg  [23:0]  difference;
-  reg  [3:0]   ones_low;
-  reg  [3:0]   ones_high;
-  reg          half_go;
+  reg  [2:0]   ones;
+  reg          group_go;
   integer      d;
+  integer      g;
   integer      k;
 
-  dpd_clock_gate u_half_gate (
+  always @(posedge capture_clk) begin
+    for (k = 0; k < 4; k = k + 1) begin
+      code_copy[k] <= c5_census_left;
+    end
+  end
+
+  dpd_clock_gate u_group_gate (
     .clk         (clk),
     .enable      (cost_go | core_rst),
     .test_enable (scan_en),
-    .gated_clk   (half_clk)
+    .gated_clk   (group_clk)
   );
 
   always @* begin
     for (d = 0; d < 32; d = d + 1) begin
-      difference = code_left ^ history[24*d +: 24];
-      ones_low = 4'd0;
-      ones_high = 4'd0;
-      for (k = 0; k < 12; k = k + 1) begin
-        ones_low = ones_low + {3'd0, difference[k]};
-        ones_high = ones_high + {3'd0, difference[k+12]};
+      difference = code_copy[d / 8] ^ history[24*d +: 24];
+      for (g = 0; g < 4; g = g + 1) begin
+        ones = 3'd0;
+        for (k = 0; k < 6; k = k + 1) begin
+          ones = ones + {2'd0, difference[6*g+k]};
+        end
+        group_count_next[12*d+3*g +: 3] = ones;
       end
-      half_count_next[8*d +: 8] = {ones_high, ones_low};
     end
   end
 
-  always @(posedge half_clk) begin
-    half_count <= half_count_next;
+  always @(posedge group_clk) begin
+    group_count <= group_count_next;
   end
 
   always @(posedge clk) begin
     if (core_rst) begin
-      half_go <= 1'b0;
+      group_go <= 1'b0;
     end else begin
-      half_go <= cost_go;
+      group_go <= cost_go;
     end
   end
 
@@ -115,7 +120,8 @@ module dpd_coarse_cost (
 
   always @* begin
     for (d = 0; d < 32; d = d + 1) begin
-      cost[5*d +: 5] = ({1'b0, half_count[8*d +: 4]} + {1'b0, half_count[8*d+4 +: 4]}) | {5{d > slot_x}};
+      cost[5*d +: 5] = ({2'd0, group_count[12*d +: 3]} + {2'd0, group_count[12*d+3 +: 3]}
+                      + {2'd0, group_count[12*d+6 +: 3]} + {2'd0, group_count[12*d+9 +: 3]}) | {5{d > slot_x}};
     end
   end
 
@@ -124,7 +130,7 @@ module dpd_coarse_cost (
 
   dpd_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (half_go | core_rst),
+    .enable      (group_go | core_rst),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
@@ -134,8 +140,8 @@ module dpd_coarse_cost (
       cc_go <= 1'b0;
       cc_valid <= 1'b0;
     end else begin
-      cc_go <= half_go;
-      if (half_go) begin
+      cc_go <= group_go;
+      if (group_go) begin
         cc_valid <= slot_valid;
       end
     end

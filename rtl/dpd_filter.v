@@ -37,23 +37,34 @@ module dpd_filter (
 );
 
   // SIDE BAND
-  wire [1:0]  fcap_top    = se_side[26:25];
-  wire [1:0]  fcap_bottom = se_side[24:23];
+  // The clamp distances drive every column mux, so they are taken into local flops first, one
+  // copy for each mux row.
+  reg  [1:0]  fcap_top [0:1];
+  reg  [1:0]  fcap_bottom [0:1];
   wire        flt_valid   = se_side[22];
   wire [8:0]  flt_x       = se_side[21:13];
   wire [11:0] flt_y       = se_side[12:1];
   wire        flt_ctx     = se_side[0];
 
   // SLOT STAGES
-  reg [7:1] slot_stage;
+  reg [10:1] slot_stage;
+
+  always @(posedge clk) begin
+    if (slot_stage[1]) begin
+      fcap_top[0] <= se_side[26:25];
+      fcap_top[1] <= se_side[26:25];
+      fcap_bottom[0] <= se_side[24:23];
+      fcap_bottom[1] <= se_side[24:23];
+    end
+  end
 
   always @(posedge clk) begin
     if (core_rst) begin
-      slot_stage <= 7'd0;
+      slot_stage <= 10'd0;
       fl_go <= 1'b0;
     end else begin
-      slot_stage <= {slot_stage[6:1], se_go};
-      fl_go <= slot_stage[7];
+      slot_stage <= {slot_stage[9:1], se_go};
+      fl_go <= slot_stage[10];
     end
   end
 
@@ -152,18 +163,18 @@ module dpd_filter (
 
   always @(*) begin
     column[0] = raw_up2;
-    if (fcap_top == 2'd0) begin
+    if (fcap_top[0] == 2'd0) begin
       column[0] = raw_mid;
-    end else if (fcap_top == 2'd1) begin
+    end else if (fcap_top[0] == 2'd1) begin
       column[0] = raw_up1;
     end
-    column[1] = (fcap_top == 2'd0) ? raw_mid : raw_up1;
+    column[1] = (fcap_top[1] == 2'd0) ? raw_mid : raw_up1;
     column[2] = raw_mid;
-    column[3] = (fcap_bottom == 2'd0) ? raw_mid : raw_down1;
+    column[3] = (fcap_bottom[1] == 2'd0) ? raw_mid : raw_down1;
     column[4] = raw_down2;
-    if (fcap_bottom == 2'd0) begin
+    if (fcap_bottom[0] == 2'd0) begin
       column[4] = raw_mid;
-    end else if (fcap_bottom == 2'd1) begin
+    end else if (fcap_bottom[0] == 2'd1) begin
       column[4] = raw_down1;
     end
   end
@@ -249,22 +260,27 @@ module dpd_filter (
     luma_high <= {1'b0, next_centre_luma} + {1'b0, filt_edge};
   end
 
-  // STAGE A: NEIGHBOUR TEST AND COLUMN SUMS
+  // STAGE A1: NEIGHBOUR TEST
+  reg        taken [0:24];
+  integer    n;
+
+  always @(posedge clk) begin
+    for (n = 0; n < 25; n = n + 1) begin
+      taken[n] <= (win_luma[n] >= luma_low) && ({1'b0, win_luma[n]} <= luma_high) && (win_ctx ? win_conf1[n] : win_conf0[n]);
+    end
+  end
+
+  // STAGE A2: COLUMN SUMS
   // Copies of the centre column beyond the stripe edge are neighbours, so the centre column is
   // also summed without forcing its centre in.
   reg  [5:0] taken_disp [0:24];
-  reg        taken [0:24];
   reg  [8:0] column_sum [0:4];
   reg  [2:0] column_count [0:4];
   reg  [8:0] copy_sum;
   reg  [2:0] copy_count;
-  integer    n;
   integer    c;
 
   always @(*) begin
-    for (n = 0; n < 25; n = n + 1) begin
-      taken[n] = (win_luma[n] >= luma_low) && ({1'b0, win_luma[n]} <= luma_high) && (win_ctx ? win_conf1[n] : win_conf0[n]);
-    end
     for (n = 0; n < 25; n = n + 1) begin
       taken_disp[n] = taken[n] ? win_disp[n] : 6'd0;
     end
@@ -284,14 +300,13 @@ module dpd_filter (
     copy_count <= {2'd0, taken[10]} + {2'd0, taken[11]} + {2'd0, taken[12]} + {2'd0, taken[13]} + {2'd0, taken[14]};
   end
 
-  // STAGE B: COLUMN CLAMPS, TOTALS AND RECIPROCAL
+  // STAGE B1: COLUMN CLAMPS AND PART SUMS
   // Columns beyond the stripe edge repeat the edge column, so their sums are reused.
   reg  [8:0]  edge_sum [0:4];
   reg  [2:0]  edge_count [0:4];
-  reg  [10:0] total_sum;
-  reg  [16:0] recip;
-  wire [4:0]  total_count = {2'd0, edge_count[0]} + {2'd0, edge_count[1]} + {2'd0, edge_count[2]} + {2'd0, edge_count[3]} + {2'd0, edge_count[4]};
-  reg  [16:0] recip_table;
+  reg  [9:0]  near_sum;                   // columns 0 to 2
+  reg  [9:0]  far_sum;                    // columns 3 and 4
+  reg  [4:0]  total_count;
 
   always @(*) begin
     edge_sum[0] = column_sum[0];
@@ -320,7 +335,18 @@ module dpd_filter (
     end
   end
 
+  always @(posedge clk) begin
+    near_sum <= {1'd0, edge_sum[0]} + {1'd0, edge_sum[1]} + {1'd0, edge_sum[2]};
+    far_sum <= {1'd0, edge_sum[3]} + {1'd0, edge_sum[4]};
+    total_count <= {2'd0, edge_count[0]} + {2'd0, edge_count[1]} + {2'd0, edge_count[2]} + {2'd0, edge_count[3]} + {2'd0, edge_count[4]};
+  end
+
+  // STAGE B2: TOTAL AND RECIPROCAL
   // RECIP[n] = floor((131072 + n) / (2n))
+  reg  [10:0] total_sum;
+  reg  [16:0] recip;
+  reg  [16:0] recip_table;
+
   always @(*) begin
     case (total_count)
       5'd1:    recip_table = 17'd65536;
@@ -353,23 +379,69 @@ module dpd_filter (
   end
 
   always @(posedge clk) begin
-    total_sum <= {2'd0, edge_sum[0]} + {2'd0, edge_sum[1]} + {2'd0, edge_sum[2]} + {2'd0, edge_sum[3]} + {2'd0, edge_sum[4]};
+    total_sum <= {1'd0, near_sum} + {1'd0, far_sum};
     recip <= recip_table;
   end
 
-  // STAGE C: PARTIAL PRODUCTS
-  // The 11 x 17 product is split at bit 8 of the reciprocal to keep each half within a stage.
-  reg [19:0] product_high;
-  reg [18:0] product_low;
+  // STAGE C1: PARTIAL PRODUCTS
+  // The 11 x 17 product is taken in four-bit slices of the reciprocal and summed over two more
+  // stages, because even an 11 x 8 product does not close in one cycle after placement.
+  reg [14:0] slice_product [0:3];
+  reg [10:0] top_product;                 // recip[16] is set only for a count of 1
 
   always @(posedge clk) begin
-    product_high <= total_sum * recip[16:8];
-    product_low <= total_sum * recip[7:0];
+    slice_product[0] <= total_sum * recip[3:0];
+    slice_product[1] <= total_sum * recip[7:4];
+    slice_product[2] <= total_sum * recip[11:8];
+    slice_product[3] <= total_sum * recip[15:12];
+    top_product <= recip[16] ? total_sum : 11'd0;
   end
 
-  // STAGE D: ROUNDING AND OUTPUT
+  // STAGE C2: BYTE PRODUCTS
+  reg [18:0] low_product;
+  reg [18:0] high_product;
+  reg [10:0] top_delayed;
+
+  always @(posedge clk) begin
+    low_product <= {4'd0, slice_product[0]} + {slice_product[1], 4'd0};
+    high_product <= {4'd0, slice_product[2]} + {slice_product[3], 4'd0};
+    top_delayed <= top_product;
+  end
+
+  // STAGE C3: ROUNDING AND OUTPUT
   // The product stays below 2^22 because the sum is at most 63 times the count.
-  wire [21:0] product = {product_high[13:0], 8'd0} + {3'd0, product_low} + 22'd8192;
+  wire [21:0] product = {3'd0, low_product} + {high_product[13:0], 8'd0} + {top_delayed[5:0], 16'd0} + 22'd8192;
+
+  // The next slot can reload the window at stage 7, so the pixel's own fields are taken there,
+  // before the reload, and kept until the output.
+  reg        late_valid;
+  reg [8:0]  late_x;
+  reg [11:0] late_y;
+  reg        late_ctx;
+  reg [7:0]  late_conf;
+  reg        late_first;
+  reg        late_last_col;
+  reg        late_last;
+
+  always @(posedge clk) begin
+    if (core_rst) begin
+      late_valid <= 1'b0;
+    end else if (slot_stage[7]) begin
+      late_valid <= win_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (slot_stage[7]) begin
+      late_x <= win_x;
+      late_y <= win_y;
+      late_ctx <= win_ctx;
+      late_conf <= centre_conf[2];
+      late_first <= win_first;
+      late_last_col <= win_last_col;
+      late_last <= win_last;
+    end
+  end
 
   always @(posedge clk) begin
     if (core_rst) begin
@@ -377,21 +449,21 @@ module dpd_filter (
       fl_first <= 1'b0;
       fl_last_col <= 1'b0;
       fl_last <= 1'b0;
-    end else if (slot_stage[7]) begin
-      fl_valid <= win_valid;
-      fl_first <= win_first;
-      fl_last_col <= win_last_col;
-      fl_last <= win_last;
+    end else if (slot_stage[10]) begin
+      fl_valid <= late_valid;
+      fl_first <= late_first;
+      fl_last_col <= late_last_col;
+      fl_last <= late_last;
     end
   end
 
   always @(posedge clk) begin
-    if (slot_stage[7]) begin
-      fl_x <= win_x;
-      fl_y <= win_y;
-      fl_ctx <= win_ctx;
+    if (slot_stage[10]) begin
+      fl_x <= late_x;
+      fl_y <= late_y;
+      fl_ctx <= late_ctx;
       fl_disp <= product[21:14];
-      fl_conf <= centre_conf[2];
+      fl_conf <= late_conf;
     end
   end
 

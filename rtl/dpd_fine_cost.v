@@ -114,23 +114,25 @@ module dpd_fine_cost (
   endfunction
 
   // SLOT SEQUENCE
-  // phase[n] is high n cycles after c7_go. The costs are counted in phases 1
-  // to 5 and fc_go follows phase 5.
-  reg [5:1] phase;
+  // phase[n] is high n cycles after c7_go. The history takes the new column
+  // in phase 2, the four lane groups are read from it in phases 3 to 6, and
+  // fc_go follows phase 9.
+  reg [9:1] phase;
   reg [1:0] group;
 
   always @(posedge clk) begin
     if (core_rst) begin
-      phase <= 5'd0;
+      phase <= 9'd0;
       fc_go <= 1'b0;
     end else begin
-      phase <= {phase[4:1], c7_go};
-      fc_go <= phase[5];
+      phase <= {phase[8:1], c7_go};
+      fc_go <= phase[9];
     end
   end
 
+  // group names the lanes whose taps are selected in this cycle.
   always @(posedge clk) begin
-    if (c7_go) begin
+    if (phase[1]) begin
       group <= 2'd0;
     end else begin
       group <= group + 2'd1;
@@ -139,7 +141,8 @@ module dpd_fine_cost (
 
   // SLOT CAPTURE
   // The census outputs are held for at least four cycles, so they are taken
-  // one cycle after c7_go and then stay valid up to phase 5.
+  // one cycle after c7_go. The slot is kept again in phase 5, before the next
+  // slot's capture, for the output in phase 9.
   reg        slot_valid;
   reg [8:0]  slot_x;
   reg [11:0] slot_y;
@@ -203,16 +206,22 @@ module dpd_fine_cost (
   end
 
   // TAP BLOCKS
-  // Lane l takes history tap 16*block+l. The block is chosen in the c7_go cycle
-  // from the newer CD word and the field of the slot before, which is the same
-  // row. That word already holds column floor(x/2) for every x but 0, and at
-  // x = 0 every lane but lane 0 reads 63 anyway, so block 0 is forced there.
-  // Taking both from flops keeps the census outputs off this path.
-  wire [5:0]  early_base;
+  // Lane l takes history tap 16*block+l. The block is chosen from the newer
+  // CD word and the field of the slot before, which is the same row. That
+  // word already holds column floor(x/2) for every x but 0, and at x = 0
+  // every lane but lane 0 reads 63 anyway, so block 0 is forced there. The
+  // base is registered in the c7_go cycle and the blocks in phase 1.
+  reg  [5:0]  early_base;
+  reg         early_zero;
   wire [31:0] early_block;
   reg  [31:0] lane_block;
 
-  assign early_base = window_base(field_value(word_new, slot_field));
+  always @(posedge clk) begin
+    if (c7_go) begin
+      early_base <= window_base(field_value(word_new, slot_field));
+      early_zero <= (c7_x == 9'd0);
+    end
+  end
 
   genvar lane;
   generate
@@ -220,13 +229,13 @@ module dpd_fine_cost (
       localparam [3:0] LANE = lane;
       wire [5:0] disparity;
       assign disparity = lane_disparity(early_base, LANE);
-      assign early_block[2*lane +: 2] = (c7_x == 9'd0) ? 2'd0 : disparity[5:4];
+      assign early_block[2*lane +: 2] = early_zero ? 2'd0 : disparity[5:4];
     end
   endgenerate
 
-  // Lanes 4g to 4g+3 sit in the low byte in phase g+1.
+  // Lanes 4g to 4g+3 sit in the low byte when group is g.
   always @(posedge clk) begin
-    if (c7_go) begin
+    if (phase[1]) begin
       lane_block <= early_block;
     end else begin
       lane_block <= {8'd0, lane_block[31:8]};
@@ -241,7 +250,7 @@ module dpd_fine_cost (
 
   dpd_clock_gate u_history_gate (
     .clk         (clk),
-    .enable      (c7_go | core_rst),
+    .enable      (phase[2] | core_rst),
     .test_enable (scan_en),
     .gated_clk   (history_clk)
   );
@@ -253,84 +262,145 @@ module dpd_fine_cost (
   end
 
   always @(posedge clk) begin
-    if (c7_go) begin
+    if (phase[2]) begin
       census_left <= c7_census_left;
     end
   end
 
   // POPCOUNT UNITS
-  // Four units serve the sixteen lanes, lanes 4g to 4g+3 in phase g+1. The
-  // first stage counts eight-bit groups, the second adds them up.
+  // Four units serve the sixteen lanes, lanes 4g to 4g+3 in group g. Each
+  // unit registers a one-hot tap select, three copies for the three 16-bit
+  // thirds of the code, then the selected difference, the byte counts, the
+  // counts of the three 16-bit thirds and the total. Group g reaches the
+  // total in phase 6+g.
   wire [23:0] counts;                     // unit u in bits 6u+5:6u
 
   genvar unit;
+  genvar third;
   generate
     for (unit = 0; unit < 4; unit = unit + 1) begin : g_unit
-      localparam [1:0] UNIT = unit;
-      wire [1:0]  block;
-      wire [5:0]  tap;
-      wire [47:0] difference;
+      reg  [15:0] tap_select [0:2];
+      reg  [15:0] tap_select_next;
+      reg  [47:0] difference;
       reg  [23:0] partial;
-      integer part;
+      reg  [14:0] third_count;
+      integer     part;
+      integer     copy;
 
-      assign block = lane_block[2*unit +: 2];
-      assign tap = {block, group, UNIT};
-      assign difference = history[48*tap +: 48] ^ census_left;
+      always @(*) begin
+        tap_select_next = 16'd0;
+        tap_select_next[{lane_block[2*unit +: 2], group}] = 1'b1;
+      end
+
+      always @(posedge clk) begin
+        for (copy = 0; copy < 3; copy = copy + 1) begin
+          tap_select[copy] <= tap_select_next;
+        end
+      end
+
+      for (third = 0; third < 3; third = third + 1) begin : g_third
+        reg [15:0] picked;
+        integer    choice;
+
+        always @(*) begin
+          picked = 16'd0;
+          for (choice = 0; choice < 16; choice = choice + 1) begin
+            picked = picked | (history[48*(4*choice+unit)+16*third +: 16] & {16{tap_select[third][choice]}});
+          end
+        end
+
+        always @(posedge clk) begin
+          difference[16*third +: 16] <= picked ^ census_left[16*third +: 16];
+        end
+      end
 
       always @(posedge clk) begin
         for (part = 0; part < 6; part = part + 1) begin
           partial[4*part +: 4] <= ones8(difference[8*part +: 8]);
         end
+        for (part = 0; part < 3; part = part + 1) begin
+          third_count[5*part +: 5] <= {1'd0, partial[8*part +: 4]} + {1'd0, partial[8*part+4 +: 4]};
+        end
       end
 
-      assign counts[6*unit +: 6] = {2'd0, partial[3:0]} + {2'd0, partial[7:4]} + {2'd0, partial[11:8]}
-                                 + {2'd0, partial[15:12]} + {2'd0, partial[19:16]} + {2'd0, partial[23:20]};
+      assign counts[6*unit +: 6] = {1'd0, third_count[4:0]} + {1'd0, third_count[9:5]} + {1'd0, third_count[14:10]};
     end
   endgenerate
 
   reg [71:0] staged;
 
   always @(posedge clk) begin
-    if (phase[2]) begin
+    if (phase[6]) begin
       staged[23:0] <= counts;
     end
-    if (phase[3]) begin
+    if (phase[7]) begin
       staged[47:24] <= counts;
     end
-    if (phase[4]) begin
+    if (phase[8]) begin
       staged[71:48] <= counts;
     end
   end
 
   // WINDOW BASES
   // For even x the words hold columns x/2-1 and x/2, for odd x columns
-  // (x-1)/2 and (x+1)/2.
+  // (x-1)/2 and (x+1)/2. They hold this slot's columns from phase 4 to
+  // phase 7, so the bases and the parity check are taken in phase 5.
   wire [29:0] word_own;
   wire [5:0]  parity_own;
-  wire [5:0]  base_own;
-  wire [5:0]  base_left;
-  wire [5:0]  base_up;
-  wire [5:0]  base_up_left;
-  wire [5:0]  base_up_right;
+  wire        parity_error;
+  reg         held_valid;
+  reg  [8:0]  held_x;
+  reg  [11:0] held_y;
+  reg         held_ctx;
+  reg  [49:0] held_luma;
+  reg  [39:0] held_side;
+  reg  [5:0]  held_base;
+  reg  [5:0]  held_base_left;
+  reg  [5:0]  held_base_up;
+  reg  [5:0]  held_base_up_left;
+  reg  [5:0]  held_base_up_right;
+  reg         held_error;
 
   assign word_own = slot_x[0] ? word_old : word_new;
   assign parity_own = slot_x[0] ? parity_old : parity_new;
-  assign base_own = window_base(field_value(word_own, slot_field));
-  assign base_left = window_base(field_value(word_old, slot_field));
-  assign base_up = window_base(field_value(word_own, slot_field_up));
-  assign base_up_left = window_base(field_value(word_old, slot_field_up));
-  assign base_up_right = window_base(field_value(word_new, slot_field_up));
+  assign parity_error = slot_valid & ((field_parity(parity_own, slot_field) != slot_parity)
+                                    | ((slot_y != 12'd0) & (field_parity(parity_own, slot_field_up) != slot_parity)));
+
+  always @(posedge clk) begin
+    if (core_rst) begin
+      held_valid <= 1'b0;
+      held_side <= 40'd0;
+      held_error <= 1'b0;
+    end else if (phase[5]) begin
+      held_valid <= slot_valid;
+      held_side <= slot_side;
+      held_error <= parity_error;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (phase[5]) begin
+      held_x <= slot_x;
+      held_y <= slot_y;
+      held_ctx <= slot_ctx;
+      held_luma <= slot_luma;
+      held_base <= window_base(field_value(word_own, slot_field));
+      held_base_left <= window_base(field_value(word_old, slot_field));
+      held_base_up <= window_base(field_value(word_own, slot_field_up));
+      held_base_up_left <= window_base(field_value(word_old, slot_field_up));
+      held_base_up_right <= window_base(field_value(word_new, slot_field_up));
+    end
+  end
 
   // BORDER MASK
-  // The mask is sampled on every cycle. The words and the slot are steady from
-  // phase 4, so in phase 5 it holds this slot.
+  // The mask is sampled on every cycle and holds this slot from phase 7.
   reg [15:0] beyond_edge;
 
   integer mask_lane;
 
   always @(posedge clk) begin
     for (mask_lane = 0; mask_lane < 16; mask_lane = mask_lane + 1) begin
-      beyond_edge[mask_lane] <= slot_x < {3'd0, lane_disparity(base_own, mask_lane[3:0])};
+      beyond_edge[mask_lane] <= held_x < {3'd0, lane_disparity(held_base, mask_lane[3:0])};
     end
   end
 
@@ -346,16 +416,11 @@ module dpd_fine_cost (
   endgenerate
 
   // PARITY CHECK
-  wire parity_error;
-
-  assign parity_error = slot_valid & ((field_parity(parity_own, slot_field) != slot_parity)
-                                    | ((slot_y != 12'd0) & (field_parity(parity_own, slot_field_up) != slot_parity)));
-
   always @(posedge clk) begin
     if (core_rst) begin
       err_parity <= 1'b0;
     end else begin
-      err_parity <= phase[5] & parity_error;
+      err_parity <= phase[9] & held_error;
     end
   end
 
@@ -364,7 +429,7 @@ module dpd_fine_cost (
 
   dpd_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (phase[5] | core_rst),
+    .enable      (phase[9] | core_rst),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
@@ -374,26 +439,26 @@ module dpd_fine_cost (
       fc_valid <= 1'b0;
       fc_side <= 40'd0;
     end else begin
-      fc_valid <= slot_valid;
-      fc_side <= slot_side;
+      fc_valid <= held_valid;
+      fc_side <= held_side;
     end
   end
 
   always @(posedge output_clk) begin
-    fc_x <= slot_x;
-    fc_y <= slot_y;
-    fc_ctx <= slot_ctx;
+    fc_x <= held_x;
+    fc_y <= held_y;
+    fc_ctx <= held_ctx;
     fc_cost <= cost;
-    fc_base <= base_own;
-    fc_base_l <= base_left;
-    fc_base_ul <= base_up_left;
-    fc_base_u <= base_up;
-    fc_base_ur <= base_up_right;
-    fc_luma_c <= slot_luma[9:0];
-    fc_luma_l <= slot_luma[19:10];
-    fc_luma_ul <= slot_luma[29:20];
-    fc_luma_u <= slot_luma[39:30];
-    fc_luma_ur <= slot_luma[49:40];
+    fc_base <= held_base;
+    fc_base_l <= held_base_left;
+    fc_base_ul <= held_base_up_left;
+    fc_base_u <= held_base_up;
+    fc_base_ur <= held_base_up_right;
+    fc_luma_c <= held_luma[9:0];
+    fc_luma_l <= held_luma[19:10];
+    fc_luma_ul <= held_luma[29:20];
+    fc_luma_u <= held_luma[39:30];
+    fc_luma_ur <= held_luma[49:40];
   end
 
 endmodule

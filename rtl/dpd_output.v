@@ -79,14 +79,21 @@ module dpd_output (
   end
 
   // BLUR RADIUS
+  // The table entries come from the register block across the die, so they are captured here
+  // first and blended in the push cycle.
+  reg  [7:0]  table_low;
+  reg  [7:0]  table_high;
   wire [2:0]  low_weight = 3'd4 - {1'b0, fraction};
-  wire [10:0] weighted_low = {3'd0, tab_lo} * {8'd0, low_weight};
-  wire [10:0] weighted_high = {3'd0, tab_hi} * {9'd0, fraction};
+  wire [10:0] weighted_low = {3'd0, table_low} * {8'd0, low_weight};
+  wire [10:0] weighted_high = {3'd0, table_high} * {9'd0, fraction};
   wire [10:0] blend = weighted_low + weighted_high;
-  reg  [7:0]  blur;
+  wire [7:0]  blur = blend[9:2];
 
   always @(posedge clk) begin
-    blur <= blend[9:2];
+    if (slot_stage[2]) begin
+      table_low <= tab_lo;
+      table_high <= tab_hi;
+    end
   end
 
   wire        push = slot_stage[3] & fl_valid;

@@ -4,8 +4,8 @@ module dpd_fine_tb;
   localparam int WIDTH = 512;
   localparam int STRIPES = 3;
   localparam int MAX_ROWS = 24;
-  localparam int CENSUS_LATENCY = 4;
-  localparam int COST_LATENCY = 6;
+  localparam int CENSUS_LATENCY = 5;
+  localparam int COST_LATENCY = 10;
   localparam int PARITY_ROW = 5;
   localparam int PARITY_UP_ROW = 8;
 
