@@ -30,6 +30,7 @@ Algorithm
 ---------
 
 This section is the function that the reference model computes and the RTL must match bit for bit.
+The matching binarizes each window into a bit code and compares codes by counting the bits that differ with an adder tree, the Hamming-distance approach described in *Beyond Network Switching: FPGA-based Switch Architecture for Fast and Accurate Ensemble Learning* (section 2.4, Distance Metrics, and section 3.2, System Architecture for kNN Classifier with Hamming Distance as Metric).
 All coordinates are within one stripe.
 ``clamp(v, lo, hi)`` limits ``v`` to the range, and every window reads its pixels at clamped coordinates, so borders replicate the nearest stripe pixel.
 
