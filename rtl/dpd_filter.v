@@ -36,6 +36,23 @@ module dpd_filter (
   output reg         fl_last
 );
 
+  // HELPERS
+  // A ten-bit add split at bit 5 with both upper sums formed, so the carry crosses one mux.
+  function [10:0] split_add;
+    input [9:0] a;
+    input [9:0] b;
+    input       carry_in;
+    reg   [5:0] low;
+    reg   [5:0] high;
+    reg   [5:0] high_one;
+    begin
+      low = {1'b0, a[4:0]} + {1'b0, b[4:0]} + {5'd0, carry_in};
+      high = {1'b0, a[9:5]} + {1'b0, b[9:5]};
+      high_one = {1'b0, a[9:5]} + {1'b0, b[9:5]} + 6'd1;
+      split_add = {low[5] ? high_one : high, low[4:0]};
+    end
+  endfunction
+
   // SIDE BAND
   // The clamp distances drive every column mux, so they are taken into local flops first, one
   // copy for each mux row.
@@ -47,7 +64,7 @@ module dpd_filter (
   wire        flt_ctx     = se_side[0];
 
   // SLOT STAGES
-  reg [10:1] slot_stage;
+  reg [12:1] slot_stage;
 
   always @(posedge clk) begin
     if (slot_stage[1]) begin
@@ -60,11 +77,11 @@ module dpd_filter (
 
   always @(posedge clk) begin
     if (core_rst) begin
-      slot_stage <= 10'd0;
+      slot_stage <= 12'd0;
       fl_go <= 1'b0;
     end else begin
-      slot_stage <= {slot_stage[9:1], se_go};
-      fl_go <= slot_stage[10];
+      slot_stage <= {slot_stage[11:1], se_go};
+      fl_go <= slot_stage[12];
     end
   end
 
@@ -160,22 +177,51 @@ module dpd_filter (
   wire [23:0] raw_down1 = ring_word[23:0];
   wire [23:0] raw_down2 = entry;
   reg  [23:0] column [0:4];
+  reg  [4:0]  column_pass0;
+  reg  [4:0]  column_pass1;
+  wire [4:0]  raw_pass0;
+  wire [4:0]  raw_pass1;
+
+  // The confidence tests are made on the raw rows, ahead of the clamp muxes, so that the clamp
+  // selects do not lengthen the compare path.
+  assign raw_pass0 = {raw_down2[17:10] >= ctx0_filt_conf, raw_down1[17:10] >= ctx0_filt_conf, raw_mid[17:10] >= ctx0_filt_conf,
+                      raw_up1[17:10] >= ctx0_filt_conf, raw_up2[17:10] >= ctx0_filt_conf};
+  assign raw_pass1 = {raw_down2[17:10] >= ctx1_filt_conf, raw_down1[17:10] >= ctx1_filt_conf, raw_mid[17:10] >= ctx1_filt_conf,
+                      raw_up1[17:10] >= ctx1_filt_conf, raw_up2[17:10] >= ctx1_filt_conf};
 
   always @(*) begin
     column[0] = raw_up2;
+    column_pass0[0] = raw_pass0[0];
+    column_pass1[0] = raw_pass1[0];
     if (fcap_top[0] == 2'd0) begin
       column[0] = raw_mid;
+      column_pass0[0] = raw_pass0[2];
+      column_pass1[0] = raw_pass1[2];
     end else if (fcap_top[0] == 2'd1) begin
       column[0] = raw_up1;
+      column_pass0[0] = raw_pass0[1];
+      column_pass1[0] = raw_pass1[1];
     end
     column[1] = (fcap_top[1] == 2'd0) ? raw_mid : raw_up1;
+    column_pass0[1] = (fcap_top[1] == 2'd0) ? raw_pass0[2] : raw_pass0[1];
+    column_pass1[1] = (fcap_top[1] == 2'd0) ? raw_pass1[2] : raw_pass1[1];
     column[2] = raw_mid;
+    column_pass0[2] = raw_pass0[2];
+    column_pass1[2] = raw_pass1[2];
     column[3] = (fcap_bottom[1] == 2'd0) ? raw_mid : raw_down1;
+    column_pass0[3] = (fcap_bottom[1] == 2'd0) ? raw_pass0[2] : raw_pass0[3];
+    column_pass1[3] = (fcap_bottom[1] == 2'd0) ? raw_pass1[2] : raw_pass1[3];
     column[4] = raw_down2;
+    column_pass0[4] = raw_pass0[4];
+    column_pass1[4] = raw_pass1[4];
     if (fcap_bottom[0] == 2'd0) begin
       column[4] = raw_mid;
+      column_pass0[4] = raw_pass0[2];
+      column_pass1[4] = raw_pass1[2];
     end else if (fcap_bottom[0] == 2'd1) begin
       column[4] = raw_down1;
+      column_pass0[4] = raw_pass0[3];
+      column_pass1[4] = raw_pass1[3];
     end
   end
 
@@ -199,12 +245,16 @@ module dpd_filter (
   reg         clamp_left2;      // filter column 0
   reg         clamp_left1;      // filter column 1
   reg         clamp_right1;     // filter column 510
-  reg  [9:0]  luma_low;
-  reg  [10:0] luma_high;
+  reg  [9:0]  luma_low [0:4];         // one copy per window column
+  reg         luma_open [0:4];          // low bound below zero
+  reg  [10:0] luma_high [0:4];
   reg  [9:0]  filt_edge;
   wire [9:0]  next_centre_luma = win_luma[7];
+  wire [10:0] luma_difference = split_add(next_centre_luma, ~filt_edge, 1'b1);
+  wire [10:0] luma_sum = split_add(next_centre_luma, filt_edge, 1'b0);
   wire [12:0] flt_rows = {1'b0, flt_y} + 13'd1;
   wire        bottom_row = flt_ctx ? (flt_rows == ctx1_h) : (flt_rows == ctx0_h);
+  reg         flt_bottom;
   integer     j;
   integer     r;
 
@@ -227,8 +277,8 @@ module dpd_filter (
     for (r = 0; r < 5; r = r + 1) begin
       win_disp[r] <= column[r][23:18];
       win_luma[r] <= column[r][9:0];
-      win_conf0[r] <= (column[r][17:10] >= ctx0_filt_conf);
-      win_conf1[r] <= (column[r][17:10] >= ctx1_filt_conf);
+      win_conf0[r] <= column_pass0[r];
+      win_conf1[r] <= column_pass1[r];
     end
     centre_conf[2] <= centre_conf[1];
     centre_conf[1] <= centre_conf[0];
@@ -238,6 +288,9 @@ module dpd_filter (
   always @(posedge clk) begin
     if (se_go) begin
       filt_edge <= flt_ctx ? ctx1_filt_edge : ctx0_filt_edge;
+    end
+    if (slot_stage[1]) begin
+      flt_bottom <= bottom_row;
     end
   end
 
@@ -252,168 +305,275 @@ module dpd_filter (
     win_ctx <= flt_ctx;
     win_first <= (flt_x == 9'd0) && (flt_y == 12'd0);
     win_last_col <= (flt_x == 9'd511);
-    win_last <= (flt_x == 9'd511) && bottom_row;
+    win_last <= (flt_x == 9'd511) && flt_bottom;
     clamp_left2 <= (flt_x == 9'd0);
     clamp_left1 <= (flt_x == 9'd1);
     clamp_right1 <= (flt_x == 9'd510);
-    luma_low <= (next_centre_luma > filt_edge) ? next_centre_luma - filt_edge : 10'd0;
-    luma_high <= {1'b0, next_centre_luma} + {1'b0, filt_edge};
-  end
-
-  // STAGE A1: NEIGHBOUR TEST
-  reg        taken [0:24];
-  integer    n;
-
-  always @(posedge clk) begin
-    for (n = 0; n < 25; n = n + 1) begin
-      taken[n] <= (win_luma[n] >= luma_low) && ({1'b0, win_luma[n]} <= luma_high) && (win_ctx ? win_conf1[n] : win_conf0[n]);
+    for (j = 0; j < 5; j = j + 1) begin
+      luma_low[j] <= luma_difference[9:0];
+      luma_open[j] <= ~luma_difference[10];
+      luma_high[j] <= luma_sum;
     end
   end
 
-  // STAGE A2: COLUMN SUMS
+  // STAGE 4: NEIGHBOUR TEST
+  reg        neighbour_pass [0:24];
+  reg        taken [0:24];
+  reg  [5:0] taken_disp [0:24];
+  reg  [5:0] centre_disp;
+  integer    n;
+
+  always @(*) begin
+    for (n = 0; n < 25; n = n + 1) begin
+      neighbour_pass[n] = (luma_open[n/5] || (win_luma[n] >= luma_low[n/5])) && ({1'b0, win_luma[n]} <= luma_high[n/5]) && (win_ctx ? win_conf1[n] : win_conf0[n]);
+    end
+  end
+
+  always @(posedge clk) begin
+    for (n = 0; n < 25; n = n + 1) begin
+      taken[n] <= neighbour_pass[n];
+      taken_disp[n] <= neighbour_pass[n] ? win_disp[n] : 6'd0;
+    end
+    centre_disp <= win_disp[12];
+  end
+
+  // STAGE 5: ROW GROUPS
   // Copies of the centre column beyond the stripe edge are neighbours, so the centre column is
   // also summed without forcing its centre in.
-  reg  [5:0] taken_disp [0:24];
-  reg  [8:0] column_sum [0:4];
+  reg  [7:0] upper_sum [0:4];             // rows 0 to 2
+  reg  [6:0] lower_sum [0:4];             // rows 3 and 4
+  reg  [7:0] copy_upper_sum;
   reg  [2:0] column_count [0:4];
-  reg  [8:0] copy_sum;
   reg  [2:0] copy_count;
   integer    c;
 
-  always @(*) begin
-    for (n = 0; n < 25; n = n + 1) begin
-      taken_disp[n] = taken[n] ? win_disp[n] : 6'd0;
-    end
-  end
-
   always @(posedge clk) begin
     for (c = 0; c < 5; c = c + 1) begin
-      if (c == 2) begin
-        column_sum[c] <= {3'd0, taken_disp[10]} + {3'd0, taken_disp[11]} + {3'd0, win_disp[12]} + {3'd0, taken_disp[13]} + {3'd0, taken_disp[14]};
-        column_count[c] <= {2'd0, taken[10]} + {2'd0, taken[11]} + 3'd1 + {2'd0, taken[13]} + {2'd0, taken[14]};
-      end else begin
-        column_sum[c] <= {3'd0, taken_disp[5*c]} + {3'd0, taken_disp[5*c+1]} + {3'd0, taken_disp[5*c+2]} + {3'd0, taken_disp[5*c+3]} + {3'd0, taken_disp[5*c+4]};
-        column_count[c] <= {2'd0, taken[5*c]} + {2'd0, taken[5*c+1]} + {2'd0, taken[5*c+2]} + {2'd0, taken[5*c+3]} + {2'd0, taken[5*c+4]};
-      end
+      upper_sum[c] <= {2'd0, taken_disp[5*c]} + {2'd0, taken_disp[5*c+1]} + {2'd0, taken_disp[5*c+2]};
+      lower_sum[c] <= {1'd0, taken_disp[5*c+3]} + {1'd0, taken_disp[5*c+4]};
+      column_count[c] <= {2'd0, taken[5*c]} + {2'd0, taken[5*c+1]} + {2'd0, taken[5*c+2]} + {2'd0, taken[5*c+3]} + {2'd0, taken[5*c+4]};
     end
-    copy_sum <= {3'd0, taken_disp[10]} + {3'd0, taken_disp[11]} + {3'd0, taken_disp[12]} + {3'd0, taken_disp[13]} + {3'd0, taken_disp[14]};
+    upper_sum[2] <= {2'd0, taken_disp[10]} + {2'd0, taken_disp[11]} + {2'd0, centre_disp};
+    column_count[2] <= {2'd0, taken[10]} + {2'd0, taken[11]} + 3'd1 + {2'd0, taken[13]} + {2'd0, taken[14]};
+    copy_upper_sum <= {2'd0, taken_disp[10]} + {2'd0, taken_disp[11]} + {2'd0, taken_disp[12]};
     copy_count <= {2'd0, taken[10]} + {2'd0, taken[11]} + {2'd0, taken[12]} + {2'd0, taken[13]} + {2'd0, taken[14]};
   end
 
-  // STAGE B1: COLUMN CLAMPS AND PART SUMS
+  // EDGE FLAGS
+  // The window flags are copied once for the count clamps and once for the sum clamps. The
+  // copies also hold the pixel one cycle past the window reload, which the sum pairs of stage 7
+  // need until stage 9 reads them.
+  reg        count_last_col;
+  reg        count_right1;
+  reg        count_left2;
+  reg        count_left1;
+  reg        sum_last_col;
+  reg        sum_right1;
+  reg        sum_left2;
+  reg        sum_left1;
+
+  always @(posedge clk) begin
+    count_last_col <= win_last_col;
+    count_right1 <= clamp_right1;
+    count_left2 <= clamp_left2;
+    count_left1 <= clamp_left1;
+    sum_last_col <= win_last_col;
+    sum_right1 <= clamp_right1;
+    sum_left2 <= clamp_left2;
+    sum_left1 <= clamp_left1;
+  end
+
+  // STAGE 6: COLUMN SUMS AND COUNT CLAMPS
   // Columns beyond the stripe edge repeat the edge column, so their sums are reused.
-  reg  [8:0]  edge_sum [0:4];
-  reg  [2:0]  edge_count [0:4];
-  reg  [9:0]  near_sum;                   // columns 0 to 2
-  reg  [9:0]  far_sum;                    // columns 3 and 4
-  reg  [4:0]  total_count;
+  reg  [8:0] column_sum [0:4];
+  reg  [8:0] copy_sum;
+  reg  [2:0] edge_count [0:4];
+  reg  [3:0] near_count;                  // columns 0 to 2
+  reg  [3:0] far_count;                   // columns 3 and 4
 
   always @(*) begin
-    edge_sum[0] = column_sum[0];
     edge_count[0] = column_count[0];
-    if (win_last_col) begin
-      edge_sum[0] = copy_sum;
+    if (count_last_col) begin
       edge_count[0] = copy_count;
-    end else if (clamp_right1) begin
-      edge_sum[0] = column_sum[1];
+    end else if (count_right1) begin
       edge_count[0] = column_count[1];
     end
-    edge_sum[1] = win_last_col ? copy_sum : column_sum[1];
-    edge_count[1] = win_last_col ? copy_count : column_count[1];
-    edge_sum[2] = column_sum[2];
+    edge_count[1] = count_last_col ? copy_count : column_count[1];
     edge_count[2] = column_count[2];
-    edge_sum[3] = clamp_left2 ? copy_sum : column_sum[3];
-    edge_count[3] = clamp_left2 ? copy_count : column_count[3];
-    edge_sum[4] = column_sum[4];
+    edge_count[3] = count_left2 ? copy_count : column_count[3];
     edge_count[4] = column_count[4];
-    if (clamp_left2) begin
-      edge_sum[4] = copy_sum;
+    if (count_left2) begin
       edge_count[4] = copy_count;
-    end else if (clamp_left1) begin
-      edge_sum[4] = column_sum[3];
+    end else if (count_left1) begin
       edge_count[4] = column_count[3];
     end
   end
 
   always @(posedge clk) begin
-    near_sum <= {1'd0, edge_sum[0]} + {1'd0, edge_sum[1]} + {1'd0, edge_sum[2]};
-    far_sum <= {1'd0, edge_sum[3]} + {1'd0, edge_sum[4]};
-    total_count <= {2'd0, edge_count[0]} + {2'd0, edge_count[1]} + {2'd0, edge_count[2]} + {2'd0, edge_count[3]} + {2'd0, edge_count[4]};
+    for (c = 0; c < 5; c = c + 1) begin
+      column_sum[c] <= {1'd0, upper_sum[c]} + {2'd0, lower_sum[c]};
+    end
+    copy_sum <= {1'd0, copy_upper_sum} + {2'd0, lower_sum[2]};
+    near_count <= {1'd0, edge_count[0]} + {1'd0, edge_count[1]} + {1'd0, edge_count[2]};
+    far_count <= {1'd0, edge_count[3]} + {1'd0, edge_count[4]};
   end
 
-  // STAGE B2: TOTAL AND RECIPROCAL
-  // RECIP[n] = floor((131072 + n) / (2n))
-  reg  [10:0] total_sum;
+  // STAGE 7: SUM CLAMPS AND PAIRS
+  // A clamped pair is an edge column taken twice, so it is a shifted sum, and the clamp selects
+  // only pick between the adder and the shifted sums.
+  reg  [9:0] near_pair;                   // columns 0 and 1
+  reg  [9:0] far_pair;                    // columns 3 and 4
+  reg  [8:0] middle_sum;
+  reg  [4:0] total_count;
+  wire [10:0] near_add = split_add({1'd0, column_sum[0]}, {1'd0, column_sum[1]}, 1'b0);
+  wire [10:0] far_add = split_add({1'd0, column_sum[3]}, {1'd0, column_sum[4]}, 1'b0);
+
+  always @(posedge clk) begin
+    if (sum_last_col) begin
+      near_pair <= {copy_sum, 1'b0};
+    end else if (sum_right1) begin
+      near_pair <= {column_sum[1], 1'b0};
+    end else begin
+      near_pair <= near_add[9:0];
+    end
+    if (sum_left2) begin
+      far_pair <= {copy_sum, 1'b0};
+    end else if (sum_left1) begin
+      far_pair <= {column_sum[3], 1'b0};
+    end else begin
+      far_pair <= far_add[9:0];
+    end
+    middle_sum <= column_sum[2];
+    total_count <= {1'd0, near_count} + {1'd0, far_count};
+  end
+
+  // STAGE 8: NEAR TOTAL AND RECIPROCAL
+  // RECIP[n] = floor((131072 + n) / (2n)), kept with its triple for the radix-4 product and
+  // with 8 added for the top row, which carries the rounding constant 8192 = 8 << 10.
+  reg  [9:0]  near_total;                 // at most 945
   reg  [16:0] recip;
-  reg  [16:0] recip_table;
+  reg  [17:0] recip_triple;
+  reg  [16:0] recip_next;
+  reg  [17:0] recip_triple_next;
+  reg  [11:0] recip_rounded;             // only the bits below 2^22 after the shift
+  reg  [11:0] recip_rounded_next;
 
   always @(*) begin
     case (total_count)
-      5'd1:    recip_table = 17'd65536;
-      5'd2:    recip_table = 17'd32768;
-      5'd3:    recip_table = 17'd21845;
-      5'd4:    recip_table = 17'd16384;
-      5'd5:    recip_table = 17'd13107;
-      5'd6:    recip_table = 17'd10923;
-      5'd7:    recip_table = 17'd9362;
-      5'd8:    recip_table = 17'd8192;
-      5'd9:    recip_table = 17'd7282;
-      5'd10:   recip_table = 17'd6554;
-      5'd11:   recip_table = 17'd5958;
-      5'd12:   recip_table = 17'd5461;
-      5'd13:   recip_table = 17'd5041;
-      5'd14:   recip_table = 17'd4681;
-      5'd15:   recip_table = 17'd4369;
-      5'd16:   recip_table = 17'd4096;
-      5'd17:   recip_table = 17'd3855;
-      5'd18:   recip_table = 17'd3641;
-      5'd19:   recip_table = 17'd3449;
-      5'd20:   recip_table = 17'd3277;
-      5'd21:   recip_table = 17'd3121;
-      5'd22:   recip_table = 17'd2979;
-      5'd23:   recip_table = 17'd2849;
-      5'd24:   recip_table = 17'd2731;
-      5'd25:   recip_table = 17'd2621;
-      default: recip_table = 17'd0;
+      5'd1:    begin recip_next = 17'd65536; recip_triple_next = 18'd196608; recip_rounded_next = 12'd8; end
+      5'd2:    begin recip_next = 17'd32768; recip_triple_next = 18'd98304; recip_rounded_next = 12'd8; end
+      5'd3:    begin recip_next = 17'd21845; recip_triple_next = 18'd65535; recip_rounded_next = 12'd1373; end
+      5'd4:    begin recip_next = 17'd16384; recip_triple_next = 18'd49152; recip_rounded_next = 12'd8; end
+      5'd5:    begin recip_next = 17'd13107; recip_triple_next = 18'd39321; recip_rounded_next = 12'd827; end
+      5'd6:    begin recip_next = 17'd10923; recip_triple_next = 18'd32769; recip_rounded_next = 12'd2739; end
+      5'd7:    begin recip_next = 17'd9362;  recip_triple_next = 18'd28086; recip_rounded_next = 12'd1178; end
+      5'd8:    begin recip_next = 17'd8192;  recip_triple_next = 18'd24576; recip_rounded_next = 12'd8; end
+      5'd9:    begin recip_next = 17'd7282;  recip_triple_next = 18'd21846; recip_rounded_next = 12'd3194; end
+      5'd10:   begin recip_next = 17'd6554;  recip_triple_next = 18'd19662; recip_rounded_next = 12'd2466; end
+      5'd11:   begin recip_next = 17'd5958;  recip_triple_next = 18'd17874; recip_rounded_next = 12'd1870; end
+      5'd12:   begin recip_next = 17'd5461;  recip_triple_next = 18'd16383; recip_rounded_next = 12'd1373; end
+      5'd13:   begin recip_next = 17'd5041;  recip_triple_next = 18'd15123; recip_rounded_next = 12'd953; end
+      5'd14:   begin recip_next = 17'd4681;  recip_triple_next = 18'd14043; recip_rounded_next = 12'd593; end
+      5'd15:   begin recip_next = 17'd4369;  recip_triple_next = 18'd13107; recip_rounded_next = 12'd281; end
+      5'd16:   begin recip_next = 17'd4096;  recip_triple_next = 18'd12288; recip_rounded_next = 12'd8; end
+      5'd17:   begin recip_next = 17'd3855;  recip_triple_next = 18'd11565; recip_rounded_next = 12'd3863; end
+      5'd18:   begin recip_next = 17'd3641;  recip_triple_next = 18'd10923; recip_rounded_next = 12'd3649; end
+      5'd19:   begin recip_next = 17'd3449;  recip_triple_next = 18'd10347; recip_rounded_next = 12'd3457; end
+      5'd20:   begin recip_next = 17'd3277;  recip_triple_next = 18'd9831;  recip_rounded_next = 12'd3285; end
+      5'd21:   begin recip_next = 17'd3121;  recip_triple_next = 18'd9363;  recip_rounded_next = 12'd3129; end
+      5'd22:   begin recip_next = 17'd2979;  recip_triple_next = 18'd8937;  recip_rounded_next = 12'd2987; end
+      5'd23:   begin recip_next = 17'd2849;  recip_triple_next = 18'd8547;  recip_rounded_next = 12'd2857; end
+      5'd24:   begin recip_next = 17'd2731;  recip_triple_next = 18'd8193;  recip_rounded_next = 12'd2739; end
+      5'd25:   begin recip_next = 17'd2621;  recip_triple_next = 18'd7863;  recip_rounded_next = 12'd2629; end
+      default: begin recip_next = 17'd0;     recip_triple_next = 18'd0;      recip_rounded_next = 12'd8; end
     endcase
   end
 
   always @(posedge clk) begin
-    total_sum <= {1'd0, near_sum} + {1'd0, far_sum};
-    recip <= recip_table;
+    near_total <= {1'd0, middle_sum} + near_pair;
+    recip <= recip_next;
+    recip_triple <= recip_triple_next;
+    recip_rounded <= recip_rounded_next;
   end
 
-  // STAGE C1: PARTIAL PRODUCTS
-  // The 11 x 17 product is taken in four-bit slices of the reciprocal and summed over two more
-  // stages, because even an 11 x 8 product does not close in one cycle after placement.
-  reg [14:0] slice_product [0:3];
-  reg [10:0] top_product;                 // recip[16] is set only for a count of 1
+  // STAGE 9: TOTAL AND DIGITS
+  // The sum is split at bit 6 and its upper part added both ways, so no carry runs the full
+  // width. It is registered as decoded two-bit digits, which select the product rows directly.
+  reg  [4:0]  digit_one;
+  reg  [4:0]  digit_two;
+  reg  [4:0]  digit_three;
+  reg         digit_top;
+  wire [6:0]  total_low = {1'd0, near_total[5:0]} + {1'd0, far_pair[5:0]};
+  wire [4:0]  total_high = {1'd0, near_total[9:6]} + {1'd0, far_pair[9:6]};
+  wire [4:0]  total_high_carry = {1'd0, near_total[9:6]} + {1'd0, far_pair[9:6]} + 5'd1;
+  wire [10:0] total_sum = {total_low[6] ? total_high_carry : total_high, total_low[5:0]};
+  integer     k;
 
   always @(posedge clk) begin
-    slice_product[0] <= total_sum * recip[3:0];
-    slice_product[1] <= total_sum * recip[7:4];
-    slice_product[2] <= total_sum * recip[11:8];
-    slice_product[3] <= total_sum * recip[15:12];
-    top_product <= recip[16] ? total_sum : 11'd0;
+    for (k = 0; k < 5; k = k + 1) begin
+      digit_one[k] <= (total_sum[2*k +: 2] == 2'd1);
+      digit_two[k] <= (total_sum[2*k +: 2] == 2'd2);
+      digit_three[k] <= (total_sum[2*k +: 2] == 2'd3);
+    end
+    digit_top <= total_sum[10];
   end
 
-  // STAGE C2: BYTE PRODUCTS
-  reg [18:0] low_product;
-  reg [18:0] high_product;
-  reg [10:0] top_delayed;
+  // STAGE 10: PRODUCT ROWS
+  // Each digit selects 0, 1, 2 or 3 times the reciprocal, and the six rows are reduced to two
+  // vectors with full-adder rows. Only bits 21:14 are kept at the end, and the product stays
+  // below 2^22 because the sum is at most 63 times the count, so every row is cut to 22 bits.
+  reg  [21:0] row [0:5];
+  reg  [21:0] level_sum [0:3];
+  reg  [21:0] level_carry [0:3];
+  reg  [21:0] product_sum;
+  reg  [21:0] product_carry;
+
+  always @(*) begin
+    for (k = 0; k < 5; k = k + 1) begin
+      row[k] = (({5'd0, recip} & {22{digit_one[k]}}) | ({4'd0, recip, 1'b0} & {22{digit_two[k]}})
+               | ({4'd0, recip_triple} & {22{digit_three[k]}})) << (2*k);
+    end
+    row[5] = digit_top ? {recip_rounded, 10'd0} : 22'd8192;
+    level_sum[0] = row[0] ^ row[1] ^ row[2];
+    level_carry[0] = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
+    level_sum[1] = row[3] ^ row[4] ^ row[5];
+    level_carry[1] = ((row[3] & row[4]) | (row[3] & row[5]) | (row[4] & row[5])) << 1;
+    level_sum[2] = level_sum[0] ^ level_carry[0] ^ level_sum[1];
+    level_carry[2] = ((level_sum[0] & level_carry[0]) | (level_sum[0] & level_sum[1]) | (level_carry[0] & level_sum[1])) << 1;
+    level_sum[3] = level_sum[2] ^ level_carry[2] ^ level_carry[1];
+    level_carry[3] = ((level_sum[2] & level_carry[2]) | (level_sum[2] & level_carry[1]) | (level_carry[2] & level_carry[1])) << 1;
+  end
 
   always @(posedge clk) begin
-    low_product <= {4'd0, slice_product[0]} + {slice_product[1], 4'd0};
-    high_product <= {4'd0, slice_product[2]} + {slice_product[3], 4'd0};
-    top_delayed <= top_product;
+    product_sum <= level_sum[3];
+    product_carry <= level_carry[3];
   end
 
-  // STAGE C3: ROUNDING AND OUTPUT
-  // The product stays below 2^22 because the sum is at most 63 times the count.
-  wire [21:0] product = {3'd0, low_product} + {high_product[13:0], 8'd0} + {top_delayed[5:0], 16'd0} + 22'd8192;
+  // STAGE 11: FINAL ADD
+  // The add is cut in three: bits 6:0 give a carry, bits 13:7 a carry for either carry in, and
+  // bits 21:14 the result for either carry in. The output register picks the result.
+  reg        low_carry;
+  reg        middle_carry;
+  reg        middle_carry_one;
+  reg  [7:0] result;
+  reg  [7:0] result_one;
+  wire [7:0] low_add = {1'd0, product_sum[6:0]} + {1'd0, product_carry[6:0]};
+  wire [7:0] middle_add = {1'd0, product_sum[13:7]} + {1'd0, product_carry[13:7]};
+  wire [7:0] middle_add_one = {1'd0, product_sum[13:7]} + {1'd0, product_carry[13:7]} + 8'd1;
 
-  // The next slot can reload the window at stage 7, so the pixel's own fields are taken there,
-  // before the reload, and kept until the output.
+  always @(posedge clk) begin
+    low_carry <= low_add[7];
+    middle_carry <= middle_add[7];
+    middle_carry_one <= middle_add_one[7];
+    result <= product_sum[21:14] + product_carry[21:14];
+    result_one <= product_sum[21:14] + product_carry[21:14] + 8'd1;
+  end
+
+  wire result_carry = low_carry ? middle_carry_one : middle_carry;
+
+  // OUTPUT
+  // The next slot reloads the window at stage 7 and these fields again at stage 11, so the
+  // pixel's own fields are taken at stage 7 and once more at stage 10.
   reg        late_valid;
   reg [8:0]  late_x;
   reg [11:0] late_y;
@@ -422,12 +582,26 @@ module dpd_filter (
   reg        late_first;
   reg        late_last_col;
   reg        late_last;
+  reg        tail_valid;
+  reg [8:0]  tail_x;
+  reg [11:0] tail_y;
+  reg        tail_ctx;
+  reg [7:0]  tail_conf;
+  reg        tail_first;
+  reg        tail_last_col;
+  reg        tail_last;
 
   always @(posedge clk) begin
     if (core_rst) begin
       late_valid <= 1'b0;
-    end else if (slot_stage[7]) begin
-      late_valid <= win_valid;
+      tail_valid <= 1'b0;
+    end else begin
+      if (slot_stage[7]) begin
+        late_valid <= win_valid;
+      end
+      if (slot_stage[10]) begin
+        tail_valid <= late_valid;
+      end
     end
   end
 
@@ -441,6 +615,15 @@ module dpd_filter (
       late_last_col <= win_last_col;
       late_last <= win_last;
     end
+    if (slot_stage[10]) begin
+      tail_x <= late_x;
+      tail_y <= late_y;
+      tail_ctx <= late_ctx;
+      tail_conf <= late_conf;
+      tail_first <= late_first;
+      tail_last_col <= late_last_col;
+      tail_last <= late_last;
+    end
   end
 
   always @(posedge clk) begin
@@ -449,21 +632,21 @@ module dpd_filter (
       fl_first <= 1'b0;
       fl_last_col <= 1'b0;
       fl_last <= 1'b0;
-    end else if (slot_stage[10]) begin
-      fl_valid <= late_valid;
-      fl_first <= late_first;
-      fl_last_col <= late_last_col;
-      fl_last <= late_last;
+    end else if (slot_stage[12]) begin
+      fl_valid <= tail_valid;
+      fl_first <= tail_first;
+      fl_last_col <= tail_last_col;
+      fl_last <= tail_last;
     end
   end
 
   always @(posedge clk) begin
-    if (slot_stage[10]) begin
-      fl_x <= late_x;
-      fl_y <= late_y;
-      fl_ctx <= late_ctx;
-      fl_disp <= product[21:14];
-      fl_conf <= late_conf;
+    if (slot_stage[12]) begin
+      fl_x <= tail_x;
+      fl_y <= tail_y;
+      fl_ctx <= tail_ctx;
+      fl_disp <= result_carry ? result_one : result;
+      fl_conf <= tail_conf;
     end
   end
 

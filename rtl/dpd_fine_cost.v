@@ -344,10 +344,19 @@ module dpd_fine_cost (
   // WINDOW BASES
   // For even x the words hold columns x/2-1 and x/2, for odd x columns
   // (x-1)/2 and (x+1)/2. They hold this slot's columns from phase 4 to
-  // phase 7, so the bases and the parity check are taken in phase 5.
+  // phase 7. The fields are selected in phase 4, and the bases and the
+  // parity check are taken from them in phase 5.
   wire [29:0] word_own;
   wire [5:0]  parity_own;
   wire        parity_error;
+  reg  [4:0]  coarse_own;
+  reg  [4:0]  coarse_left;
+  reg  [4:0]  coarse_up;
+  reg  [4:0]  coarse_up_left;
+  reg  [4:0]  coarse_up_right;
+  reg         parity_field;
+  reg         parity_field_up;
+  reg  [3:0]  hold_enable;                // copies of phase 5
   reg         held_valid;
   reg  [8:0]  held_x;
   reg  [11:0] held_y;
@@ -363,15 +372,36 @@ module dpd_fine_cost (
 
   assign word_own = slot_x[0] ? word_old : word_new;
   assign parity_own = slot_x[0] ? parity_old : parity_new;
-  assign parity_error = slot_valid & ((field_parity(parity_own, slot_field) != slot_parity)
-                                    | ((slot_y != 12'd0) & (field_parity(parity_own, slot_field_up) != slot_parity)));
+  assign parity_error = slot_valid & ((parity_field != slot_parity) | ((slot_y != 12'd0) & (parity_field_up != slot_parity)));
+
+  always @(posedge clk) begin
+    if (phase[4]) begin
+      coarse_own <= field_value(word_own, slot_field);
+      coarse_left <= field_value(word_old, slot_field);
+      coarse_up <= field_value(word_own, slot_field_up);
+      coarse_up_left <= field_value(word_old, slot_field_up);
+      coarse_up_right <= field_value(word_new, slot_field_up);
+      parity_field <= field_parity(parity_own, slot_field);
+      parity_field_up <= field_parity(parity_own, slot_field_up);
+    end
+  end
+
+  // The held registers take about 150 enables, so phase 5 is copied for
+  // them in four groups.
+  always @(posedge clk) begin
+    if (core_rst) begin
+      hold_enable <= 4'd0;
+    end else begin
+      hold_enable <= {4{phase[4]}};
+    end
+  end
 
   always @(posedge clk) begin
     if (core_rst) begin
       held_valid <= 1'b0;
       held_side <= 40'd0;
       held_error <= 1'b0;
-    end else if (phase[5]) begin
+    end else if (hold_enable[0]) begin
       held_valid <= slot_valid;
       held_side <= slot_side;
       held_error <= parity_error;
@@ -379,16 +409,20 @@ module dpd_fine_cost (
   end
 
   always @(posedge clk) begin
-    if (phase[5]) begin
+    if (hold_enable[1]) begin
       held_x <= slot_x;
       held_y <= slot_y;
       held_ctx <= slot_ctx;
+    end
+    if (hold_enable[2]) begin
       held_luma <= slot_luma;
-      held_base <= window_base(field_value(word_own, slot_field));
-      held_base_left <= window_base(field_value(word_old, slot_field));
-      held_base_up <= window_base(field_value(word_own, slot_field_up));
-      held_base_up_left <= window_base(field_value(word_old, slot_field_up));
-      held_base_up_right <= window_base(field_value(word_new, slot_field_up));
+    end
+    if (hold_enable[3]) begin
+      held_base <= window_base(coarse_own);
+      held_base_left <= window_base(coarse_left);
+      held_base_up <= window_base(coarse_up);
+      held_base_up_left <= window_base(coarse_up_left);
+      held_base_up_right <= window_base(coarse_up_right);
     end
   end
 

@@ -40,22 +40,22 @@ module dpd_output (
 
   // FIFO SIZE
   // A slot holds its credit from fs_go until its beat has left and the pop has been registered,
-  // which is FS_TO_FL + 5 cycles. At one slot every 4 cycles that is 16 slots for a latency of
+  // which is FS_TO_FL + 7 cycles. At one slot every 4 cycles that is 16 slots for a latency of
   // 60, so 17 entries are the least that never stalls the intake. Two more cover a registered
   // start decision in the intake.
   localparam FS_TO_FL = 60;
-  localparam integer DEPTH_SLOTS = (FS_TO_FL + 5) / 4 + 3;
+  localparam integer DEPTH_SLOTS = (FS_TO_FL + 7) / 4 + 3;
   localparam [4:0] DEPTH = DEPTH_SLOTS[4:0];
   localparam [4:0] STORE_LAST = DEPTH - 5'd2;
 
   // SLOT STAGES
-  reg [3:1] slot_stage;
+  reg [5:1] slot_stage;
 
   always @(posedge clk) begin
     if (core_rst) begin
-      slot_stage <= 3'd0;
+      slot_stage <= 5'd0;
     end else begin
-      slot_stage <= {slot_stage[2:1], fl_go};
+      slot_stage <= {slot_stage[4:1], fl_go};
     end
   end
 
@@ -80,14 +80,19 @@ module dpd_output (
 
   // BLUR RADIUS
   // The table entries come from the register block across the die, so they are captured here
-  // first and blended in the push cycle.
+  // first. The two weighted terms are registered, then their sum with the rest of the beat, and
+  // the beat is pushed two cycles after the capture.
   reg  [7:0]  table_low;
   reg  [7:0]  table_high;
-  wire [2:0]  low_weight = 3'd4 - {1'b0, fraction};
-  wire [10:0] weighted_low = {3'd0, table_low} * {8'd0, low_weight};
-  wire [10:0] weighted_high = {3'd0, table_high} * {9'd0, fraction};
-  wire [10:0] blend = weighted_low + weighted_high;
-  wire [7:0]  blur = blend[9:2];
+  reg  [9:0]  low_term;
+  reg  [9:0]  high_term;
+  reg  [9:0]  low_weighted;
+  reg  [9:0]  high_weighted;
+  reg         beat_valid;
+  reg         beat_table;
+  reg  [26:0] push_beat;
+  wire [9:0]  blend = low_term + high_term;
+  wire        push = slot_stage[5] & beat_valid;
 
   always @(posedge clk) begin
     if (slot_stage[2]) begin
@@ -96,15 +101,46 @@ module dpd_output (
     end
   end
 
-  wire        push = slot_stage[3] & fl_valid;
-  wire [26:0] push_beat = {fl_last, fl_last_col, fl_first, fl_conf, fl_disp, blur};
+  always @(*) begin
+    case (fraction)
+      2'd0: begin low_weighted = {table_low, 2'd0}; high_weighted = 10'd0; end
+      2'd1: begin low_weighted = {1'd0, table_low, 1'd0} + {2'd0, table_low}; high_weighted = {2'd0, table_high}; end
+      2'd2: begin low_weighted = {1'd0, table_low, 1'd0}; high_weighted = {1'd0, table_high, 1'd0}; end
+      default: begin low_weighted = {2'd0, table_low}; high_weighted = {1'd0, table_high, 1'd0} + {2'd0, table_high}; end
+    endcase
+  end
+
+  always @(posedge clk) begin
+    if (slot_stage[3]) begin
+      low_term <= low_weighted;
+      high_term <= high_weighted;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (core_rst) begin
+      beat_valid <= 1'b0;
+    end else if (slot_stage[3]) begin
+      beat_valid <= fl_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (slot_stage[3]) begin
+      push_beat[26:8] <= {fl_last, fl_last_col, fl_first, fl_conf, fl_disp};
+      beat_table <= tab_sel;
+    end
+    if (slot_stage[4]) begin
+      push_beat[7:0] <= blend[9:2];
+    end
+  end
 
   // CREDITS
   // Pops are counted a cycle late from a flop, so out_ready reaches only the FIFO itself.
   reg  [4:0] reserved;
   reg        pop_seen;
   wire       pop = out_valid_q & out_ready;
-  wire [4:0] reserved_next = reserved + {4'd0, fs_go} - {4'd0, slot_stage[3] & ~fl_valid} - {4'd0, pop_seen};
+  wire [4:0] reserved_next = reserved + {4'd0, fs_go} - {4'd0, slot_stage[5] & ~beat_valid} - {4'd0, pop_seen};
 
   always @(posedge clk) begin
     if (core_rst) begin
@@ -124,15 +160,20 @@ module dpd_output (
   reg  [26:0] store [0:STORE_LAST];
   reg  [4:0]  write_pointer;
   reg  [4:0]  read_pointer;
+  reg  [STORE_LAST:0] read_select;        // one-hot copy of read_pointer
   reg  [4:0]  store_count;
   reg  [26:0] head;
   reg  [26:0] store_head;
-  wire        store_empty = (store_count == 5'd0);
+  reg         store_empty;
+  reg         head_from_push;               // copy of store_empty for the head mux
+  wire [4:0]  store_count_next;
   wire        bypass = ~out_valid_q & store_empty;
   wire        store_write = push & ~bypass;
   wire        store_read = ~store_empty & (~out_valid_q | pop);
   wire        head_load = (~out_valid_q & (~store_empty | push)) | (pop & ~store_empty);
-  wire [26:0] head_next = store_empty ? push_beat : store_head;
+  wire [26:0] head_next = head_from_push ? push_beat : store_head;
+
+  assign store_count_next = store_count + {4'd0, store_write} - {4'd0, store_read};
   integer     k;
 
   always @(posedge clk) begin
@@ -145,7 +186,10 @@ module dpd_output (
     if (core_rst) begin
       write_pointer <= 5'd0;
       read_pointer <= 5'd0;
+      read_select <= {{STORE_LAST{1'b0}}, 1'b1};
       store_count <= 5'd0;
+      store_empty <= 1'b1;
+      head_from_push <= 1'b1;
       out_valid_q <= 1'b0;
     end else begin
       if (store_write) begin
@@ -153,8 +197,11 @@ module dpd_output (
       end
       if (store_read) begin
         read_pointer <= (read_pointer == STORE_LAST) ? 5'd0 : read_pointer + 5'd1;
+        read_select <= {read_select[STORE_LAST-1:0], read_select[STORE_LAST]};
       end
-      store_count <= store_count + {4'd0, store_write} - {4'd0, store_read};
+      store_count <= store_count_next;
+      store_empty <= (store_count_next == 5'd0);
+      head_from_push <= (store_count_next == 5'd0);
       if (out_valid_q) begin
         out_valid_q <= ~out_ready | ~store_empty;
       end else begin
@@ -164,11 +211,9 @@ module dpd_output (
   end
 
   always @(*) begin
-    store_head = store[0];
-    for (k = 1; k <= STORE_LAST; k = k + 1) begin
-      if (read_pointer == k[4:0]) begin
-        store_head = store[k];
-      end
+    store_head = 27'd0;
+    for (k = 0; k <= STORE_LAST; k = k + 1) begin
+      store_head = store_head | (store[k] & {27{read_select[k]}});
     end
   end
 
@@ -187,9 +232,9 @@ module dpd_output (
       stripe_start_table <= 1'b0;
       stripe_done <= 1'b0;
     end else begin
-      stripe_start <= push & fl_first;
-      if (push & fl_first) begin
-        stripe_start_table <= tab_sel;
+      stripe_start <= push & push_beat[24];
+      if (push & push_beat[24]) begin
+        stripe_start_table <= beat_table;
       end
       stripe_done <= pop & head[26];
     end

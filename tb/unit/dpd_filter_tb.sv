@@ -5,7 +5,7 @@ module dpd_filter_tb;
   localparam int WIDTH = 512;
   localparam int STRIPES = 4;
   localparam int MAX_ROWS = 20;
-  localparam int LATENCY = 11;
+  localparam int LATENCY = 13;
 
   // CLOCK AND RESET
   logic clk = 1'b0;

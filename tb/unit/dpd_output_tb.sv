@@ -208,10 +208,10 @@ module dpd_output_tb #(
         beat.data = {6'd0, slot.last_col, slot.first, 8'(slot.conf), 8'(slot.disp), 8'(blur(copy, slot.disp))};
         beat.last = slot.last;
         beats.push_back(beat);
-        push_cycles.push_back(cycle + 4);
+        push_cycles.push_back(cycle + 6);
         if (slot.first) begin
           start_t start;
-          start.cycle = cycle + 5;
+          start.cycle = cycle + 7;
           start.copy = copy;
           starts.push_back(start);
         end
