@@ -280,7 +280,7 @@ Each lane masks its own, its ``d-1`` and its ``d+1`` predecessor terms to 255 un
 The masks depend only on the two bases, which are known a slot ahead.
 
 The four paths step through the lanes in turn, one path a cycle.
-The lane datapath is a four-stage pipeline, so each path's result is back when that path's next pixel enters.
+The lane datapath is a four-stage loop, so each path's result is back when that path's next pixel enters, and the sum over the four paths is a fifth stage outside the loop.
 The left-path recurrence (predecessor costs, plus P1 or P2, four-way minimum, minus the predecessor's minimum, plus the matching cost, then the 16-way minimum) closes within those four cycles.
 The up paths read word ``x+1`` of the previous row's store once per pixel and delay it for ``x`` and ``x-1``.
 

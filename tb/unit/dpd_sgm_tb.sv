@@ -1,8 +1,8 @@
 module dpd_sgm_tb;
 
   localparam int WIDTH = 512;
-  localparam int SGM_LATENCY = 9;
-  localparam int SELECT_LATENCY = 7;
+  localparam int SGM_LATENCY = 12;
+  localparam int SELECT_LATENCY = 10;
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -239,6 +239,8 @@ module dpd_sgm_tb;
   endfunction
 
   // STIMULUS GENERATION
+  // Stimulus changes on the falling edge. The unit gates its input bank on fc_go, and a change on the rising
+  // edge reaches the flops and the clock gate a cycle apart in Verilator.
   int slot_count = 0;
   int check_count = 0;
   int error_count = 0;
@@ -288,12 +290,12 @@ module dpd_sgm_tb;
       gap += $urandom_range(1, 6);
       extra_gap_count++;
     end
-    repeat (gap - 1) @(posedge clk);
+    repeat (gap - 1) @(negedge clk);
   endtask
 
   task automatic send_invalid();
     result_t result;
-    @(posedge clk);
+    @(negedge clk);
     fc_go <= 1'b1;
     fc_valid <= 1'b0;
     result.valid = 1'b0;
@@ -317,7 +319,7 @@ module dpd_sgm_tb;
     expected_sg.push_back(result);
     expected_se.push_back(result);
     slot_count++;
-    @(posedge clk);
+    @(negedge clk);
     fc_go <= 1'b0;
     wait_slot();
   endtask
@@ -354,7 +356,7 @@ module dpd_sgm_tb;
     result.luma = 10'(luma_cur[x]);
     result.side = {8'($urandom), 32'($urandom)};
 
-    @(posedge clk);
+    @(negedge clk);
     fc_go <= 1'b1;
     fc_valid <= 1'b1;
     fc_x <= result.x;
@@ -375,7 +377,7 @@ module dpd_sgm_tb;
     expected_sg.push_back(result);
     expected_se.push_back(result);
     slot_count++;
-    @(posedge clk);
+    @(negedge clk);
     fc_go <= 1'b0;
     wait_slot();
   endtask
@@ -469,9 +471,9 @@ module dpd_sgm_tb;
 
   // SEQUENCE
   initial begin
-    repeat (5) @(posedge clk);
+    repeat (5) @(negedge clk);
     core_rst <= 1'b0;
-    repeat (3) @(posedge clk);
+    repeat (3) @(negedge clk);
 
     send_stripe(4, 0);
     repeat (10) send_invalid();
@@ -479,7 +481,7 @@ module dpd_sgm_tb;
     send_stripe(2, 0);
     repeat (4) send_invalid();
 
-    repeat (40) @(posedge clk);
+    repeat (40) @(negedge clk);
     if (expected_sg.size() != 0 || expected_se.size() != 0) fail("slots without an output strobe");
     $display("slots %0d, checks %0d, slots with extra gap %0d", slot_count, check_count, extra_gap_count);
     $display("latency fc_go to sg_go %0d cycles, fc_go to se_go %0d cycles", sg_latency_seen, se_latency_seen);
