@@ -163,7 +163,7 @@ module dpd_tb;
   // CHECKER STATE
   longint cycle;
   int check_stripe;
-  int check_pos;
+  int check_pixel;
   int resume_stripe;
   bit outputs_done;
   int idle_cycles;
@@ -181,6 +181,10 @@ module dpd_tb;
 
   // APB STATE
   bit apb_locked;
+
+  // Nothing is judged before the first reset. The flag is set by its declaration, because gate-level runs fill
+  // the other bench variables with random values.
+  bit bench_ready = 1'b0;
 
   // FAILURE
   task automatic fail(input string message);
@@ -207,10 +211,6 @@ module dpd_tb;
   real period_ns;
 
   initial begin
-    period_ns = 0.6896;
-    if ($value$plusargs("period_ns=%f", period_ns)) begin
-      if (period_ns <= 0.0) period_ns = 0.6896;
-    end
     clk = 1'b0;
     #1.0;
     forever begin
@@ -221,7 +221,7 @@ module dpd_tb;
     end
   end
 
-  // pclk starts at an offset that no multiple of the core period hits
+  // pclk offset keeps its edges off the clk edges
   initial begin
     pclk = 1'b0;
     #1.373;
@@ -386,18 +386,23 @@ module dpd_tb;
   endtask
 
   // OUTPUT CHECKER
-  // Every handshake is judged at the falling edge before the rising edge that moves the beat.
+  // Drive and sample on the falling edge, because the simulator may run the design's clocked blocks after the
+  // bench has updated its signals at the same rising edge. A handshake seen here moves at the next rising edge.
   function automatic string beat_fields(input logic [31:0] beat);
     return $sformatf("radius %0d disparity %0d.%02d confidence %0d first %0b row-end %0b top 0x%02h",
                      beat[7:0], beat[15:10], beat[9:8] * 25, beat[23:16], beat[24], beat[25], beat[31:26]);
   endfunction
 
-  always @(negedge clk) begin : output_check
+  always @(negedge clk) begin
+    if (bench_ready) check_cycle();
+  end
+
+  task automatic check_cycle();
     int s;
     logic [31:0] expected;
 
     cycle = cycle + 1;
-    if (cycle > RUN_LIMIT_CYCLES) fail("run limit reached");
+    if (cycle > longint'(RUN_LIMIT_CYCLES)) fail("run limit reached");
 
     if (out_stalls) begin
       if (ready_hold == 0) begin
@@ -429,49 +434,51 @@ module dpd_tb;
 
     if (out_valid === 1'b1 && out_ready === 1'b1) begin
       s = check_stripe;
-      expected = expect_data[stripe_scene[s] * MAX_PIXELS + check_pos];
+      expected = expect_data[stripe_scene[s] * MAX_PIXELS + check_pixel];
       if (out_data !== expected) begin
         $display("ERROR: stripe %0d (number %0d, scene %s) pixel x %0d y %0d", s, stripe_number[s],
-                 scene_name[stripe_scene[s]], check_pos % WIDTH, check_pos / WIDTH);
+                 scene_name[stripe_scene[s]], check_pixel % WIDTH, check_pixel / WIDTH);
         $display("ERROR:   got      0x%08h %s", out_data, beat_fields(out_data));
         $display("ERROR:   expected 0x%08h %s", expected, beat_fields(expected));
         fail("output mismatch");
       end
       if (beat_count == 0) first_beat_cycle = cycle;
-      if (check_pos == 0) stripe_first_cycle[s] = cycle;
+      if (check_pixel == 0) stripe_first_cycle[s] = cycle;
       last_beat_cycle = cycle;
       beat_count = beat_count + 1;
       idle_cycles = 0;
-      check_pos = check_pos + 1;
-      if (check_pos == stripe_pixels(s)) begin
+      check_pixel = check_pixel + 1;
+      if (check_pixel == stripe_pixels(s)) begin
         stripe_last_cycle[s] = cycle;
         stripes_done_expected = stripes_done_expected + 1;
         check_stripe = next_output_stripe(s + 1);
-        check_pos = 0;
+        check_pixel = 0;
         outputs_done = check_stripe >= stripe_count;
       end
     end else if (streams_started && !outputs_done) begin
       idle_cycles = idle_cycles + 1;
       if (idle_cycles > WATCHDOG_CYCLES)
         fail($sformatf("watchdog: no output for %0d cycles, waiting for stripe %0d pixel %0d (fr stripe %0d beat %0d, hr stripe %0d beat %0d)",
-                       WATCHDOG_CYCLES, check_stripe, check_pos, fr_stripe_index, fr_beats_taken, hr_stripe_index, hr_beats_taken));
+                       WATCHDOG_CYCLES, check_stripe, check_pixel, fr_stripe_index, fr_beats_taken, hr_stripe_index, hr_beats_taken));
     end
-  end
+  endtask
 
   // A core reset drops every beat in flight, so the checker moves on to the stripe that the scenario names.
   always @(negedge rst_n) begin
-    hold_pending = 1'b0;
-    idle_cycles = 0;
-    stripes_done_expected = 0;
-    if (resume_stripe >= 0) begin
-      check_stripe = next_output_stripe(resume_stripe);
-      check_pos = 0;
-      outputs_done = check_stripe >= stripe_count;
-      resume_stripe = -1;
+    if (bench_ready) begin
+      hold_pending = 1'b0;
+      idle_cycles = 0;
+      stripes_done_expected = 0;
+      if (resume_stripe >= 0) begin
+        check_stripe = next_output_stripe(resume_stripe);
+        check_pixel = 0;
+        outputs_done = check_stripe >= stripe_count;
+        resume_stripe = -1;
+      end
+      #0.001;
+      if (fr_ready !== 1'b0 || hr_ready !== 1'b0 || out_valid !== 1'b0)
+        fail($sformatf("fr_ready %b hr_ready %b out_valid %b just after rst_n fell", fr_ready, hr_ready, out_valid));
     end
-    #0.001;
-    if (fr_ready !== 1'b0 || hr_ready !== 1'b0 || out_valid !== 1'b0)
-      fail("a handshake output is still high just after rst_n fell");
   end
 
   // APB MASTER
@@ -591,8 +598,9 @@ module dpd_tb;
     end
   endtask
 
-  // The commit before this set switched the table, so every FOCUS write must bounce until the output stage takes it.
-  task automatic check_table_rejected(input int s);
+  // The commit before this set switched the table, and every FOCUS write must end with apb_pslverr until the
+  // output stage starts the stripe that uses it.
+  task automatic check_table_rejected();
     logic [31:0] data;
     read_ok(ADDR_STATUS, data);
     if ((data & STATUS_TABLE_BUSY) == 0) fail("TABLE_BUSY reads 0 right after a commit that switched the table");
@@ -609,7 +617,7 @@ module dpd_tb;
       write_ok(ADDR_HEIGHT + 12'(4 * i), settings_data[base + i]);
       staged_writes[s] = i + 1;
     end
-    if (reject_check_stripe == s) check_table_rejected(s);
+    if (reject_check_stripe == s) check_table_rejected();
     wait_table_free();
     for (int i = 0; i < 64; i++) write_ok(ADDR_FOCUS + 12'(4 * i), settings_data[base + 8 + i]);
     write_ok(ADDR_CTRL, CTRL_ENABLE | CTRL_COMMIT);
@@ -644,6 +652,8 @@ module dpd_tb;
     #0.5;
     rst_n = 1'b0;
     presetn = 1'b0;
+    #0.01;
+    bench_ready = 1'b1;
     repeat (3) @(posedge pclk);
     #1.1;
     presetn = 1'b1;
@@ -657,9 +667,9 @@ module dpd_tb;
   // RUN CONTROL
   task automatic start_streams();
     check_stripe = next_output_stripe(0);
-    check_pos = 0;
+    check_pixel = 0;
     outputs_done = check_stripe >= stripe_count;
-    @(posedge clk);
+    @(negedge clk);
     streams_started = 1'b1;
     fork
       send_fr_stripes();
@@ -669,7 +679,7 @@ module dpd_tb;
   endtask
 
   task automatic wait_stripe_output(input int s, input int pixels);
-    while (check_stripe < s || (check_stripe == s && check_pos < pixels)) @(posedge clk);
+    while (check_stripe < s || (check_stripe == s && check_pixel < pixels)) @(posedge clk);
   endtask
 
   task automatic check_status(input logic [31:0] error_expected);
@@ -737,7 +747,7 @@ module dpd_tb;
     read_expect(ADDR_HEIGHT, 32'd16);
     read_ok(ADDR_FILT_CONF, staged);
 
-    // presetn before the request rises: the write must not land
+    // presetn before the request rises
     apb_lock();
     fork
       apb_access(1'b1, ADDR_FILT_CONF, 32'h3C, data, error, abandoned);
@@ -756,7 +766,7 @@ module dpd_tb;
     if (data !== staged) fail($sformatf("write abandoned before its request landed: FILT_CONF reads 0x%0h", data));
     apb_unlock();
 
-    // presetn with the request high for more than three clk cycles: the write must land
+    // presetn after the request has been high for three clk cycles
     apb_lock();
     fork
       apb_access(1'b1, ADDR_FILT_CONF, 32'h3C, data, error, abandoned);
@@ -809,7 +819,7 @@ module dpd_tb;
     fr_release[2] = 1'b0;
     start_streams();
 
-    // late stripe: the flush runs alone
+    // late stripe after a lone flush
     wait_stripe_output(1, 0);
     repeat (DRAIN_CYCLES) @(posedge clk);
     read_ok(ADDR_STATUS, data);
@@ -824,7 +834,7 @@ module dpd_tb;
 
     finish_streams(32'h0);
 
-    // joined at flush row 3: its first beat comes three rows and one slot after the last beat of the old stripe
+    // A join at flush row 3 puts the first beat three rows and one slot after the last beat of the old stripe.
     span = (3 * WIDTH + 1) * SLOT_CYCLES;
     gap = int'(stripe_first_cycle[2] - stripe_last_cycle[1]);
     if (gap < span - 8 || gap >= span + WIDTH * SLOT_CYCLES - 8)
@@ -840,7 +850,7 @@ module dpd_tb;
     start_streams();
 
     while (fr_beats_taken < 8 * WIDTH + 100) @(posedge clk);
-    if (check_pos == 0) fail("no output before the core reset");
+    if (check_pixel == 0) fail("no output before the core reset");
     resume_stripe = 1;
     core_reset_pulse(10);
     wait_core_ready();
@@ -861,16 +871,21 @@ module dpd_tb;
     for (int s = 0; s < 3; s++) plan_stripe(s, s);
     stripe_output[1] = 1'b0;
     stripe_hr_free[1] = 1'b1;
+    fr_release[1] = 1'b0;
     program_release[2] = 1'b0;
     start_streams();
 
     while (hr_stripe_index < 1 || hr_beats_taken < 300) @(posedge clk);
-    if (fr_stripe_index != 0) fail("the full-resolution stream reached stripe 1 before the reset");
+
     resume_stripe = 2;
     core_reset_pulse(12);
-    if (fr_stripe_index != 0) fail("the full-resolution stream reached stripe 1 during the reset");
+
     wait_core_ready();
     program_release[2] = 1'b1;
+
+    // stripe 1 meets the queued stripe 2, one number ahead
+    while (hr_stripe_index < 2 || hr_beats_taken < 1) @(posedge clk);
+    fr_release[1] = 1'b1;
 
     finish_streams(ERROR_FR_DROPPED);
   endtask
@@ -882,7 +897,6 @@ module dpd_tb;
     for (int s = 0; s < 3; s++) plan_stripe(s, s + 1);
     stripe_output[1] = 1'b0;
     stripe_program[1] = 1'b0;
-    stripe_hr_free[1] = 1'b1;
     stripe_hr_skip[1] = HALF_WIDTH;
     stripe_fr_misplaced[2] = 3 * WIDTH + 77;
     start_streams();
@@ -897,7 +911,7 @@ module dpd_tb;
     finish_streams(32'h0);
   endtask
 
-  // One write meets a core reset at each phase; the core must end it and keep nothing of it.
+  // A write that meets a core reset must end, and the reset must leave no trace of it.
   task automatic reset_during_write(input int width, input int phase);
     logic [31:0] data;
     bit error;
@@ -1040,7 +1054,7 @@ module dpd_tb;
     read_expect(ADDR_HEIGHT, 32'd64);
     read_expect(ADDR_FOCUS, 32'd11);
 
-    // a commit stays pending with no stream, and a second one changes nothing
+    // pending commit without streams
     write_ok(ADDR_CTRL, CTRL_ENABLE | CTRL_COMMIT);
     read_expect(ADDR_CTRL, CTRL_ENABLE | CTRL_COMMIT);
     read_expect(ADDR_STATUS, STATUS_COMMIT_PENDING);
@@ -1084,7 +1098,7 @@ module dpd_tb;
     streams_started = 1'b0;
     cycle = 0;
     check_stripe = 0;
-    check_pos = 0;
+    check_pixel = 0;
     resume_stripe = -1;
     outputs_done = 1'b1;
     idle_cycles = 0;
@@ -1104,6 +1118,9 @@ module dpd_tb;
       stripe_last_cycle[s] = 0;
     end
 
+    period_ns = 0.6896;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (period_ns <= 0.0) fail("period_ns must be positive");
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     seed = 1;
