@@ -16,6 +16,20 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# PORT ELECTRICAL AND SHIFT-MODE BUDGETS
+# Drivers and loads stand for the neighbouring ISP blocks, which abut the block.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Scan shift runs at 100 MHz; the tester's budget on every port is 3 ns outside.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
 # MEMORIES
 [[macro]]
 name = "fakeram_256x128"
