@@ -53,6 +53,7 @@ Registers
 
 Every register is 32 bits wide at a word address; bits not listed read 0 and are ignored on write.
 An access to an unlisted address, to an address with ``paddr[1:0]`` not zero, or a write to a read-only register, ends with ``apb_pslverr`` and has no effect; a read that ends so returns 0.
+``apb_prdata`` changes only at the ``pclk`` edge that ends an access and on an APB reset, so it holds its value between accesses.
 
 ======= ================ ====== ========= ======================================================================
 address name             access reset     fields

@@ -999,6 +999,14 @@ module dpd_tb;
     read_expect(ADDR_STRIPES_DONE, 32'h0);
     for (int i = 0; i < 64; i++) read_expect(ADDR_FOCUS + 12'(4 * i), 32'h0);
 
+    // read data held between accesses
+    read_expect(ADDR_CAPABILITY, CAPABILITY_VALUE);
+    repeat (8) begin
+      @(negedge pclk);
+      if (apb_prdata !== CAPABILITY_VALUE)
+        fail($sformatf("apb_prdata 0x%08h between accesses, expected the last read data 0x%08h", apb_prdata, CAPABILITY_VALUE));
+    end
+
     // staged registers
     for (int i = 1; i < 8; i++) begin
       logic [11:0] address = ADDR_HEIGHT + 12'(4 * i);
