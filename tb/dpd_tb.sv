@@ -12,6 +12,7 @@ module dpd_tb;
   localparam int SETTING_WORDS = 72;
   localparam int SLOT_CYCLES = 4;
   localparam int WATCHDOG_CYCLES = 40000;
+  localparam int LONG_STALL_CYCLES = 20000;
   localparam int RUN_LIMIT_CYCLES = 400000;
   localparam int APB_TIMEOUT_CYCLES = 400;
   localparam int DRAIN_CYCLES = 3000;
@@ -151,6 +152,9 @@ module dpd_tb;
   bit fr_gaps;
   bit hr_gaps;
   bit out_stalls;
+  bit out_long_stall;                 // one long output stall, for the coarse ring's release rule
+  longint long_stall_from;
+  longint long_stall_held;
   int unsigned fr_random;
   int unsigned hr_random;
   int unsigned out_random;
@@ -414,6 +418,16 @@ module dpd_tb;
       out_ready = ready_level;
     end else begin
       out_ready = 1'b1;
+    end
+
+    // The output stalls in the middle of output row 10, so the fine pass stops inside census row 12
+    // while the free-running half-resolution stream fills the coarse ring behind it.
+    if (out_long_stall) begin
+      if (long_stall_from < 0 && beat_count == 10 * WIDTH + 100) long_stall_from = cycle;
+      if (long_stall_from >= 0 && cycle < long_stall_from + LONG_STALL_CYCLES) begin
+        out_ready = 1'b0;
+        if (hr_valid === 1'b1 && hr_ready === 1'b0) long_stall_held = long_stall_held + 1;
+      end
     end
 
     if (rst_n === 1'b0 && (fr_ready !== 1'b0 || hr_ready !== 1'b0 || out_valid !== 1'b0))
@@ -907,8 +921,14 @@ module dpd_tb;
     load_scene(0, "h32_texture");
     plan_stripe(0, 3);
     stripe_hr_free[0] = 1'b1;
+    out_long_stall = 1'b1;
+    long_stall_from = -1;
+    long_stall_held = 0;
     start_streams();
     finish_streams(32'h0);
+    if (long_stall_from < 0) fail("the long output stall never started");
+    if (long_stall_held < LONG_STALL_CYCLES / 2)
+      fail($sformatf("the coarse ring never filled during the long output stall (hr_ready low for %0d cycles)", long_stall_held));
   endtask
 
   // A write that meets a core reset must end, and the reset must leave no trace of it.
