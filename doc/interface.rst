@@ -7,28 +7,85 @@ The function is given in the Chomutov-DPD specification, section Algorithm.
 Ports
 -----
 
-=================================== ====== ======= =====================================================================
-port                                dir    clock   meaning
-=================================== ====== ======= =====================================================================
-``clk``                             in             core clock, 1.45 GHz
-``rst_n``                           in     async   core reset, active low, asynchronous assertion
-``pclk``                            in             APB clock, 200 MHz, asynchronous to ``clk``
-``presetn``                         in     async   APB reset, active low
-``fr_valid``, ``fr_ready``          in/out clk     full-resolution beat handshake
-``fr_left[9:0]``, ``fr_right[9:0]`` in     clk     left and right luma
-``fr_sos``                          in     clk     first beat of a stripe
-``fr_stripe[1:0]``                  in     clk     stripe number modulo 4, read with ``fr_sos``
-``hr_valid``, ``hr_ready``          in/out clk     half-resolution beat handshake
-``hr_left[9:0]``, ``hr_right[9:0]`` in     clk     left and right luma
-``hr_sos``                          in     clk     first beat of a stripe
-``hr_stripe[1:0]``                  in     clk     stripe number modulo 4, read with ``hr_sos``
-``out_valid``, ``out_ready``        out/in clk     output beat handshake
-``out_data[31:0]``                  out    clk     output beat (specification, section Focus table and output beat)
-``apb_psel`` ... ``apb_pslverr``    in/out pclk    APB slave, 12-bit address, 32-bit data, with ``pready`` and ``pslverr``
-``scan_en``                         in             scan shift enable
-``scan_mode``                       in             test mode: reset synchronisers bypassed
-``scan_in[15:0]``, ``scan_out[15:0]`` in/out       scan chains (chain 15 in ``pclk``); outputs are 0 until the chains are stitched
-=================================== ====== ======= =====================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     -
+     - core clock, 1.45 GHz
+   * - ``rst_n``
+     - in
+     - async
+     - core reset, active low, asynchronous assertion
+   * - ``pclk``
+     - in
+     -
+     - APB clock, 200 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - async
+     - APB reset, active low
+   * - ``fr_valid``, ``fr_ready``
+     - in/out
+     - clk
+     - full-resolution beat handshake
+   * - ``fr_left[9:0]``, ``fr_right[9:0]``
+     - in
+     - clk
+     - left and right luma
+   * - ``fr_sos``
+     - in
+     - clk
+     - first beat of a stripe
+   * - ``fr_stripe[1:0]``
+     - in
+     - clk
+     - stripe number modulo 4, read with ``fr_sos``
+   * - ``hr_valid``, ``hr_ready``
+     - in/out
+     - clk
+     - half-resolution beat handshake
+   * - ``hr_left[9:0]``, ``hr_right[9:0]``
+     - in
+     - clk
+     - left and right luma
+   * - ``hr_sos``
+     - in
+     - clk
+     - first beat of a stripe
+   * - ``hr_stripe[1:0]``
+     - in
+     - clk
+     - stripe number modulo 4, read with ``hr_sos``
+   * - ``out_valid``, ``out_ready``
+     - out/in
+     - clk
+     - output beat handshake
+   * - ``out_data[31:0]``
+     - out
+     - clk
+     - output beat (specification, section Focus table and output beat)
+   * - ``apb_psel`` ... ``apb_pslverr``
+     - in/out
+     - pclk
+     - APB slave, 12-bit address, 32-bit data, with ``pready`` and ``pslverr``
+   * - ``scan_en``
+     - in
+     -
+     - scan shift enable
+   * - ``scan_mode``
+     - in
+     -
+     - test mode: reset synchronisers bypassed
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in/out
+     -
+     - scan chains (chain 15 in ``pclk``); outputs are 0 until the chains are stitched
 
 A beat moves on a rising ``clk`` edge where ``valid`` and ``ready`` are both 1.
 ``valid`` may not fall, and the data may not change, while it waits for ``ready``; ``ready`` may rise and fall freely.
@@ -55,24 +112,84 @@ Every register is 32 bits wide at a word address; bits not listed read 0 and are
 An access to an unlisted address, to an address with ``paddr[1:0]`` not zero, or a write to a read-only register, ends with ``apb_pslverr`` and has no effect; a read that ends so returns 0.
 ``apb_prdata`` changes only at the ``pclk`` edge that ends an access and on an APB reset, so it holds its value between accesses.
 
-======= ================ ====== ========= ======================================================================
-address name             access reset     fields
-======= ================ ====== ========= ======================================================================
-0x000   CAPABILITY       RO     0x01204010 [7:0] ``LANES`` (16), [15:8] fine disparities (64), [23:16] coarse disparities (32), [31:24] version (1)
-0x004   CTRL             RW     0         [0] ENABLE: a new stripe may start; [1] COMMIT: write 1 to commit the staged set, reads 1 until it is taken
-0x008   STATUS           RO     0         [0] COMMIT_PENDING, [1] TABLE_BUSY, [2] FINE_ACTIVE, [3] COARSE_ACTIVE, [5:4] settings queue entries
-0x00C   ERROR            W1C    0         [0] FR_DROPPED, [1] HR_DROPPED, [2] SOS_MISPLACED, [3] PARITY, [4] TABLE_REJECTED
-0x010   HEIGHT           RW     64        [12:0] stripe height ``H``, even, 16 to 4096
-0x014   P1               RW     8         [7:0] small disparity step penalty
-0x018   P2               RW     32        [7:0] large disparity step penalty
-0x01C   P2_EDGE          RW     16        [7:0] large step penalty across a luma edge
-0x020   EDGE_THRESH      RW     64        [9:0] luma step above which ``P2_EDGE`` applies
-0x024   CONF_GAIN        RW     16        [7:0] confidence gain (4.4 fixed point)
-0x028   FILT_EDGE        RW     32        [9:0] largest luma difference of a filter neighbour
-0x02C   FILT_CONF        RW     8         [7:0] least confidence of a filter neighbour
-0x030   STRIPES_DONE     RO     0         [15:0] stripes whose last output beat has been taken, modulo 65536
-0x100   FOCUS[0..63]     RW     0         [7:0] blur radius of whole disparity ``i`` at 0x100 + 4i, in the staged copy
-======= ================ ====== ========= ======================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - CAPABILITY
+     - RO
+     - 0x01204010
+     - [7:0] ``LANES`` (16), [15:8] fine disparities (64), [23:16] coarse disparities (32), [31:24] version (1)
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - [0] ENABLE: a new stripe may start; [1] COMMIT: write 1 to commit the staged set, reads 1 until it is taken
+   * - 0x008
+     - STATUS
+     - RO
+     - 0
+     - [0] COMMIT_PENDING, [1] TABLE_BUSY, [2] FINE_ACTIVE, [3] COARSE_ACTIVE, [5:4] settings queue entries
+   * - 0x00C
+     - ERROR
+     - W1C
+     - 0
+     - [0] FR_DROPPED, [1] HR_DROPPED, [2] SOS_MISPLACED, [3] PARITY, [4] TABLE_REJECTED
+   * - 0x010
+     - HEIGHT
+     - RW
+     - 64
+     - [12:0] stripe height ``H``, even, 16 to 4096
+   * - 0x014
+     - P1
+     - RW
+     - 8
+     - [7:0] small disparity step penalty
+   * - 0x018
+     - P2
+     - RW
+     - 32
+     - [7:0] large disparity step penalty
+   * - 0x01C
+     - P2_EDGE
+     - RW
+     - 16
+     - [7:0] large step penalty across a luma edge
+   * - 0x020
+     - EDGE_THRESH
+     - RW
+     - 64
+     - [9:0] luma step above which ``P2_EDGE`` applies
+   * - 0x024
+     - CONF_GAIN
+     - RW
+     - 16
+     - [7:0] confidence gain (4.4 fixed point)
+   * - 0x028
+     - FILT_EDGE
+     - RW
+     - 32
+     - [9:0] largest luma difference of a filter neighbour
+   * - 0x02C
+     - FILT_CONF
+     - RW
+     - 8
+     - [7:0] least confidence of a filter neighbour
+   * - 0x030
+     - STRIPES_DONE
+     - RO
+     - 0
+     - [15:0] stripes whose last output beat has been taken, modulo 65536
+   * - 0x100
+     - FOCUS[0..63]
+     - RW
+     - 0
+     - [7:0] blur radius of whole disparity ``i`` at 0x100 + 4i, in the staged copy
 
 HEIGHT to FILT_CONF and FOCUS are staged: a write changes nothing in flight, and the stripe that takes the next commit uses them (specification, section Settings and the focus table).
 A HEIGHT write of an odd value, or of a value outside 16 to 4096, ends with ``apb_pslverr`` and has no effect.

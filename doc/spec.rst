@@ -305,33 +305,51 @@ A strobe's companion signals are held from the strobe until the next strobe of t
 
 Fine slot descriptor, from ``dpd_intake``, with strobe ``fs_go``:
 
-=================================================== ===========================================================================
-signal                                              meaning
-=================================================== ===========================================================================
-``fs_x_in[8:0]``                                    input column
-``fs_pix_valid``, ``fs_left[9:0]``, ``fs_right[9:0]`` the entering pixel, if any (flush slots without a joined stripe have none)
-``fs_cap_valid``, ``fs_cap_y[11:0]``                census row served by the input row (lag 3), for the column entering the window
-``fs_cap_top[1:0]``, ``fs_cap_bottom[1:0]``         ``min(y, 3)`` and ``min(H-1-y, 3)`` of that row
-``fs_cen_valid``, ``fs_cen_x[8:0]``, ``fs_cen_y[11:0]``, ``fs_cen_ctx`` census output pixel (column ``x_in-3``)
-``fs_cen_field[2:0]``, ``fs_cen_field_up[2:0]``     CD ring fields of coarse rows ``floor(y/2)`` and ``floor((y-1)/2)``
-``fs_cen_parity``                                   stripe parity that those CD rows must carry
-``fs_fcap_valid``, ``fs_fcap_y[11:0]``, ``fs_fcap_top[1:0]``, ``fs_fcap_bottom[1:0]`` filter row served by select column ``x_in-3`` (lag 5, radius 2)
-``fs_flt_valid``, ``fs_flt_x[8:0]``, ``fs_flt_y[11:0]``, ``fs_flt_ctx`` filter output pixel (column ``x_in-5``)
-=================================================== ===========================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - ``fs_x_in[8:0]``
+     - input column
+   * - ``fs_pix_valid``, ``fs_left[9:0]``, ``fs_right[9:0]``
+     - the entering pixel, if any (flush slots without a joined stripe have none)
+   * - ``fs_cap_valid``, ``fs_cap_y[11:0]``
+     - census row served by the input row (lag 3), for the column entering the window
+   * - ``fs_cap_top[1:0]``, ``fs_cap_bottom[1:0]``
+     - ``min(y, 3)`` and ``min(H-1-y, 3)`` of that row
+   * - ``fs_cen_valid``, ``fs_cen_x[8:0]``, ``fs_cen_y[11:0]``, ``fs_cen_ctx``
+     - census output pixel (column ``x_in-3``)
+   * - ``fs_cen_field[2:0]``, ``fs_cen_field_up[2:0]``
+     - CD ring fields of coarse rows ``floor(y/2)`` and ``floor((y-1)/2)``
+   * - ``fs_cen_parity``
+     - stripe parity that those CD rows must carry
+   * - ``fs_fcap_valid``, ``fs_fcap_y[11:0]``, ``fs_fcap_top[1:0]``, ``fs_fcap_bottom[1:0]``
+     - filter row served by select column ``x_in-3`` (lag 5, radius 2)
+   * - ``fs_flt_valid``, ``fs_flt_x[8:0]``, ``fs_flt_y[11:0]``, ``fs_flt_ctx``
+     - filter output pixel (column ``x_in-5``)
 
 Coarse slot descriptor, from ``dpd_intake``, with strobe ``hs_go``; the coarse pass needs no context, since ``H`` enters only through the clamp distances:
 
-=================================================== ===========================================================================
-signal                                              meaning
-=================================================== ===========================================================================
-``hs_x_in[7:0]``                                    input column
-``hs_pix_valid``, ``hs_left[9:0]``, ``hs_right[9:0]`` the entering pixel, if any
-``hs_cap_valid``, ``hs_cap_y[10:0]``, ``hs_cap_top[1:0]``, ``hs_cap_bottom[1:0]`` census row served by the input row (lag 2, radius 2)
-``hs_cen_valid``, ``hs_cen_x[7:0]``, ``hs_cen_y[10:0]`` census and cost output pixel (column ``x_in-2``)
-``hs_bcap_valid``, ``hs_bcap_y[10:0]``, ``hs_bcap_top[1:0]``, ``hs_bcap_bottom[1:0]`` box row served by cost column ``x_in-2`` (lag 4, radius 2)
-``hs_box_valid``, ``hs_box_x[7:0]``, ``hs_box_y[10:0]`` box and winner output pixel (column ``x_in-4``)
-``hs_box_field[2:0]``, ``hs_box_parity``            CD ring field and stripe parity of the winner's row
-=================================================== ===========================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - ``hs_x_in[7:0]``
+     - input column
+   * - ``hs_pix_valid``, ``hs_left[9:0]``, ``hs_right[9:0]``
+     - the entering pixel, if any
+   * - ``hs_cap_valid``, ``hs_cap_y[10:0]``, ``hs_cap_top[1:0]``, ``hs_cap_bottom[1:0]``
+     - census row served by the input row (lag 2, radius 2)
+   * - ``hs_cen_valid``, ``hs_cen_x[7:0]``, ``hs_cen_y[10:0]``
+     - census and cost output pixel (column ``x_in-2``)
+   * - ``hs_bcap_valid``, ``hs_bcap_y[10:0]``, ``hs_bcap_top[1:0]``, ``hs_bcap_bottom[1:0]``
+     - box row served by cost column ``x_in-2`` (lag 4, radius 2)
+   * - ``hs_box_valid``, ``hs_box_x[7:0]``, ``hs_box_y[10:0]``
+     - box and winner output pixel (column ``x_in-4``)
+   * - ``hs_box_field[2:0]``, ``hs_box_parity``
+     - CD ring field and stripe parity of the winner's row
 
 Stripe contexts, from ``dpd_regs``, for ``ctx`` 0 and 1: ``ctxN_h[12:0]``, ``ctxN_p1[7:0]``, ``ctxN_p2[7:0]``, ``ctxN_p2_edge[7:0]``, ``ctxN_edge_thresh[9:0]``, ``ctxN_conf_gain[7:0]``, ``ctxN_filt_edge[9:0]``, ``ctxN_filt_conf[7:0]``, ``ctxN_table``.
 
@@ -363,21 +381,33 @@ The focus table is read by index: ``tab_sel`` and ``tab_index[5:0]`` in one cycl
 Budgets
 -------
 
-============================== ============================================================================
-item                           figure
-============================== ============================================================================
-period, uncertainty            689.6 ps, 20.7 ps setup (3%); hold 8 ps
-derate                         5% early and late on cells and nets; 10% on the SRAM models
-logic per stage at SS          about 525 ps inside a unit, 515 ps between units
-SRAM read                      218 ps typical, 240 ps derated, into a flop beside the macro
-input budget ``fr_*``, ``hr_*`` 280 ps outside, from the mean clock arrival
-output budget ``out_*``        310 ps outside; ``out_ready`` has the same budget
-APB                            2.5 ns outside, against ``pclk``
-insertion delay                at most 380 ps at SS
-SLVT                           at most 28% of cells
-IR drop                        3% per rail at SS (18.9 mV), macros at 1.5, 1.0 and 0.6 mW, 27 mW in all
-throughput                     at most 4.0 cycles per pixel (``bench_cycles_per_pixel``)
-============================== ============================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - period, uncertainty
+     - 689.6 ps, 20.7 ps setup (3%); hold 8 ps
+   * - derate
+     - 5% early and late on cells and nets; 10% on the SRAM models
+   * - logic per stage at SS
+     - about 525 ps inside a unit, 515 ps between units
+   * - SRAM read
+     - 218 ps typical, 240 ps derated, into a flop beside the macro
+   * - input budget ``fr_*``, ``hr_*``
+     - 280 ps outside, from the mean clock arrival
+   * - output budget ``out_*``
+     - 310 ps outside; ``out_ready`` has the same budget
+   * - APB
+     - 2.5 ns outside, against ``pclk``
+   * - insertion delay
+     - at most 380 ps at SS
+   * - SLVT
+     - at most 28% of cells
+   * - IR drop
+     - 3% per rail at SS (18.9 mV), macros at 1.5, 1.0 and 0.6 mW, 27 mW in all
+   * - throughput
+     - at most 4.0 cycles per pixel (``bench_cycles_per_pixel``)
 
 The throughput figure is the cycles from the first to the last output beat over the beats minus one, in a workload of at least three back-to-back stripes with inputs always valid, the reader's eight-row lead and the output always ready.
 
