@@ -5,9 +5,10 @@ file mkdir $out_dir
 
 # LIBRARIES
 # The first library sets the units, and LVT leads so that flops and clock
-# cells come from it. SLVT and RVT are offered for the paths that need them.
+# cells come from it. SLVT is offered for the paths that need it. RVT is left
+# out, because its lower leakage price made it the flavour of most cells.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {L SL R} {
+foreach vt {L SL} {
     foreach group {SEQ INVBUF SIMPLE AO OA} {
         read_liberty {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*]
     }
@@ -19,7 +20,7 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
 # DONT USE
 # DFFHQx4 has no scan twin, and flops stay LVT. Scan flops and clock gates
 # are never inferred, but the clock gates that the RTL instantiates stay.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *DFF*_ASAP7_75t_SL}
 
 # DESIGN
 set_thread_count 8

@@ -11,3 +11,17 @@ EQUIV_TOOL := eqcheck
 
 # synthesize OUT_DIR SDC SOURCES
 synthesize = KIT_DIR=$(KIT_DIR) $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(1) $(2) $(3)
+
+# synth_notes LOG: the timing notes of a synthesis run
+synth_notes = grep -h "FLOW-040\|FLOW-042" $(1) || true
+
+# layout_script SCRIPT LOG VARIABLES: one layout session on a saved database
+layout_script = env $(3) PROJECT_ROOT=$(CURDIR) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(CURDIR)/$(KIT_DIR)/asap7 \
+	KIT_DIR=$(CURDIR)/$(KIT_DIR) $(PIN) $(PNR_EXE) -threads 8 -exit $(1) > $(2) 2>&1
+
+# simulate_netlist FILE_LIST TOP LOG: a gate-level run from X, without timing
+simulate_netlist = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 -nospecify > $(3) 2>&1 || (tail -20 $(3); false)
+
+# route_ready LOG: fails where the last global route left an edge without a free track
+route_ready = last=$$(grep "GRT-9010" $(1) | tail -1); \
+	[ -z "$$last" ] || echo "$$last" | grep -q "all have free tracks" || (echo "global route overflows: $$last"; false)
