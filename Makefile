@@ -8,8 +8,12 @@ MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x32
 MACRO_LIBS := $(MACROS:%=$(KIT_DIR)/lib/%.lib)
 STACK_LEF := $(KIT_DIR)/asap7_tech_7m.lef
 PLATFORM_COPY := $(KIT_DIR)/asap7/.built
-CELL_LEFS := $(foreach vt,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+CELL_LEFS := $(foreach vt,L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(MACROS:%=$(FLOW_HOME)/platforms/asap7/lef/%.lef)
+
+# Every layout run uses eight threads on its own cores.
+CPUS ?= 0-7
+PIN := taskset -c $(CPUS)
 
 VARIANT ?= base
 SYNTH_SOURCES ?= $(wildcard rtl/*.v)
@@ -18,19 +22,24 @@ WORK_HOME := $(CURDIR)/build/flow
 RESULTS := $(WORK_HOME)/results/asap7/dpd_engine/$(VARIANT)
 REPORTS := $(WORK_HOME)/reports/asap7/dpd_engine/$(VARIANT)
 LOGS := $(WORK_HOME)/logs/asap7/dpd_engine/$(VARIANT)
+FINAL := build/flow/final
+HANDOFF := build/handoff
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_ROOT=$(CURDIR) \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(VARIANT) \
 	SYNTH_DIR=$(CURDIR)/$(SYNTH_DIR) KIT_DIR=$(CURDIR)/$(KIT_DIR) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=8 \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-# Removes a stage result that is older than a hook the flow does not track,
-# so that the flow restarts from that stage.
-restart_after = for hook in $(2); do [ ! -f $(RESULTS)/$(1) ] || [ $(RESULTS)/$(1) -nt $$hook ] || rm -f $(RESULTS)/$(1); done
+# A stage result is removed when the content of its inputs changed, so that
+# the flow restarts from that stage. Sections of flow/config.mk count apart.
+restart = python3 scripts/stage_inputs.py $(RESULTS)/$(1) $(2)
+CONFIG := flow/config.mk
 
-.PHONY: stack libs synth cells floorplan place congestion images place-check clean-flow
+.PHONY: stack libs synth cells floorplan place cts route finish final congestion images \
+	routed-image place-check slvt-check insertion-check layout-check scan-sim early signoff-slack signoff \
+	views eco power-sources clean-flow
 
 # KIT VIEWS
 stack: $(STACK_LEF) $(PLATFORM_COPY)
@@ -55,27 +64,62 @@ synth: $(SYNTH_DIR)/dpd_engine.v
 $(SYNTH_DIR)/dpd_engine.v: $(SYNTH_SOURCES) $(SYNTH_SCRIPT) constraints/func.sdc $(MACRO_LIBS)
 	mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$(SYNTH_DIR),constraints/func.sdc,$(SYNTH_SOURCES)) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
-	grep -h "FLOW-040\|FLOW-042" $(SYNTH_DIR)/synth.log || true
+	$(call synth_notes,$(SYNTH_DIR)/synth.log)
 
 cells: $(SYNTH_DIR)/dpd_engine.v
 	tclsh scripts/count_cells.tcl $< $(CELL_LEFS) > $(SYNTH_DIR)/cells_by_unit.txt
 	cat $(SYNTH_DIR)/cells_by_unit.txt
 
-$(RESULTS)/1_synth.odb: $(SYNTH_DIR)/dpd_engine.v constraints/func.sdc $(STACK_LEF) $(PLATFORM_COPY) $(MACRO_LIBS)
+# The flow reads the netlist again only when its content or the constraints
+# changed, so a synthesis run that gives the same netlist restarts nothing.
+$(RESULTS)/1_synth.odb: $(SYNTH_DIR)/dpd_engine.v constraints/flow.sdc constraints/func.sdc $(STACK_LEF) $(PLATFORM_COPY) $(MACRO_LIBS)
 	mkdir -p $(RESULTS)
+	$(call restart,1_synth.odb,$(SYNTH_DIR)/dpd_engine.v constraints/flow.sdc constraints/func.sdc $(STACK_LEF))
 	cp $(SYNTH_DIR)/dpd_engine.v $(RESULTS)/1_2_yosys.v
-	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
-	$(ORFS) do-1_synth
+	cp constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) $(RESULTS)/1_synth.odb
 
 # FLOORPLAN AND PLACEMENT
 floorplan: $(RESULTS)/1_synth.odb
-	$(call restart_after,2_1_floorplan.odb,flow/config.mk flow/scan_swap.tcl flow/tracks.tcl flow/set_rc.tcl)
-	$(call restart_after,2_4_floorplan_pdn.odb,flow/floorplan_report.tcl)
+	$(call restart,2_1_floorplan.odb,$(CONFIG):DESIGN "$(CONFIG):STACK AND LIBRARIES" $(CONFIG):FLOORPLAN \
+		flow/scan_swap.tcl flow/tracks.tcl flow/set_rc.tcl constraints/flow.sdc constraints/func.sdc)
+	$(call restart,2_2_floorplan_macro.odb,"$(CONFIG):MACRO PLACEMENT" flow/macro_place.tcl)
+	$(call restart,2_3_floorplan_tapcell.odb,"$(CONFIG):TAPS AND GRID" flow/tapcell.tcl)
+	$(call restart,2_4_floorplan_pdn.odb,"$(CONFIG):TAPS AND GRID" flow/pdn.tcl flow/floorplan_report.tcl)
 	$(ORFS) floorplan
 
 place: floorplan
-	$(call restart_after,3_2_place_iop.odb,flow/pins.tcl)
+	$(call restart,3_1_place_gp_skip_io.odb,$(CONFIG):PLACEMENT flow/scan_stitch.tcl)
+	$(call restart,3_2_place_iop.odb,flow/pins.tcl)
+	$(call restart,3_3_place_gp.odb,flow/port_buffers.tcl)
 	$(ORFS) place
+	$(call layout_script,flow/write_def.tcl,$(LOGS)/3_write_def.log,STAGE=3_place)
+
+cts: place
+	$(call restart,4_1_cts.odb,"$(CONFIG):CLOCK TREE" flow/cts_sram_clocks.tcl flow/cts_repair.tcl)
+	$(ORFS) cts
+
+# Detailed routing starts only from a global route without overflow.
+route: cts
+	$(call restart,5_1_grt.odb,$(CONFIG):ROUTING)
+	$(call restart,5_2_route.odb,$(CONFIG):ROUTING)
+	$(ORFS) grt
+	$(call route_ready,$(LOGS)/5_1_grt.log)
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
+
+# The sign-off configuration reads the routed layout from one fixed place.
+final: finish
+	mkdir -p $(FINAL)
+	cp $(RESULTS)/6_final.def $(FINAL)/dpd_engine.def
+	cp $(RESULTS)/6_final.gds $(FINAL)/dpd_engine.gds
+	cp $(RESULTS)/6_final.v $(FINAL)/dpd_engine.v
+
+routed-image: final
+	VARIANT=$(VARIANT) STAGE=6_final PICTURE=routed IMAGE_WIDTH=400 QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-root \
+		openroad -exit -no_splash flow/images.tcl > $(LOGS)/routed_image.log 2>&1
 
 congestion: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/placed_report.tcl RUN_LOG_NAME_STEM=3_placed_report
@@ -84,8 +128,63 @@ images: congestion
 	VARIANT=$(VARIANT) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-root openroad -exit -no_splash flow/images.tcl
 	python3 scripts/congestion_map.py $(RESULTS)/3_placed.guide runs/$(VARIANT)_congestion.png
 
+# OWN CHECKS
 place-check:
 	tclsh scripts/check_placement.tcl $(RESULTS)/3_place.def flow/config.mk
 
+slvt-check:
+	tclsh scripts/check_slvt.tcl $(RESULTS)/6_final.def flow/config.mk
+
+layout-check:
+	tclsh scripts/check_layout.tcl $(RESULTS)/6_final.def flow/config.mk $(STACK_LEF)
+
+INSERTION_STAGE ?= 6_final
+insertion-check:
+	$(call layout_script,scripts/check_insertion.tcl,$(LOGS)/insertion_check.log,STAGE=$(INSERTION_STAGE) FLOW_CONFIG=flow/config.mk \
+		$(if $(wildcard $(RESULTS)/$(INSERTION_STAGE).spef),SPEF=$(RESULTS)/$(INSERTION_STAGE).spef)) ; \
+		status=$$?; tail -8 $(LOGS)/insertion_check.log; exit $$status
+
+scan-sim:
+	python3 scripts/scan_shift.py $(RESULTS)/scan_chains.txt $(RESULTS)/6_final.v build/scan/$(VARIANT)
+	$(call simulate_netlist,build/scan/$(VARIANT)/files.f,scan_shift_tb,build/scan/$(VARIANT)/sim.log)
+
+# SIGN-OFF
+SIGNOFF_CONFIG := signoff/dpd_engine.toml
+
+power-sources: final
+	tclsh scripts/power_sources.tcl $(FINAL)/dpd_engine.def flow/power_sources.toml
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out build/so/early
+
+signoff-slack: final
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out build/so/slack
+
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) --out build/so/full
+
+# HAND-OFF VIEWS
+# Each corner is written in a session of its own, from constraints without
+# the driving cells, which would count into every arc of the timing views.
+views: final
+	mkdir -p $(HANDOFF)
+	grep -v set_driving_cell constraints/func.sdc > $(HANDOFF)/func_views.sdc
+	for corner in SS TT FF; do \
+		$(call layout_script,flow/views.tcl,$(LOGS)/views_$$corner.log,VIEW_CORNER=$$corner HANDOFF=$(CURDIR)/$(HANDOFF)) || exit 1; \
+	done
+	for mode in func shift; do \
+		$(call layout_script,flow/views.tcl,$(LOGS)/views_$$mode.log,VIEW_CORNER=TT VIEW_MODE=$$mode HANDOFF=$(CURDIR)/$(HANDOFF)) || exit 1; \
+	done
+	cp $(FINAL)/dpd_engine.gds $(FINAL)/dpd_engine.v $(HANDOFF)/
+	cp scripts/make_stack.tcl $(HANDOFF)/
+
+# ECO
+# The repair reads the parasitics of the last sign-off slack run, which must
+# come from the same layout.
+ECO_SPEF_DIR ?= build/so/slack/parasitics
+eco: finish
+	$(call layout_script,flow/eco.tcl,$(LOGS)/7_eco.log,SPEF_DIR=$(CURDIR)/$(ECO_SPEF_DIR))
+
 clean-flow:
 	rm -rf $(WORK_HOME)/*/asap7/dpd_engine/$(VARIANT)
+include mk/ci.mk

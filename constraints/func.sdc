@@ -15,9 +15,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # TEST MODE
-# Functional mode holds scan shift and the reset bypass off.
+# Functional mode holds scan shift off.
 set_case_analysis 0 [get_ports scan_en]
-# Functional mode holds scan shift and the reset bypass off.
+# Functional mode takes the resets from their synchronisers.
 set_case_analysis 0 [get_ports scan_mode]
 
 # DERATES
@@ -31,7 +31,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # PORT ELECTRICAL
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # PIXEL STREAMS
@@ -59,10 +59,17 @@ set_output_delay {*}$apb_outside -max 2500 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # SCAN PORTS
-set_input_delay {*}$outside -max 280 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 280 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# Chains 0 to 14 shift on clk and chain 15 on pclk.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$outside -max 280 $core_scan_in
+set_input_delay {*}$outside -min 0 $core_scan_in
+set_output_delay {*}$outside -max 280 $core_scan_out
+set_output_delay {*}$outside -min 0 $core_scan_out
+set_input_delay {*}$apb_outside -max 280 [get_ports {scan_in[15]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$apb_outside -max 280 [get_ports {scan_out[15]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[15]}]
 
 # ASYNCHRONOUS RESETS
 # rst_n and presetn only clear their reset synchronisers, so the path is bounded
@@ -72,15 +79,18 @@ set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n presetn}
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # APB CROSSING
-# The only paths between the clocks are the bridge request and acknowledge into
-# two-flop synchronisers, the address, write data and read data held stable
-# while the handshake runs, and the core reset state into its synchroniser.
+# Only the bridge request with its held address and write data, the
+# acknowledge with its held read data and error, and the core state cross.
 # Each is bounded to one core period so that held data settles before the
 # synchronised request or acknowledge can sample it.
-set_max_delay -ignore_clock_latency $clk_period -from [get_clocks pclk] -to [get_clocks clk]
+# Synthesis names these registers through the hierarchy (u_regs/ack) and the
+# layout by flat names (u_regs.ack), so both forms are given.
+set bridge_to_core [get_pins -quiet {u_apb_bridge.req*/CLK u_apb_bridge/req*/CLK}]
+set core_to_bridge [get_pins -quiet {u_regs.ack*/CLK u_regs/ack*/CLK u_regs.core_active*/CLK u_regs/core_active*/CLK}]
+set_max_delay -ignore_clock_latency $clk_period -from $bridge_to_core -to [get_clocks clk]
 # Same crossing, other direction.
-set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $clk_period -from $core_to_bridge -to [get_clocks pclk]
 # Hold between unrelated clocks has no meaning on these paths.
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from $bridge_to_core -to [get_clocks clk]
 # Same crossing, other direction.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from $core_to_bridge -to [get_clocks pclk]

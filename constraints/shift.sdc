@@ -26,7 +26,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # PORT ELECTRICAL
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # SCAN CHAINS
@@ -69,10 +69,14 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # APB CROSSING
 # The clocks stay unrelated in shift. The functional crossings keep the
 # bound of one shift period, which holds while the chains load.
-set_max_delay -ignore_clock_latency $shift_period -from [get_clocks pclk] -to [get_clocks clk]
+# Synthesis names these registers through the hierarchy (u_regs/ack) and the
+# layout by flat names (u_regs.ack), so both forms are given.
+set bridge_to_core [get_pins -quiet {u_apb_bridge.req*/CLK u_apb_bridge/req*/CLK}]
+set core_to_bridge [get_pins -quiet {u_regs.ack*/CLK u_regs/ack*/CLK u_regs.core_active*/CLK u_regs/core_active*/CLK}]
+set_max_delay -ignore_clock_latency $shift_period -from $bridge_to_core -to [get_clocks clk]
 # Same crossing, other direction.
-set_max_delay -ignore_clock_latency $shift_period -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $shift_period -from $core_to_bridge -to [get_clocks pclk]
 # Hold between unrelated clocks has no meaning on these paths.
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from $bridge_to_core -to [get_clocks clk]
 # Same crossing, other direction.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from $core_to_bridge -to [get_clocks pclk]

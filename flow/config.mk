@@ -8,14 +8,16 @@ export DESIGN_NICKNAME = dpd_engine
 export PLATFORM = asap7
 export PLATFORM_DIR = $(KIT_DIR)/asap7
 export SYNTH_NETLIST_FILES = $(SYNTH_DIR)/dpd_engine.v
-export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
-export FLOW_SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/flow.sdc
+export FLOW_SDC_FILE = $(PROJECT_ROOT)/constraints/flow.sdc
 
 # STACK AND LIBRARIES
 # The platform assigns the technology LEF, dont-use list, tracks and RC after
 # this file is read, so those need override.
 override export TECH_LEF = $(KIT_DIR)/asap7_tech_7m.lef
-export ASAP7_USE_VT = LVT SLVT RVT
+# LVT leads, so taps, ties, fill and the clock tree are LVT. RVT is left out,
+# because repair took it for most cells when offered.
+export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 export MACRO_LIBS = $(KIT_DIR)/lib/fakeram_256x128.lib \
@@ -64,11 +66,29 @@ export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/port_buffers.tcl
 
 # CLOCK TREE
+# Trunks get a non-default rule, leaves none. The tree builder spends skew on
+# timing unless it is bounded, and the port registers must arrive within 5%
+# of the period of their mean. Timing repair runs in the post-tree hook,
+# after the constraints are read again with the tree built.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr half -max_skew 20
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_sram_clocks.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # CHECK LIMITS
 export UTILISATION_MIN = 55
 export UTILISATION_MAX = 70
+export SLVT_MAX = 28
+export INSERTION_DELAY_MAX = 380
+export STRAP_SHARE_M6_MAX = 20
+export STRAP_SHARE_M7_MAX = 25

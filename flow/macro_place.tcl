@@ -2,9 +2,7 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set core_lx [expr {[$core xMin] / double($dbu)}]
-set core_ly [expr {[$core yMin] / double($dbu)}]
 set core_ux [expr {[$core xMax] / double($dbu)}]
-set core_uy [expr {[$core yMax] / double($dbu)}]
 set channel $::env(MACRO_CHANNEL)
 
 # MACRO QUERY
@@ -33,16 +31,24 @@ proc macro_height {inst} {
 }
 
 # A column holds one macro or a stack, all facing the same way. R0 puts the
-# pin edge on the west side and MY on the east side.
-proc place_column {x y_base orient insts} {
-    set y $y_base
+# pin edge on the west side and MY on the east side. A south column starts at
+# the core bottom and a north one ends at the core top.
+# Stacked macros stand two rows apart, because abutting ones put their M4 pin
+# shapes closer than the M4 spacing.
+proc place_column {x row orient insts} {
+    set core [[ord::get_db_block] getCoreArea]
+    set dbu [[ord::get_db_block] getDefUnits]
+    set gap 0.54
+    set height [expr {([llength $insts] - 1) * $gap}]
+    foreach inst $insts { set height [expr {$height + [macro_height $inst]}] }
+    set y [expr {$row eq "south" ? [$core yMin] / double($dbu) : [$core yMax] / double($dbu) - $height}]
     foreach inst $insts {
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
         $inst setPlacementStatus FIRM
-        set y [expr {$y + [macro_height $inst]}]
+        set y [expr {$y + [macro_height $inst] + $gap}]
     }
     set box [[lindex $insts 0] getBBox]
-    return [expr {[$box xMax] / double([[ord::get_db_block] getDefUnits])}]
+    return [expr {[$box xMax] / double($dbu)}]
 }
 
 proc snap {value} {
@@ -67,15 +73,15 @@ set south_macros [expr {2 * [macro_width $fr_even] + [macro_width $cd] + 6 * [ma
 set fine_cost_width [snap [expr {$core_ux - $core_lx - $south_macros - 5 * $channel - $::env(OUTPUT_WIDTH)}]]
 puts "macro_place: fine cost area [format %.2f $fine_cost_width] um wide"
 
-set x [place_column $core_lx $core_ly MY [list $fr_even]]
-set x [place_column [expr {$x + $channel}] $core_ly R0 [list $fr_odd]]
-set x [place_column [expr {$x + $fine_cost_width}] $core_ly R0 [list $cd]]
+set x [place_column $core_lx south MY [list $fr_even]]
+set x [place_column [expr {$x + $channel}] south R0 [list $fr_odd]]
+set x [place_column [expr {$x + $fine_cost_width}] south R0 [list $cd]]
 foreach pair $pc_pairs {
-    set x [place_column $x $core_ly MY [list [lindex $pair 0]]]
-    set x [place_column [expr {$x + $channel}] $core_ly R0 [list [lindex $pair 1]]]
+    set x [place_column $x south MY [list [lindex $pair 0]]]
+    set x [place_column [expr {$x + $channel}] south R0 [list [lindex $pair 1]]]
 }
-set x [place_column $x $core_ly MY $fl_even]
-set x [place_column [expr {$x + $channel}] $core_ly R0 $fl_odd]
+set x [place_column $x south MY $fl_even]
+set x [place_column [expr {$x + $channel}] south R0 $fl_odd]
 
 # NORTH ROW
 set hr [list [find_macro fakeram_256x64 u_half_lines.u_ram_lo] [find_macro fakeram_256x64 u_half_lines.u_ram_hi]]
@@ -85,15 +91,14 @@ foreach band {0 1 2 3} {
     lappend cb_wide [find_macro fakeram_256x128 u_coarse_box.u_band${band}_wide]
     lappend cb_narrow [find_macro fakeram7_256x32 u_coarse_box.u_band${band}_narrow]
 }
-set north_y [expr {$core_uy - [macro_height $fr_even]}]
 
-set x [place_column $core_lx $north_y MY $hr]
-set x [place_column [expr {$x + [snap $::env(CENSUS5_WIDTH)]}] $north_y MY [list [lindex $cb_wide 0]]]
-set x [place_column [expr {$x + $channel}] $north_y R0 [list [lindex $cb_wide 1]]]
-set x [place_column $x $north_y MY [lrange $cb_narrow 0 1]]
-set x [place_column [expr {$x + $channel}] $north_y R0 [lrange $cb_narrow 2 3]]
-set x [place_column $x $north_y MY [list [lindex $cb_wide 2]]]
-set x [place_column [expr {$x + $channel}] $north_y R0 [list [lindex $cb_wide 3]]]
+set x [place_column $core_lx north MY $hr]
+set x [place_column [expr {$x + [snap $::env(CENSUS5_WIDTH)]}] north MY [list [lindex $cb_wide 0]]]
+set x [place_column [expr {$x + $channel}] north R0 [list [lindex $cb_wide 1]]]
+set x [place_column $x north MY [lrange $cb_narrow 0 1]]
+set x [place_column [expr {$x + $channel}] north R0 [lrange $cb_narrow 2 3]]
+set x [place_column $x north MY [list [lindex $cb_wide 2]]]
+set x [place_column [expr {$x + $channel}] north R0 [list [lindex $cb_wide 3]]]
 puts "macro_place: north row ends at [format %.2f $x] um"
 
 # PLACEMENT CHECK
