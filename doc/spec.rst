@@ -416,8 +416,10 @@ Floorplan
 
 The outline is a rectangle 1.6 times as wide as it is high.
 The macros take 22,823 um2: twelve 256x128 of 16.72 x 84 um, six 256x64 of 16.72 x 42 um and five 256x32 of 8.36 x 42 um.
-The first outline is about 310 x 194 um, from the macros and an estimated 14,000 um2 of cells at 62% utilization, counted as cell and macro area over the core.
-It is fixed at RTL freeze from the measured synthesized area.
+The first outline was about 310 x 194 um, from the macros and an estimated 14,000 um2 of cells at 62% utilization, counted as cell and macro area over the core.
+At RTL freeze it was fixed from the measured synthesized area: 9,869 um2 of cells and 22,823 um2 of macros, 32,692 um2 in all.
+At 62% that asks for a core of 52,729 um2, which at 1.6:1 is a core of 290.52 x 181.44 um (672 rows of 0.27 um, 52,712 um2, 62.0%), inside a die 0.54 um larger on every side.
+The two macro rows take 168 um of that height, so the centre band shrinks from the first outline's 26 um to about 13 um, and more of the east-west traffic crosses the macro rows on M6.
 
 fakeram pins all lie on the left edge (M4) in R0.
 Macros stand upright (R0 or MY) with the pin edge facing the logic that uses them, mostly as facing pairs around a channel of at least 12 um that holds their interface flops.
