@@ -89,7 +89,8 @@ Ports
 
 A beat moves on a rising ``clk`` edge where ``valid`` and ``ready`` are both 1.
 ``valid`` may not fall, and the data may not change, while it waits for ``ready``; ``ready`` may rise and fall freely.
-The engine's ``fr_ready``, ``hr_ready`` and ``out_valid`` are 0 while ``rst_n`` is low.
+The engine's ``fr_ready``, ``hr_ready`` and ``out_valid`` are 0 while ``rst_n`` is low and until the core reset has ended.
+After that, the inputs stay not ready until CTRL.ENABLE is set.
 
 Streams
 ~~~~~~~
@@ -129,7 +130,7 @@ An access to an unlisted address, to an address with ``paddr[1:0]`` not zero, or
      - CTRL
      - RW
      - 0
-     - [0] ENABLE: a new stripe may start; [1] COMMIT: write 1 to commit the staged set, reads 1 until it is taken
+     - [0] ENABLE: the streams take beats outside a stripe; [1] COMMIT: write 1 to commit the staged set (writing 0 has no effect), reads 1 until it is taken
    * - 0x008
      - STATUS
      - RO
@@ -184,21 +185,30 @@ An access to an unlisted address, to an address with ``paddr[1:0]`` not zero, or
      - STRIPES_DONE
      - RO
      - 0
-     - [15:0] stripes whose last output beat has been taken, modulo 65536
+     - [15:0] stripes whose last output beat has been taken since the last core reset, modulo 65536
    * - 0x100
      - FOCUS[0..63]
      - RW
      - 0
-     - [7:0] blur radius of whole disparity ``i`` at 0x100 + 4i, in the staged copy
+     - [7:0] blur radius of whole disparity ``i`` at 0x100 + 4i, in the copy that writes go to
 
 HEIGHT to FILT_CONF and FOCUS are staged: a write changes nothing in flight, and the stripe that takes the next commit uses them (specification, section Settings and the focus table).
 A HEIGHT write of an odd value, or of a value outside 16 to 4096, ends with ``apb_pslverr`` and has no effect.
 Reads of staged registers return the staged values.
+A FOCUS read returns the copy that writes go to, the one that the active set does not name.
+After a commit that switched the table, that copy holds the older table until software rewrites it.
 
-ENABLE at 0 holds a stripe start on either stream (``ready`` stays 0 on a beat with ``sos``); a stripe in progress runs to its end.
-FINE_ACTIVE is 1 from a paired ``fr_sos`` until the last flush row of the last stripe, and COARSE_ACTIVE likewise for the coarse pass.
+ENABLE at 0 stops both streams between stripes.
+Outside a stripe ``ready`` stays 0, so no beat is taken, whether it carries ``sos`` or not, and none is dropped.
+A stripe in progress runs to its end, and a start beat that was taken before ENABLE fell still pairs and starts.
+ENABLE resets to 0, so software sets it after every core reset.
+
+FINE_ACTIVE is 1 from the pairing of an ``fr_sos`` until the last flush slot of the last stripe has started, and COARSE_ACTIVE is 1 from the push of an ``hr_sos`` until the last coarse flush slot.
+The last beats of a stripe can still be in the pipeline and the output FIFO when FINE_ACTIVE falls.
+STRIPES_DONE counts from 0 after every core reset, and an APB reset does not change it.
 
 ERROR bits are set by the events below and cleared by writing 1.
+An event in the cycle of the clearing write leaves its bit set.
 
 ============== ============================================================================================
 bit            event
@@ -221,6 +231,8 @@ COMMIT while a commit is pending                 no change; one commit is taken
 settings writes after COMMIT, before it is taken they join the pending set
 a FOCUS write while TABLE_BUSY                   ``apb_pslverr``, no effect, TABLE_REJECTED set
 a FOCUS write while a commit is pending          joins the pending set, and the commit switches the table
+a write in the ``clk`` cycle that takes a commit the commit takes the set as it was before the write, which is staged for the next commit, and a COMMIT written then stays pending. A FOCUS write lands in the table being switched to if the commit switches it.
+an ERROR clear and an event on the same bit      the bit stays set
 fine reads and coarse writes of the CD ring      the fine read goes first; the coarse write waits; results do not change
 both streams at once                             independent; they meet only by stripe number, and through the coarse rows that a fine slot waits for
 ``hr_valid`` held at 1                           ``hr_ready`` paces the stream at the coarse pass's rate
@@ -240,12 +252,12 @@ event                                        outcome
 ``rst_n`` low, access not yet acknowledged   the access ends with ``apb_pslverr`` once the bridge sees the core reset; a write may have been executed, but the reset restores every register, so it has no lasting effect
 ``rst_n`` low, access already acknowledged   the access ends normally; the reset then restores every register
 access while the core is in reset            ``apb_pslverr``, no effect
-access right after ``rst_n`` rises           ``apb_pslverr`` until the core's reset state has crossed into ``pclk``: at most 26 ``clk`` cycles and 3 ``pclk`` cycles after ``rst_n`` rises; after that, normal
+access right after ``rst_n`` rises           ``apb_pslverr`` until the core's reset state has crossed into ``pclk``. The core reports the end of its reset at the 28th ``clk`` edge after ``rst_n`` rises, and an access whose setup phase starts at a later ``pclk`` edge is normal.
 core reset while a request is high           after its reset the core takes no request until it has seen the request low, so a stale request never executes
 ``presetn`` low during an access             the access is abandoned; a write takes effect if its request had been high for three ``clk`` cycles before ``presetn`` fell, does not if ``presetn`` fell before the request rose, and may or may not in between
 access right after ``presetn`` rises         normal, with extra wait states until the core's acknowledge of an abandoned request has fallen
 ============================================ =========================================================================================================
 
-A core reset in mid-traffic drops every stripe in flight and all queued settings.
-After it, each stream drops beats up to its next ``sos``, and the streams pair again by stripe number.
+A core reset in mid-traffic drops every stripe in flight and all queued settings, and clears ENABLE.
+Once software sets ENABLE again, each stream drops beats up to its next ``sos``, and the streams pair again by stripe number.
 An APB reset alone disturbs neither stream nor the output.

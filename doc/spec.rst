@@ -21,7 +21,7 @@ How the reader forms the half-resolution copy is its own business; the engine ta
 The first beat of a stripe on each stream has its ``sos`` bit set and carries the stripe number modulo 4 (``fr_stripe``, ``hr_stripe``).
 The reader sends half-resolution row ``j`` of a stripe together with full-resolution row ``2j-8`` of the same stripe, so the half-resolution stream leads by eight full-resolution rows.
 The engine needs of this lead only that the coarse rows arrive in time: fine row ``y`` is processed when full-resolution row ``y+3`` enters, and needs coarse row ``floor(y/2)``, which is complete once half-resolution row ``floor(y/2)+4`` and four more pixels have arrived.
-With the reader's lead that happens during full-resolution row ``2*floor(y/2)+1`` at the latest, one row ahead of need.
+With the reader's lead, half-resolution row ``floor(y/2)+5`` starts with full-resolution row ``2*floor(y/2)+2``, so the coarse row is complete early in that row, one row ahead of need for even ``y`` and two for odd ``y``.
 A reader that lags further only slows the engine down, because a fine slot waits for its coarse row.
 
 The settings of a stripe (height, path penalties, confidence and filter settings, focus table) are fixed for the whole stripe.
@@ -103,7 +103,8 @@ Edge-aware filter
 
 The filter takes the 5x5 window around ``p`` at clamped coordinates.
 Each of the 25 window positions is a neighbour ``n``, also where clamping repeats a pixel.
-A neighbour takes part when ``|Y(n) - Y(p)|`` is at most ``FILT_EDGE`` and ``K(n)`` is at least ``FILT_CONF``, and the centre position (offset 0, 0) always takes part.
+A neighbour takes part when ``|Y(n) - Y(p)|`` is at most ``FILT_EDGE`` and ``K(n)`` is at least ``FILT_CONF``.
+Only the centre position (offset 0, 0) takes part without the test, and a position that clamps back onto the centre pixel is tested like any other.
 With ``count`` taking part (1 to 25) and ``sum`` the sum of their ``D``, the filtered disparity in unsigned 6.2 format is
 ``F(p) = (sum * RECIP[count] + 8192) >> 14``, where ``RECIP[n] = floor((131072 + n) / (2n))`` (65536 divided by ``n``, rounded).
 ``F`` lies in 0 to 252.
@@ -130,7 +131,8 @@ bits      field
 Pixel slots and flow control
 ----------------------------
 
-Everything runs in pixel slots of 64/``LANES`` cycles, 4 at 16 lanes.
+Everything runs in pixel slots of 64/``LANES`` cycles.
+The RTL is built for ``LANES`` = 16 only, so a slot is four cycles.
 The fine pass and the coarse pass have slots of their own, each started by ``dpd_intake``.
 Once started, a slot runs to its end without stalls, so no stall signal fans out across the pipeline.
 Each unit gets its own registered copy of the slot strobe at a known stage offset, does one step of its sliding windows, and holds its outputs until its next strobe.
@@ -140,7 +142,7 @@ A fine slot starts when all of these hold:
 * at least four cycles have passed since the last fine slot;
 * the slot has its pixel: the input register holds a pixel of the current stripe, or the slot is a flush slot (below);
 * the coarse row that the slot's census row needs has been written (``floor(y/2)`` of its stripe);
-* the output FIFO has a free entry for every slot already in flight.
+* the output FIFO has a free entry for this slot and for every slot already in flight (section Unit boundary signals).
 
 A coarse slot starts when at least four cycles have passed since the last coarse slot, the half-resolution input register holds a pixel (or the slot is a coarse flush slot), and the coarse disparity ring has room for the row that the slot's winner belongs to.
 
@@ -161,7 +163,7 @@ filter, output                 5, 5                  4, 4 (box, winner)
 ============================== ===================== ====================
 
 The column lag wraps into the previous input row: input column 0 produces the census of column 509 of the row before.
-Each line buffer stores, per column, the rows before the input row, and every slot reads and rewrites the word of its input column exactly once, so a stored row's place in the word is fixed by how many input rows have passed since it was written.
+Each line buffer stores, per column, the rows above the row entering it, and every slot reads and rewrites the word of the column entering that buffer exactly once, so a stored row's place in the word is fixed by how many rows have passed since it was written.
 
 End of a stripe and back-to-back stripes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -171,7 +173,7 @@ These bring out the lookahead rows and columns by edge replication, driven by ``
 The last output pixel leaves at input column 4 of the sixth flush row, and the remaining flush slots of that row produce nothing.
 
 A new stripe joins only at column 0 of a flush row, and its first pixel is held in the input register until then.
-From that slot on, the flush slots of the old stripe also take the new stripe's pixels, and wait for them: input rows 0 to 5 of the new stripe share slots with the flush rows, and produce no output of their own yet.
+From that slot on, the flush slots of the old stripe also take the new stripe's pixels, and wait for them: the new stripe's first input rows (six when it joins at the first flush row) share slots with the flush rows, and produce no output of their own yet.
 If the new stripe's first pixel arrives after all flush rows, it starts at once.
 Each flush row reads one stored row of the old stripe fewer than the row before, so every line buffer is deep enough for both stripes.
 
@@ -181,52 +183,64 @@ Coarse disparity ring
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``dpd_coarse_rows`` keeps the coarse disparities in one 256x32 macro, one word per half-resolution column, with six 5-bit fields.
-Coarse rows are numbered from the last reset, across stripes, and row ``g`` goes to field ``g mod 6``.
+Coarse rows are numbered from the last core reset, across stripes, and row ``g`` goes to field ``g mod 6``.
 Each field has a stripe parity flop, written with the row and checked by the fine pass.
 
 Fine row ``y`` reads coarse row ``floor(y/2)`` for its own window base, and coarse row ``floor((y-1)/2)`` for the bases of its up, up-left and up-right predecessors.
 Coarse row ``k`` of a stripe therefore stays allocated until fine row ``2k+2`` has made its last read, or until the last fine row of the stripe has, and the coarse pass waits (``hr_ready`` low) while the ring holds six allocated rows.
-The single port is shared by fine reads (one per two fine slots) and coarse read-modify-writes (one per coarse slot); fine reads go first.
+The single port serves fine reads (one per two fine slots) and coarse read-modify-writes (one per coarse slot with a valid winner).
+A fine read always takes the port in the cycle after its request, and a coarse access waits.
 
 Settings and the focus table
 ----------------------------
 
 Software writes the staged settings and the staged focus table, and then sets ``CTRL.COMMIT``.
-The coarse pass takes a pending commit at the next ``hr_sos`` it accepts: the staged set becomes the active set, and ``COMMIT`` reads 0 again.
-Every stripe takes the active set at its ``hr_sos`` and pushes it, with its stripe number, into a two-entry queue.
-The fine pass pops the queue at the matching ``fr_sos``, into one of two stripe contexts (the stripe's parity picks it), and each later unit reads its stripe's context from the stripe's first slot on.
+Every half-resolution stripe pushes a settings set, with its stripe number and the number of its first coarse row, into a two-entry queue.
+The push happens once the ``hr_sos`` beat is in the coarse input register, the coarse pass has started its previous stripe and the queue has a free entry.
+A commit that is pending at the push is taken then: the staged set becomes the active set and is pushed, and ``COMMIT`` reads 0 again.
+Without a pending commit the active set is pushed.
+A commit written after the ``hr_sos`` beat was accepted but before the push therefore still applies to that stripe.
+The fine pass pops the queue at the matching ``fr_sos`` into one of two stripe contexts.
+The contexts alternate with every pairing, starting with context 0 after a core reset, and each later unit reads its stripe's context from the stripe's first slot on.
 So a multi-register update never splits across stripes.
 
 The focus table has two copies.
 The active set names the copy in use.
 Table writes go to the other copy.
 A commit taken after a table write switches the active set to that copy, and from then until the output stage starts the first stripe that uses it, both copies are in use: ``STATUS.TABLE_BUSY`` reads 1 and a table write ends with ``apb_pslverr`` and no effect.
+TABLE_BUSY is cleared only by the first output beat of a stripe of the new copy, so if the stripe that took the commit is dropped, it stays 1 until a later stripe of that copy reaches the output.
 A commit with no table write since the last one keeps the table.
 A copy that becomes free holds the older table, so software rewrites all 64 entries before the next table change.
+A FOCUS read returns the entry of the copy that writes go to, which after a switching commit is the older table.
 
 Stripe pairing
 --------------
 
 ``dpd_intake`` pairs the two streams by stripe number.
-After a reset, each stream drops its beats (``ready`` high) until a beat with ``sos``.
+Outside a stripe, that is after a reset, after a stripe's last input row, or after a dropped stripe start, each stream drops its beats (``ready`` high) until a beat with ``sos``.
+This needs ``CTRL.ENABLE`` at 1.
+While it is 0, ``ready`` stays 0 outside a stripe, so no beat is taken or dropped, and a stripe in progress runs to its end.
+A start beat that is already in the input register when ENABLE falls still pairs and starts.
 The coarse pass takes a half-resolution stripe and queues it with its number.
 An ``fr_sos`` that finds the queue empty is held, unless the half-resolution stream is dropping the body of a stripe whose start it never saw.
 With the reader's lead a stripe's ``hr_sos`` comes before its ``fr_sos``, so in that case the full-resolution stripe has lost its partner: it is dropped to its next ``sos`` and ``ERROR.FR_DROPPED`` is set.
 Holding it instead would stop both streams for good, since the reader sends the rest of the half-resolution stripe only as the full-resolution one moves.
-Once the queue has an entry:
+Once the queue has an entry, the difference of the queue head's number and the beat's number, modulo 4, decides:
 
-* equal numbers: the stripes pair and the fine pass starts;
-* the queue's number is one ahead of the beat's: the half-resolution start of this stripe was lost, so the full-resolution stripe is dropped to its next ``sos``, and ``ERROR.FR_DROPPED`` is set;
-* otherwise the queue entry has no full-resolution partner: it is popped, its coarse rows are released unread, ``ERROR.HR_DROPPED`` is set, and the beat is compared with the next entry.
+* 0: the stripes pair and the fine pass starts;
+* 1: the half-resolution start of this stripe was lost, so the full-resolution stripe is dropped to its next ``sos``, and ``ERROR.FR_DROPPED`` is set;
+* 2 or 3: the queue entry has no full-resolution partner. It is popped, its coarse rows are released unread, ``ERROR.HR_DROPPED`` is set, and the beat is compared with the next entry.
 
 A beat with ``sos`` set where the stream expects a pixel of a stripe in progress is taken as that pixel and sets ``ERROR.SOS_MISPLACED``.
 
 Resets
 ------
 
-``rst_n`` resets every ``clk`` register, including the settings, the focus table and both queues.
-Its synchroniser asserts at once and releases after two ``clk`` edges, and the core holds its internal reset for 24 more ``clk`` cycles, longer than three ``pclk`` periods.
-``fr_ready``, ``hr_ready`` and ``out_valid`` are ANDed with the synchronised reset after their flops, so no beat is taken or offered from the edge at which ``rst_n`` falls.
+``rst_n`` resets all control state in ``clk``, including the registers, the settings, the focus table, the settings queue and the output FIFO.
+Its synchroniser asserts at once and releases at the second ``clk`` edge after ``rst_n`` rises.
+A counter then holds the internal reset ``core_rst`` until the 27th edge, 25 cycles after the release and longer than three ``pclk`` periods.
+``fr_ready``, ``hr_ready`` and ``out_valid`` are each ANDed after their flops with a reset synchroniser of their own, placed beside their pins, so no beat is taken or offered from the edge at which ``rst_n`` falls.
+After the reset CTRL.ENABLE is 0, so neither stream takes a beat until software sets it.
 Output beats in flight are lost.
 While the core is in reset the APB side keeps working and ends every access with ``apb_pslverr``.
 
@@ -244,7 +258,7 @@ In scan shift both run at 100 MHz with ``scan_en`` and ``scan_mode`` at 1.
 
 The only crossings are the bridge's request and acknowledge, each through a two-flop synchroniser, the address, write data and read data as qualified data held stable during the handshake, and the core's reset state into ``pclk`` through a synchroniser.
 
-Clock gates (``dpd_clock_gate``, the kit's integrated clock gate with its test enable on ``scan_en``) gate the coarse pass, the census windows and histories, the lane registers and the filter.
+Clock gates (``dpd_clock_gate``, the kit's integrated clock gate with its test enable on ``scan_en``) gate the census windows and output registers, the coarse cost and box filter, the fine cost history and output registers, the aggregation's capture, store and lane registers, and the filter window.
 The synchronised reset is ORed into every gate's enable, because the gated registers have a synchronous reset.
 
 Functional registers have a synchronous reset or none, because no ASAP7 scan flop has an asynchronous one.
@@ -255,7 +269,8 @@ Memories
 --------
 
 All macros are single-port.
-``rd_out`` is used only in the cycle after a read, and the design never reads a word in the slot that writes it.
+``rd_out`` is used only in the cycle after a read.
+A line buffer reads the word of its column and writes it back a few cycles later in the same slot, and no read takes its data from a cycle that writes.
 
 ============ ====================================== ================================================= =============================
 group        macros                                 word                                              accesses per slot
@@ -264,10 +279,13 @@ FR lines     2 x 256x128, by column parity          6 rows x (left, right) x 10 
 HR lines     2 x 256x64, side by side               4 rows x (left, right) x 10 bits = 80 of 128      1 read, 1 write per coarse slot
 CB band      4 x (256x128 + 256x32), a pair a row   32 costs x 5 bits = 160                           each pair 1 read, the oldest 1 write
 CD ring      1 x 256x32                             6 rows x 5 bits = 30                              shared, see above
-PC store     6 x 256x128: up, up-left, up-right     16 lanes x 8 bits = 128 per path                  each macro at most 1
+PC store     6 x 256x128: up, up-left, up-right     16 lanes x 8 bits = 128 per path                  each path 1 read, 1 write
              by column parity
 FL lines     4 x 256x64: 2 wide by column parity    4 rows x (D 6, K 8, Y 10 bits) in 32 = 128         1 read, 1 write
 ============ ====================================== ================================================= =============================
+
+For each path a slot reads word ``x+1`` of the previous row and, some cycles later, writes word ``x`` for the next row.
+The two usually fall on the two macros of the pair, and a write that meets a read of the same macro waits one cycle.
 
 Every SRAM pin is driven from a flop beside the macro, and every ``rd_out`` is captured by a flop beside it.
 
@@ -277,7 +295,7 @@ Fine lanes
 Lane ``l`` holds the one disparity of the window that is congruent to ``l`` modulo 16.
 When the window moves between neighbours, a disparity present in both stays in its lane, so no shifter is needed.
 Each lane masks its own, its ``d-1`` and its ``d+1`` predecessor terms to 255 unless that disparity lies in the predecessor's window.
-The masks depend only on the two bases, which are known a slot ahead.
+The masks depend only on the two bases, so they are formed in the cycles before the path enters the lanes and stay out of the loop.
 
 The four paths step through the lanes in turn, one path a cycle.
 The lane datapath is a four-stage loop, so each path's result is back when that path's next pixel enters, and the sum over the four paths is a fifth stage outside the loop.
@@ -288,13 +306,18 @@ Unit interfaces
 ---------------
 
 Every unit moves on a strobe (``*_go``, one cycle) and holds its outputs from that cycle until its next strobe, at least four cycles later.
-The downstream unit captures them on the producer's strobe.
-Positions travel with the data: each output carries ``valid`` (a real pixel of a stripe), ``x``, ``y`` and the stripe context ``ctx``.
+The consumer samples them in the strobe cycle or in the cycles after it, before the next strobe.
+Positions travel with the data.
+The fine units pass ``valid`` (a real pixel of a stripe), ``x``, ``y`` and the stripe context ``ctx``, the coarse units pass ``valid``, ``x`` and ``y``, and the box filter passes ``valid`` and ``x`` with the ring field and parity of the winner's row.
+Every strobe of the chain fires once for each slot, whether its pixel is valid or not.
 
-``dpd_intake`` gives every fine slot a descriptor: the input column ``x_in``, whether the slot carries a pixel, and the resolved output position of each lag class, computed from the input row's identity in the current and the flushing stripe.
-Each resolved position is ``valid``, ``x``, ``y``, ``ctx``, and the clamp distances ``top = min(y, R)`` and ``bottom = min(H-1-y, R)`` for the class's window radius ``R``.
-The classes are: the census capture row (lag 3, for the column entering the window), the census output pixel (``x_in-3``), the filter capture row (for select column ``x_in-3``, lag 5) and the filter output pixel (``x_in-5``).
+``dpd_intake`` gives every slot a descriptor: the input column ``x_in``, the entering pixel, and the resolved position of each lag class, computed from the input row's identity in the current and the flushing stripe.
+The fine classes are the census capture row (lag 3, for the column entering the window), the census output pixel (``x_in-3``), the filter capture row (for select column ``x_in-3``, lag 5) and the filter output pixel (``x_in-5``).
 The coarse pass has the same four, with lags 2 and 4.
+A capture row carries ``valid``, ``y`` and the clamp distances ``top = min(y, R)`` and ``bottom = min(H-1-y, R)`` for the window radius ``R``.
+An output pixel carries ``valid``, ``x``, ``y`` and, in the fine pass, ``ctx``, and the census output and the box output also carry the CD ring fields and the stripe parity.
+The descriptor is wider than its users need.
+The tables below name the unit that takes each field, and a field that no unit takes is left unconnected.
 
 Unit boundary signals
 ~~~~~~~~~~~~~~~~~~~~~
@@ -310,73 +333,228 @@ Fine slot descriptor, from ``dpd_intake``, with strobe ``fs_go``:
 
    * - signal
      - meaning
+     - taken by
+   * - ``fs_go``
+     - slot strobe
+     - ``dpd_fine_lines``, ``dpd_output`` (FIFO credits)
    * - ``fs_x_in[8:0]``
      - input column
-   * - ``fs_pix_valid``, ``fs_left[9:0]``, ``fs_right[9:0]``
-     - the entering pixel, if any (flush slots without a joined stripe have none)
+     - ``dpd_fine_lines``
+   * - ``fs_pix_valid``
+     - the slot carries a pixel (flush slots without a joined stripe have none)
+     - none
+   * - ``fs_left[9:0]``, ``fs_right[9:0]``
+     - the entering pixel, stale in a slot without one (the vertical clamp replaces it before use)
+     - ``dpd_fine_lines``, ``dpd_census7``
    * - ``fs_cap_valid``, ``fs_cap_y[11:0]``
      - census row served by the input row (lag 3), for the column entering the window
+     - none
    * - ``fs_cap_top[1:0]``, ``fs_cap_bottom[1:0]``
      - ``min(y, 3)`` and ``min(H-1-y, 3)`` of that row
+     - ``dpd_census7``
    * - ``fs_cen_valid``, ``fs_cen_x[8:0]``, ``fs_cen_y[11:0]``, ``fs_cen_ctx``
      - census output pixel (column ``x_in-3``)
+     - ``dpd_census7``
    * - ``fs_cen_field[2:0]``, ``fs_cen_field_up[2:0]``
-     - CD ring fields of coarse rows ``floor(y/2)`` and ``floor((y-1)/2)``
+     - CD ring fields of coarse rows ``floor(y/2)`` and ``floor((y-1)/2)`` (in fine row 0 both name coarse row 0)
+     - ``dpd_census7``
    * - ``fs_cen_parity``
      - stripe parity that those CD rows must carry
+     - ``dpd_census7``
    * - ``fs_fcap_valid``, ``fs_fcap_y[11:0]``, ``fs_fcap_top[1:0]``, ``fs_fcap_bottom[1:0]``
      - filter row served by select column ``x_in-3`` (lag 5, radius 2)
+     - ``dpd_census7``, into the side band (the filter reads only top and bottom)
    * - ``fs_flt_valid``, ``fs_flt_x[8:0]``, ``fs_flt_y[11:0]``, ``fs_flt_ctx``
      - filter output pixel (column ``x_in-5``)
+     - ``dpd_census7``, into the side band
 
-Coarse slot descriptor, from ``dpd_intake``, with strobe ``hs_go``; the coarse pass needs no context, since ``H`` enters only through the clamp distances:
+Coarse slot descriptor, from ``dpd_intake``, with strobe ``hs_go``.
+The coarse pass needs no context, since ``H`` enters only through the clamp distances.
 
 .. list-table::
    :header-rows: 1
 
    * - signal
      - meaning
+     - taken by
+   * - ``hs_go``
+     - slot strobe
+     - ``dpd_half_lines``, ``dpd_census5``
    * - ``hs_x_in[7:0]``
      - input column
-   * - ``hs_pix_valid``, ``hs_left[9:0]``, ``hs_right[9:0]``
-     - the entering pixel, if any
-   * - ``hs_cap_valid``, ``hs_cap_y[10:0]``, ``hs_cap_top[1:0]``, ``hs_cap_bottom[1:0]``
-     - census row served by the input row (lag 2, radius 2)
-   * - ``hs_cen_valid``, ``hs_cen_x[7:0]``, ``hs_cen_y[10:0]``
+     - ``dpd_half_lines``, ``dpd_census5`` (census column ``x_in-2`` and its column clamps)
+   * - ``hs_pix_valid``
+     - the slot carries a pixel
+     - none
+   * - ``hs_left[9:0]``, ``hs_right[9:0]``
+     - the entering pixel
+     - ``dpd_half_lines``
+   * - ``hs_cap_valid``, ``hs_cap_y[10:0]``
+     - census row served by the input row (lag 2)
+     - none
+   * - ``hs_cap_top[1:0]``, ``hs_cap_bottom[1:0]``
+     - clamp distances of that row (radius 2)
+     - ``dpd_census5``
+   * - ``hs_cen_valid``, ``hs_cen_y[10:0]``
      - census and cost output pixel (column ``x_in-2``)
+     - ``dpd_census5``
+   * - ``hs_cen_x[7:0]``
+     - column of that pixel
+     - none
    * - ``hs_bcap_valid``, ``hs_bcap_y[10:0]``, ``hs_bcap_top[1:0]``, ``hs_bcap_bottom[1:0]``
      - box row served by cost column ``x_in-2`` (lag 4, radius 2)
-   * - ``hs_box_valid``, ``hs_box_x[7:0]``, ``hs_box_y[10:0]``
+     - ``dpd_census5``, into the side band (the box reads only top and bottom)
+   * - ``hs_box_valid``, ``hs_box_x[7:0]``
      - box and winner output pixel (column ``x_in-4``)
+     - ``dpd_census5``, into the side band
+   * - ``hs_box_y[10:0]``
+     - row of that pixel
+     - none
    * - ``hs_box_field[2:0]``, ``hs_box_parity``
      - CD ring field and stripe parity of the winner's row
+     - ``dpd_census5``, into the side band
+
+The line buffers hand the census units the stored rows of the input column:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - ``lines_go``
+     - strobe, three cycles after ``fs_go``
+   * - ``lines_rows[119:0]``
+     - the six rows above the entering pixel, age ``a`` (1 newest, 6 oldest) in bits ``20a-1:20a-20`` as ``{right, left}``
+   * - ``hl_go``
+     - strobe, three cycles after ``hs_go``
+   * - ``hl_left[49:0]``, ``hl_right[49:0]``
+     - the entering pixel and the four rows above it, age ``k`` (0 entering, 4 oldest) in bits ``10k+9:10k``
+
+``dpd_census7`` takes the entering pixel from ``fs_left`` and ``fs_right`` and captures its descriptor fields with the window at ``lines_go``, while they are still held.
 
 Stripe contexts, from ``dpd_regs``, for ``ctx`` 0 and 1: ``ctxN_h[12:0]``, ``ctxN_p1[7:0]``, ``ctxN_p2[7:0]``, ``ctxN_p2_edge[7:0]``, ``ctxN_edge_thresh[9:0]``, ``ctxN_conf_gain[7:0]``, ``ctxN_filt_edge[9:0]``, ``ctxN_filt_conf[7:0]``, ``ctxN_table``.
+The aggregation takes the penalties and the edge threshold, the select unit the gain, the filter the height and its two limits, and the output stage the table copy.
 
-Data between the units, each with its strobe, ``valid``, ``x``, ``y`` and ``ctx``:
+Data between the units, each with its strobe:
 
-============================ ============================ ===================================================================================
-from, to                     strobe                       data
-============================ ============================ ===================================================================================
-census7 to fine cost         ``c7_go``                    ``c7_census_left[47:0]``, ``c7_census_right[47:0]``; luma of the pixel and of its left, up-left, up and up-right neighbours (``c7_luma_c``, ``_l``, ``_ul``, ``_u``, ``_ur``, 10 bits each, at clamped positions)
-fine cost to SGM             ``fc_go``                    ``fc_cost[95:0]`` (lane ``l`` in bits ``6l+5:6l``), ``fc_base[5:0]`` and the predecessors' ``fc_base_l``, ``_ul``, ``_u``, ``_ur``, the five lumas
-SGM to select                ``sg_go``                    ``sg_sum[159:0]`` (lane ``l`` in bits ``10l+9:10l``), ``sg_base[5:0]``, ``sg_luma[9:0]``
-select to filter             ``se_go``                    ``se_disp[5:0]``, ``se_conf[7:0]``, ``se_luma[9:0]``; ``se_x`` runs over every slot, valid or not
-filter to output             ``fl_go``                    ``fl_disp[7:0]`` (6.2), ``fl_conf[7:0]``, and the first-pixel and end-of-row flags
-census5 to coarse cost       ``c5_go``                    ``c5_census_left[23:0]``, ``c5_census_right[23:0]``
-coarse cost to box           ``cc_go``                    ``cc_cost[159:0]`` (disparity ``d`` in bits ``5d+4:5d``)
-box to coarse rows           ``cb_go``                    ``cb_winner[4:0]``, ``cb_x[7:0]``, ``cb_field[2:0]``, ``cb_parity``
-============================ ============================ ===================================================================================
+.. list-table::
+   :header-rows: 1
 
-Side bands carry the later units' descriptors down the pipeline: ``dpd_census7`` takes ``fs_fcap_*`` and ``fs_flt_*`` at ``fs_go`` as the 40-bit ``c7_side`` (``{fcap_valid, fcap_y[11:0], fcap_top[1:0], fcap_bottom[1:0], flt_valid, flt_x[8:0], flt_y[11:0], flt_ctx}``, first named field in the top bits), and each later unit delays it with its own data (``fc_side``, ``sg_side``, ``se_side``).
-``dpd_census7`` likewise passes ``fs_cen_field``, ``fs_cen_field_up`` and ``fs_cen_parity`` on as ``c7_field``, ``c7_field_up`` and ``c7_parity``.
-On the coarse side, ``dpd_census5`` takes ``hs_bcap_*``, ``hs_box_valid``, ``hs_box_x``, ``hs_box_field`` and ``hs_box_parity`` as the 29-bit ``c5_side`` (``{bcap_valid, bcap_y[10:0], bcap_top[1:0], bcap_bottom[1:0], box_valid, box_x[7:0], box_field[2:0], box_parity}``), and ``dpd_coarse_cost`` delays it as ``cc_side``.
-Every strobe of the chain fires once for each slot, whether its pixel is valid or not.
+   * - from, to
+     - strobe
+     - data
+   * - census7 to fine cost
+     - ``c7_go``
+     - ``c7_valid``, ``c7_x``, ``c7_y``, ``c7_ctx``, ``c7_census_left[47:0]``, ``c7_census_right[47:0]``, luma of the pixel and of its left, up-left, up and up-right neighbours at clamped positions (``c7_luma_c``, ``_l``, ``_ul``, ``_u``, ``_ur``, 10 bits each), ``c7_field``, ``c7_field_up``, ``c7_parity``, ``c7_side[39:0]``
+   * - fine cost to SGM
+     - ``fc_go``
+     - ``fc_valid``, ``fc_x``, ``fc_y``, ``fc_ctx``, ``fc_cost[95:0]`` (lane ``l`` in bits ``6l+5:6l``), ``fc_base[5:0]`` and the predecessors' ``fc_base_l``, ``_ul``, ``_u``, ``_ur``, the five lumas (``fc_luma_*``), ``fc_side``
+   * - SGM to select
+     - ``sg_go``
+     - ``sg_valid``, ``sg_x``, ``sg_y``, ``sg_ctx``, ``sg_sum[159:0]`` (lane ``l`` in bits ``10l+9:10l``), ``sg_base[5:0]``, ``sg_luma[9:0]``, ``sg_side``
+   * - select to filter
+     - ``se_go``
+     - ``se_disp[5:0]``, ``se_conf[7:0]``, ``se_luma[9:0]``, ``se_side``, and ``se_x``, which runs over every slot, valid or not, and addresses the FL lines. The filter takes its output position from the side band and does not use ``se_valid``, ``se_y`` or ``se_ctx``.
+   * - filter to output
+     - ``fl_go``
+     - ``fl_valid``, ``fl_ctx``, ``fl_disp[7:0]`` (6.2), ``fl_conf[7:0]``, ``fl_first`` (pixel (0, 0)), ``fl_last_col`` (``x`` = 511) and ``fl_last`` (the stripe's last pixel). ``fl_x`` and ``fl_y`` are not used.
+   * - census5 to coarse cost
+     - ``c5_go``
+     - ``c5_valid``, ``c5_x``, ``c5_y``, ``c5_census_left[23:0]``, ``c5_census_right[23:0]``, ``c5_side[28:0]``
+   * - coarse cost to box
+     - ``cc_go``
+     - ``cc_valid``, ``cc_x``, ``cc_y``, ``cc_cost[159:0]`` (disparity ``d`` in bits ``5d+4:5d``), ``cc_side``. The box takes only ``cc_x``, ``cc_cost`` and ``cc_side``.
+   * - box to coarse rows
+     - ``cb_go``
+     - ``cb_valid``, ``cb_winner[4:0]``, ``cb_x[7:0]``, ``cb_field[2:0]``, ``cb_parity``
 
-The fine cost unit reads the CD ring through ``dpd_coarse_rows``: ``cd_rd_req`` and ``cd_rd_col[7:0]`` in one cycle, ``cd_rd_word[29:0]`` and ``cd_rd_parity[5:0]`` two cycles later.
-``dpd_coarse_rows`` pulses ``cd_row_done`` when it has written column 255 of a row.
-``dpd_output`` raises ``out_space_ok`` while its FIFO has room for every fine slot in flight, counting each ``fs_go`` until that slot's ``fl_go`` has passed.
+Side bands carry the later units' descriptors down the pipeline.
+``dpd_census7`` packs ``fs_fcap_*`` and ``fs_flt_*`` into the 40-bit ``c7_side`` (``{fcap_valid, fcap_y[11:0], fcap_top[1:0], fcap_bottom[1:0], flt_valid, flt_x[8:0], flt_y[11:0], flt_ctx}``, first named field in the top bits), and each later unit delays it with its own data (``fc_side``, ``sg_side``, ``se_side``).
+It passes ``fs_cen_field``, ``fs_cen_field_up`` and ``fs_cen_parity`` on as ``c7_field``, ``c7_field_up`` and ``c7_parity`` in the same way.
+On the coarse side, ``dpd_census5`` takes ``hs_bcap_*``, ``hs_box_valid``, ``hs_box_x``, ``hs_box_field`` and ``hs_box_parity`` at ``hs_go`` as the 29-bit ``c5_side`` (``{bcap_valid, bcap_y[10:0], bcap_top[1:0], bcap_bottom[1:0], box_valid, box_x[7:0], box_field[2:0], box_parity}``), and ``dpd_coarse_cost`` delays it as ``cc_side``.
+
+The fine cost unit reads the CD ring through ``dpd_coarse_rows``.
+It raises ``cd_rd_req`` with ``cd_rd_col[7:0]`` for one cycle, and ``cd_rd_word[29:0]`` (field ``f`` in bits ``5f+4:5f``) and ``cd_rd_parity[5:0]`` are valid two cycles later, for that cycle only.
+They come straight from the macro and from the parity flops, so the fine cost unit captures them beside the macro.
+``dpd_coarse_rows`` pulses ``cd_row_done`` when it has written column 255 of a row, and ``dpd_intake`` counts these pulses from the last core reset.
 The focus table is read by index: ``tab_sel`` and ``tab_index[5:0]`` in one cycle, ``tab_lo`` = ``T[i]`` and ``tab_hi`` = ``T[min(i+1, 63)]`` of that copy in the next.
+
+The output FIFO holds 19 beats, an 18-entry store and the output register.
+``dpd_output`` counts a credit for every ``fs_go``.
+A slot returns its credit in the cycle after its beat is taken, or at its push stage when it has no valid pixel.
+``out_space_ok`` is registered and is 1 while fewer than 19 credits are out, so a pushed beat always finds room.
+With the output always ready a credit is out for about 58 cycles, under 15 slots, so the four spare entries absorb the registered start decision and short output stalls without stopping the intake.
+
+The control signals between the units are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signals
+     - from, to
+     - meaning
+   * - ``enable``
+     - regs to intake
+     - CTRL.ENABLE
+   * - ``push_go``, ``push_stripe[1:0]``, ``push_base[13:0]``
+     - intake to regs
+     - the coarse pass claims a stripe start. The regs push the active set (after taking a pending commit) with the stripe number and the number of the stripe's first coarse row.
+   * - ``push_h[12:0]``
+     - regs to intake
+     - height of the set that a push would take
+   * - ``q_count[1:0]``, ``q_stripe[1:0]``, ``q_base[13:0]``, ``q_h[12:0]``
+     - regs to intake
+     - queue fill and the head entry
+   * - ``pair_go``, ``pair_ctx``
+     - intake to regs
+     - the head pairs and is popped into context ``pair_ctx``
+   * - ``drop_go``
+     - intake to regs
+     - the head is popped without a partner
+   * - ``cd_row_done``
+     - coarse rows to intake
+     - a coarse row is written
+   * - ``err_fr_dropped``, ``err_hr_dropped``, ``err_sos_misplaced``, ``err_parity``
+     - intake and fine cost to regs
+     - one-cycle events that set ERROR bits
+   * - ``fine_active``, ``coarse_active``
+     - intake to regs
+     - STATUS bits
+   * - ``stripe_start``, ``stripe_start_table``
+     - output to regs
+     - the first beat of a stripe is pushed, with its table copy
+   * - ``stripe_done``
+     - output to regs
+     - the last beat of a stripe is taken
+
+Pipeline latencies
+~~~~~~~~~~~~~~~~~~
+
+The strobes follow the slot strobe by fixed numbers of cycles, whatever the slot carries, and the unit benches check each step.
+
+============= ================== ==========================
+fine strobe   cycles after fs_go cycles after previous step
+============= ================== ==========================
+``lines_go``  3                  3
+``c7_go``     5                  2
+``fc_go``     15                 10
+``sg_go``     27                 12
+``se_go``     37                 10
+``fl_go``     50                 13
+output push   55                 5
+============= ================== ==========================
+
+============= ================== ==========================
+coarse strobe cycles after hs_go cycles after previous step
+============= ================== ==========================
+``hl_go``     3                  3
+``c5_go``     4                  1
+``cc_go``     7                  3
+``cb_go``     21                 14
+============= ================== ==========================
+
+A pushed beat reaches ``out_valid`` in the next cycle when the FIFO is empty.
+A valid winner can be read from the CD ring 5 to 8 cycles after its ``cb_go``, depending on the fine reads that take the port first.
 
 Budgets
 -------
@@ -426,7 +604,7 @@ Macros stand upright (R0 or MY) with the pin edge facing the logic that uses the
 
 * South row: the FR pair with the fine census in its channel, the fine cost beside it with CD facing it, the three PC pairs, the FL pair with the filter, the output stage at the east edge.
 * North row: the HR column with the coarse census, the CB pairs with the coarse cost and box filter in their channels, then macro-free area for the lanes, the select unit and the APB registers.
-* A centre band of about 26 um stays free of macros for the east-west buses. The pixel pins enter the west edge inside this band.
+* The centre band between the macro rows (about 13 um) stays free of macros for the east-west buses. The pixel pins enter the west edge inside this band.
 * Output pins on the east edge; clocks, resets, APB and scan on the north edge over the macro-free part, the clock near the middle.
 
 M1 to M4 are blocked over every macro, so crossings use M5 to M7, with M6 the only horizontal layer there.
