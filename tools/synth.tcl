@@ -34,7 +34,7 @@ set_design_rules -same_polarity
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # SYNTHESIS
-synthesize
+synthesize -stages $out_dir/stages
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cells_by_module.rpt
 report_cell_usage -flat > $out_dir/cells.rpt

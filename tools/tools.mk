@@ -25,3 +25,10 @@ simulate_netlist = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 -nospecify > $(3)
 # route_ready LOG: fails where the last global route left an edge without a free track
 route_ready = last=$$(grep "GRT-9010" $(1) | tail -1); \
 	[ -z "$$last" ] || echo "$$last" | grep -q "all have free tracks" || (echo "global route overflows: $$last"; false)
+
+# route_clean LOG: fails where the last detailed route left violations (DRT-0199)
+route_clean = last=$$(grep "DRT-0199" $(1) | tail -1); \
+	echo "$$last" | grep -q "violations = 0\.$$" || (echo "router violations left: $$last"; false)
+
+# ir_summary LOG: the drop lines of a supply grid analysis
+ir_summary = grep "Worstcase IR drop\|Percentage drop" $(1)
