@@ -38,8 +38,8 @@ restart = python3 scripts/stage_inputs.py $(RESULTS)/$(1) $(2)
 CONFIG := flow/config.mk
 
 .PHONY: stack libs synth cells floorplan place cts route finish final congestion images \
-	routed-image place-check slvt-check insertion-check layout-check scan-sim early signoff-slack signoff \
-	views eco power-sources clean-flow
+	routed-image place-check slvt-check insertion-check layout-check scan-sim ir-estimate early signoff-slack \
+	signoff own-checks views handoff eco power-sources clean-flow
 
 # KIT VIEWS
 stack: $(STACK_LEF) $(PLATFORM_COPY)
@@ -89,7 +89,7 @@ floorplan: $(RESULTS)/1_synth.odb
 	$(ORFS) floorplan
 
 place: floorplan
-	$(call restart,3_1_place_gp_skip_io.odb,$(CONFIG):PLACEMENT flow/scan_stitch.tcl)
+	$(call restart,3_1_place_gp_skip_io.odb,$(CONFIG):PLACEMENT flow/port_regions.tcl flow/scan_stitch.tcl)
 	$(call restart,3_2_place_iop.odb,flow/pins.tcl)
 	$(call restart,3_3_place_gp.odb,flow/port_buffers.tcl)
 	$(ORFS) place
@@ -148,6 +148,12 @@ scan-sim:
 	python3 scripts/scan_shift.py $(RESULTS)/scan_chains.txt $(RESULTS)/6_final.v build/scan/$(VARIANT)
 	$(call simulate_netlist,build/scan/$(VARIANT)/files.f,scan_shift_tb,build/scan/$(VARIANT)/sim.log)
 
+# Static drop with the feed at the M7 strap ends, as sign-off takes it.
+IR_STAGE ?= 6_final
+ir-estimate:
+	$(call layout_script,flow/ir_estimate.tcl,$(LOGS)/ir_estimate.log,STAGE=$(IR_STAGE))
+	$(call ir_summary,$(LOGS)/ir_estimate.log)
+
 # SIGN-OFF
 SIGNOFF_CONFIG := signoff/dpd_engine.toml
 
@@ -160,15 +166,23 @@ early: place
 signoff-slack: final
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out build/so/slack
 
+# Every check runs, so that one failure does not hide the others.
+OWN_CHECKS := scan-sim reset-x slvt-check layout-check insertion-check place-check
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) --out build/so/full
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/so/full || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
 
 # HAND-OFF VIEWS
 # Each corner is written in a session of its own, from constraints without
 # the driving cells, which would count into every arc of the timing views.
 views: final
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	grep -v set_driving_cell constraints/func.sdc > $(HANDOFF)/func_views.sdc
+	grep -v set_driving_cell constraints/func.sdc > $(RESULTS)/func_views.sdc
 	for corner in SS TT FF; do \
 		$(call layout_script,flow/views.tcl,$(LOGS)/views_$$corner.log,VIEW_CORNER=$$corner HANDOFF=$(CURDIR)/$(HANDOFF)) || exit 1; \
 	done
@@ -176,7 +190,10 @@ views: final
 		$(call layout_script,flow/views.tcl,$(LOGS)/views_$$mode.log,VIEW_CORNER=TT VIEW_MODE=$$mode HANDOFF=$(CURDIR)/$(HANDOFF)) || exit 1; \
 	done
 	cp $(FINAL)/dpd_engine.gds $(FINAL)/dpd_engine.v $(HANDOFF)/
+	cp $(RESULTS)/scan_chains.txt $(HANDOFF)/dpd_engine_scan_chains.txt
 	cp scripts/make_stack.tcl $(HANDOFF)/
+
+handoff: views
 
 # ECO
 # The repair reads the parasitics of the last sign-off slack run, which must

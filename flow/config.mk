@@ -37,10 +37,11 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
 # FLOORPLAN
-# Die 311.904 x 194.94 um (1.6:1). The core is 718 rows high and inset 0.54 um.
-export DIE_AREA = 0 0 311.904 194.94
-export CORE_AREA = 0.54 0.54 311.364 194.40
-export MACRO_CHANNEL = 15.12
+# Core 290.52 x 181.44 um (5,380 sites by 672 rows), 62% of it taken by the
+# synthesized cells and the macros. The die is 0.54 um larger on every side.
+export DIE_AREA = 0 0 291.60 182.52
+export CORE_AREA = 0.54 0.54 291.06 181.98
+export MACRO_CHANNEL = 13.50
 export MACRO_HALO = 0.54
 export OUTPUT_WIDTH = 18.0
 export CENSUS5_WIDTH = 20.0
@@ -53,12 +54,21 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macro_place.tcl
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export MACRO_ROWS_HALO_X = $(MACRO_HALO)
-export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
+# Rows stop one row further from the macros than the halo, because the core
+# straps end at the halo and the last rail beside the north macros had no
+# via up to them.
+export MACRO_ROWS_HALO_Y = 0.81
 
 # TAPS AND GRID
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
 export TAP_DISTANCE = 25
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+# M7 at a 5.8 um pitch takes 24.7% of its tracks, just under its share, so
+# dense M5 straps carry part of the current to the feed.
+export CORE_M5_WIDTH = 0.6
+export CORE_M5_PITCH = 2.7
+export MACRO_M5_WIDTH = 0.792
+export CORE_M7_PITCH = 5.8
 export POST_PDN_TCL = $(PROJECT_ROOT)/flow/floorplan_report.tcl
 
 # PLACEMENT
@@ -66,6 +76,8 @@ export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 0
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/port_regions.tcl
+export INPUT_REGION_WIDTH = 40
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/port_buffers.tcl
 
@@ -78,7 +90,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr half -ma
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_sram_clocks.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+# Sign-off has read hold up to 3.3 ps below the flow's own figure, so the
+# flow repairs hold to 14 ps.
+export HOLD_SLACK_MARGIN = 14
 
 # ROUTING
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
@@ -86,8 +100,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export DETAILED_ROUTE_END_ITERATION = 30
 
 # CHECK LIMITS
-export UTILISATION_MIN = 55
+export UTILISATION_MIN = 58
 export UTILISATION_MAX = 70
+export CENTRE_BAND_MIN = 12
 export SLVT_MAX = 28
 export INSERTION_DELAY_MAX = 380
 export STRAP_SHARE_M6_MAX = 20

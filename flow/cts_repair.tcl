@@ -28,55 +28,109 @@ foreach net [$block getNets] {
 # SRAM CLOCK PINS
 # Each pin gets a buffer of its own beside it, driven from the tree net whose
 # arrival best fits 40 ps ahead of the registers. The early edge spares hold
-# buffers on the SRAM inputs (50 ps of hold). Taps further than 40 um away
-# count 1 ps for each micron beyond. Flops beside most SRAMs sit behind clock
-# gates, so the nearest ungated net can be far away.
+# buffers on the SRAM inputs (50 ps of hold). Flops beside most SRAMs sit
+# behind clock gates, so the nearest ungated net can be far away, and the
+# wire from it adds 50 to 100 ps. Each pin's own delay from its tap is
+# therefore measured after a first choice, and the tap is chosen again with
+# that delay, for a few rounds.
 estimate_parasitics -placement
 set register_arrivals [lsort -real [lmap pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
     get_property $pin arrival_max_rise
 }]]
 set target [expr {[lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]] - 40.0}]
-set buffer_delay 20.0
 set dbu [$block getDefUnits]
-set taps {}
-foreach net $tree_nets {
+
+proc tap_arrival {net} {
     set driver [net_driver $net]
-    if {$driver eq "NULL"} continue
-    set pin_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-    lassign [[$driver getInst] getLocation] x y
-    lappend taps [list $net [tree_source $net] [get_property [get_pins $pin_name] arrival_max_rise] $x $y]
+    get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise
 }
 
+set taps {}
+foreach net $tree_nets {
+    if {[net_driver $net] eq "NULL"} continue
+    set points {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} { lappend points $x $y }
+    }
+    lappend taps [list $net [tree_source $net] $points]
+}
+
+# The distance to a tap is the distance to its nearest pin, because the wire
+# of a trunk net runs past all of them.
+proc tap_distance {points x y} {
+    set best -1
+    foreach {pin_x pin_y} $points {
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$best < 0 || $distance < $best} { set best $distance }
+    }
+    expr {$best / double([[ord::get_db_block] getDefUnits])}
+}
+
+set buffers {}
+set delays {}
 foreach entry $::sram_clocks {
     lassign $entry inst_name net_name
     set inst [$block findInst $inst_name]
-    set source [$block findNet $net_name]
     set pin [$inst findITerm clk]
     lassign [$pin getAvgXY] found pin_x pin_y
-    set best $source
-    set best_cost -1
-    foreach tap $taps {
-        lassign $tap net tap_source arrival x y
-        if {$tap_source ne $source} continue
-        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        set cost [expr {abs($arrival + $buffer_delay - $target) + max(0.0, $distance - 40.0)}]
-        if {$best_cost >= 0 && $cost >= $best_cost} continue
-        set best_cost $cost
-        set best $net
-    }
-    $pin connect $best
-
+    $pin connect [$block findNet $net_name]
     set box [$inst getBBox]
     set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -2.0 : 2.0}]
     set location [list [expr {$pin_x / double($dbu) + $side}] [expr {$pin_y / double($dbu)}]]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $inst_name/clk] -location $location \
-        -buffer_name sram_clkbuf -net_name sram_clknet
-    puts "cts_repair: $inst_name clock from [$best getName]"
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $inst_name/clk] -location $location \
+        -buffer_name sram_clkbuf -net_name sram_clknet]
+    dict set buffers $inst_name [$block findInst [get_full_name $buffer]]
+    dict set delays $inst_name 70.0  ;# first guess from tap to pin
 }
+
+foreach round {1 2 3 4} {
+    estimate_parasitics -placement
+    set tap_times [dict create]
+    foreach tap $taps {
+        dict set tap_times [[lindex $tap 0] getName] [tap_arrival [lindex $tap 0]]
+    }
+    set moved 0
+    foreach entry $::sram_clocks {
+        lassign $entry inst_name net_name
+        set source [$block findNet $net_name]
+        set buffer_input [[dict get $buffers $inst_name] findITerm A]
+        set current [$buffer_input getNet]
+        set arrival [get_property [get_pins $inst_name/clk] arrival_max_rise]
+        if {$round > 1} {
+            dict set delays $inst_name [expr {$arrival - [tap_arrival $current]}]
+        }
+        if {abs($arrival - $target) < 10.0 && $round > 1} continue
+
+        # Taps beyond 60 um count 0.5 ps a micron, for the wire they add.
+        lassign [[[$block findInst $inst_name] findITerm clk] getAvgXY] found pin_x pin_y
+        set best $current
+        set best_cost -1
+        foreach tap $taps {
+            lassign $tap net tap_source points
+            if {$tap_source ne $source} continue
+            set distance [tap_distance $points $pin_x $pin_y]
+            set guess [expr {[dict get $tap_times [$net getName]] + [dict get $delays $inst_name]}]
+            set cost [expr {abs($guess - $target) + 0.5 * max(0.0, $distance - 60.0)}]
+            if {$best_cost >= 0 && $cost >= $best_cost} continue
+            set best_cost $cost
+            set best $net
+        }
+        if {$best eq $current} continue
+        $buffer_input disconnect
+        $buffer_input connect $best
+        incr moved
+    }
+    puts "cts_repair: round $round, $moved SRAM clock taps changed"
+    if {$round > 1 && !$moved} break
+}
+
 estimate_parasitics -placement
 foreach entry $::sram_clocks {
-    set pin [get_pins [lindex $entry 0]/clk]
-    puts [format "cts_repair: %-36s arrival %6.1f ps, aim %6.1f ps" [lindex $entry 0] [get_property $pin arrival_max_rise] $target]
+    set inst_name [lindex $entry 0]
+    set tap [[[dict get $buffers $inst_name] findITerm A] getNet]
+    puts [format "cts_repair: %-36s arrival %6.1f ps, aim %6.1f ps, from %s" $inst_name \
+        [get_property [get_pins $inst_name/clk] arrival_max_rise] $target [$tap getName]]
 }
 
 # TIMING REPAIR

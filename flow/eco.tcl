@@ -21,7 +21,7 @@ if {[file exists $spef_dir/SS.spef] && [file exists $spef_dir/FF.spef]} {
     read_spef -corner slow $spef_dir/SS.spef
     read_spef -corner fast $spef_dir/FF.spef
 } else {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -77,6 +77,6 @@ filler_placement {FILLER* DECAP*}
 global_connect
 write_db $::env(RESULTS_DIR)/7_eco.odb
 write_def $::env(RESULTS_DIR)/7_eco.def
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

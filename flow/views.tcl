@@ -16,13 +16,16 @@ if {[info exists ::env(VIEW_MODE)]} {
     exit
 }
 
-# TIMING VIEW
-read_sdc $handoff/func_views.sdc
+# PARASITICS AND TIMING VIEW
+# The timer sees the extraction only once it is read back from the SPEF.
+read_sdc $::env(RESULTS_DIR)/func_views.sdc
+set spef $handoff/dpd_engine_[string tolower $corner].spef
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
 write_timing_model -library_name dpd_engine_[string tolower $corner] $handoff/dpd_engine_[string tolower $corner].lib
 
-# PARASITICS AND ABSTRACT
+# ABSTRACT
 if {$corner eq "TT"} {
-    write_spef $handoff/dpd_engine.spef
     write_abstract_lef -bloat_occupied_layers $handoff/dpd_engine.lef
 }

@@ -1,13 +1,15 @@
 # CONTINUOUS INTEGRATION
-# Function checks of the sign-off command, the flow at full size as far as it
-# goes, the early sign-off on the placed layout, and the floorplan check.
+# Function checks of the sign-off command, the four-state reset check, the
+# flow at full size through detailed routing, the equivalence proof of its
+# routed netlist, the early sign-off on the placed layout and the floorplan
+# check.
 
 SIGNOFF_CONFIG := signoff/dpd_engine.toml
 PLACED_DEF := $(RESULTS)/3_place.def
 
-.PHONY: ci ci-function ci-flow ci-early
+.PHONY: ci ci-function ci-flow ci-route ci-early ci-equiv
 
-ci: ci-function reset-x ci-flow ci-early place-check
+ci: ci-function reset-x ci-route ci-early place-check ci-equiv
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/so/ci-function
@@ -15,8 +17,20 @@ ci-function:
 ci-flow: stack libs
 	$(MAKE) place
 
+# The routed layout fails on a router violation, on a global route that
+# overflowed, and on negative slack that signoff/pending does not list.
+ci-route: ci-flow
+	$(MAKE) route
+	$(call route_ready,$(LOGS)/5_1_grt.log)
+	$(call route_clean,$(LOGS)/5_2_route.log)
+	$(call layout_script,flow/route_slack.tcl,$(LOGS)/5_route_slack.log) ; \
+		status=$$?; grep "route_slack:" $(LOGS)/5_route_slack.log; exit $$status
+
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/so/ci-early
+
+ci-equiv: ci-route
+	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS)/5_route.v
 
 # FOUR-STATE RESET CHECK
 include tools/sim.mk
@@ -31,3 +45,6 @@ reset-x:
 	echo tb/dpd_reset_x_tb.sv >> $(RESET_X_DIR)/files.f
 	$(call simulate_four_state,$(RESET_X_DIR)/files.f,dpd_reset_x_tb,$(RESET_X_DIR)/run.log)
 	grep -q "RESET-X PASS" $(RESET_X_DIR)/run.log
+
+# EQUIVALENCE
+include tools/equiv.mk

@@ -19,6 +19,10 @@ base-2          GDS              +45.8      0          +6.9      0          0   
 base-3          GDS              +45.2      0          +6.1      0          0      13,490
 base-4          GDS              +57.6      0          +4.4      0          0      13,443
 base-5          GDS              +52.9      0          +4.6      0          0      13,426
+frozen-1        GDS              +38.6      0          +14.7     0          0      13,937
+frozen-2        GDS              -79.8      -79.8      -1.7      0          2      13,624
+frozen-3        GDS              +12.1      0          +8.7      0          0      13,387
+frozen-4        GDS              +10.8      0          +9.4      0          0      13,682
 =============== ================ ========== ========== ========= ========== ====== ===========
 
 Records
@@ -28,3 +32,5 @@ Records
 * ``base_first_placement.rst``: first synthesis and placement of the integrated RTL, with the cell count by unit.
 * ``lvt_first_route.rst``: LVT as the main flavour, scan stitching, the SRAM clocks on the register tree and the first routed GDS (runs lvt-1 and lvt-2).
 * ``base_routed.rst``: the pipelined RTL through GDS, port buffers, reset removal in shift, the stack without V9, the own checks and the sign-off runs (runs base-2 to base-5), with excerpts of the sign-off reports in ``base3_signoff.json`` (whole run) and ``base5_signoff.json`` (slack, electrical, routing and clocks).
+* ``frozen_outline.rst``: the outline fixed at RTL freeze, the supply grid for the end feed, the SRAM clock taps, the pixel input registers and the hold margin (runs frozen-1 to frozen-4).
+* ``frozen_signoff.rst``: the whole sign-off of frozen-4, with excerpts of its report in ``frozen4_signoff.json``.

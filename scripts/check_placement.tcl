@@ -25,7 +25,7 @@ foreach {name wanted} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
     if {[dict get $settings $name] eq $wanted} { pass "$name is $wanted" } else { fail "$name is [dict get $settings $name], not $wanted" }
 }
 set halo [dict get $settings MACRO_HALO]
-set channel [dict get $settings MACRO_CHANNEL]
+set band_min [dict get $settings CENTRE_BAND_MIN]
 
 # DEF
 set handle [open $def_file r]
@@ -112,7 +112,11 @@ foreach macro $macros {
 }
 pass "[llength $macros] macros checked for orientation and core"
 set band [expr {$north_bottom - $south_top}]
-if {$band >= 24.0} { pass [format "centre band %.2f um free of macros" $band] } else { fail [format "centre band only %.2f um" $band] }
+if {$band >= $band_min} {
+    pass [format "centre band %.2f um free of macros" $band]
+} else {
+    fail [format "centre band only %.2f um, not %s" $band $band_min]
+}
 
 # Macros touch the core edge of their row, and the gap to the next macro in a
 # row is either closed or at least a channel wide.
