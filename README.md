@@ -6,43 +6,44 @@ It is one flat hardened block, `dpd_engine`, in ASAP7 on a seven-layer stack (M1
 
 ![Routed layout](runs/base_routed.png)
 
-**Status: not signed off.** The RTL is frozen (below). The first whole sign-off run (base-3) passed 22 checks, among them setup and hold in both modes at SS, TT and FF, equivalence, gate-level simulation, DRC and LVS; it failed on static IR drop (4.55% against 3%) and on items since mended in configuration or flow. The layout is being rebuilt at the frozen outline, which the first layouts did not yet use. Open items are listed in `signoff/pending` and below.
+**Status: signed off.** The whole sign-off run on layout frozen-4 (commit 7db0453, RTL frozen at 484dadc) ended in SIGNOFF PASS with 29 checks passed and none failing; the project's own checks pass on the same layout. Timing and power through the SRAMs rest on typical-only models and are estimates.
 
 ## Targets and measured results
 
-Figures come from the sign-off command's report unless marked "own" (a script of this project). Timing through the SRAMs rests on typical-only models, so every timing and power figure that involves them is an estimate.
+Figures come from the sign-off report of run frozen-4 (`runs/frozen_signoff.rst`, `runs/frozen4_signoff.json`, `runs/signoff.csv`) unless marked "own" (a script of this project, same layout). All are at commit 7db0453.
 
-| target | limit | measured | run, commit | state |
-|---|---|---|---|---|
-| core clock | 1.45 GHz (689.6 ps) at SS | setup +52.1 ps (func, SS) | base-3, RTL 484dadc | met (estimate) |
-| hold | at SS, TT and FF, 8 ps uncertainty | +4.4 ps (FF) | base-3, RTL 484dadc | met (estimate) |
-| APB clock | 200 MHz, asynchronous | all pclk paths met; crossings bounded | base-3 | met |
-| scan shift | 100 MHz, 16 chains | setup +3.44 ns (SS); all 16 chains shift (own) | base-3, base-5 | met |
-| uncertainty, I/O budgets | 3% setup, 8 ps hold; 280 / 310 ps; APB 2.5 ns | sdc check passes | base-3 | met |
-| insertion delay | at most 380 ps at SS | 239 to 365 ps (own) | base-3 | met |
-| SLVT share | at most 28% of cells | 3.1% (own) | base-3 | met |
-| outline | 1.6:1, 62% starting utilization, fixed at RTL freeze | 311.9 x 194.9 um die, 60.3% final utilization on the first outline | base-3 | open: frozen outline 291.6 x 182.5 um not yet laid out |
-| pins | pixel west, output east, APB, clocks and scan north | placement check passes (own) | base-3 | met |
-| layers and straps | M1 to M7; straps at most 25% of M7, 20% of M6 | nothing above M7; M7 21.9%, M6 13.1% (own) | base-3 | met |
-| static IR drop | 3% per rail, fed at the ends of the M7 straps | 4.55% VDD, 4.50% VSS | base-3 | open |
-| throughput | at most 4.0 cycles per pixel | 4.000 (``bench_cycles_per_pixel``) | bench, 414fb38 | met |
-| DRC, LVS | no marker beyond a stock block's | 0 markers; LVS clean | base-3 | met |
-| function | bench, coverage, mutants, equivalence, gate-level | all pass; lines 99.8%, branches 99.5% | base-3 | met |
-| power | (no limit) | 65.3 mW at SS, 27.9 mW of it in the SRAMs | base-3 | estimate |
+| target | limit | measured | state |
+|---|---|---|---|
+| core clock | 1.45 GHz (689.6 ps) at SS, 5% OCV | setup +18.3 ps (func, SS) | met (estimate through SRAMs) |
+| hold | SS, TT and FF, 8 ps uncertainty | +10.8 ps (FF) | met (estimate through SRAMs) |
+| APB clock | 200 MHz, asynchronous | all paths met; crossings bounded and checked | met |
+| scan shift | 100 MHz, 16 chains, full scan with clock gating | setup +3.39 ns (SS); 16 chains shift 64 bits with no mismatch (own) | met |
+| uncertainty and I/O budgets | 3% setup, 8 ps hold; pixel 280 ps, output 310 ps, APB 2.5 ns | sdc, constrained and exceptions checks pass | met |
+| insertion delay | at most 380 ps at SS | 218 to 318 ps at every register and macro clock pin (own) | met |
+| port skew | registers on port paths within 5% of the period | 31.7 ps (limit 34.5 ps) | met |
+| SLVT share | at most 28% of cells | 4.5% (own) | met |
+| outline | 1.6:1, 62% starting utilization, fixed at RTL freeze | die 291.6 x 182.5 um, core 290.52 x 181.44 um; 62.0% from the synthesized area, 66.5% at placement, 69.3% routed | met |
+| pins | pixel west, output east, APB, clocks and scan north | placement check passes (own) | met |
+| layers and straps | M1 to M7; straps at most 25% of M7 and 20% of M6 | nothing above M7; M7 24.7%, M6 13.0% (own) | met |
+| static IR drop | 3% per rail, fed at both ends of every M7 strap | 2.46% VDD, 2.61% VSS (16.4 mV) | met (estimate: SRAM power from the specification) |
+| throughput | at most 4.0 cycles per pixel | 4.000 (`bench_cycles_per_pixel`) | met |
+| DRC, LVS | no class of error beyond a stock block's | 0 judged markers; LVS clean | met |
+| function | bench, coverage, mutants, equivalence, gate-level, crossings | all pass; lines 99.8%, branches 99.5%, mutants 29 of 30 and 16 of 20 | met |
+| power | no limit | 66.1 mW at SS, 28.1 mW of it in the SRAMs | estimate |
 
 ## RTL freeze
 
 The RTL was frozen at commit 484dadc (16 lanes).
 Synthesis of that RTL gives 66,781 cells, 20,385 of them registers, and 9,869 um2 of cell area beside 22,823 um2 of macros.
 At 62% utilization, counted as cell and macro area over the core, and 1.6:1 wide, the outline is a core of 290.52 x 181.44 um (672 rows) in a die of 291.60 x 182.52 um, used from then on.
-Later RTL changes need a reason from a report, a review or a failing test.
+Later RTL changes need a reason from a report, a review or a failing test; none was made.
 
 ## Open items
 
-- Static IR drop is 4.55% against 3% on the first outline; the grid is being widened on M5 for the frozen outline.
-- The frozen outline has not yet been laid out; the figures above come from the first outline.
-- ``LANES`` is built and tested at 16 only; the 8-lane arrangement that the architecture allows is not implemented.
+- `LANES` is built and tested at 16 only; the 8-lane arrangement that the architecture allows is not implemented, and the parameter is not a working sizing knob.
 - Five mutants survive that no port can observe; each is argued in the testbench notes.
+- The setup margin at SS is 18.3 ps, and it rests on typical-only SRAM models with a 10% derate.
+- The DRC deck runs on a sample of the die's windows (114 of 570), as the sign-off command draws them.
 
 ## Documents
 
