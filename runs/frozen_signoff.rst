@@ -61,6 +61,8 @@ scan shift, 64 bits a chain         16 chains, 0 mismatches
 four-state reset check              passed
 =================================== ============================== ==========
 
+``make signoff`` later rebuilt the layout from the floorplan, gave the same DEF, and passed in 26 minutes: 30 checks, the record among them, and every project check above.
+
 Continuous integration
 ----------------------
 
