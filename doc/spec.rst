@@ -597,14 +597,14 @@ The macros take 22,823 um2: twelve 256x128 of 16.72 x 84 um, six 256x64 of 16.72
 The first outline was about 310 x 194 um, from the macros and an estimated 14,000 um2 of cells at 62% utilization, counted as cell and macro area over the core.
 At RTL freeze it was fixed from the measured synthesized area: 9,869 um2 of cells and 22,823 um2 of macros, 32,692 um2 in all.
 At 62% that asks for a core of 52,729 um2, which at 1.6:1 is a core of 290.52 x 181.44 um (672 rows of 0.27 um, 52,712 um2, 62.0%), inside a die 0.54 um larger on every side.
-The two macro rows take 168 um of that height, so the centre band shrinks from the first outline's 26 um to about 13 um, and more of the east-west traffic crosses the macro rows on M6.
+The two macro rows take 168 um of that height, so the centre band shrinks from the first outline's 26 um to 12.3 um after the halos, and more of the east-west traffic crosses the macro rows on M6.
 
 fakeram pins all lie on the left edge (M4) in R0.
 Macros stand upright (R0 or MY) with the pin edge facing the logic that uses them, mostly as facing pairs around a channel of at least 12 um that holds their interface flops.
 
 * South row: the FR pair with the fine census in its channel, the fine cost beside it with CD facing it, the three PC pairs, the FL pair with the filter, the output stage at the east edge.
 * North row: the HR column with the coarse census, the CB pairs with the coarse cost and box filter in their channels, then macro-free area for the lanes, the select unit and the APB registers.
-* The centre band between the macro rows (about 13 um) stays free of macros for the east-west buses. The pixel pins enter the west edge inside this band.
+* The centre band between the macro rows (12.3 um) stays free of macros for the east-west buses. The pixel pins enter the west edge inside this band.
 * Output pins on the east edge; clocks, resets, APB and scan on the north edge over the macro-free part, the clock near the middle.
 
 M1 to M4 are blocked over every macro, so crossings use M5 to M7, with M6 the only horizontal layer there.
