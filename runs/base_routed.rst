@@ -78,6 +78,7 @@ ECO
 ``make eco`` was tried on base-3, with the flow's extraction in place of the sign-off one.
 It read hold at -27.2 ps with that extraction (the flow's own report read +6.1), added 21 hold buffers, rerouted the 8,421 nets on changed cells with no router marker, and ended at +49.6 ps setup and +4.5 ps hold.
 Its result (``7_eco.def``) was not streamed to GDS and was not signed off.
+These ECO figures are suspect: the ECO session, like the view and slack sessions of that time, extracted parasitics without handing them to the timer, so its timing ran without wires. The sessions were mended before frozen-1.
 
 Whole sign-off run on base-3
 ----------------------------
