@@ -7,9 +7,9 @@
 SIGNOFF_CONFIG := signoff/dpd_engine.toml
 PLACED_DEF := $(RESULTS)/3_place.def
 
-.PHONY: ci ci-function ci-flow ci-route ci-early ci-equiv
+.PHONY: ci ci-function ci-flow ci-route ci-early ci-equiv ci-scan
 
-ci: ci-function reset-x ci-route ci-early place-check ci-equiv
+ci: ci-function reset-x ci-route ci-early place-check ci-equiv ci-scan
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/so/ci-function
@@ -31,6 +31,12 @@ ci-early: ci-flow
 
 ci-equiv: ci-route
 	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS)/5_route.v
+
+# Shift through every chain of the routed netlist.
+ci-scan: ci-route
+	python3 scripts/scan_shift.py $(RESULTS)/scan_chains.txt $(RESULTS)/5_route.v build/scan/ci
+	$(call simulate_netlist,build/scan/ci/files.f,scan_shift_tb,build/scan/ci/sim.log)
+	grep -q " 0 failed" build/scan/ci/sim.log
 
 # FOUR-STATE RESET CHECK
 include tools/sim.mk

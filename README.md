@@ -60,7 +60,7 @@ The tools are those of [tools/README.rst](tools/README.rst), the installed ASAP7
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks of `signoff` (lock, design, bench, coverage, mutants), the four-state reset check, the flow at full size, the early sign-off on the placed layout and the floorplan check |
+| `make ci` | the test command: function checks of `signoff` (lock, design, bench, coverage, mutants), the four-state reset check, the flow at full size through detailed routing (failing on overflow, router violations or negative slack), the early sign-off on the placed layout, the floorplan check, the equivalence proof of the routed netlist and the scan shift simulation of every chain; about ten minutes |
 | `make synth`, `make place`, `make route` | synthesis and the layout flow, each stage restarting from what changed |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run signoff/dpd_engine.toml` and the own checks |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC into `build/handoff/` |
