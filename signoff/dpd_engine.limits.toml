@@ -63,3 +63,17 @@ output_ns = [0.0, 2.5]
 [[goal]]
 figure = "bench_cycles_per_pixel"
 max = 4.0
+
+# OUTLINE
+# Fixed at RTL freeze: 62% of synthesized cell and macro area over the core,
+# 1.6:1 wide; die 291.60 x 182.52 um.
+[[goal]]
+figure = "die_area_um2"
+min = 53200
+max = 53250
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.59
+max = 1.61
