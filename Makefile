@@ -6,6 +6,8 @@ KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 KIT_DIR := build/kit
 MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x32
 MACRO_LIBS := $(MACROS:%=$(KIT_DIR)/lib/%.lib)
+SLOW_MACRO_LIBS := $(MACROS:%=$(KIT_DIR)/lib_slow/%.lib)
+FAST_MACRO_LIBS := $(MACROS:%=$(KIT_DIR)/lib_fast/%.lib)
 STACK_LEF := $(KIT_DIR)/asap7_tech_7m.lef
 PLATFORM_COPY := $(KIT_DIR)/asap7/.built
 CELL_LEFS := $(foreach vt,L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -55,9 +57,14 @@ $(PLATFORM_COPY): flow/set_rc.tcl
 	cp flow/set_rc.tcl $(KIT_DIR)/asap7/setRC.tcl
 	touch $@
 
-libs: $(MACRO_LIBS)
+libs: $(MACRO_LIBS) $(SLOW_MACRO_LIBS) $(FAST_MACRO_LIBS)
 $(MACRO_LIBS) &: scripts/strip_liberty_power.tcl
 	tclsh scripts/strip_liberty_power.tcl $(KIT_DIR)/lib $(MACROS:%=$(KIT_LIB_DIR)/%.lib)
+
+# The slow and fast SRAM views are scaled from the typical one by ratios
+# measured on the kit's own cells.
+$(SLOW_MACRO_LIBS) $(FAST_MACRO_LIBS) &: scripts/sram_corner_views.py $(MACRO_LIBS)
+	python3 scripts/sram_corner_views.py $(KIT_LIB_DIR) $(KIT_DIR)/lib_slow $(KIT_DIR)/lib_fast $(MACRO_LIBS)
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/dpd_engine.v
@@ -72,9 +79,9 @@ cells: $(SYNTH_DIR)/dpd_engine.v
 
 # The flow reads the netlist again only when its content or the constraints
 # changed, so a synthesis run that gives the same netlist restarts nothing.
-$(RESULTS)/1_synth.odb: $(SYNTH_DIR)/dpd_engine.v constraints/flow.sdc constraints/func.sdc $(STACK_LEF) $(PLATFORM_COPY) $(MACRO_LIBS)
+$(RESULTS)/1_synth.odb: $(SYNTH_DIR)/dpd_engine.v constraints/flow.sdc constraints/func.sdc $(STACK_LEF) $(PLATFORM_COPY) $(MACRO_LIBS) $(SLOW_MACRO_LIBS) $(FAST_MACRO_LIBS)
 	mkdir -p $(RESULTS)
-	$(call restart,1_synth.odb,$(SYNTH_DIR)/dpd_engine.v constraints/flow.sdc constraints/func.sdc $(STACK_LEF))
+	$(call restart,1_synth.odb,$(SYNTH_DIR)/dpd_engine.v constraints/flow.sdc constraints/func.sdc $(STACK_LEF) $(SLOW_MACRO_LIBS) $(FAST_MACRO_LIBS))
 	cp $(SYNTH_DIR)/dpd_engine.v $(RESULTS)/1_2_yosys.v
 	cp constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) $(RESULTS)/1_synth.odb

@@ -20,10 +20,6 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The SRAM models have a typical view only, so their arcs carry twice the
-# derate of the cells that have slow and fast views.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # PORT ELECTRICAL
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

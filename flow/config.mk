@@ -20,12 +20,13 @@ override export TECH_LEF = $(KIT_DIR)/asap7_tech_7m.lef
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
-export MACRO_LIBS = $(KIT_DIR)/lib/fakeram_256x128.lib \
-                    $(KIT_DIR)/lib/fakeram_256x64.lib \
-                    $(KIT_DIR)/lib/fakeram7_256x32.lib
-export ADDITIONAL_LIBS = $(MACRO_LIBS)
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+# The SRAMs are timed with the slow and fast views scaled at build time.
+MACRO_NAMES = fakeram_256x128 fakeram_256x64 fakeram7_256x32
+export SLOW_MACRO_LIBS = $(MACRO_NAMES:%=$(KIT_DIR)/lib_slow/%.lib)
+export FAST_MACRO_LIBS = $(MACRO_NAMES:%=$(KIT_DIR)/lib_fast/%.lib)
+export ADDITIONAL_LIBS = $(SLOW_MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLOW_MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAST_MACRO_LIBS)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_256x32.lef

@@ -5,7 +5,7 @@ set block_file $::env(RESULTS_DIR)/6_final.odb
 define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
     foreach lib [glob $lib_dir/asap7sc7p5t_*_{L,SL}VT_${tag}_nldm_*] { read_liberty -corner $corner $lib }
-    foreach lib [glob $::env(KIT_DIR)/lib/*.lib] { read_liberty -corner $corner $lib }
+    foreach lib [glob $::env(KIT_DIR)/lib_$corner/*.lib] { read_liberty -corner $corner $lib }
 }
 read_db $block_file
 set ::clock_tree_built 1

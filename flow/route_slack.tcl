@@ -4,7 +4,7 @@ set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
     foreach lib [glob $lib_dir/asap7sc7p5t_*_{L,SL}VT_${tag}_nldm_*] { read_liberty -corner $corner $lib }
-    foreach lib [glob $::env(KIT_DIR)/lib/*.lib] { read_liberty -corner $corner $lib }
+    foreach lib [glob $::env(KIT_DIR)/lib_$corner/*.lib] { read_liberty -corner $corner $lib }
 }
 read_db $::env(RESULTS_DIR)/5_route.odb
 set ::clock_tree_built 1
@@ -21,8 +21,22 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $::env(RESULTS_DIR)/5_route.v
 
+# EXTRACTION
+# The extractor takes the cut resistance from the technology, which has none,
+# so the values of flow/set_rc.tcl are set on the cut layers in ohms. The
+# SPEF is read back for each corner, because with two corners loaded an
+# extraction kept in the session gave the fast corner hold figures that
+# sign-off does not see.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 routed
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/5_route.spef
+read_spef -corner slow $::env(RESULTS_DIR)/5_route.spef
+read_spef -corner fast $::env(RESULTS_DIR)/5_route.spef
+
 # SLACK
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "route_slack: setup %.1f ps at SS, hold %.1f ps at FF" $setup $hold]

@@ -2,7 +2,7 @@
 
 read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
 foreach lib [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_{L,SL}VT_SS_nldm_*] { read_liberty $lib }
-foreach lib [glob $::env(KIT_DIR)/lib/*.lib] { read_liberty $lib }
+foreach lib [glob $::env(KIT_DIR)/lib_slow/*.lib] { read_liberty $lib }
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/flow.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
