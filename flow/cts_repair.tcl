@@ -25,20 +25,30 @@ foreach net [$block getNets] {
     if {[string match clknet* [$net getName]]} { lappend tree_nets $net }
 }
 
+# PROPAGATED CLOCKS
+# Port budgets count from the mean clock arrival, which exists only once the
+# tree is built, so the constraints are read again here. The SRAM taps are
+# chosen from the same propagated arrivals that timing repair sees.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/constraints/flow.sdc
+
 # SRAM CLOCK PINS
 # Each pin gets a buffer of its own beside it, driven from the tree net whose
 # arrival best fits 40 ps ahead of the registers. The early edge spares hold
-# buffers on the SRAM inputs (50 ps of hold). Flops beside most SRAMs sit
-# behind clock gates, so the nearest ungated net can be far away, and the
-# wire from it adds 50 to 100 ps. Each pin's own delay from its tap is
-# therefore measured after a first choice, and the tap is chosen again with
-# that delay, for a few rounds.
-estimate_parasitics -placement
-set register_arrivals [lsort -real [lmap pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
-    get_property $pin arrival_max_rise
-}]]
-set target [expr {[lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]] - 40.0}]
+# buffers on the SRAM inputs. Flops beside most SRAMs sit behind clock gates,
+# so the nearest ungated net can be far away. Each pin's own delay from its
+# tap is therefore measured after a first choice, and the tap is chosen again
+# with that delay, for a few rounds.
 set dbu [$block getDefUnits]
+
+# The SRAM buffers and their wires load the tree nets that they tap, which
+# delays every register below, so the aim is taken again in each round.
+proc sram_clock_aim {} {
+    set arrivals [lsort -real [lmap pin [get_pins -of_objects [all_registers -edge_triggered -clock clk] -filter "is_clock==1"] {
+        get_property $pin arrival_max_rise
+    }]]
+    expr {[lindex $arrivals [expr {[llength $arrivals] / 2}]] - 40.0}
+}
 
 proc tap_arrival {net} {
     set driver [net_driver $net]
@@ -78,14 +88,19 @@ foreach entry $::sram_clocks {
     set box [$inst getBBox]
     set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -2.0 : 2.0}]
     set location [list [expr {$pin_x / double($dbu) + $side}] [expr {$pin_y / double($dbu)}]]
-    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $inst_name/clk] -location $location \
+    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $inst_name/clk] -location $location \
         -buffer_name sram_clkbuf -net_name sram_clknet]
     dict set buffers $inst_name [$block findInst [get_full_name $buffer]]
-    dict set delays $inst_name 70.0  ;# first guess from tap to pin
+    dict set delays $inst_name 40.0  ;# first guess from tap to pin
 }
 
-foreach round {1 2 3 4} {
+# Pins that face a channel without rows get their buffer at the nearest row,
+# up to 60 um away, so the buffers are legalised before any delay is measured.
+detailed_placement
+
+foreach round {1 2 3 4 5 6} {
     estimate_parasitics -placement
+    set target [sram_clock_aim]
     set tap_times [dict create]
     foreach tap $taps {
         dict set tap_times [[lindex $tap 0] getName] [tap_arrival [lindex $tap 0]]
@@ -102,14 +117,15 @@ foreach round {1 2 3 4} {
         }
         if {abs($arrival - $target) < 10.0 && $round > 1} continue
 
-        # Taps beyond 60 um count 0.5 ps a micron, for the wire they add.
-        lassign [[[$block findInst $inst_name] findITerm clk] getAvgXY] found pin_x pin_y
+        # Taps beyond 60 um of the buffer count 0.5 ps a micron, for the wire
+        # they add.
+        lassign [[dict get $buffers $inst_name] getLocation] buffer_x buffer_y
         set best $current
         set best_cost -1
         foreach tap $taps {
             lassign $tap net tap_source points
             if {$tap_source ne $source} continue
-            set distance [tap_distance $points $pin_x $pin_y]
+            set distance [tap_distance $points $buffer_x $buffer_y]
             set guess [expr {[dict get $tap_times [$net getName]] + [dict get $delays $inst_name]}]
             set cost [expr {abs($guess - $target) + 0.5 * max(0.0, $distance - 60.0)}]
             if {$best_cost >= 0 && $cost >= $best_cost} continue
@@ -126,6 +142,7 @@ foreach round {1 2 3 4} {
 }
 
 estimate_parasitics -placement
+set target [sram_clock_aim]
 foreach entry $::sram_clocks {
     set inst_name [lindex $entry 0]
     set tap [[[dict get $buffers $inst_name] findITerm A] getNet]
@@ -134,9 +151,8 @@ foreach entry $::sram_clocks {
 }
 
 # TIMING REPAIR
-# Port budgets count from the mean clock arrival, which exists only once the
-# tree is built, so the constraints are read again before repair.
-set ::clock_tree_built 1
+# The mean clock arrival moved with the SRAM clocks, so the port budgets are
+# placed again.
 read_sdc $::env(PROJECT_ROOT)/constraints/flow.sdc
 estimate_parasitics -placement
 report_clock_latency -digits 1
