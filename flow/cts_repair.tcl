@@ -150,6 +150,11 @@ foreach entry $::sram_clocks {
         [get_property [get_pins $inst_name/clk] arrival_max_rise] $target [$tap getName]]
 }
 
+# SCAN ORDER
+# The chains were stitched by location before the tree existed, and are
+# ordered again now by clock leaf.
+source $::env(PROJECT_ROOT)/flow/scan_reorder.tcl
+
 # TIMING REPAIR
 # The mean clock arrival moved with the SRAM clocks, so the port budgets are
 # placed again.
