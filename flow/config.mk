@@ -91,9 +91,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr half -ma
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_sram_clocks.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Sign-off has read hold up to 3.3 ps below the flow's own figure, so the
-# flow repairs hold to 14 ps.
-export HOLD_SLACK_MARGIN = 14
+# Repair works from wire estimates. Endpoints that global routing left near
+# the margin read up to 4.4 ps less hold once extracted, so the flow repairs
+# hold to 9 ps for 5 ps at sign-off.
+export HOLD_SLACK_MARGIN = 9
 
 # ROUTING
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
