@@ -1,6 +1,7 @@
 include tools/tools.mk
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 KIT_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 KIT_DIR := build/kit
@@ -41,7 +42,7 @@ CONFIG := flow/config.mk
 
 .PHONY: stack libs synth cells floorplan place cts route finish final congestion images \
 	routed-image place-check slvt-check insertion-check layout-check scan-sim ir-estimate early signoff-slack \
-	signoff own-checks views handoff eco power-sources clean-flow
+	signoff own-checks views handoff eco power-sources clean-flow closure-reports hold-estimates release-views port-clocks
 
 # KIT VIEWS
 stack: $(STACK_LEF) $(PLATFORM_COPY)
@@ -124,16 +125,17 @@ final: finish
 	cp $(RESULTS)/6_final.gds $(FINAL)/dpd_engine.gds
 	cp $(RESULTS)/6_final.v $(FINAL)/dpd_engine.v
 
+# The README picture and the congestion map of the routed layout.
 routed-image: final
-	VARIANT=$(VARIANT) STAGE=6_final PICTURE=routed IMAGE_WIDTH=400 QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-root \
-		openroad -exit -no_splash flow/images.tcl > $(LOGS)/routed_image.log 2>&1
+	python3 scripts/layout_picture.py $(FINAL)/dpd_engine.def runs/dpd_engine_routed.png 800
+	python3 scripts/congestion_map.py $(RESULTS)/route.guide runs/dpd_engine_congestion.png $(FINAL)/dpd_engine.def
 
 congestion: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/placed_report.tcl RUN_LOG_NAME_STEM=3_placed_report
 
 images: congestion
 	VARIANT=$(VARIANT) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-root openroad -exit -no_splash flow/images.tcl
-	python3 scripts/congestion_map.py $(RESULTS)/3_placed.guide runs/$(VARIANT)_congestion.png
+	python3 scripts/congestion_map.py $(RESULTS)/3_placed.guide runs/$(VARIANT)_congestion.png $(RESULTS)/3_place.def
 
 # OWN CHECKS
 place-check:
@@ -152,7 +154,9 @@ insertion-check:
 		status=$$?; tail -8 $(LOGS)/insertion_check.log; exit $$status
 
 scan-sim:
-	python3 scripts/scan_shift.py $(RESULTS)/scan_chains.txt $(RESULTS)/6_final.v build/scan/$(VARIANT)
+	mkdir -p build/scan/$(VARIANT)
+	python3 scripts/scan_chain_view.py $(RESULTS)/scan_chains.txt $(RESULTS)/6_final.v build/scan/$(VARIANT)/scan_chains.txt
+	python3 scripts/scan_shift.py build/scan/$(VARIANT)/scan_chains.txt $(RESULTS)/6_final.v build/scan/$(VARIANT)
 	$(call simulate_netlist,build/scan/$(VARIANT)/files.f,scan_shift_tb,build/scan/$(VARIANT)/sim.log)
 
 # Static drop with the feed at the M7 strap ends, as sign-off takes it.
@@ -160,6 +164,36 @@ IR_STAGE ?= 6_final
 ir-estimate:
 	$(call layout_script,flow/ir_estimate.tcl,$(LOGS)/ir_estimate.log,STAGE=$(IR_STAGE))
 	$(call ir_summary,$(LOGS)/ir_estimate.log)
+
+# CLOSURE REPORTS
+# Hold buffers by class, SRAM paths by group, clock arrivals, and the worst
+# paths, on the routed layout with the parasitics of the last sign-off run.
+CLOSURE_DIR := build/reports/$(VARIANT)
+SIGNOFF_SPEF ?= build/so/full/parasitics
+closure-reports:
+	mkdir -p $(CLOSURE_DIR)
+	$(call layout_script,flow/hold_report.tcl,$(CLOSURE_DIR)/hold_buffers.log,STAGE=6_final)
+	for corner in SS FF; do \
+		$(call layout_script,flow/sram_paths.tcl,$(CLOSURE_DIR)/sram_paths_$$corner.log,STAGE=6_final VIEW_CORNER=$$corner \
+			SDC=$(CURDIR)/constraints/func.sdc SPEF=$(CURDIR)/$(SIGNOFF_SPEF)/$$corner.spef) || exit 1; \
+		$(call layout_script,flow/clock_report.tcl,$(CLOSURE_DIR)/clocks_$$corner.log,STAGE=6_final VIEW_CORNER=$$corner \
+			SPEF=$(CURDIR)/$(SIGNOFF_SPEF)/$$corner.spef) || exit 1; \
+	done
+	$(call layout_script,flow/worst_paths.tcl,$(CLOSURE_DIR)/worst_setup.log,STAGE=6_final VIEW_CORNER=SS VIEW_MODE=func \
+		CHECK=setup SPEF=$(CURDIR)/$(SIGNOFF_SPEF)/SS.spef)
+	$(call layout_script,flow/worst_paths.tcl,$(CLOSURE_DIR)/worst_hold.log,STAGE=6_final VIEW_CORNER=FF VIEW_MODE=func \
+		CHECK=hold SPEF=$(CURDIR)/$(SIGNOFF_SPEF)/FF.spef)
+	grep -h "hold_report:\|sram_paths:\|worst_paths:" $(CLOSURE_DIR)/*.log
+
+# Hold at the fast corner as global routing estimated it and as the routed
+# layout extracts, for the flow's hold margin.
+hold-estimates:
+	mkdir -p $(CLOSURE_DIR)
+	$(call layout_script,flow/hold_slacks.tcl,$(CLOSURE_DIR)/hold_estimate.log,STAGE=5_1_grt PARASITICS=global_route \
+		OUT=$(CURDIR)/$(CLOSURE_DIR)/hold_estimate.txt)
+	$(call layout_script,flow/hold_slacks.tcl,$(CLOSURE_DIR)/hold_extraction.log,STAGE=5_route PARASITICS=extraction \
+		OUT=$(CURDIR)/$(CLOSURE_DIR)/hold_extraction.txt)
+	python3 scripts/hold_compare.py $(CLOSURE_DIR)/hold_estimate.txt $(CLOSURE_DIR)/hold_extraction.txt
 
 # SIGN-OFF
 SIGNOFF_CONFIG := signoff/dpd_engine.toml
@@ -175,7 +209,7 @@ signoff-slack: final
 
 # Every check runs, so that one failure does not hide the others.
 OWN_CHECKS := scan-sim reset-x slvt-check layout-check insertion-check place-check
-signoff: final
+signoff: final views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/so/full || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
@@ -186,7 +220,11 @@ own-checks: $(OWN_CHECKS)
 # HAND-OFF VIEWS
 # Each corner is written in a session of its own, from constraints without
 # the driving cells, which would count into every arc of the timing views.
-views: final
+# The SDCs take the port budgets' reference pins from the routed layout, so
+# that the chip top reads them without the sign-off helper.
+VIEWS := dpd_engine.lef dpd_engine_ss.lib dpd_engine_tt.lib dpd_engine_ff.lib dpd_engine_scan_chains.txt
+
+views: final $(SLOW_MACRO_LIBS) $(FAST_MACRO_LIBS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	grep -v set_driving_cell constraints/func.sdc > $(RESULTS)/func_views.sdc
@@ -194,13 +232,30 @@ views: final
 		$(call layout_script,flow/views.tcl,$(LOGS)/views_$$corner.log,VIEW_CORNER=$$corner HANDOFF=$(CURDIR)/$(HANDOFF)) || exit 1; \
 	done
 	for mode in func shift; do \
-		$(call layout_script,flow/views.tcl,$(LOGS)/views_$$mode.log,VIEW_CORNER=TT VIEW_MODE=$$mode HANDOFF=$(CURDIR)/$(HANDOFF)) || exit 1; \
+		$(call layout_script,flow/handoff_sdc.tcl,$(LOGS)/handoff_sdc_$$mode.log,SDC_MODE=$$mode HANDOFF=$(CURDIR)/$(HANDOFF)) || exit 1; \
 	done
+	python3 scripts/scan_chain_view.py $(RESULTS)/scan_chains.txt $(FINAL)/dpd_engine.v $(HANDOFF)/dpd_engine_scan_chains.txt
 	cp $(FINAL)/dpd_engine.gds $(FINAL)/dpd_engine.v $(HANDOFF)/
-	cp $(RESULTS)/scan_chains.txt $(HANDOFF)/dpd_engine_scan_chains.txt
 	cp scripts/make_stack.tcl $(HANDOFF)/
 
 handoff: views
+
+# The committed copies under views/ are renewed from a released layout and
+# committed with it. Sign-off compares them with the ones just built.
+release-views: views
+	mkdir -p views
+	cp $(VIEWS:%=$(HANDOFF)/%) views/
+
+# INTEGRATION MEASUREMENTS
+# Clock insertion delay at the port registers of each interface, one corner a
+# session, beside the mean that the port budgets count from.
+port-clocks: final $(SLOW_MACRO_LIBS) $(FAST_MACRO_LIBS)
+	mkdir -p $(HANDOFF)
+	$(call layout_script,flow/handoff_sdc.tcl,$(LOGS)/handoff_sdc_func.log,SDC_MODE=func HANDOFF=$(CURDIR)/$(HANDOFF))
+	for corner in SS TT FF; do \
+		$(call layout_script,flow/port_clocks.tcl,$(LOGS)/port_clocks_$$corner.log,CLOCK_CORNER=$$corner REFERENCE_SDC=$(CURDIR)/$(HANDOFF)/dpd_engine_func.sdc) || exit 1; \
+		cat $(REPORTS)/port_clocks_$$corner.txt; \
+	done
 
 # ECO
 # The repair reads the parasitics of the last sign-off slack run, which must

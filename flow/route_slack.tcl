@@ -22,19 +22,10 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $::env(RESULTS_DIR)/5_route.v
 
 # EXTRACTION
-# The extractor takes the cut resistance from the technology, which has none,
-# so the values of flow/set_rc.tcl are set on the cut layers in ohms. The
-# SPEF is read back for each corner, because with two corners loaded an
-# extraction kept in the session gave the fast corner hold figures that
-# sign-off does not see.
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 routed
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/5_route.spef
-read_spef -corner slow $::env(RESULTS_DIR)/5_route.spef
-read_spef -corner fast $::env(RESULTS_DIR)/5_route.spef
+set spef_file $::env(RESULTS_DIR)/5_route.spef
+source $::env(PROJECT_ROOT)/flow/extract.tcl
+read_spef -corner slow $spef_file
+read_spef -corner fast $spef_file
 
 # SLACK
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
