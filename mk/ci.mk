@@ -34,7 +34,9 @@ ci-equiv: ci-route
 
 # Shift through every chain of the routed netlist.
 ci-scan: ci-route
-	python3 scripts/scan_shift.py $(RESULTS)/scan_chains.txt $(RESULTS)/5_route.v build/scan/ci
+	mkdir -p build/scan/ci
+	python3 scripts/scan_chain_view.py $(RESULTS)/scan_chains.txt $(RESULTS)/5_route.v build/scan/ci/scan_chains.txt
+	python3 scripts/scan_shift.py build/scan/ci/scan_chains.txt $(RESULTS)/5_route.v build/scan/ci
 	$(call simulate_netlist,build/scan/ci/files.f,scan_shift_tb,build/scan/ci/sim.log)
 	grep -q " 0 failed" build/scan/ci/sim.log
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# usage: scan_shift.py SCAN_CHAINS NETLIST OUT_DIR
+# usage: scan_shift.py CHAIN_VIEW NETLIST OUT_DIR
 import glob
 import os
 import re
@@ -11,14 +11,35 @@ pattern_bits = 64
 os.makedirs(out_dir, exist_ok=True)
 
 # CHAINS
+# The chain view gives each chain's ports, length and polarity. The flops
+# listed under a chain must add up to its length.
 chains = []
+members = []
 with open(chain_file) as handle:
     for line in handle:
         fields = line.split()
-        if fields and fields[0] == "chain":
-            chains.append((int(fields[1]), fields[2], int(fields[3])))
+        if not fields or fields[0].startswith("#"):
+            continue
+        if fields[0] == "chain":
+            if len(fields) < 7:
+                sys.exit(f"scan_shift: unreadable chain line in {chain_file}: {line.strip()}")
+            scan_in = re.fullmatch(r"scan_in\[(\d+)\]", fields[4])
+            scan_out = re.fullmatch(r"scan_out\[(\d+)\]", fields[5])
+            if not scan_in or not scan_out or fields[6] not in ("inverted", "non-inverted"):
+                sys.exit(f"scan_shift: unreadable chain line in {chain_file}: {line.strip()}")
+            chains.append((int(fields[1]), fields[2], int(fields[3]),
+                           int(scan_in.group(1)), int(scan_out.group(1)), int(fields[6] == "inverted")))
+            members.append(0)
+        elif chains:
+            members[-1] += 1
 if len(chains) != 16:
     sys.exit(f"scan_shift: {len(chains)} chains in {chain_file}, not 16")
+for (index, _, length, *_), count in zip(chains, members):
+    if count != length:
+        sys.exit(f"scan_shift: chain {index} lists {count} flops, not {length}")
+for column, name in ((3, "scan_in"), (4, "scan_out")):
+    if sorted(chain[column] for chain in chains) != list(range(16)):
+        sys.exit(f"scan_shift: the chains of {chain_file} do not use each {name} port once")
 
 # CELL MODELS
 # The kit ships models of its RVT cells only. The LVT and SLVT copies differ
@@ -52,17 +73,20 @@ with open(empty, "w") as handle:
         handle.write(f"module {name};\nendmodule\n")
 
 # TESTBENCH
-# Every chain shifts a pseudo-random pattern. After a chain of L flops the
-# pattern reaches scan_out inverted L times, because SDFHx1 has only QN.
-longest = max(length for _, _, length in chains)
+# Every chain shifts a pseudo-random pattern, and scan_out must give it back
+# after the chain's length with the polarity of the view.
+longest = max(chain[2] for chain in chains)
 cycles = longest + pattern_bits + 2
-lengths = ", ".join(str(length) for _, _, length in chains)
+lengths, scan_ins, scan_outs, inverted = (", ".join(str(chain[column]) for chain in chains) for column in (2, 3, 4, 5))
 tb = f"""`timescale 1ns/1ps
 module scan_shift_tb;
   localparam int CHAINS = 16;
   localparam int CYCLES = {cycles};
   localparam int PATTERN_BITS = {pattern_bits};
   localparam int LENGTH [CHAINS] = '{{{lengths}}};
+  localparam int SCAN_IN [CHAINS] = '{{{scan_ins}}};
+  localparam int SCAN_OUT [CHAINS] = '{{{scan_outs}}};
+  localparam bit INVERTED [CHAINS] = '{{{inverted}}};
 
   reg clk = 0;
   reg pclk = 0;
@@ -96,17 +120,17 @@ module scan_shift_tb;
     for (cycle = 0; cycle < CYCLES; cycle++) begin
       @(negedge clk);
       for (chain = 0; chain < CHAINS; chain++) begin
-        scan_in[chain] = pattern[chain][cycle];
+        scan_in[SCAN_IN[chain]] = pattern[chain][cycle];
       end
       @(posedge clk);
       #1;
       for (chain = 0; chain < CHAINS; chain++) begin
         if (cycle >= LENGTH[chain] - 1 && cycle < LENGTH[chain] - 1 + PATTERN_BITS) begin
           checked++;
-          if (scan_out[chain] !== (pattern[chain][cycle - LENGTH[chain] + 1] ^ LENGTH[chain][0])) begin
+          if (scan_out[SCAN_OUT[chain]] !== (pattern[chain][cycle - LENGTH[chain] + 1] ^ INVERTED[chain])) begin
             mismatches++;
             if (mismatches <= 10) begin
-              $error("chain %0d, cycle %0d: scan_out %b", chain, cycle, scan_out[chain]);
+              $error("chain %0d, cycle %0d: scan_out %b", chain, cycle, scan_out[SCAN_OUT[chain]]);
             end
           end
         end
