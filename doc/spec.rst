@@ -567,11 +567,11 @@ Budgets
    * - period, uncertainty
      - 689.6 ps, 20.7 ps setup (3%); hold 8 ps
    * - derate
-     - 5% early and late on cells and nets; 10% on the SRAM models
+     - 5% early and late on cells, SRAMs and nets
    * - logic per stage at SS
      - about 525 ps inside a unit, 515 ps between units
    * - SRAM read
-     - 218 ps typical, 240 ps derated, into a flop beside the macro
+     - 348 ps at SS (218 ps typical), into a flop beside the macro; an estimate
    * - input budget ``fr_*``, ``hr_*``
      - 280 ps outside, from the mean clock arrival
    * - output budget ``out_*``
@@ -588,6 +588,70 @@ Budgets
      - at most 4.0 cycles per pixel (``bench_cycles_per_pixel``)
 
 The throughput figure is the cycles from the first to the last output beat over the beats minus one, in a workload of at least three back-to-back stripes with inputs always valid, the reader's eight-row lead and the output always ready.
+
+SRAM timing views
+-----------------
+
+The kit ships the fakeram models with a typical view only (0.7 V, 25 C).
+We make a slow and a fast view of each model at build time (``scripts/sram_corner_views.py``, ``make libs``).
+Library and cell names, pins, capacitances and table indices stay as they are.
+The delay, transition, setup and hold tables and the ``min_period`` of ``clk`` are each multiplied by one ratio, and the header takes the conditions of the kit's own SS (0.63 V, 100 C) and FF (0.77 V, 0 C) libraries.
+
+Each ratio is measured from TT to SS and from TT to FF on the kit's own cells, at the first point of each table, with the arcs that stand for that part of a memory periphery:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM figure
+     - kit arcs
+     - part they stand for
+     - SS
+     - FF
+   * - ``clk`` to ``rd_out``
+     - DFFHQNx1 CLK to QN, NAND2x1, BUFx4 in LVT and in the SRAM threshold
+     - address latch, decode, wordline and bitline, output driver
+     - 1.596
+     - 0.684
+   * - ``rd_out`` transition
+     - DFFHQNx1 QN and BUFx4 Y transitions
+     - output driver
+     - 1.566
+     - 0.727
+   * - setup
+     - DFFHQNx1 D setup, NAND2x1 and BUFx4 delays
+     - input latch and input buffering
+     - 1.681
+     - 0.793
+   * - hold
+     - DFFHQNx1 D hold
+     - input latch
+     - 1.866
+     - 1.071
+   * - ``min_period``
+     - as ``clk`` to ``rd_out``
+     - read cycle
+     - 1.596
+     - 0.793
+
+The kit's ``*_SRAM_*`` libraries are its standard cells built with the bitcell's threshold, which slows more at SS than LVT (x1.60 against x1.43 for BUFx4).
+Their buffer sets the slow access time, 348 ps against 314 ps with LVT arcs alone.
+Delays and transitions take the largest ratio at SS and the smallest at FF.
+Constraints take the largest ratio at both corners.
+The kit's flop hold does not shrink from TT to FF (8.19 to 8.77 ps), so the SRAM hold rises 7% at FF instead of falling with the delays.
+
+================================ ======== ======== ========
+figure (ps, first table point)   typical  slow     fast
+================================ ======== ======== ========
+``clk`` to ``rd_out``            218.0    347.9    149.1
+``rd_out`` transition            9.0      14.1     6.5
+``clk`` ``min_period``           157.0    250.6    124.5
+setup, every input               50.0     84.1     39.7
+hold, every input                50.0     93.3     53.5
+================================ ======== ======== ========
+
+The layout flow times the SRAMs with these views at its two corners and sign-off takes them by corner, with the 5% derates of every other cell.
+Synthesis still reads the typical view, which only sets the SRAM arcs as black-box timing.
+Every figure through the SRAMs remains an estimate, because the fakeram figures were never characterized, the ratios come from standard cells at one table point, and the tables keep their typical shape.
 
 Floorplan
 ---------
