@@ -208,10 +208,12 @@ signoff-slack: final
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out build/so/slack
 
 # Every check runs, so that one failure does not hide the others.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 OWN_CHECKS := scan-sim reset-x slvt-check layout-check insertion-check place-check
+SIGNOFF_FLAGS ?=
 signoff: final views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/so/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/so/full || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 

@@ -1,36 +1,84 @@
 Integration notes
 =================
 
-``dpd_engine`` is one flat hardened block for the camera ISP, with one instance on the chip.
+``dpd_engine`` is one flat hardened block for the camera ISP, with one instance on the chip, on the seven-layer stack (M1 to M7).
 These notes are for the chip top: what it must provide, and what it gets.
+Every figure below was measured on the layout released as 1.0 (run release-1, ``runs/release_1.0.rst``).
 
 Views
 -----
 
-``make handoff`` builds every view from a clean checkout into ``build/handoff/``:
+``make handoff`` builds every view from a clean checkout into ``build/handoff/``.
+The LEF, the three Liberty views and the chain file are also committed under ``views/`` from the released layout, and sign-off proves them equal to a fresh build.
 
-============================ =========================================================
-view                         contents
-============================ =========================================================
-GDS                          the block on the seven-layer stack, cells and macros merged
-LEF                          abstract on the seven-layer stack, pins and obstructions
-Liberty                      timing views at SS, TT and FF, each written alone
-netlist                      the final routed netlist
-SPEF                         parasitics at each corner
-SDC                          ``constraints/func.sdc`` and ``constraints/shift.sdc``
-stack                        ``scripts/make_stack.tcl``, run on the installed kit
-============================ =========================================================
+================================== ======================= ============================================================
+view                               make target             contents
+================================== ======================= ============================================================
+``dpd_engine.gds``                 ``make handoff``        the routed block, cells and macros merged
+``dpd_engine.v``                   ``make handoff``        the routed netlist
+``dpd_engine.lef``                 ``make handoff``        abstract with pins and obstructions (also in ``views/``)
+``dpd_engine_ss.lib``, ``_tt``,    ``make handoff``        timing models, one session a corner (also in ``views/``)
+``_ff``
+``dpd_engine_ss.spef``, ``_tt``,   ``make handoff``        parasitics of each corner's session
+``_ff``
+``dpd_engine_func.sdc``,           ``make handoff``        stand-alone constraints of each mode
+``dpd_engine_shift.sdc``
+``dpd_engine_scan_chains.txt``     ``make handoff``        ports, clock, length, polarity and flops of every chain (also in ``views/``)
+``make_stack.tcl``                 ``make handoff``        the stack script, to run on the installed kit
+port clock report                  ``make port-clocks``    clock insertion at the port registers, below
+committed views                    ``make release-views``  copies the built LEF, Liberty and chain file into ``views/``
+================================== ======================= ============================================================
 
 The stack script removes M8, M9 and the pad layer, with their vias V7, V8 and V9 and the via rules that use them, from the kit's technology LEF and changes nothing else, so the kit's rules still apply.
-The SRAM views are the kit's fakeram models, which have a typical view only; every timing figure through them carries a 10% derate and is an estimate.
+Each Liberty view is written in a session of its own with only that corner loaded, from ``constraints/func.sdc`` without its driving cells, which would otherwise count into every arc.
+The SRAMs are read there with their slow view at SS, their fast view at FF and the typical one at TT.
+No port path of the block passes through an SRAM, so the views' arcs do not depend on the SRAM models.
+Timing inside the block through the SRAMs does, and it is an estimate, because the slow and fast SRAM views are scaled from the kit's typical model, which was never characterized (Chomutov-DPD specification, section SRAM timing views).
+The views carry no date or tool stamp, only a first line that names the script that wrote them.
+
+Constraints for the chip top
+----------------------------
+
+The project's own SDCs (``constraints/func.sdc`` and ``constraints/shift.sdc``) place the port budgets at the mean clock arrival of the block's registers.
+They do that through a helper of the sign-off installation, which returns the clock and a reference register whose clock pin lies at that mean, and the chip top has no such file.
+``flow/handoff_sdc.tcl`` reads each project SDC on the routed layout and writes ``dpd_engine_func.sdc`` and ``dpd_engine_shift.sdc`` with the project's text, comments and exceptions included, and two changes:
+
+* The lines that source and call the helper are left out.
+* Each port delay names its clock and reference pin literally.
+
+Sign-off reads one corner a session and lets the helper pick a reference register at each corner.
+The hand-off SDC serves every corner, so it is written with SS, TT and FF loaded together, and the helper then takes the register nearest the mean at all three.
+
+========= ============================================== ============== ============== ==============
+clock     reference pin                                  SS (ps)        TT (ps)        FF (ps)
+========= ============================================== ============== ============== ==============
+``clk``   ``u_regs.context1[38]$_DFFE_PP_/CLK``          273.9 (-0.1)   212.4 (+0.1)   179.1 (0.0)
+``pclk``  ``u_apb_bridge.apb_pready$_DFF_P_/CLK``        54.3 (+0.1)    41.9 (0.0)     35.3 (0.0)
+========= ============================================== ============== ============== ==============
+
+The figure in brackets is the distance from the mean of all registers of that clock at that corner.
+The reference pins are leaf pins inside the block, so the SDC applies wherever the block's netlist is timed, alone or flat in the top with the instance path added.
+Clocks are propagated only where ``::clock_tree_built`` is 1, as in the project's SDCs, so a session on the routed block sets it before ``read_sdc``.
+On the rebuilt frozen-4 layout, both hand-off SDCs read without the helper and gave the same worst setup and hold, and the same number of constrained endpoints, as the project's SDCs; port paths moved by up to 4.7 ps, because the timer credits the clock path that a launching register shares with the reference pin.
 
 Supplies
 --------
 
-The block's supply pins are its vertical M7 straps, VDD and VSS.
+The block's supply pins are its vertical M7 straps, VDD and VSS, 5.8 um apart.
 The chip top has no layer above M7, so it joins them at their north and south ends only, on the die edge.
-The block's static IR drop is judged with its sources at those ends, and the top's own drop adds to it, so the 3% budget of the specification is shared between the levels.
-The straps take at most 25% of the M7 tracks and the block's M6 straps at most 20% of M6; the rest of those layers carries signals across the macro rows.
+The block's own static drop with its sources at those ends is 2.64% on VDD and 2.87% on VSS (18.1 mV) at SS (sign-off ir, release-1), so 0.13% of the 3% budget of the specification is left to the top's grid and bumps.
+The straps take 24.7% of the M7 tracks and the block's M6 straps 13.0% of M6; the rest of those layers carries signals across the macro rows.
+
+Power at SS on the sustained workload (three back-to-back stripes, sign-off power, release-1):
+
+============================== =========== ==================================================
+part                           power (mW)  source
+============================== =========== ==================================================
+SRAMs                          27.8  the memory powers of the specification, an estimate
+clock tree and clock pins      10.0 tree buffers, clock gates and register clock pins
+the rest                       28.2  switching and leakage of the standard cells
+all                            66.1   an estimate, because the SRAM part is
+============================== =========== ==================================================
 
 Clocks and resets
 -----------------
@@ -43,9 +91,30 @@ clock      frequency  notes
 shift      100 MHz    both clocks in scan shift, ``scan_en`` and ``scan_mode`` at 1
 ========== ========== ===================================================================
 
-The stripe reader and the renderer run flop to flop with the engine, so their clocks must match its insertion delay of at most 380 ps.
-``rst_n`` and ``presetn`` are asynchronous; each is synchronised inside.
+``rst_n`` and ``presetn`` are asynchronous, and each is synchronised inside.
 A core reset alone leaves the APB side working, and an APB reset alone leaves the streams untouched (Chomutov-DPD interface, section Resets and accesses in flight).
+
+The stripe reader and the renderer run flop to flop with the engine, so their clock trees must balance to the insertion delay at the block's port registers.
+``make port-clocks`` measures it on the routed layout, one corner a session, midway between the early and late arrival of the rising edge, derates included, as the port budgets count it.
+The budget mean is the mean over every register of the clock, from which the port budgets count.
+
+=========== ======== ======= =========== ========== ========== ========== ============
+interface   clock    corner  registers   mean (ps)  least (ps) most (ps)  budget mean
+=========== ======== ======= =========== ========== ========== ========== ============
+pixel       ``clk``  SS      54          293.9      274.5      296.3      274.0
+pixel       ``clk``  TT      54          228.2      212.9      230.3      212.3
+pixel       ``clk``  FF      54          192.8      179.6      194.7      179.1
+output      ``clk``  SS      56          273.9      272.9      275.1      274.0
+output      ``clk``  TT      56          213.8      212.5      216.3      212.3
+output      ``clk``  FF      56          181.6      179.6      185.2      179.1
+APB         ``pclk`` SS      61          54.2       53.9       54.5       54.2
+APB         ``pclk`` TT      61          41.9       41.7       42.1       41.9
+APB         ``pclk`` FF      61          35.3       35.0       35.6       35.3
+=========== ======== ======= =========== ========== ========== ========== ============
+
+* The pixel interface counts the registers behind ``fr_*`` and ``hr_*`` and those that drive ``fr_ready`` and ``hr_ready``. The output interface counts ``out_valid``, ``out_data`` and ``out_ready``.
+* The pixel registers arrive about 20 ps after the mean at SS and 14 ps after it at FF, which the input budgets already include. The farthest port register lies 22.3 ps from the mean (pixel, SS), inside the 34.5 ps that sign-off allows.
+* The figures come from the router's own extraction, which reads slightly more capacitance than sign-off's.
 
 Port budgets
 ------------
@@ -74,5 +143,23 @@ Test
 ----
 
 Scan has 16 chains, 0 to 14 in ``clk`` and 15 in ``pclk``, from ``scan_in[i]`` to ``scan_out[i]``.
-Scan flops have only an inverted output in ASAP7, so a chain may invert; the chain file in the hand-off gives each chain's length and polarity.
+The chains were ordered by clock leaf after the tree was built.
 Clock gates take ``scan_en`` as their test enable, and ``scan_mode`` bypasses the reset synchronisers.
+Scan flops have only an inverted output in ASAP7, and repair put inverters on some chain paths, so a chain may invert.
+The chain file gives each chain's ports, length, polarity and flops in shift order, and the scan shift simulation (``make scan-sim``) reads the same file.
+
+================= ======== ======== ==============
+chains            clock    length   polarity
+================= ======== ======== ==============
+0, 7              ``clk``  1353     inverted
+1 to 6, 8 to 14   ``clk``  1354     non-inverted
+15                ``pclk`` 67       inverted
+================= ======== ======== ==============
+
+What was not checked
+--------------------
+
+* DRC runs the kit's deck on a sample of the die's windows, as the sign-off command draws them (114 of 570 windows in release-1), not on the whole die.
+* LVS compares each pin of each instance with the database, with the kit's cells and the SRAMs taken as black boxes. Nothing inside a cell or a macro is traced.
+* The SRAM models are the kit's fakeram views, typical only, with slow and fast views scaled from them by this project. Every timing and power figure through the SRAMs is an estimate.
+* The block was timed alone, not flat in a chip top. Its worst hold at FF is 8.7 ps.

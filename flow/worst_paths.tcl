@@ -18,8 +18,9 @@ proc path_class {start end} {
     set names "$start $end"
     if {[string match *u_ram* $start]} { return "SRAM read" }
     if {[string match *u_ram* $end]} { return "SRAM write" }
-    if {[regexp {u_apb_bridge\.req|u_regs\.(ack|core_active)|u_req_sync|u_ack_sync} $names]} { return crossing }
+    if {[string match */SI $end]} { return "scan shift" }
     if {![string match *.* $start] || ![string match *.* $end]} { return port }
+    if {[regexp {^u_apb_bridge\.req.*u_regs\.|^u_regs\.(ack|core_active).*u_apb_bridge\.} $names]} { return crossing }
     if {[regexp {_tree\.} $names]} { return "minimum tree" }
     if {[regexp {u_lane\[} $names]} { return "aggregation loop" }
     return "register, [lindex [split $end .] 0]"
@@ -68,7 +69,11 @@ proc report_paths {kind count} {
         set skew 0.0
         if {$capture_pin ne "" && [llength $launch_pin]} {
             set edge [expr {$kind eq "max" ? "arrival_max_rise" : "arrival_min_rise"}]
-            set skew [expr {[get_property $capture_pin $edge] - [get_property $launch_pin $edge]}]
+            set launch [get_property $launch_pin $edge]
+            set skew [expr {[get_property $capture_pin $edge] - $launch}]
+            set first [get_property [lindex [get_property $path points] 0] arrival]
+            set part [expr {[string match *u_ram* $start] ? "SRAM access" : "cell"}]
+            dict set parts $part [expr {[dict get $parts $part] + $first - $launch}]
         }
         set largest ""
         set value -1
