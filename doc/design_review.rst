@@ -5,7 +5,7 @@ The implementation plan was reviewed before any design work by readers who had n
 Each worked concrete cases through the plan and reported only faults that they could show with a failing case.
 A second reading of the plan later added four cases (R2-1 to R2-4).
 The table keeps each case, its severity, the fix now in the specification, and the test or run that covers it.
-A check that has not been run yet says so.
+Every row was checked against the release layout (release-1) and its sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +35,7 @@ A check that has not been run yet says so.
      - The lane-count rule picks 8 lanes and halves throughput
      - serious
      - ``LANES`` stays 16 unless one level cannot be signed off
-     - first synthesis, 60,958 cells at 16 lanes (runs, first placement record)
+     - synthesis at the RTL freeze, 66,781 cells at 16 lanes; the release layout (release-1) holds 75,944 placed cells and passed sign-off at one level
    * - 5
      - A short core reset during an APB write hangs APB or executes a write answered with an error
      - serious
@@ -55,12 +55,12 @@ A check that has not been run yet says so.
      - The IR check fed over whole M7 straps hides a 4% drop
      - serious
      - sources at both ends of every M7 strap, wide M5 straps
-     - sign-off ir, not run yet
+     - sign-off ir on release-1, fed at the 100 strap ends of each net: 2.64% on VDD, 2.87% on VSS
    * - 9
      - Kit Liberty charges 4 mW per SRAM
      - serious
      - flow and sign-off read copies without power groups
-     - sign-off power report, not run yet
+     - sign-off power on release-1: 66.1 mW, 27.8 mW of it in the SRAMs from the specification's memory powers
    * - 10
      - Kit SRAM models OR each write into the old word
      - serious
@@ -70,7 +70,7 @@ A check that has not been run yet says so.
      - The coarse box sum gathers 384 bits across macros
      - serious
      - crossings allowed on M6 and M7; the floorplan script counts tracks
-     - floorplan report and congestion map (runs, first placement record)
+     - floorplan report and congestion map (runs, first placement record); release-1 routed with no overflow and no router violation
    * - 12
      - ``hr_ready`` took a beat every cycle
      - minor
@@ -90,7 +90,7 @@ A check that has not been run yet says so.
      - Stage budget counted the derate once
      - minor
      - 515 to 525 ps of logic per stage
-     - placed timing at SS; still failing at the first placement (runs)
+     - placed timing at SS failed at the first placement (runs); release-1 meets setup at SS by 35.5 ps at sign-off
    * - R2-1
      - A stripe arriving mid-flush puts the flush and the new stripe at different columns of one line buffer
      - serious

@@ -74,10 +74,10 @@ Power at SS on the sustained workload (three back-to-back stripes, sign-off powe
 ============================== =========== ==================================================
 part                           power (mW)  source
 ============================== =========== ==================================================
-SRAMs                          27.8  the memory powers of the specification, an estimate
-clock tree and clock pins      10.0 tree buffers, clock gates and register clock pins
-the rest                       28.2  switching and leakage of the standard cells
-all                            66.1   an estimate, because the SRAM part is
+SRAMs                          27.8        the memory powers of the specification
+clock tree and clock pins      10.0        tree buffers, clock gates and register clock pins
+the rest                       28.2        switching and leakage of the other cells
+all                            66.1        an estimate, because the SRAM part is one
 ============================== =========== ==================================================
 
 Clocks and resets

@@ -6,7 +6,8 @@ Timing is at SS with the 5% derates and the clock uncertainties of ``constraints
 Overflow counts the routing tracks that global routing found missing. For the placed runs it is the trial route of ``make congestion``, and for the routed runs the final global route, where every edge over its adjusted capacity still had free tracks.
 DRC is the count of router violations left after detailed routing.
 Area is the standard-cell area without the 22,823 um2 of macros.
-The SRAM timing rests on typical-only models, so every figure that crosses a macro is an estimate.
+Up to frozen-4 the SRAMs were timed with their typical model and a 10% derate, and from closure-1 with slow and fast views scaled from it; every figure that crosses a macro is an estimate either way.
+The closure runs give the flow's routed slack check, and release-1 gives sign-off's figures.
 
 =============== ================ ========== ========== ========= ========== ====== ===========
 run             stage reached    WNS (ps)   TNS (ps)   hold (ps) overflow   DRC    area (um2)
@@ -23,6 +24,11 @@ frozen-1        GDS              +38.6      0          +14.7     0          0   
 frozen-2        GDS              -79.8      -79.8      -1.7      0          2      13,624
 frozen-3        GDS              +12.1      0          +8.7      0          0      13,387
 frozen-4        GDS              +10.8      0          +9.4      0          0      13,682
+closure-1       detailed route   +3.5       n/a        +10.2     0          0      13,800
+closure-2       detailed route   +20.9      n/a        +0.6      0          0      13,632
+closure-3       detailed route   -12.2      n/a        +3.5      0          0      13,578
+closure-4       detailed route   +29.2      n/a        +8.8      0          0      12,820
+release-1       GDS, sign-off    +35.5      0          +8.7      0          0      12,820
 =============== ================ ========== ========== ========= ========== ====== ===========
 
 Records
@@ -34,3 +40,7 @@ Records
 * ``base_routed.rst``: the pipelined RTL through GDS, port buffers, reset removal in shift, the stack without V9, the own checks and the sign-off runs (runs base-2 to base-5), with excerpts of the sign-off reports in ``base3_signoff.json`` (whole run) and ``base5_signoff.json`` (slack, electrical, routing and clocks).
 * ``frozen_outline.rst``: the outline fixed at RTL freeze, the supply grid for the end feed, the SRAM clock taps, the pixel input registers and the hold margin (runs frozen-1 to frozen-4).
 * ``frozen_signoff.rst``: the whole sign-off of frozen-4, with excerpts of its report in ``frozen4_signoff.json``.
+* ``closure.rst``: the SRAM slow and fast views, the SRAM clock buffers, the scan order by clock leaf and the hold margin, which took the hold buffers from 13,834 to 3,136 (runs closure-1 to closure-4 and release-1), with the remaining buffers by class.
+* ``worst_paths.rst``: the ten worst setup paths at SS and hold paths at FF of release-1, their classes and what would be tried next.
+* ``release_1.0.rst``: what was run for release 1.0 and with what result, with excerpts of the sign-off report in ``release1_signoff.json``.
+* ``dpd_engine_routed.png`` and ``dpd_engine_congestion.png``: the release layout, cells coloured by unit, and its global-route usage of M6 and M7.

@@ -85,21 +85,21 @@ Remaining hold buffers
 
 ``make closure-reports`` classifies every hold buffer by the pins that its chain pads, on release-1:
 
-==================================== =======
-class                                buffers
-==================================== =======
-scan inputs (SI)                     311
-SRAM inputs (FR 9, CB 17, PC 21, FL 2) 49
-pixel and APB port inputs            213
-registers in ``u_sgm``               1,141
-registers in ``u_fine_cost``         501
-registers in ``u_census7``           262
-registers in ``u_select``            190
-registers in ``u_coarse_box``        180
-registers in ``u_intake``            99
-registers elsewhere                  239
-all                                  3,136
-==================================== =======
+============================================ =======
+class                                        buffers
+============================================ =======
+scan inputs (SI)                             311
+SRAM inputs (FR 9, CB 17, PC 21, FL 2)       49
+pixel and APB port inputs                    213
+registers in ``u_sgm``                       1,141
+registers in ``u_fine_cost``                 501
+registers in ``u_census7``                   262
+registers in ``u_select``                    190
+registers in ``u_coarse_box``                180
+registers in ``u_intake``                    99
+registers elsewhere                          190
+all                                          3,136
+============================================ =======
 
 The register classes are short paths (one or two cells) into flops whose clock arrives later than the launching flop's: shift registers of the census windows and cost history, and the lane operands of the aggregation.
 Port inputs are padded because the pixel input registers arrive 20 ps after the mean clock arrival from which the budgets count, with 0 ps of hold outside.
@@ -134,7 +134,7 @@ closure-1   SRAM slow and fast views, no 10% derate                  14,950    +
 closure-2   BUFx12f SRAM clock buffers, hold margin 9 ps             12,208    +20.9   +0.6
 closure-3   SRAM buffers legalised first, taps from propagated times 11,775    -12.2   +3.5
 closure-4   aim taken each round, scan order by clock leaf           3,136     +29.2   +8.8
-release-1   closure-4 under the default variant, through sign-off    3,136     +35.5 +8.7
+release-1   closure-4 under the default variant, through sign-off    3,136     +35.5   +8.7
 =========== ======================================================== ========= ======= ==========
 
 Setup and hold of frozen-4 and release-1 are sign-off's.
