@@ -29,6 +29,7 @@ closure-2       detailed route   +20.9      n/a        +0.6      0          0   
 closure-3       detailed route   -12.2      n/a        +3.5      0          0      13,578
 closure-4       detailed route   +29.2      n/a        +8.8      0          0      12,820
 release-1       GDS, sign-off    +35.5      0          +8.7      0          0      12,820
+closure-5       detailed route   +15.1      n/a        +5.5      0          0      12,822
 =============== ================ ========== ========== ========= ========== ====== ===========
 
 Records

@@ -3,8 +3,8 @@ SRAM corner views, hold repair and the release layout
 
 frozen-4 passed sign-off with the SRAMs timed from their typical view and a 10% derate, and with 13,834 hold buffers, 16% of its placed cells.
 These runs give the SRAMs slow and fast views, take the hold buffers down at their causes and end in the layout released as 1.0 (run release-1).
-Runs closure-1 to closure-4 were taken through detailed routing under their own names (``VARIANT=c1`` to ``c4``), and release-1 is the same flow as closure-4 under the default variant, through GDS and sign-off.
-The layout is the same: both give 3,136 hold buffers and the same slack.
+Runs closure-1 to closure-5 were taken through detailed routing under their own names (``VARIANT=c1`` to ``c5``), and release-1 is the same flow as closure-4 under the default variant, through GDS and sign-off.
+The two gave the same 3,136 hold buffers in the same classes.
 
 SRAM views
 ----------
@@ -72,6 +72,8 @@ Other differences between the flow's view and sign-off's were looked for and fou
 * Port budgets: in a session with both corners loaded, the mean clock arrival takes one reference register for both, which in closure-2 lay 17 ps from the FF mean. Sign-off takes a register at each corner's mean. Only port paths see this, and the flow's view of them is the stricter one at FF.
 
 The margin is now 9 ps, which leaves 5 ps at sign-off after the largest loss seen.
+With the fixes in place the loss shrank to 0.8 ps, so closure-5 tried a margin of 6 ps.
+It took 3,272 hold buffers against 3,136 and lost 14 ps of setup, so the buffers that remain pad real shortfalls rather than the margin, and the margin stays at 9 ps.
 
 Clock spread.
 Sign-off read 45.5 ps of clock skew on frozen-4, against the tree builder's aim of 20 ps, and insertion delays of 218 to 318 ps.
@@ -135,9 +137,10 @@ closure-2   BUFx12f SRAM clock buffers, hold margin 9 ps             12,208    +
 closure-3   SRAM buffers legalised first, taps from propagated times 11,775    -12.2   +3.5
 closure-4   aim taken each round, scan order by clock leaf           3,136     +29.2   +8.8
 release-1   closure-4 under the default variant, through sign-off    3,136     +35.5   +8.7
+closure-5   closure-4 with a hold margin of 6 ps                     3,272     +15.1   +5.5
 =========== ======================================================== ========= ======= ==========
 
 Setup and hold of frozen-4 and release-1 are sign-off's.
-Those of closure-1 to closure-4 come from the flow's routed slack check (``flow/route_slack.tcl``), which loads both corners in one session and reads the router's own extraction.
+Those of closure-1 to closure-5 come from the flow's routed slack check (``flow/route_slack.tcl``), which loads both corners in one session and reads the router's own extraction.
 Its hold of closure-2 (+0.6 ps) is an output hold of ``out_data[2]`` against the shared reference register; one corner alone with the same extraction gave +6.3 ps at the registers.
 closure-3 missed setup by 12.2 ps from ``out_ready`` into the output FIFO count, with the mean clock arrival moved by the SRAM taps; closure-4 met it.
