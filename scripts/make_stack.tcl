@@ -8,7 +8,7 @@ if {$target_lef eq ""} {
 }
 
 # V9 and Pad sit above M9. A V9 left without vias stops the router's own
-# checker (DRT-0233), so they go too.
+# checker, so they go too.
 set removed_layers {M8 M9 V7 V8 V9 Pad}
 
 set handle [open $source_lef r]
