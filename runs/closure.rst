@@ -80,6 +80,7 @@ Sign-off read 45.5 ps of clock skew on frozen-4, against the tree builder's aim 
 The late end was the census5 window registers behind their clock gate (319 ps mean at SS, 400 registers) and the free-running registers of the half-resolution line buffers (315 ps mean), both at the far north-west of the root.
 The SRAM clock pins set the early end (218 to 296 ps).
 In release-1 the registers arrive at 277.6 to 315.1 ps, with the gated registers at 277.6 to 299.5 ps; sign-off reads 35.3 ps of clock skew and 22.0 ps of port skew at SS.
+The late end is now a group of free-running registers in the middle of the die, the aggregation's SRAM write data and up-path minimum tree and the fine cost's difference registers at x 142 to 160 um, y 86 to 97 um (314.6 to 315.1 ps), and the gated branches no longer set it.
 The spread does drive the functional hold buffers: the 1,674 register inputs that still take one have a capture clock 10 to 47 ps later than their launch clock at FF (median 27 ps, late against early arrival, derates included), and their paths hold one or two cells.
 
 Remaining hold buffers
