@@ -13,7 +13,8 @@ command                                                  result
 ``make signoff SIGNOFF_FLAGS=--record``                  SIGNOFF PASS, 30 checks passed, frozen, antenna, levels and record not applicable; own checks passed; wrote ``runs/signoff.csv``
 ``signoff run signoff/dpd_engine.toml --release``        SIGNOFF PASS, 31 passed, record among them, frozen, antenna and levels not applicable; nothing open in either pending list; 40 minutes
 ``make signoff`` in a clean checkout, ``build/`` empty   at def7202: SIGNOFF PASS, 31 passed, lock and record among them; own checks passed; 42 minutes from an empty ``build/``
-``.ci/run`` in a clean checkout with an empty HOME       passed (exit 0) at commit dde5fb6 in 24 minutes, beside the release run
+``make signoff SIGNOFF_FLAGS=--record``, clean checkout  at 9638bf9: SIGNOFF PASS, 30 passed; own checks passed; wrote a ``runs/signoff.csv`` equal to the committed one, byte for byte; 38 minutes
+``.ci/run`` in a clean checkout with an empty HOME       passed (exit 0) at dde5fb6 in 24 minutes and at 9638bf9 in 18 minutes
 ``make closure-reports``, ``make hold-estimates``        the records ``closure.rst`` and ``worst_paths.rst``
 ``make port-clocks``                                     the clock tables of the integration notes
 ======================================================== ================================================================

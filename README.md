@@ -19,7 +19,7 @@ The picture shows the routed release layout: SRAM macros in dark grey, standard 
 | `u_coarse_box` | green | `u_apb_bridge` | navy |
 | `u_coarse_rows` | maroon | flow buffers, top level | grey |
 
-**Release 1.0.** The figures below come from run release-1, signed off with its figures recorded at commit f0ba9e8, with the RTL frozen at 484dadc. A clean checkout of commit def7202 with an empty `build/` rebuilt the same layout (identical DEF and netlist) with `make signoff`, which ended in SIGNOFF PASS with 31 checks passed, the record check among them, and the project's own checks passing. The release run (`signoff run signoff/dpd_engine.toml --release`) passed as well, with nothing open in either pending list, and CI passed at commit dde5fb6. Timing and power through the SRAMs rest on slow and fast views scaled from the kit's typical-only models and are estimates.
+**Release 1.0.** The figures below come from run release-1, signed off with its figures recorded at commit f0ba9e8, with the RTL frozen at 484dadc. A clean checkout of commit def7202 with an empty `build/` rebuilt the same layout (identical DEF and netlist) with `make signoff`, which ended in SIGNOFF PASS with 31 checks passed, the record check among them, and the project's own checks passing. A second clean checkout, of commit 9638bf9, ran `make signoff SIGNOFF_FLAGS=--record` and wrote a `runs/signoff.csv` equal to the committed one. The release run (`signoff run signoff/dpd_engine.toml --release`) passed as well, with nothing open in either pending list, and CI passed at commits dde5fb6 and 9638bf9. Timing and power through the SRAMs rest on slow and fast views scaled from the kit's typical-only models and are estimates.
 
 ## Targets and measured results
 
