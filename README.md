@@ -23,7 +23,7 @@ The picture shows the routed release layout: SRAM macros in dark grey, standard 
 
 ## Targets and measured results
 
-Figures come from the sign-off report of run release-1 (`runs/release_1.0.rst`, `runs/release1_signoff.json`, `runs/signoff.csv`) unless marked "own" (a script of this project, same layout).
+Every figure comes from run release-1, recorded at commit f0ba9e8 and reproduced from clean checkouts of def7202 and 9638bf9: the sign-off report (`runs/release_1.0.rst`, `runs/release1_signoff.json`, `runs/signoff.csv`), or a script of this project on the same layout where marked "own". Every row is closed (met); what stays open is listed under Open items.
 
 | target | limit | measured | state |
 |---|---|---|---|
