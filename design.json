@@ -23,6 +23,7 @@
     "rtl/dpd_select.v",
     "rtl/dpd_sgm.v",
     "rtl/dpd_sgm_lane.v",
+    "rtl/dpd_sgm_lane_pair.v",
     "rtl/dpd_sgm_min_tree.v",
     "rtl/dpd_sram_256x128.v",
     "rtl/dpd_sram_256x32.v",

@@ -1,6 +1,10 @@
 // Dual-pixel depth and bokeh-mask engine, top level.
+`ifndef DPD_LANES
+`define DPD_LANES 16
+`endif
+
 module dpd_engine #(
-  parameter LANES = 16
+  parameter LANES = `DPD_LANES
 ) (
   // CLOCKS AND RESETS
   input  wire        clk,
@@ -258,8 +262,19 @@ module dpd_engine #(
   wire [7:0] tab_lo;
   wire tab_sel;
 
+  // LANE COUNT
+  // A slot is 64/LANES whole cycles and a lane holds whole disparities, which only 8 and 16 lanes give.
+  // Any other value instantiates a module that does not exist, so elaboration stops on its name.
+  generate
+    if (LANES != 8 && LANES != 16) begin : g_lanes_check
+      dpd_lanes_must_be_8_or_16 u_lanes_must_be_8_or_16 ();
+    end
+  endgenerate
+
   // INTAKE AND SLOTS
-  dpd_intake u_intake (
+  dpd_intake #(
+    .LANES (LANES)
+  ) u_intake (
     .clk                  (clk),
     .core_rst             (core_rst),
     .fr_valid             (fr_valid),
@@ -662,7 +677,9 @@ module dpd_engine #(
   );
 
   // REGISTERS
-  dpd_regs u_regs (
+  dpd_regs #(
+    .LANES (LANES)
+  ) u_regs (
     .clk                  (clk),
     .core_rst             (core_rst),
     .req                  (req),

@@ -1,5 +1,7 @@
 // Both input streams, stripe pairing and the start and descriptor of every fine and coarse slot.
-module dpd_intake (
+module dpd_intake #(
+  parameter LANES = 16
+) (
   input  wire        clk,
   input  wire        core_rst,
 
@@ -132,7 +134,8 @@ module dpd_intake (
     .XW    (9),
     .YW    (13),
     .FLUSH (6),
-    .HALF  (1)
+    .HALF  (1),
+    .SLOT  (64 / LANES)
   ) u_fine (
     .clk           (clk),
     .core_rst      (core_rst),

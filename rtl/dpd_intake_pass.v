@@ -3,7 +3,8 @@ module dpd_intake_pass #(
   parameter XW    = 9,  // column bits
   parameter YW    = 13, // row counter bits
   parameter FLUSH = 6,  // flush rows after the last input row
-  parameter HALF  = 1   // coarse row index steps every second row
+  parameter HALF  = 1,  // coarse row index steps every second row
+  parameter SLOT  = 4   // cycles between slots, 4 or 8
 ) (
   input  wire          clk,
   input  wire          core_rst,
@@ -82,13 +83,16 @@ module dpd_intake_pass #(
   reg  [2:0]   pend_mod6;
   reg          pend_ctx;
 
-  reg  [1:0]   gap;
+  localparam GW = (SLOT > 4) ? 3 : 2;
+  localparam [GW-1:0] GAP_LAST = SLOT - 1;
+
+  reg  [GW-1:0] gap;
 
   // SLOT DECISION
   wire cur_input = cur_valid & !cur_left[YW];
   wire cur_flush = cur_valid & cur_left[YW];
   wire row_end = (x == LAST_X);
-  wire gap_ok = (gap == 2'd3);
+  wire gap_ok = (gap == GAP_LAST);
   wire has_pixel = ibuf_valid & !ibuf_start;
 
   assign go = gap_ok & slot_ok & (cur_valid ? (!cur_input | has_pixel) : pend_valid);
@@ -198,11 +202,11 @@ module dpd_intake_pass #(
   // SLOT SPACING
   always @(posedge clk) begin
     if (core_rst) begin
-      gap <= 2'd0;
+      gap <= {GW{1'b0}};
     end else if (go) begin
-      gap <= 2'd0;
+      gap <= {GW{1'b0}};
     end else if (!gap_ok) begin
-      gap <= gap + 2'd1;
+      gap <= gap + 1'b1;
     end
   end
 

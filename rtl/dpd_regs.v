@@ -1,5 +1,7 @@
 // Registers, settings queue, stripe contexts and the double-buffered focus table.
-module dpd_regs (
+module dpd_regs #(
+  parameter LANES = 16
+) (
   input  wire        clk,
   input  wire        core_rst,
 
@@ -65,7 +67,8 @@ module dpd_regs (
   output wire        ctx1_table
 );
 
-  localparam [31:0] CAPABILITY = 32'h01204010;
+  localparam [7:0]  LANE_COUNT = LANES;
+  localparam [31:0] CAPABILITY = {24'h012040, LANE_COUNT};
 
   // Settings set: {table, h, p1, p2, p2_edge, edge_thresh, conf_gain, filt_edge, filt_conf}
   localparam SET_W = 74;

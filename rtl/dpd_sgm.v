@@ -47,7 +47,8 @@ module dpd_sgm #(
   output reg  [39:0]  sg_side
 );
 
-  localparam GROUPS = 4;
+  localparam GROUPS = LANES / 4;
+  localparam EXTRA = 64 / LANES - 4;   // cycles that a slot adds to four
 
   genvar lane;
   genvar group;
@@ -55,15 +56,15 @@ module dpd_sgm #(
   genvar path;
 
   // SLOT STROBE DELAYS
-  reg [12:1] go_delay;
+  reg [12+EXTRA:1] go_delay;
 
   always @(posedge clk) begin
     if (core_rst) begin
-      go_delay <= 12'd0;
+      go_delay <= {(12+EXTRA){1'b0}};
       sg_go <= 1'b0;
     end else begin
-      go_delay <= {go_delay[11:1], fc_go};
-      sg_go <= go_delay[11];
+      go_delay <= {go_delay[11+EXTRA:1], fc_go};
+      sg_go <= go_delay[11+EXTRA];
     end
   end
 
@@ -96,14 +97,14 @@ module dpd_sgm #(
 
   dpd_clock_gate u_late_gate (
     .clk         (clk),
-    .enable      (go_delay[8] | core_rst),
+    .enable      (go_delay[8+EXTRA] | core_rst),
     .test_enable (scan_en),
     .gated_clk   (late_clk)
   );
 
   dpd_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (go_delay[11] | core_rst),
+    .enable      (go_delay[11+EXTRA] | core_rst),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
@@ -233,9 +234,10 @@ module dpd_sgm #(
   end
 
   // PREDECESSOR WINDOW MASKS
-  // Lane l holds disparity {high, l}, where high is base[5:4] plus one when base[3:0] > l.
+  // Disparity d belongs to low part d mod 16, which is {high, low} with high base[5:4] plus one when base[3:0] > low.
   // A predecessor term is in its window exactly when the high parts match for the same low part.
-  // The predecessor bases shift past the mask logic one a cycle: left, up, up-left, up-right.
+  // The predecessor bases shift past the mask logic one a path: left, up, up-left, up-right.
+  // Sixteen lanes hold one low part each, and eight lanes hold low parts l and l+8 in turn.
   reg  [5:0]  mask_base;
   reg  [23:0] pred_base;
   wire [47:0] own_high;
@@ -243,15 +245,36 @@ module dpd_sgm #(
   wire [15:0] next_mask_own;
   wire [15:0] next_mask_minus;
   wire [15:0] next_mask_plus;
+  reg         mask_high;     // eight lanes: the upper low parts load next
 
-  always @(posedge clk) begin
-    if (go_delay[2]) begin
-      mask_base <= in_base;
-      pred_base <= {in_base_ur, in_base_ul, in_base_u, in_base_l};
-    end else begin
-      pred_base <= {pred_base[23:18], pred_base[23:6]};
+  generate
+    if (LANES == 16) begin : g_mask_step
+      always @(posedge clk) begin
+        if (go_delay[2]) begin
+          mask_base <= in_base;
+          pred_base <= {in_base_ur, in_base_ul, in_base_u, in_base_l};
+        end else begin
+          pred_base <= {pred_base[23:18], pred_base[23:6]};
+        end
+      end
+    end else begin : g_mask_step_pair
+      always @(posedge clk) begin
+        if (go_delay[2])
+          mask_high <= 1'b0;
+        else
+          mask_high <= !mask_high;
+      end
+
+      always @(posedge clk) begin
+        if (go_delay[2]) begin
+          mask_base <= in_base;
+          pred_base <= {in_base_ur, in_base_ul, in_base_u, in_base_l};
+        end else if (mask_high) begin
+          pred_base <= {pred_base[23:18], pred_base[23:6]};
+        end
+      end
     end
-  end
+  endgenerate
 
   generate
     for (lane = 0; lane < 16; lane = lane + 1) begin : g_mask
@@ -271,15 +294,31 @@ module dpd_sgm #(
     end
   endgenerate
 
-  reg [15:0] mask_own;
-  reg [15:0] mask_minus;
-  reg [15:0] mask_plus;
+  reg [LANES-1:0] mask_own;
+  reg [LANES-1:0] mask_minus;
+  reg [LANES-1:0] mask_plus;
 
-  always @(posedge clk) begin
-    mask_own <= next_mask_own;
-    mask_minus <= next_mask_minus;
-    mask_plus <= next_mask_plus;
-  end
+  generate
+    if (LANES == 16) begin : g_mask_load
+      always @(posedge clk) begin
+        mask_own <= next_mask_own;
+        mask_minus <= next_mask_minus;
+        mask_plus <= next_mask_plus;
+      end
+    end else begin : g_mask_load_pair
+      always @(posedge clk) begin
+        if (mask_high) begin
+          mask_own <= next_mask_own[15:8];
+          mask_minus <= next_mask_minus[15:8];
+          mask_plus <= next_mask_plus[15:8];
+        end else begin
+          mask_own <= next_mask_own[7:0];
+          mask_minus <= next_mask_minus[7:0];
+          mask_plus <= next_mask_plus[7:0];
+        end
+      end
+    end
+  endgenerate
 
   // SLOT DATA TO THE OUTPUT
   reg        hold_valid;
@@ -351,7 +390,7 @@ module dpd_sgm #(
   // Pixel x reads word x+1 of every path, so word 0 is read at x = 511 for the next row.
   // Each macro pair gets its own copy of the request registers because the pairs sit apart.
   // A write waits one cycle when the read of a later pixel falls on the same macro.
-  // The write data of a path loads one cycle before its write is due and holds four cycles, which covers the wait.
+  // The write data of a path is complete one cycle before its write is due and holds four cycles, which covers the wait.
   reg [2:0]  read_go;
   reg [2:0]  read_odd;
   reg [23:0] read_addr;
@@ -371,7 +410,7 @@ module dpd_sgm #(
           write_wait[path] <= 1'b0;
         end else begin
           read_go[path] <= go_delay[1] & in_valid;
-          if (go_delay[9])
+          if (go_delay[9+EXTRA])
             write_valid[path] <= late_valid;
           write_wait[path] <= write_due[path] & write_clash[path];
         end
@@ -380,11 +419,11 @@ module dpd_sgm #(
       always @(posedge clk) begin
         read_odd[path] <= ~in_x[0];
         read_addr[8*path +: 8] <= in_x[8:1] + {7'd0, in_x[0]};
-        if (go_delay[9])
+        if (go_delay[9+EXTRA])
           write_col[9*path +: 9] <= late_x;
       end
 
-      assign write_due[path] = go_delay[10+path] & write_valid[path];
+      assign write_due[path] = go_delay[10+EXTRA+path] & write_valid[path];
       assign write_clash[path] = read_go[path] & (read_odd[path] == write_col[9*path]);
       assign write_go[path] = (write_due[path] & ~write_clash[path]) | write_wait[path];
     end
@@ -422,7 +461,7 @@ module dpd_sgm #(
   endgenerate
 
   // PREVIOUS-ROW STORE
-  wire [127:0] path_costs;
+  wire [8*LANES-1:0] path_costs;
   reg  [127:0] up_wdata;
   reg  [127:0] ul_wdata;
   reg  [127:0] ur_wdata;
@@ -491,13 +530,35 @@ module dpd_sgm #(
     if (core_rst) begin
       read_edge <= 1'b0;
       capture_on <= 1'b0;
-      word_on <= 1'b0;
     end else begin
       read_edge <= read_go[0];
       capture_on <= read_edge;
-      word_on <= capture_on;
     end
   end
+
+  // With eight lanes the up path still reads the older words until fc_go+7, so the words move three cycles later.
+  generate
+    if (LANES == 16) begin : g_word_on
+      always @(posedge clk) begin
+        if (core_rst)
+          word_on <= 1'b0;
+        else
+          word_on <= capture_on;
+      end
+    end else begin : g_word_on_late
+      reg [2:0] word_wait;
+
+      always @(posedge clk) begin
+        if (core_rst) begin
+          word_wait <= 3'd0;
+          word_on <= 1'b0;
+        end else begin
+          word_wait <= {word_wait[1:0], capture_on};
+          word_on <= word_wait[2];
+        end
+      end
+    end
+  endgenerate
 
   always @(posedge capture_clk) begin
     ram_word <= ram_rdata;
@@ -517,7 +578,7 @@ module dpd_sgm #(
   end
 
   generate
-    for (group = 0; group < GROUPS; group = group + 1) begin : g_word
+    for (group = 0; group < 4; group = group + 1) begin : g_word
       always @(posedge word_clk) begin
         up_word[32*group +: 32] <= word_odd[group] ? ram_word[128+32*group +: 32] : ram_word[32*group +: 32];
         ul_word[32*group +: 32] <= word_odd[4+group] ? ram_word[384+32*group +: 32] : ram_word[256+32*group +: 32];
@@ -534,7 +595,7 @@ module dpd_sgm #(
   wire [7:0]  up_min;
   wire [7:0]  ul_min;
   wire [7:0]  ur_min;
-  wire [31:0] left_min;
+  wire [8*GROUPS-1:0] left_min;
   wire [127:0] left_costs;
 
   dpd_sgm_min_tree u_up_tree (
@@ -555,7 +616,7 @@ module dpd_sgm #(
     .minimum (ur_min)
   );
 
-  // The left tree closes the four-cycle loop: lane stage 4, quarter minima, one copy per lane group.
+  // With sixteen lanes the left tree closes the four-cycle loop: lane stage 4, quarter minima, one copy per lane group.
   dpd_sgm_min_tree #(
     .COPIES (GROUPS)
   ) u_left_tree (
@@ -566,27 +627,32 @@ module dpd_sgm #(
 
   // LANE GROUP BROADCASTS
   // Each group of four lanes has its own strobes and copies of the shared operands.
-  // Stage 1 of the left, up, up-left and up-right paths falls 4, 5, 6 and 7 cycles after fc_go.
-  // The stage 3 operands load every cycle and are right only in the cycle that reads them.
+  // Sixteen lanes take one path a cycle, eight lanes one half of a path a cycle, from fc_go+4 on.
   always @(posedge clk) begin
     if (core_rst)
       lane_on <= 1'b0;
     else
-      lane_on <= |go_delay[10:2];
+      lane_on <= |go_delay[10+EXTRA:2];
   end
 
-  reg [GROUPS-1:0] lane_go;
-  reg [GROUPS-1:0] cost_take;
-  reg [GROUPS-1:0] sum_go;
-  reg [127:0]      stage_word;
-  reg [95:0]       stage_cost;
-  reg [31:0]       group_p1;
-  reg [31:0]       path_min;
-  reg [31:0]       path_step;
-  reg [GROUPS-1:0] path_has;
+  localparam ONE_LANES = (LANES == 16) ? LANES : 0;    // lanes of one disparity
+  localparam PAIR_LANES = (LANES == 8) ? LANES : 0;    // lanes of two disparities
+  localparam WINDOW_BYTES = (LANES == 8) ? 10 : 0;
 
+  reg [GROUPS-1:0]   lane_go;
+  reg [GROUPS-1:0]   cost_take;
+  reg [GROUPS-1:0]   sum_go;
+  reg [127:0]        stage_word;
+  reg [79:0]         stage_window;   // eight lanes: low parts 8h-1 to 8h+8 of the half h
+  reg [95:0]         stage_cost;
+  reg [8*GROUPS-1:0] group_p1;
+  reg [8*GROUPS-1:0] path_min;
+  reg [8*GROUPS-1:0] path_step;
+  reg [GROUPS-1:0]   path_has;
+
+  // The stage 3 operands of sixteen lanes load every cycle and are right only in the cycle that reads them.
   generate
-    for (group = 0; group < GROUPS; group = group + 1) begin : g_group
+    for (group = 0; group < ONE_LANES / 4; group = group + 1) begin : g_group
       reg [2:0] path_take;      // left, up, up-left operands, else up-right
       reg [2:0] write_take;     // up, up-left, up-right write data
 
@@ -642,13 +708,76 @@ module dpd_sgm #(
           ur_wdata[32*group +: 32] <= path_costs[32*group +: 32];
       end
     end
+
+    // The stage 3 operands of eight lanes load once a path and hold for both halves.
+    for (group = 0; group < PAIR_LANES / 4; group = group + 1) begin : g_group_pair
+      reg [6:0] path_take;      // left, -, up, -, up-left, -, up-right operands
+      reg [5:0] write_take;     // low and high halves of the up, up-left and up-right write data
+
+      always @(posedge clk) begin
+        if (core_rst) begin
+          lane_go[group] <= 1'b0;
+          cost_take[group] <= 1'b0;
+          sum_go[group] <= 1'b0;
+          path_take <= 7'd0;
+          write_take <= 6'd0;
+        end else begin
+          lane_go[group] <= go_delay[2];
+          cost_take[group] <= go_delay[5];
+          sum_go[group] <= go_delay[12];
+          path_take <= {path_take[5:0], go_delay[4]};
+          write_take <= {write_take[4:0], go_delay[9]};
+        end
+      end
+
+      always @(posedge clk) begin
+        if (lane_go[group])
+          group_p1[8*group +: 8] <= ctx_p1;
+
+        if (cost_take[group]) begin
+          stage_cost[24*group +: 24] <= hold_cost[24*group +: 24];
+          stage_cost[48+24*group +: 24] <= hold_cost[48+24*group +: 24];
+        end
+
+        if (path_take[0]) begin
+          path_step[8*group +: 8] <= step_left;
+          path_has[group] <= has_left;
+          path_min[8*group +: 8] <= left_min[8*group +: 8];
+        end else if (path_take[2]) begin
+          path_step[8*group +: 8] <= step_up;
+          path_has[group] <= has_up;
+          path_min[8*group +: 8] <= up_min;
+        end else if (path_take[4]) begin
+          path_step[8*group +: 8] <= step_ul;
+          path_has[group] <= has_ul;
+          path_min[8*group +: 8] <= ul_min;
+        end else if (path_take[6]) begin
+          path_step[8*group +: 8] <= step_ur;
+          path_has[group] <= has_ur;
+          path_min[8*group +: 8] <= ur_min;
+        end
+
+        if (write_take[0])
+          up_wdata[32*group +: 32] <= path_costs[32*group +: 32];
+        if (write_take[1])
+          up_wdata[64+32*group +: 32] <= path_costs[32*group +: 32];
+        if (write_take[2])
+          ul_wdata[32*group +: 32] <= path_costs[32*group +: 32];
+        if (write_take[3])
+          ul_wdata[64+32*group +: 32] <= path_costs[32*group +: 32];
+        if (write_take[4])
+          ur_wdata[32*group +: 32] <= path_costs[32*group +: 32];
+        if (write_take[5])
+          ur_wdata[64+32*group +: 32] <= path_costs[32*group +: 32];
+      end
+    end
   endgenerate
 
   // STAGE WORD
   // Each pair of lanes has its own one-hot picks, so that no pick drives more than 16 bits.
   // The word is zero outside the three cycles that load it.
   generate
-    for (lane = 0; lane < LANES; lane = lane + 2) begin : g_word_pick
+    for (lane = 0; lane < ONE_LANES; lane = lane + 2) begin : g_word_pick
       reg [2:0] word_pick;      // up, up-left, up-right word
 
       always @(posedge clk) begin
@@ -666,9 +795,42 @@ module dpd_sgm #(
     end
   endgenerate
 
+  // STAGE WINDOW
+  // Eight lanes take every stage 1 operand from a window of ten low parts, the left path's too.
+  // Byte i of the window holds low part 8h-1+i (mod 16) of the half h, so lane l finds its own term at i = l+1.
+  // Each pair of window bytes has its own one-hot picks: left, up, up-left and up-right, each low then high.
+  generate
+    for (lane = 0; lane < WINDOW_BYTES; lane = lane + 2) begin : g_window_pick
+      reg [7:0] window_pick;
+
+      always @(posedge clk) begin
+        if (core_rst)
+          window_pick <= 8'd0;
+        else
+          window_pick <= {window_pick[6:0], go_delay[2]};
+      end
+
+      for (path = 0; path < 2; path = path + 1) begin : g_byte
+        localparam LOW = (lane + path + 15) % 16;
+        localparam HIGH = (lane + path + 7) % 16;
+
+        always @(posedge clk) begin
+          stage_window[8*(lane+path) +: 8] <= ({8{window_pick[0]}} & left_costs[8*LOW +: 8])
+                                            | ({8{window_pick[1]}} & left_costs[8*HIGH +: 8])
+                                            | ({8{window_pick[2]}} & up_word[8*LOW +: 8])
+                                            | ({8{window_pick[3]}} & up_word[8*HIGH +: 8])
+                                            | ({8{window_pick[4]}} & ul_word_delay[8*LOW +: 8])
+                                            | ({8{window_pick[5]}} & ul_word_delay[8*HIGH +: 8])
+                                            | ({8{window_pick[6]}} & ur_word[8*LOW +: 8])
+                                            | ({8{window_pick[7]}} & ur_word[8*HIGH +: 8]);
+        end
+      end
+    end
+  endgenerate
+
   // LANES
   generate
-    for (lane = 0; lane < LANES; lane = lane + 1) begin : u_lane
+    for (lane = 0; lane < ONE_LANES; lane = lane + 1) begin : u_lane
       dpd_sgm_lane u_path (
         .clk         (lane_clk),
         .core_rst    (core_rst),
@@ -692,6 +854,30 @@ module dpd_sgm #(
         .left_cost   (left_costs[8*lane +: 8]),
         .path_cost   (path_costs[8*lane +: 8]),
         .sum         (sg_sum[10*lane +: 10])
+      );
+    end
+
+    for (lane = 0; lane < PAIR_LANES; lane = lane + 1) begin : u_lane_pair
+      dpd_sgm_lane_pair u_path (
+        .clk         (lane_clk),
+        .core_rst    (core_rst),
+        .left_next   (lane_go[lane/4]),
+        .pixel_valid (in_valid),
+        .sum_next    (sum_go[lane/4]),
+        .word_own    (stage_window[8*(lane+1) +: 8]),
+        .word_minus  (stage_window[8*lane +: 8]),
+        .word_plus   (stage_window[8*(lane+2) +: 8]),
+        .mask_own    (mask_own[lane]),
+        .mask_minus  (mask_minus[lane]),
+        .mask_plus   (mask_plus[lane]),
+        .p1          (group_p1[8*(lane/4) +: 8]),
+        .path_min    (path_min[8*(lane/4) +: 8]),
+        .path_step   (path_step[8*(lane/4) +: 8]),
+        .path_has    (path_has[lane/4]),
+        .cost        ({stage_cost[6*(lane+8) +: 6], stage_cost[6*lane +: 6]}),
+        .left_cost   ({left_costs[8*(lane+8) +: 8], left_costs[8*lane +: 8]}),
+        .path_cost   (path_costs[8*lane +: 8]),
+        .sum         ({sg_sum[10*(lane+8) +: 10], sg_sum[10*lane +: 10]})
       );
     end
   endgenerate
