@@ -22,3 +22,28 @@ equiv:
 	cp tools/equiv.yaml $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 || (tail -3 run.log; false)
 	grep -o "Verdict: [A-Z]* (exit 0)" $(EQUIV_DIR)/run.log
+
+# FROZEN RTL AGAINST THE CURRENT RTL
+# Both sources go through the same synthesis script and constraints, and the
+# checker compares the two netlists register by register.
+FROZEN_COMMIT := 484dadc
+FROZEN_DIR := $(shell realpath -m build/frozen)
+
+.PHONY: frozen-equiv
+
+frozen-equiv: $(SYNTH_DIR)/dpd_engine.v
+	rm -rf $(FROZEN_DIR)
+	mkdir -p $(FROZEN_DIR)/src $(FROZEN_DIR)/synth $(FROZEN_DIR)/check/in/lib
+	git archive $(FROZEN_COMMIT) rtl | tar -x -C $(FROZEN_DIR)/src
+	$(call synthesize,$(FROZEN_DIR)/synth,constraints/func.sdc,$(FROZEN_DIR)/src/rtl/*.v) > $(FROZEN_DIR)/synth.log 2>&1 \
+		|| (tail -20 $(FROZEN_DIR)/synth.log; false)
+	for lib in $(EQUIV_LIBS); do gzip -dcf $$lib > $(FROZEN_DIR)/check/in/lib/$$(basename $$lib .gz); done
+	cp $(MACRO_LIBS) $(FROZEN_DIR)/check/in/lib/
+	cp $(FROZEN_DIR)/synth/dpd_engine.v $(FROZEN_DIR)/check/in/frozen.v
+	cp $(SYNTH_DIR)/dpd_engine.v $(FROZEN_DIR)/check/in/current.v
+	md5sum $(FROZEN_DIR)/check/in/frozen.v $(FROZEN_DIR)/check/in/current.v
+	if cmp -s $(FROZEN_DIR)/check/in/frozen.v $(FROZEN_DIR)/check/in/current.v; then echo "netlists byte-identical"; else echo "netlists differ"; fi
+	cd $(FROZEN_DIR)/check && $(EQUIV_TOOL) in/frozen.v in/current.v --top dpd_engine --paired \
+		$$(for lib in in/lib/*.lib; do echo --lib $$lib; done) --clock clk --clock pclk \
+		--report report.json --log eqcheck.log --threads 8 --wall 1500 > run.log 2>&1 || (tail -5 run.log; false)
+	tail -3 $(FROZEN_DIR)/check/run.log
