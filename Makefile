@@ -18,14 +18,20 @@ CELL_LEFS := $(foreach vt,L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$
 CPUS ?= 0-7
 PIN := taskset -c $(CPUS)
 
-VARIANT ?= base
+# LANES=8 builds the eight-lane variant, which is synthesized and placed for
+# a trial only. The released block has sixteen lanes.
+LANES ?= 16
+LANES_SUFFIX := $(if $(filter 8,$(LANES)),-lanes8)
+SYNTH_DEFINES := $(if $(filter 8,$(LANES)),DPD_LANES=8)
+
+VARIANT ?= base$(LANES_SUFFIX)
 SYNTH_SOURCES ?= $(wildcard rtl/*.v)
 SYNTH_DIR := build/synth/$(VARIANT)
 WORK_HOME := $(CURDIR)/build/flow
 RESULTS := $(WORK_HOME)/results/asap7/dpd_engine/$(VARIANT)
 REPORTS := $(WORK_HOME)/reports/asap7/dpd_engine/$(VARIANT)
 LOGS := $(WORK_HOME)/logs/asap7/dpd_engine/$(VARIANT)
-FINAL := build/flow/final
+FINAL := build/flow$(LANES_SUFFIX)/final
 HANDOFF := build/handoff
 
 ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
