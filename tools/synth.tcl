@@ -24,7 +24,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *DFF*_ASAP7_75t_SL}
 
 # DESIGN
 set_thread_count 8
-read_rtl -top dpd_engine {*}$sources
+set defines {}
+if {[info exists ::env(DPD_LANES)]} {
+    lappend defines -define DPD_LANES=$::env(DPD_LANES)
+}
+read_rtl -top dpd_engine {*}$defines {*}$sources
 set_keep_hierarchy -all -across
 set_register_policy keep
 set_keep_registers

@@ -10,7 +10,7 @@ SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
 
 # synthesize OUT_DIR SDC SOURCES
-synthesize = KIT_DIR=$(KIT_DIR) $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(1) $(2) $(3)
+synthesize = KIT_DIR=$(KIT_DIR) $(SYNTH_DEFINES) $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(1) $(2) $(3)
 
 # synth_notes LOG: the timing notes of a synthesis run
 synth_notes = grep -h "FLOW-040\|FLOW-042" $(1) || true
