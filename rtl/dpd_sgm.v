@@ -536,7 +536,7 @@ module dpd_sgm #(
     end
   end
 
-  // With eight lanes the up path still reads the older words until fc_go+7, so the words move three cycles later.
+  // With eight lanes the up-left path reads the older words until fc_go+8 and the up-right path the new ones from fc_go+9.
   generate
     if (LANES == 16) begin : g_word_on
       always @(posedge clk) begin
