@@ -3,9 +3,9 @@ Design review
 
 The implementation plan was reviewed before any design work by readers who had no part in it and saw only the requirements and the plan.
 Each worked concrete cases through the plan and reported only faults that they could show with a failing case.
-A second reading of the plan later added four cases (R2-1 to R2-4).
+A second reading of the plan later added four cases (R2-1 to R2-4), and a reading of the eight-lane plan added cases 16 to 20.
 The table keeps each case, its severity, the fix now in the specification, and the test or run that covers it.
-Every row was checked against the release layout (release-1) and its sign-off run.
+Rows 1 to 15 and R2-1 to R2-4 were checked against the release layout (release-1) and its sign-off run, and rows 16 to 20 against the runs named in them.
 
 .. list-table::
    :header-rows: 1
@@ -111,3 +111,28 @@ Every row was checked against the release layout (release-1) and its sign-off ru
      - serious
      - coarse row k stays allocated until fine row 2k+2 has read it; ring-full condition uses that rule
      - bench ``hr_valid`` (free-running reader, 20,000-cycle output stall); fails when the release moves one row early
+   * - 16
+     - At 8 lanes the stages after the lanes keep their 16-lane offsets. The up-right high half leaves stage 4 at fc_go+14 and the last sum is ready at +16, but sums are registered at +11, ``sg_go`` is at +12 and PC writes at +10 to +12, so selection reads incomplete sums and the up-right word keeps a stale high half, which corrupts the next row
+     - serious
+     - every strobe, memory access and credit from the lanes onward moves by 64/LANES - 4 cycles; latency table with a column for each lane count; unit benches at both counts
+     - every bench run at 8 lanes against the same expected beats (sign-off's bench with ``-D variant=-lanes8``); the unit benches at both counts
+   * - 17
+     - An 8-lane outline at 62% has no centre band. With two thirds of the logic the core is about 47,500 um2, 275.7 x 172.3 um at 1.6:1, and the macro rows (169.1 um) leave 3.2 um against the 12 um minimum; a 12 um band needs 181.1 um of core height, which at 62% takes 98% of the 16-lane cell area
+     - serious
+     - no 8-lane layout; LANES = 8 is built and checked at function and logic level and placed once in the released outline as a trial
+     - the trial placement (runs, record Eight-lane variant)
+   * - 18
+     - The 8-lane estimate of 45,000 cells cannot be reached, because the lanes are a small part of the synthesis and path-cost capture, word delays and the other units do not shrink with them; a 90,000-cell ceiling would pass a netlist still at 16-lane size
+     - minor
+     - 8-lane size measured by unit at its first synthesis and reported against the requirements' "about a third"; no separate limits
+     - synthesis at both counts (runs, record Eight-lane variant): 63,930 cells against 66,863, 4.4% fewer
+   * - 19
+     - Making LANES work changes the shared RTL, so a rebuild makes the 16-lane block from RTL that was never signed off
+     - serious
+     - the changed RTL at 16 lanes is proved equal to the frozen RTL (484dadc) through both synthesized netlists, then the 16-lane block is laid out and signed off whole again as release 1.1; release 1.0 stays buildable from its commit
+     - the proof, byte-identical netlists and equal register by register (runs, record Sixteen lanes against the frozen RTL); the release 1.1 sign-off run (runs, record Release 1.1)
+   * - 20
+     - Lane counts between 8 and 16 cannot give 64/LANES cycles a pixel. At 12 lanes a 16-disparity window puts two disparities in some lanes, so each path still takes two lane cycles and a pixel takes 8 cycles, not 5.33
+     - minor
+     - the specification states that 64/LANES is exact at 8 and 16 only; any other value stops elaboration
+     - an elaboration at LANES = 12 that fails (testbench notes, Top-level testbench)

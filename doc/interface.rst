@@ -104,7 +104,7 @@ Output
 
 The output carries one beat per pixel of every paired stripe, in raster order, stripe after stripe.
 ``out_valid`` stays 1 until the beat is taken, and ``out_data`` holds.
-Sustained throughput is one beat every 4 cycles.
+Sustained throughput is one beat every 64/``LANES`` cycles, that is every 4 cycles in the released block (16 lanes) and every 8 cycles in the eight-lane variant.
 
 Registers
 ---------
@@ -125,7 +125,7 @@ An access to an unlisted address, to an address with ``paddr[1:0]`` not zero, or
      - CAPABILITY
      - RO
      - 0x01204010
-     - [7:0] ``LANES`` (16), [15:8] fine disparities (64), [23:16] coarse disparities (32), [31:24] version (1)
+     - [7:0] ``LANES`` as built (16 in the released block, 8 in the eight-lane variant, which reads 0x01204008), [15:8] fine disparities (64), [23:16] coarse disparities (32), [31:24] version (1)
    * - 0x004
      - CTRL
      - RW

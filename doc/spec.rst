@@ -131,15 +131,15 @@ bits      field
 Pixel slots and flow control
 ----------------------------
 
-Everything runs in pixel slots of 64/``LANES`` cycles.
-The RTL is built for ``LANES`` = 16 only, so a slot is four cycles.
+The fine pass runs in pixel slots of 64/``LANES`` cycles, four at 16 lanes and eight at 8 lanes.
+The coarse pass has a quarter of the pixels and keeps slots of at least four cycles at both lane counts.
 The fine pass and the coarse pass have slots of their own, each started by ``dpd_intake``.
 Once started, a slot runs to its end without stalls, so no stall signal fans out across the pipeline.
 Each unit gets its own registered copy of the slot strobe at a known stage offset, does one step of its sliding windows, and holds its outputs until its next strobe.
 
 A fine slot starts when all of these hold:
 
-* at least four cycles have passed since the last fine slot;
+* at least 64/``LANES`` cycles have passed since the last fine slot;
 * the slot has its pixel: the input register holds a pixel of the current stripe, or the slot is a flush slot (below);
 * the coarse row that the slot's census row needs has been written (``floor(y/2)`` of its stripe);
 * the output FIFO has a free entry for this slot and for every slot already in flight (section Unit boundary signals).
@@ -148,6 +148,11 @@ A coarse slot starts when at least four cycles have passed since the last coarse
 
 ``fr_ready``, ``hr_ready`` and ``out_valid`` come straight from flops, and no combinational path runs from ``out_ready`` to an input ready.
 Every output pixel comes from exactly one input pixel, so sustained throughput is one pixel per slot.
+
+The RTL elaborates at ``LANES`` = 8 and 16 only, because 64/``LANES`` is exact only there.
+Slots are whole cycles and a lane holds whole disparities.
+At 12 lanes, for example, a 16-disparity window puts two disparities in some lanes, so each path still takes two lane cycles and a pixel takes 8 cycles, not 5.33.
+Any other value stops elaboration, because ``dpd_engine`` then instantiates a module named ``dpd_lanes_must_be_8_or_16``, which does not exist, and the error names that module.
 
 Input side and lags
 ~~~~~~~~~~~~~~~~~~~
@@ -279,12 +284,14 @@ FR lines     2 x 256x128, by column parity          6 rows x (left, right) x 10 
 HR lines     2 x 256x64, side by side               4 rows x (left, right) x 10 bits = 80 of 128      1 read, 1 write per coarse slot
 CB band      4 x (256x128 + 256x32), a pair a row   32 costs x 5 bits = 160                           each pair 1 read, the oldest 1 write
 CD ring      1 x 256x32                             6 rows x 5 bits = 30                              shared, see above
-PC store     6 x 256x128: up, up-left, up-right     16 lanes x 8 bits = 128 per path                  each path 1 read, 1 write
+PC store     6 x 256x128: up, up-left, up-right     16 disparities x 8 bits = 128 per path            each path 1 read, 1 write
              by column parity
 FL lines     4 x 256x64: 2 wide by column parity    4 rows x (D 6, K 8, Y 10 bits) in 32 = 128         1 read, 1 write
 ============ ====================================== ================================================= =============================
 
 For each path a slot reads word ``x+1`` of the previous row and, some cycles later, writes word ``x`` for the next row.
+The reads are requested at ``fc_go+2`` at both lane counts.
+The writes of the up, up-left and up-right paths are due at ``fc_go+10``, ``+11`` and ``+12`` at 16 lanes and at ``fc_go+14``, ``+15`` and ``+16`` at 8 lanes, with their write data complete by then.
 The two usually fall on the two macros of the pair, and a write that meets a read of the same macro waits one cycle.
 
 Every SRAM pin is driven from a flop beside the macro, and every ``rd_out`` is captured by a flop beside it.
@@ -292,15 +299,55 @@ Every SRAM pin is driven from a flop beside the macro, and every ``rd_out`` is c
 Fine lanes
 ----------
 
-Lane ``l`` holds the one disparity of the window that is congruent to ``l`` modulo 16.
-When the window moves between neighbours, a disparity present in both stays in its lane, so no shifter is needed.
+The lanes hold the disparities of the fine window by their low part, ``d`` mod 16, and the sixteen disparities of a window have sixteen different low parts.
+A low part always goes to the same lane, so when the window moves between neighbours a disparity present in both stays in its lane and no shifter is needed.
 Each lane masks its own, its ``d-1`` and its ``d+1`` predecessor terms to 255 unless that disparity lies in the predecessor's window.
 The masks depend only on the two bases, so they are formed in the cycles before the path enters the lanes and stay out of the loop.
+The predecessor bases step past the mask logic in path order (left, up, up-left, up-right).
+The up paths read word ``x+1`` of the previous row's store once per pixel and delay it for ``x`` and ``x-1``.
+``fc_cost``, ``sg_sum`` and the store words are in low-part order at both lane counts.
 
-The four paths step through the lanes in turn, one path a cycle.
+One disparity a lane (16 lanes)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane ``l`` holds the window disparity with low part ``l``.
+The four paths enter the lanes one a cycle, the left path at ``fc_go+4`` and the up-right path at ``fc_go+7``.
 The lane datapath is a four-stage loop, so each path's result is back when that path's next pixel enters, and the sum over the four paths is a fifth stage outside the loop.
 The left-path recurrence (predecessor costs, plus P1 or P2, four-way minimum, minus the predecessor's minimum, plus the matching cost, then the 16-way minimum) closes within those four cycles.
-The up paths read word ``x+1`` of the previous row's store once per pixel and delay it for ``x`` and ``x-1``.
+The 16-way minimum is a tree of two registered four-way levels over the sixteen left costs, and it closes the loop after lane stage 4.
+The previous-row words load at ``fc_go+5``.
+
+Two disparities a lane (8 lanes)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane ``l`` (``dpd_sgm_lane_pair``) holds the two window disparities congruent to ``l`` modulo 8, which have low parts ``l`` and ``l+8``.
+Each path takes two lane cycles, the low half (low parts 0 to 7) and then the high half (8 to 15).
+The eight path halves enter stage 1 one a cycle from ``fc_go+4`` to ``fc_go+11``, in this order:
+
+* left at +4 and +5;
+* up at +6 and +7;
+* up-left at +8 and +9;
+* up-right at +10 and +11.
+
+Each half's recurrence closes within the 8-cycle slot.
+
+Every stage 1 operand, the left path's too, comes from a ten-byte stage window loaded in the cycle before.
+Byte ``i`` of the window holds low part ``8h-1+i`` (mod 16) of half ``h``, so lane ``l`` finds its ``d-1``, own and ``d+1`` terms at bytes ``l``, ``l+1`` and ``l+2``.
+Each pair of window bytes has its own one-hot picks (left, up, up-left and up-right, each low then high).
+The lane keeps the left path costs of both halves for the next pixel.
+
+The masks are formed for all sixteen low parts, and the lanes take the eight of the half, so at the window's ends and at window moves the masks follow the disparity and not the lane.
+The predecessor bases step past the mask logic one path every two cycles.
+The stage 3 operands (predecessor minimum, P2 or P2_EDGE step and predecessor flag) load once a path and hold for both halves, and stage 4 takes the 6-bit cost of the half.
+The partial sums of the two halves alternate, so each comes back two cycles later.
+The low sums are taken at ``fc_go+14`` and the high sums at ``fc_go+15``.
+
+The left minimum comes from the same two-level tree over the sixteen stored left costs, which the 8-cycle slot leaves time for.
+An eight-way tree with a running minimum over the two halves was considered instead.
+We kept the sixteen-way tree, because the stored left costs are needed as stage 1 operands anyway and a tree over them needs no running-minimum control.
+
+The previous-row words load three cycles later than at 16 lanes, at ``fc_go+8``.
+The up and up-left paths take the older words into the stage window until then, and the up-right path takes the word read in its own slot from ``fc_go+9``.
 
 Unit interfaces
 ---------------
@@ -448,10 +495,10 @@ Data between the units, each with its strobe:
      - ``c7_valid``, ``c7_x``, ``c7_y``, ``c7_ctx``, ``c7_census_left[47:0]``, ``c7_census_right[47:0]``, luma of the pixel and of its left, up-left, up and up-right neighbours at clamped positions (``c7_luma_c``, ``_l``, ``_ul``, ``_u``, ``_ur``, 10 bits each), ``c7_field``, ``c7_field_up``, ``c7_parity``, ``c7_side[39:0]``
    * - fine cost to SGM
      - ``fc_go``
-     - ``fc_valid``, ``fc_x``, ``fc_y``, ``fc_ctx``, ``fc_cost[95:0]`` (lane ``l`` in bits ``6l+5:6l``), ``fc_base[5:0]`` and the predecessors' ``fc_base_l``, ``_ul``, ``_u``, ``_ur``, the five lumas (``fc_luma_*``), ``fc_side``
+     - ``fc_valid``, ``fc_x``, ``fc_y``, ``fc_ctx``, ``fc_cost[95:0]`` (low part ``l`` in bits ``6l+5:6l``), ``fc_base[5:0]`` and the predecessors' ``fc_base_l``, ``_ul``, ``_u``, ``_ur``, the five lumas (``fc_luma_*``), ``fc_side``
    * - SGM to select
      - ``sg_go``
-     - ``sg_valid``, ``sg_x``, ``sg_y``, ``sg_ctx``, ``sg_sum[159:0]`` (lane ``l`` in bits ``10l+9:10l``), ``sg_base[5:0]``, ``sg_luma[9:0]``, ``sg_side``
+     - ``sg_valid``, ``sg_x``, ``sg_y``, ``sg_ctx``, ``sg_sum[159:0]`` (low part ``l`` in bits ``10l+9:10l``), ``sg_base[5:0]``, ``sg_luma[9:0]``, ``sg_side``
    * - select to filter
      - ``se_go``
      - ``se_disp[5:0]``, ``se_conf[7:0]``, ``se_luma[9:0]``, ``se_side``, and ``se_x``, which runs over every slot, valid or not, and addresses the FL lines. The filter takes its output position from the side band and does not use ``se_valid``, ``se_y`` or ``se_ctx``.
@@ -483,7 +530,8 @@ The output FIFO holds 19 beats, an 18-entry store and the output register.
 ``dpd_output`` counts a credit for every ``fs_go``.
 A slot returns its credit in the cycle after its beat is taken, or at its push stage when it has no valid pixel.
 ``out_space_ok`` is registered and is 1 while fewer than 19 credits are out, so a pushed beat always finds room.
-With the output always ready a credit is out for about 58 cycles, under 15 slots, so the four spare entries absorb the registered start decision and short output stalls without stopping the intake.
+With the output always ready a credit is out for about 58 cycles at 16 lanes, under 15 slots, so the four spare entries absorb the registered start decision and short output stalls without stopping the intake.
+At 8 lanes a credit is out for about 62 cycles, under 8 slots.
 
 The control signals between the units are these:
 
@@ -531,18 +579,23 @@ Pipeline latencies
 ~~~~~~~~~~~~~~~~~~
 
 The strobes follow the slot strobe by fixed numbers of cycles, whatever the slot carries, and the unit benches check each step.
+Every strobe, memory access and credit from the lanes onward moves by 64/``LANES`` - 4 cycles, so at 8 lanes ``sg_go`` and every later fine step come four cycles later than at 16 lanes.
 
-============= ================== ==========================
-fine strobe   cycles after fs_go cycles after previous step
-============= ================== ==========================
-``lines_go``  3                  3
-``c7_go``     5                  2
-``fc_go``     15                 10
-``sg_go``     27                 12
-``se_go``     37                 10
-``fl_go``     50                 13
-output push   55                 5
-============= ================== ==========================
+============= =========== =========== =========== ===========
+..            cycles after ``fs_go``  cycles after previous step
+------------- ----------------------- -----------------------
+fine strobe   16 lanes    8 lanes     16 lanes    8 lanes
+============= =========== =========== =========== ===========
+``lines_go``  3           3           3           3
+``c7_go``     5           5           2           2
+``fc_go``     15          15          10          10
+``sg_go``     27          31          12          16
+``se_go``     37          41          10          10
+``fl_go``     50          54          13          13
+output push   55          59          5           5
+============= =========== =========== =========== ===========
+
+The coarse strobes are the same at both lane counts.
 
 ============= ================== ==========================
 coarse strobe cycles after hs_go cycles after previous step
@@ -585,7 +638,7 @@ Budgets
    * - IR drop
      - 3% per rail at SS (18.9 mV), macros at 1.5, 1.0 and 0.6 mW, 27 mW in all
    * - throughput
-     - at most 4.0 cycles per pixel (``bench_cycles_per_pixel``)
+     - at most 64/``LANES`` cycles per pixel, 4.0 at 16 lanes and 8.0 at 8 lanes (``bench_cycles_per_pixel``)
 
 The throughput figure is the cycles from the first to the last output beat over the beats minus one, in a workload of at least three back-to-back stripes with inputs always valid, the reader's eight-row lead and the output always ready.
 
@@ -659,7 +712,7 @@ Floorplan
 The outline is a rectangle 1.6 times as wide as it is high.
 The macros take 22,823 um2: twelve 256x128 of 16.72 x 84 um, six 256x64 of 16.72 x 42 um and five 256x32 of 8.36 x 42 um.
 The first outline was about 310 x 194 um, from the macros and an estimated 14,000 um2 of cells at 62% utilization, counted as cell and macro area over the core.
-At RTL freeze it was fixed from the measured synthesized area: 9,869 um2 of cells and 22,823 um2 of macros, 32,692 um2 in all.
+At RTL freeze it was fixed from the measured synthesized area at 16 lanes: 9,869 um2 of cells and 22,823 um2 of macros, 32,692 um2 in all.
 At 62% that asks for a core of 52,729 um2, which at 1.6:1 is a core of 290.52 x 181.44 um (672 rows of 0.27 um, 52,712 um2, 62.0%), inside a die 0.54 um larger on every side.
 The two macro rows take 168 um of that height, so the centre band shrinks from the first outline's 26 um to 12.3 um after the halos, and more of the east-west traffic crosses the macro rows on M6.
 
@@ -675,3 +728,22 @@ M1 to M4 are blocked over every macro, so crossings use M5 to M7, with M6 the on
 The grid has M1 and M2 rails, M5 straps, M6 straps (at most 20% of M6 tracks) and M7 straps (at most 25% of M7 tracks).
 The M7 straps are the block's supply pins; the chip top reaches them only at their north and south ends, so the IR check is fed there.
 Wide M5 straps run over both macro rows and every macro is strapped on M5 over its M4 supply pins.
+
+Eight lanes
+-----------
+
+The released block has 16 lanes.
+``dpd_engine`` takes ``LANES`` from the define ``DPD_LANES``, 16 when it is not defined, and CAPABILITY reports the value it was built with.
+The eight-lane variant is built and checked at function and logic level, and it is placed once in the released outline as a trial.
+It has no layout of its own, because the macros set the outline.
+They take 70% of the cell and macro area, and the two macro rows with their halos take 169.1 um of core height.
+Even with two thirds of the 16-lane cell area, a core at 62% and 1.6:1 would be about 47,500 um2 (275.7 x 172.3 um), and the macro rows would leave a centre band of 3.2 um against the 12 um minimum.
+A 12 um band needs a core 181.1 um high, which at 62% holds 98% of the 16-lane cell area, so an eight-lane outline would save almost no die area.
+
+Only the lanes share hardware over the longer slot.
+The fine cost unit already computes the sixteen costs of a slot with four popcount units in four cycles at both lane counts, and selection is unchanged, so neither is shared further at 8 lanes.
+
+At its first synthesis the eight-lane variant has 63,930 cells against 66,863 at 16 lanes, 4.4% fewer, where the requirements expected about a third fewer.
+``u_sgm`` goes from 14,761 to 11,827 cells, and every other unit stays within 114 cells of its 16-lane size.
+The lanes are a small part of the block, and the path-cost capture, the word delays and the other units do not shrink with them.
+The figures by unit are in the run record Eight-lane variant.

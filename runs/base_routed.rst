@@ -83,7 +83,7 @@ These ECO figures are suspect: the ECO session, like the view and slack sessions
 Whole sign-off run on base-3
 ----------------------------
 
-The whole run took 34 minutes, with the configuration of ``signoff/dpd_engine.toml`` plus the seven-layer LEF and the cell LEFs under ``[platform]``, the power-free SRAM Liberty under each ``[[macro]]`` and a functional budget for the ``scan_*`` ports, which the lead still has to add.
+The whole run took 34 minutes, with the configuration of ``signoff/dpd_engine.toml`` plus the seven-layer LEF and the cell LEFs under ``[platform]``, the power-free SRAM Liberty under each ``[[macro]]`` and a functional budget for the ``scan_*`` ports, which were still to be added to the configuration.
 Without ``[platform]`` the sign-off session cannot read the layout, because the non-default rule of the clock trunks has no M8 entry in the kit's nine-layer LEF.
 The verdict was SIGNOFF FAIL, with 22 checks passed, among them slack (setup +52.1 ps, hold +4.4 ps), lvs, drc, equiv, rtl, gatesim, power (65.3 mW, 27.9 mW of it in the macros), sdc, exceptions and constrained.
 ``runs/base3_signoff.json`` holds the verdict, the figures and every failing item.
@@ -95,8 +95,8 @@ ir             drop 4.55% on VDD (28.6 mV) and 4.50% on VSS, limit 3%, at (242.1
 clocks         port skew 45.0 ps at SS, limit 34.5 ps, 15 of 140 port registers          bounded skew in base-5
 electrical     6 switching inputs without a buffer (``fr_sos``, ``fr_valid``, ...)       buffers kept from base-4
 routing        router check stopped on V9 of the stack LEF                               V9 and Pad removed in base-4
-crossings      72 crossings without a ``[[crossing]]`` entry                             entries for the lead
-structure      6 constant outputs and 19 unread inputs not allowed                       entries for the lead
+crossings      72 crossings without a ``[[crossing]]`` entry                             entries to be added
+structure      6 constant outputs and 19 unread inputs not allowed                       entries to be added
 record         no row in ``runs/signoff.csv``                                            needs ``--record``
 ============== ========================================================================= ==========================
 
