@@ -48,7 +48,8 @@ CONFIG := flow/config.mk
 
 .PHONY: stack libs synth cells floorplan place cts route finish final congestion images \
 	routed-image place-check slvt-check insertion-check layout-check scan-sim ir-estimate early signoff-slack \
-	signoff own-checks views handoff eco power-sources clean-flow closure-reports hold-estimates release-views port-clocks
+	signoff own-checks views handoff eco power-sources clean-flow closure-reports hold-estimates release-views port-clocks \
+	trial-place
 
 # KIT VIEWS
 stack: $(STACK_LEF) $(PLATFORM_COPY)
@@ -138,6 +139,12 @@ routed-image: final
 
 congestion: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/placed_report.tcl RUN_LOG_NAME_STEM=3_placed_report
+
+# The eight-lane variant is placed once in the released outline (make
+# trial-place LANES=8); sign-off's function and logic checks read that DEF.
+trial-place: congestion
+	mkdir -p $(FINAL)
+	cp $(RESULTS)/3_place.def $(FINAL)/dpd_engine.def
 
 images: congestion
 	VARIANT=$(VARIANT) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-root openroad -exit -no_splash flow/images.tcl
