@@ -282,3 +282,4 @@ eco: finish
 clean-flow:
 	rm -rf $(WORK_HOME)/*/asap7/dpd_engine/$(VARIANT)
 include mk/ci.mk
+include mk/unit.mk

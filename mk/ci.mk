@@ -1,5 +1,6 @@
 # CONTINUOUS INTEGRATION
-# Function checks of the sign-off command, the four-state reset check, the
+# Function checks of the sign-off command at 16 lanes and the bench at 8, the
+# unit testbenches at both lane counts, the four-state reset check, the
 # flow at full size through detailed routing, the equivalence proof of its
 # routed netlist, the early sign-off on the placed layout and the floorplan
 # check.
@@ -13,6 +14,8 @@ ci: ci-function reset-x ci-route ci-early place-check ci-equiv ci-scan
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/so/ci-function
+	signoff run $(SIGNOFF_CONFIG) -D variant=-lanes8 --only design,bench --out build/so/ci-function-lanes8
+	$(MAKE) unit
 
 ci-flow: stack libs
 	$(MAKE) place

@@ -1,4 +1,7 @@
 `timescale 1ns/1ps
+`ifndef DPD_LANES
+`define DPD_LANES 16
+`endif
 
 module dpd_tb;
 
@@ -10,12 +13,13 @@ module dpd_tb;
   localparam int MAX_SCENES = 4;
   localparam int MAX_STRIPES = 4;
   localparam int SETTING_WORDS = 72;
-  localparam int SLOT_CYCLES = 4;
-  localparam int WATCHDOG_CYCLES = 40000;
+  localparam int LANES = `DPD_LANES;
+  localparam int SLOT_CYCLES = 64 / LANES;
+  localparam int WATCHDOG_CYCLES = 10000 * SLOT_CYCLES;
   localparam int LONG_STALL_CYCLES = 20000;
-  localparam int RUN_LIMIT_CYCLES = 400000;
+  localparam int RUN_LIMIT_CYCLES = 100000 * SLOT_CYCLES;
   localparam int APB_TIMEOUT_CYCLES = 400;
-  localparam int DRAIN_CYCLES = 3000;
+  localparam int DRAIN_CYCLES = 750 * SLOT_CYCLES;
   localparam real PCLK_PERIOD_NS = 5.0;
 
   // REGISTER MAP
@@ -29,7 +33,7 @@ module dpd_tb;
   localparam logic [11:0] ADDR_STRIPES_DONE = 12'h030;
   localparam logic [11:0] ADDR_FOCUS = 12'h100;
 
-  localparam logic [31:0] CAPABILITY_VALUE = 32'h0120_4010;
+  localparam logic [31:0] CAPABILITY_VALUE = {24'h01_2040, 8'(LANES)};
   localparam logic [31:0] CTRL_ENABLE = 32'h1;
   localparam logic [31:0] CTRL_COMMIT = 32'h2;
   localparam logic [31:0] STATUS_COMMIT_PENDING = 32'h1;
@@ -831,6 +835,7 @@ module dpd_tb;
     fr_release[1] = 1'b0;
     hr_release[1] = 1'b0;
     fr_release[2] = 1'b0;
+    hr_release[2] = 1'b0;
     start_streams();
 
     // late stripe after a lone flush
@@ -843,14 +848,18 @@ module dpd_tb;
     hr_release[1] = 1'b1;
 
     // next stripe arrives in flush row 2 of the late one
+    // Its half-resolution rows are held until then too, as a reader sends none of a stripe that it does not have
+    // yet. Sent early, they join the coarse flush, whose last row then waits for a row that the lead holds back.
     wait_stripe_output(1, (scene_height[1] - 3) * WIDTH + 250);
     fr_release[2] = 1'b1;
+    hr_release[2] = 1'b1;
 
     finish_streams(32'h0);
 
     // A join at flush row 3 puts the first beat three rows and one slot after the last beat of the old stripe.
     span = (3 * WIDTH + 1) * SLOT_CYCLES;
     gap = int'(stripe_first_cycle[2] - stripe_last_cycle[1]);
+    $display("dpd_tb: stripe 2 started %0d cycles after stripe 1 ended (%0d for a join at flush row 3)", gap, span);
     if (gap < span - 8 || gap >= span + WIDTH * SLOT_CYCLES - 8)
       fail($sformatf("stripe 2 started %0d cycles after stripe 1 ended, expected %0d for a join at flush row 3", gap, span));
   endtask

@@ -1,4 +1,12 @@
+`ifndef DPD_LANES
+`define DPD_LANES 16
+`endif
+
 module dpd_intake_tb;
+
+  localparam int LANES = `DPD_LANES;
+  localparam int FINE_SLOT = (LANES == 8) ? 8 : 4;
+  localparam int COARSE_SLOT = 4;
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -89,7 +97,9 @@ module dpd_intake_tb;
   logic        err_hr_dropped;
   logic        err_sos_misplaced;
 
-  dpd_intake u_dut (.*);
+  dpd_intake #(
+    .LANES (LANES)
+  ) u_dut (.*);
 
   // FAILURES
   int errors = 0;
@@ -521,6 +531,7 @@ module dpd_intake_tb;
   // FINE SLOT CHECKS
   int last_fs = -100;
   int fine_slots = 0;
+  int fine_least_gaps = 0;
   int fine_pixels = 0;
   int flt_pixels = 0;
   int fine_expect_pixel [STRIPES];
@@ -540,8 +551,11 @@ module dpd_intake_tb;
     int row_up;
     int owner;
     if (!core_rst && fs_go) begin
-      if (cycle - last_fs < 4) begin
-        fail("fine slots closer than 4 cycles");
+      if (cycle - last_fs < FINE_SLOT) begin
+        fail($sformatf("fine slots %0d cycles apart", cycle - last_fs));
+      end
+      if (cycle - last_fs == FINE_SLOT) begin
+        fine_least_gaps++;
       end
       last_fs = cycle;
       fine_slots++;
@@ -615,14 +629,20 @@ module dpd_intake_tb;
   // COARSE SLOT CHECKS
   int last_hs = -100;
   int coarse_pixels = 0;
+  int coarse_least_gaps = 0;
+  int coarse_slots = 0;
 
   task automatic coarse_slot();
     int row_global;
     if (!core_rst && hs_go) begin
-      if (cycle - last_hs < 4) begin
-        fail("coarse slots closer than 4 cycles");
+      if (cycle - last_hs < COARSE_SLOT) begin
+        fail($sformatf("coarse slots %0d cycles apart", cycle - last_hs));
+      end
+      if (cycle - last_hs == COARSE_SLOT) begin
+        coarse_least_gaps++;
       end
       last_hs = cycle;
+      coarse_slots++;
       if (hs_x_in != 8'(h_x)) begin
         fail($sformatf("hs_x_in %0d, expected %0d", hs_x_in, h_x));
       end
@@ -721,11 +741,16 @@ module dpd_intake_tb;
     end
     // Stripes 0 to 2 run back to back with every stream valid and the output always ready.
     $display("FIGURE cycles_per_pixel %0.3f", real'(last_out[1] - first_out[0]) / real'((plan_h[0] + plan_h[1]) * 512 - 1));
-    if (real'(last_out[1] - first_out[0]) / real'((plan_h[0] + plan_h[1]) * 512 - 1) > 4.0) begin
-      fail("back-to-back stripes slower than 4 cycles a pixel");
+    if (real'(last_out[1] - first_out[0]) / real'((plan_h[0] + plan_h[1]) * 512 - 1) > real'(FINE_SLOT)) begin
+      fail($sformatf("back-to-back stripes slower than %0d cycles a pixel", FINE_SLOT));
     end
-    $display("fine slots %0d, fine pixels %0d, output pixels %0d, coarse pixels %0d, coarse rows %0d",
-             fine_slots, fine_pixels, flt_pixels, coarse_pixels, rows_done_tb);
+    if (coarse_least_gaps == 0) begin
+      fail($sformatf("no coarse slot came %0d cycles after the last", COARSE_SLOT));
+    end
+    $display("lanes %0d, fine slots %0d (%0d at %0d cycles), fine pixels %0d, output pixels %0d", LANES, fine_slots,
+             fine_least_gaps, FINE_SLOT, fine_pixels, flt_pixels);
+    $display("coarse slots %0d (%0d at %0d cycles), coarse pixels %0d, coarse rows %0d, cycles %0d", coarse_slots,
+             coarse_least_gaps, COARSE_SLOT, coarse_pixels, rows_done_tb, cycle);
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin

@@ -1,4 +1,11 @@
+`ifndef DPD_LANES
+`define DPD_LANES 16
+`endif
+
 module dpd_regs_tb;
+
+  localparam int LANES = `DPD_LANES;
+  localparam logic [31:0] CAPABILITY = (LANES == 8) ? 32'h0120_4008 : 32'h0120_4010;
 
   // CLOCKS
   // pclk runs 5.67 times slower than clk and drifts against it.
@@ -113,7 +120,9 @@ module dpd_regs_tb;
     .core_active (core_active)
   );
 
-  dpd_regs u_regs (.*);
+  dpd_regs #(
+    .LANES (LANES)
+  ) u_regs (.*);
 
   // FAILURES
   int errors = 0;
@@ -267,7 +276,7 @@ module dpd_regs_tb;
   // RESET VALUES
   localparam int REGS = 13;
   logic [11:0] reg_addr [REGS] = '{12'h000, 12'h004, 12'h008, 12'h00C, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h020, 12'h024, 12'h028, 12'h02C, 12'h030};
-  logic [31:0] reg_reset [REGS] = '{32'h01204010, 0, 0, 0, 64, 8, 32, 16, 64, 16, 32, 8, 0};
+  logic [31:0] reg_reset [REGS] = '{CAPABILITY, 0, 0, 0, 64, 8, 32, 16, 64, 16, 32, 8, 0};
   logic [31:0] reg_mask [REGS] = '{0, 0, 0, 0, 32'h1FFE, 32'hFF, 32'hFF, 32'hFF, 32'h3FF, 32'hFF, 32'h3FF, 32'hFF, 0};
 
   task automatic check_reset_values();
@@ -317,7 +326,7 @@ module dpd_regs_tb;
     read_err_expect(12'hFFC);
     read_err_expect(12'h101);
     read_err_expect(12'h012);
-    read_expect(12'h000, 32'h01204010);
+    read_expect(12'h000, CAPABILITY);
 
     // HEIGHT validity
     write_ok(12'h010, 32'd16);

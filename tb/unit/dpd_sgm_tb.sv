@@ -1,8 +1,17 @@
+`ifndef DPD_LANES
+`define DPD_LANES 16
+`endif
+
 module dpd_sgm_tb;
 
+  localparam int LANES = `DPD_LANES;
+  localparam int SLOT_CYCLES = 64 / LANES;
+  localparam int HALVES = 16 / LANES;
   localparam int WIDTH = 512;
-  localparam int SGM_LATENCY = 12;
+  localparam int SGM_LATENCY = (LANES == 8) ? 16 : 12;
   localparam int SELECT_LATENCY = 10;
+  localparam int READ_PINS = 3;                          // read request at +2, on the macro pins a cycle later
+  localparam int WRITE_PINS = (LANES == 8) ? 15 : 11;    // up path due at +10 or +14, on the pins a cycle later
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -57,7 +66,9 @@ module dpd_sgm_tb;
   logic [9:0]   se_luma;
   logic [39:0]  se_side;
 
-  dpd_sgm u_sgm (
+  dpd_sgm #(
+    .LANES (LANES)
+  ) u_sgm (
     .clk              (clk),
     .core_rst         (core_rst),
     .scan_en          (scan_en),
@@ -136,7 +147,17 @@ module dpd_sgm_tb;
     bit [7:0]    conf;
   } result_t;
 
+  typedef struct {
+    bit           valid;
+    int           x;
+    int           y;
+    bit [127:0]   word [3];    // up, up-left and up-right path costs, byte l for low part l
+    int           base;
+    int           pred_base [4];
+  } store_t;
+
   result_t expected_sg [$];
+  store_t  store_plan [$];
   result_t expected_se [$];
   int      go_cycle [$];
   int      go_cycle_se [$];
@@ -246,8 +267,26 @@ module dpd_sgm_tb;
   int error_count = 0;
   int extra_gap_count = 0;
   int move_count [2][3];
-  int edge_base_count = 0;
-  int postponed_write_count = 0;
+  int edge_base_count [2];          // bases at 0 and at 48
+  int postponed_write_count [3];    // up, up-left, up-right
+
+  function automatic store_t store_words(int x, int y);
+    store_t plan;
+    plan.valid = 1'b1;
+    plan.x = x;
+    plan.y = y;
+    plan.base = base_cur[x];
+    plan.pred_base[0] = (x > 0) ? base_cur[x-1] : 0;
+    plan.pred_base[1] = (y > 0) ? base_prev[x] : 0;
+    plan.pred_base[2] = (y > 0 && x > 0) ? base_prev[x-1] : 0;
+    plan.pred_base[3] = (y > 0 && x < WIDTH - 1) ? base_prev[x+1] : 0;
+    for (int path = 1; path < 4; path++) begin
+      for (int part = 0; part < 16; part++) begin
+        plan.word[path-1][8*part +: 8] = 8'(cost_cur[path][x][lane_disp(base_cur[x], part)]);
+      end
+    end
+    return plan;
+  endfunction
 
   function automatic void count_moves(int x, int y);
     int steps [3] = '{2, 16, 48};
@@ -255,7 +294,8 @@ module dpd_sgm_tb;
       if (x > 0 && abs_diff(base_cur[x], base_cur[x-1]) == steps[kind]) move_count[0][kind]++;
       if (y > 0 && abs_diff(base_cur[x], base_prev[x]) == steps[kind]) move_count[1][kind]++;
     end
-    if (base_cur[x] == 0 || base_cur[x] == 48) edge_base_count++;
+    if (base_cur[x] == 0) edge_base_count[0]++;
+    if (base_cur[x] == 48) edge_base_count[1]++;
   endfunction
 
   function automatic int clamp_base(int value);
@@ -283,14 +323,16 @@ module dpd_sgm_tb;
     return (value < 0) ? 0 : (value > 1023) ? 1023 : value;
   endfunction
 
+  // A slot task spends two falling edges on the strobe, so the wait covers the rest of the gap.
+  // The extra gaps reach SLOT_CYCLES + 2, so that a later pixel's read can meet every one of the three writes.
   task automatic wait_slot();
     int gap;
-    gap = 4;
+    gap = SLOT_CYCLES;
     if ($urandom_range(9) == 0) begin
-      gap += $urandom_range(1, 6);
+      gap += $urandom_range(1, SLOT_CYCLES + 2);
       extra_gap_count++;
     end
-    repeat (gap - 1) @(negedge clk);
+    repeat (gap - 2) @(negedge clk);
   endtask
 
   task automatic send_invalid();
@@ -318,6 +360,7 @@ module dpd_sgm_tb;
     fc_base_ur <= 6'($urandom);
     expected_sg.push_back(result);
     expected_se.push_back(result);
+    store_plan.push_back('{valid: 1'b0, x: 0, y: 0, word: '{default: '0}, base: 0, pred_base: '{default: 0}});
     slot_count++;
     @(negedge clk);
     fc_go <= 1'b0;
@@ -376,6 +419,7 @@ module dpd_sgm_tb;
     fc_side <= result.side;
     expected_sg.push_back(result);
     expected_se.push_back(result);
+    store_plan.push_back(store_words(x, y));
     slot_count++;
     @(negedge clk);
     fc_go <= 1'b0;
@@ -406,7 +450,6 @@ module dpd_sgm_tb;
       go_cycle.push_back(cycle);
       go_cycle_se.push_back(cycle);
     end
-    if (u_sgm.write_wait) postponed_write_count++;
   end
 
   task automatic fail(string what);
@@ -469,7 +512,190 @@ module dpd_sgm_tb;
     end
   end
 
+  // PREDECESSOR MASKS
+  // Path half k of a slot meets the masks in cycle go+4+k, low half first with eight lanes. A mask bit is 1
+  // exactly when its disparity (own, d-1 or d+1) lies outside the predecessor's window. Only paths with a
+  // predecessor are checked.
+  int mask_go = -100;
+  bit mask_has [4];
+  int mask_base;
+  int mask_pred_base [4];
+  bit mask_seen [4][2][16][3][2];    // path, half, lane, own/minus/plus, value
+
+  function automatic bit outside(int disparity, int window_base);
+    return disparity < window_base || disparity >= window_base + 16;
+  endfunction
+
+  task automatic check_masks();
+    int step;
+    int path;
+    int half;
+    int disparity;
+    bit got;
+    bit want;
+    step = cycle - mask_go - 4;
+    if (step >= 0 && step < 4 * HALVES && mask_has[step / HALVES]) begin
+      path = step / HALVES;
+      half = step % HALVES;
+      for (int lane = 0; lane < LANES; lane++) begin
+        disparity = lane_disp(mask_base, lane + LANES * half);
+        for (int kind = 0; kind < 3; kind++) begin
+          case (kind)
+            0: got = u_sgm.mask_own[lane];
+            1: got = u_sgm.mask_minus[lane];
+            default: got = u_sgm.mask_plus[lane];
+          endcase
+          want = outside(disparity + ((kind == 1) ? -1 : (kind == 2) ? 1 : 0), mask_pred_base[path]);
+          if (got !== want)
+            fail($sformatf("mask %0d of path %0d lane %0d half %0d is %b for d %0d, window base %0d",
+                           kind, path, lane, half, got, disparity, mask_pred_base[path]));
+          mask_seen[path][half][lane][kind][want] = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  // PREVIOUS-ROW STORE
+  // Every valid slot reads word x+1 of the three paths and writes word x. A write that falls in the cycle of a
+  // read request on its own macro must come one cycle later, and no other access may reach a macro.
+  // Macro order: up even, up odd, up-left even, up-left odd, up-right even, up-right odd
+  typedef struct {
+    bit         write;
+    int         address;
+    bit [127:0] data;
+    int         x;
+  } access_t;
+
+  typedef struct {
+    int         cycle;
+    int         ram;
+    access_t    access;
+  } write_t;
+
+  wire [5:0]   pc_ce = {u_sgm.u_pc_ur_odd.ce, u_sgm.u_pc_ur_even.ce, u_sgm.u_pc_ul_odd.ce,
+                        u_sgm.u_pc_ul_even.ce, u_sgm.u_pc_up_odd.ce, u_sgm.u_pc_up_even.ce};
+  wire [5:0]   pc_we = {u_sgm.u_pc_ur_odd.we, u_sgm.u_pc_ur_even.we, u_sgm.u_pc_ul_odd.we,
+                        u_sgm.u_pc_ul_even.we, u_sgm.u_pc_up_odd.we, u_sgm.u_pc_up_even.we};
+  wire [7:0]   pc_addr [6];
+  wire [127:0] pc_wdata [6];
+
+  assign pc_addr[0] = u_sgm.u_pc_up_even.addr;
+  assign pc_addr[1] = u_sgm.u_pc_up_odd.addr;
+  assign pc_addr[2] = u_sgm.u_pc_ul_even.addr;
+  assign pc_addr[3] = u_sgm.u_pc_ul_odd.addr;
+  assign pc_addr[4] = u_sgm.u_pc_ur_even.addr;
+  assign pc_addr[5] = u_sgm.u_pc_ur_odd.addr;
+  assign pc_wdata[0] = u_sgm.u_pc_up_even.wdata;
+  assign pc_wdata[1] = u_sgm.u_pc_up_odd.wdata;
+  assign pc_wdata[2] = u_sgm.u_pc_ul_even.wdata;
+  assign pc_wdata[3] = u_sgm.u_pc_ul_odd.wdata;
+  assign pc_wdata[4] = u_sgm.u_pc_ur_even.wdata;
+  assign pc_wdata[5] = u_sgm.u_pc_ur_odd.wdata;
+
+  access_t expected_access [longint];   // by cycle * 8 + macro
+  write_t  pending_write [$];
+  int      read_count = 0;
+  int      write_count = 0;
+  int      last_go = -1;
+  int      exact_gap_count = 0;
+  int      wide_gap_count = 0;
+
+  function automatic longint access_key(int at, int ram);
+    return longint'(at) * 8 + ram;
+  endfunction
+
+  always @(posedge clk) begin
+    store_t  plan;
+    access_t read;
+    write_t  write;
+    access_t want;
+    longint  key;
+
+    if (!core_rst) begin
+      // The masks are checked first, because the next slot's strobe can come while this one's are still checked.
+      check_masks();
+
+      // new slot
+      if (fc_go) begin
+        if (last_go >= 0) begin
+          if (cycle - last_go < SLOT_CYCLES) fail($sformatf("bench sent slots %0d cycles apart", cycle - last_go));
+          else if (cycle - last_go == SLOT_CYCLES) exact_gap_count++;
+          else wide_gap_count++;
+        end
+        last_go = cycle;
+        plan = store_plan.pop_front();
+        mask_go = cycle;
+        mask_base = plan.base;
+        mask_pred_base = plan.pred_base;
+        mask_has[0] = plan.valid && plan.x > 0;
+        mask_has[1] = plan.valid && plan.y > 0;
+        mask_has[2] = plan.valid && plan.y > 0 && plan.x > 0;
+        mask_has[3] = plan.valid && plan.y > 0 && plan.x < WIDTH - 1;
+        if (plan.valid) begin
+          for (int path = 0; path < 3; path++) begin
+            read.write = 1'b0;
+            read.address = ((plan.x + 1) % WIDTH) / 2;
+            read.data = '0;
+            read.x = plan.x;
+            expected_access[access_key(cycle + READ_PINS, 2 * path + (plan.x + 1) % 2)] = read;
+            write.cycle = cycle + WRITE_PINS + path;
+            write.ram = 2 * path + plan.x % 2;
+            write.access.write = 1'b1;
+            write.access.address = plan.x / 2;
+            write.access.data = plan.word[path];
+            write.access.x = plan.x;
+            pending_write.push_back(write);
+          end
+        end
+      end
+
+      // writes due on the pins
+      for (int i = 0; i < pending_write.size(); i++) begin
+        if (pending_write[i].cycle == cycle) begin
+          if (expected_access.exists(access_key(cycle, pending_write[i].ram))) begin
+            pending_write[i].cycle++;
+            postponed_write_count[pending_write[i].ram / 2]++;
+          end else begin
+            expected_access[access_key(cycle, pending_write[i].ram)] = pending_write[i].access;
+            pending_write.delete(i);
+            i--;
+          end
+        end
+      end
+
+      // macro pins
+      for (int ram = 0; ram < 6; ram++) begin
+        key = access_key(cycle, ram);
+        if (pc_ce[ram] === 1'b1) begin
+          if (!expected_access.exists(key)) begin
+            fail($sformatf("unexpected %s of store macro %0d address %0d", pc_we[ram] ? "write" : "read", ram, pc_addr[ram]));
+          end else begin
+            want = expected_access[key];
+            if (pc_we[ram] !== want.write || pc_addr[ram] !== 8'(want.address)) begin
+              fail($sformatf("store macro %0d: %s of address %0d, expected %s of %0d for x %0d", ram,
+                             pc_we[ram] ? "write" : "read", pc_addr[ram], want.write ? "write" : "read", want.address, want.x));
+            end else if (want.write && pc_wdata[ram] !== want.data) begin
+              fail($sformatf("store macro %0d: write data of x %0d is %h, expected %h", ram, want.x, pc_wdata[ram], want.data));
+            end
+            if (want.write) write_count++;
+            else read_count++;
+          end
+        end else if (pc_ce[ram] !== 1'b0) begin
+          fail($sformatf("store macro %0d enable is %b", ram, pc_ce[ram]));
+        end
+        if (expected_access.exists(key)) begin
+          if (pc_ce[ram] !== 1'b1) begin
+            fail($sformatf("store macro %0d: no %s of x %0d", ram, expected_access[key].write ? "write" : "read", expected_access[key].x));
+          end
+          expected_access.delete(key);
+        end
+      end
+    end
+  end
+
   // SEQUENCE
+  int mask_holes;
+
   initial begin
     repeat (5) @(negedge clk);
     core_rst <= 1'b0;
@@ -483,11 +709,33 @@ module dpd_sgm_tb;
 
     repeat (40) @(negedge clk);
     if (expected_sg.size() != 0 || expected_se.size() != 0) fail("slots without an output strobe");
-    $display("slots %0d, checks %0d, slots with extra gap %0d", slot_count, check_count, extra_gap_count);
+    if (pending_write.size() != 0 || expected_access.size() != 0) fail("store accesses still expected at the end");
+
+    // stimulus reach
+    mask_holes = 0;
+    for (int path = 0; path < 4; path++)
+      for (int half = 0; half < HALVES; half++)
+        for (int lane = 0; lane < LANES; lane++)
+          for (int kind = 0; kind < 3; kind++)
+            for (int value = 0; value < 2; value++)
+              if (!mask_seen[path][half][lane][kind][value]) mask_holes++;
+    if (mask_holes != 0) fail($sformatf("%0d mask values never seen by a lane", mask_holes));
+    if (exact_gap_count == 0 || wide_gap_count == 0) fail("slots were not sent both at the least spacing and further apart");
+    if (move_count[0][0] == 0 || move_count[0][1] == 0 || move_count[0][2] == 0
+        || move_count[1][0] == 0 || move_count[1][1] == 0 || move_count[1][2] == 0) fail("a window move was never sent");
+    if (edge_base_count[0] == 0 || edge_base_count[1] == 0) fail("a window end was never sent");
+    if (postponed_write_count[0] == 0 || postponed_write_count[1] == 0 || postponed_write_count[2] == 0)
+      fail("the store writes of a path never met a read");
+
+    $display("lanes %0d, slots %0d (%0d at %0d cycles, %0d further apart), checks %0d", LANES, slot_count,
+             exact_gap_count, SLOT_CYCLES, wide_gap_count, check_count);
     $display("latency fc_go to sg_go %0d cycles, fc_go to se_go %0d cycles", sg_latency_seen, se_latency_seen);
-    $display("base moves of 2, 16, 48 along rows %0d %0d %0d, between rows %0d %0d %0d; bases at 0 or 48 %0d; postponed writes %0d",
+    $display("mask values seen %0d of %0d", 4 * HALVES * LANES * 3 * 2 - mask_holes, 4 * HALVES * LANES * 3 * 2);
+    $display("store reads %0d, writes %0d, postponed writes of up, up-left, up-right %0d %0d %0d", read_count, write_count,
+             postponed_write_count[0], postponed_write_count[1], postponed_write_count[2]);
+    $display("base moves of 2, 16, 48 along rows %0d %0d %0d, between rows %0d %0d %0d; bases at 0 %0d, at 48 %0d",
              move_count[0][0], move_count[0][1], move_count[0][2], move_count[1][0], move_count[1][1], move_count[1][2],
-             edge_base_count, postponed_write_count);
+             edge_base_count[0], edge_base_count[1]);
     if (error_count != 0) begin
       $display("UNIT FAIL (%0d mismatches)", error_count);
       $fatal(1, "mismatch");
