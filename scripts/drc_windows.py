@@ -19,6 +19,24 @@ MIN_EDGE_HITS = 3
 OUTLINE_LAYER = (235, 0)
 
 
+def cell_windows(def_path, tile_x, tile_y):
+    windows = set()
+    inside = False
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                match = re.match(r"\s*- \S+ (\S+) .*\+ (?:PLACED|FIXED) \( (\d+) (\d+) \)", line)
+                if match and not re.match(r"(fakeram|TAPCELL|FILLER|FILLCELL|DECAP)", match.group(1)):
+                    windows.add((int(int(match.group(2)) / units // tile_x), int(int(match.group(3)) / units // tile_y)))
+    return windows
+
+
 def die_size(def_path):
     with open(def_path) as handle:
         for line in handle:
@@ -95,6 +113,12 @@ def main():
     missing = sorted(set((c, r) for c in range(columns) for r in range(rows)) - covered)
     print(f"die {width:.2f} x {height:.2f} um, {columns} x {rows} windows of {tile_x:.3f} x {tile_y:.3f} um")
     print(f"not covered: {len(missing)}")
+    with_cells = cell_windows(sys.argv[1], tile_x, tile_y)
+    print(f"windows holding a logic cell's origin: {len(with_cells & covered)} of {len(with_cells)} covered; "
+          f"other windows: {len(covered - with_cells)} of {columns * rows - len(with_cells)} covered")
+    print("map, north up, # covered, . not covered:")
+    for row in reversed(range(rows)):
+        print("".join("#" if (column, row) in covered else "." for column in range(columns)))
     if failed:
         sys.exit(1)
 
