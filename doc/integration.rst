@@ -3,7 +3,8 @@ Integration notes
 
 ``dpd_engine`` is one flat hardened block for the camera ISP, with one instance on the chip, on the seven-layer stack (M1 to M7).
 These notes are for the chip top: what it must provide, and what it gets.
-Every figure below was measured on the layout released as 1.0 (run release-1, ``runs/release_1.0.rst``).
+Every figure below was measured on the layout released as 1.0 (run release-1, run record Release 1.0).
+Release 1.1 rebuilds the same layout from the RTL that also works at 8 lanes, with an identical DEF and netlist (run release-1.1, run record Release 1.1), so the figures hold for it.
 
 Views
 -----

@@ -5,6 +5,7 @@ The ten worst setup paths at SS and the ten worst hold paths at FF in mode ``fun
 The worst of each list equals sign-off's own figure within 0.1 ps (+35.5 ps setup, +8.7 ps hold).
 The part named is the largest share of the data path, counting the launching cell's clock to output as cell delay.
 Skew is the capture clock's arrival minus the launch clock's, late arrivals for setup and early for hold; a port path has none.
+Release 1.1 rebuilt the same layout, and ``make closure-reports`` on the parasitics of its sign-off run (release-1.1) gave the same twenty paths with the same slacks.
 
 Setup at SS
 -----------
