@@ -115,7 +115,7 @@ Rows 1 to 15 and R2-1 to R2-4 were checked against the release layout (release-1
      - At 8 lanes the stages after the lanes keep their 16-lane offsets. The up-right high half leaves stage 4 at fc_go+14 and the last sum is ready at +16, but sums are registered at +11, ``sg_go`` is at +12 and PC writes at +10 to +12, so selection reads incomplete sums and the up-right word keeps a stale high half, which corrupts the next row
      - serious
      - every strobe, memory access and credit from the lanes onward moves by 64/LANES - 4 cycles; latency table with a column for each lane count; unit benches at both counts
-     - every bench run at 8 lanes against the same expected beats (sign-off's bench with ``-D variant=-lanes8``); the unit benches at both counts
+     - every bench run at 8 lanes against the same expected beats (sign-off's bench with ``-D variant=-lanes8``); the unit benches at both counts (``make unit``)
    * - 17
      - An 8-lane outline at 62% has no centre band. With two thirds of the logic the core is about 47,500 um2, 275.7 x 172.3 um at 1.6:1, and the macro rows (169.1 um) leave 3.2 um against the 12 um minimum; a 12 um band needs 181.1 um of core height, which at 62% takes 98% of the 16-lane cell area
      - serious
@@ -135,4 +135,4 @@ Rows 1 to 15 and R2-1 to R2-4 were checked against the release layout (release-1
      - Lane counts between 8 and 16 cannot give 64/LANES cycles a pixel. At 12 lanes a 16-disparity window puts two disparities in some lanes, so each path still takes two lane cycles and a pixel takes 8 cycles, not 5.33
      - minor
      - the specification states that 64/LANES is exact at 8 and 16 only; any other value stops elaboration
-     - an elaboration at LANES = 12 that fails (testbench notes, Top-level testbench)
+     - an elaboration at LANES = 12 that fails (testbench notes, section Lane count check)

@@ -30,6 +30,8 @@ closure-3       detailed route   -12.2      n/a        +3.5      0          0   
 closure-4       detailed route   +29.2      n/a        +8.8      0          0      12,820
 release-1       GDS, sign-off    +35.5      0          +8.7      0          0      12,820
 closure-5       detailed route   +15.1      n/a        +5.5      0          0      12,822
+lanes8-trial    placement        -246.5     -25,311.7  -20.1     183        n/a    11,947
+release-1.1     GDS, sign-off    +35.5      0          +8.7      0          0      12,820
 =============== ================ ========== ========== ========= ========== ====== ===========
 
 Records
@@ -44,4 +46,7 @@ Records
 * ``closure.rst``: the SRAM slow and fast views, the SRAM clock buffers, the scan order by clock leaf and the hold margin, which took the hold buffers from 13,834 to 3,136 (runs closure-1 to closure-4 and release-1), with the remaining buffers by class.
 * ``worst_paths.rst``: the ten worst setup paths at SS and hold paths at FF of release-1, their classes and what would be tried next.
 * ``release_1.0.rst``: what was run for release 1.0 and with what result, with excerpts of the sign-off report in ``release1_signoff.json``.
+* ``lanes_proof.rst``: the RTL that works at 8 lanes, synthesized at 16, against the frozen RTL (byte-identical netlists, proved equal).
+* ``lanes8.rst``: the eight-lane variant, its size by unit, its trial placement (run lanes8-trial) and its function and logic sign-off.
+* ``release_1.1.rst``: what was run for release 1.1 (run release-1.1, the layout of release-1 rebuilt), the DRC runs with further seeds and their coverage, with excerpts of the sign-off report in ``release11_signoff.json``.
 * ``dpd_engine_routed.png`` and ``dpd_engine_congestion.png``: the release layout, cells coloured by unit, and its global-route usage of M6 and M7.
