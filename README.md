@@ -1,10 +1,11 @@
 # Chomutov-DPD
 
 Chomutov-DPD is the dual-pixel depth and bokeh-mask engine of the camera ISP.
-It takes one stereo stripe (left and right 10-bit luma, 512 pixels wide) at full and half resolution, matches census codes over 32 coarse and 16 fine disparities, aggregates the fine costs semi-globally along four paths, smooths the disparity with an edge-aware filter and maps it through a focus-plane table to a blur radius, one pixel every four cycles.
-It is one flat hardened block, `dpd_engine`, in ASAP7 on a seven-layer stack (M1 to M7) at 1.45 GHz, with 23 SRAM macros and 16 disparity lanes.
+It takes one stereo stripe (left and right 10-bit luma, 512 pixels wide) at full and half resolution, matches census codes over 32 coarse and 16 fine disparities, aggregates the fine costs semi-globally along four paths, smooths the disparity with an edge-aware filter and maps it through a focus-plane table to a blur radius, one pixel every 64/`LANES` cycles.
+It is one flat hardened block, `dpd_engine`, in ASAP7 on a seven-layer stack (M1 to M7) at 1.45 GHz, with 23 SRAM macros.
+The released block has 16 disparity lanes (a pixel every four cycles); `LANES` = 8 is a variant built and checked at function and logic level (a pixel every eight cycles).
 
-![Routed layout of release 1.0](runs/dpd_engine_routed.png)
+![Routed layout of release 1.1](runs/dpd_engine_routed.png)
 
 The picture shows the routed release layout: SRAM macros in dark grey, standard cells coloured by unit, and pins as marks on their edge (pixel inputs green on the west, output red on the east, APB blue, clocks and resets orange and scan purple on the north).
 
@@ -19,11 +20,13 @@ The picture shows the routed release layout: SRAM macros in dark grey, standard 
 | `u_coarse_box` | green | `u_apb_bridge` | navy |
 | `u_coarse_rows` | maroon | flow buffers, top level | grey |
 
-**Release 1.0.** The figures below come from run release-1, signed off with its figures recorded at commit f0ba9e8, with the RTL frozen at 484dadc. A clean checkout of commit def7202 with an empty `build/` rebuilt the same layout (identical DEF and netlist) with `make signoff`, which ended in SIGNOFF PASS with 31 checks passed, the record check among them, and the project's own checks passing. A second clean checkout, of commit 9638bf9, ran `make signoff SIGNOFF_FLAGS=--record` and wrote a `runs/signoff.csv` equal to the committed one. The release run (`signoff run signoff/dpd_engine.toml --release`) passed as well, with nothing open in either pending list, and CI passed at commits dde5fb6 and 9638bf9. Timing and power through the SRAMs rest on slow and fast views scaled from the kit's typical-only models and are estimates.
+**Release 1.1.** Release 1.1 is the 16-lane block built from the RTL in which `LANES` also works at 8. That RTL at 16 lanes synthesizes to a netlist byte-identical to the frozen RTL's (484dadc), proved equal by the equivalence checker (run record Sixteen lanes against the frozen RTL), so the layout flow rebuilt the layout of release 1.0: identical DEF and routed netlist, and a GDS that differs only in its date stamps. The figures below come from run release-1.1: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit bdf070c with an empty `build/` ended in SIGNOFF PASS (30 checks passed) with the project's own checks passing, and wrote a `runs/signoff.csv` equal to the committed one. The release run of the same checkout (`signoff run signoff/dpd_engine.toml --release`) passed with 31 checks, the record check among them, and nothing open in either pending list. CI (`.ci/run` in a clean clone with an empty HOME) passed at commit 281341a in 24 minutes. A second clean checkout, of commit 281341a with the testbench at both lane counts, ran `make signoff` from an empty `build/`: SIGNOFF PASS with 31 checks passed, the record check among them, the project's own checks passing, and the same DEF and netlist again. Timing and power through the SRAMs rest on slow and fast views scaled from the kit's typical-only models and are estimates.
+
+Release 1.0 stays buildable from its own commit: clone the repository beside the locked limits, `git checkout 3366a66` and run `make signoff` with an empty `build/`.
 
 ## Targets and measured results
 
-Every figure comes from run release-1, recorded at commit f0ba9e8 and reproduced from clean checkouts of def7202 and 9638bf9: the sign-off report (`runs/release_1.0.rst`, `runs/release1_signoff.json`, `runs/signoff.csv`), or a script of this project on the same layout where marked "own". Every row is closed (met); what stays open is listed under Open items.
+Every figure comes from run release-1.1 at commit bdf070c (run record Release 1.1, `runs/release11_signoff.json`, `runs/signoff.csv`), or a script of this project on the same layout where marked "own". The layout and every layout figure equal those of release-1. Every row is met, the DRC row on the windows that were drawn; what stays open is listed under Open items.
 
 | target | limit | measured | state |
 |---|---|---|---|
@@ -32,34 +35,54 @@ Every figure comes from run release-1, recorded at commit f0ba9e8 and reproduced
 | APB clock | 200 MHz, asynchronous | all paths met; crossings bounded and checked | met |
 | scan shift | 100 MHz, 16 chains, full scan with clock gating | setup +3.31 ns (SS); 16 chains shift 64 bits each with no mismatch (own) | met |
 | uncertainty and I/O budgets | 3% setup, 8 ps hold; pixel 280 ps, output 310 ps, APB 2.5 ns | sdc, constrained and exceptions checks pass | met |
-| insertion delay | at most 380 ps at SS | 216.9 to 319.9 ps at every register and macro clock pin (own) | met |
-| port skew | registers on port paths within 5% of the period | 22.0 ps (limit 34.5 ps); clock skew 35.3 ps | met |
+| insertion delay | at most 380 ps at SS | 216.9 to 319.9 ps at every register and SRAM clock pin (own) | met |
+| port skew | registers on port paths within 5% of the period | 22.0 ps (limit 34.5 ps) | met |
 | SLVT share | at most 28% of cells | 4.6% (own) | met |
 | size | about 80,000 cells estimated | 66,863 cells synthesized (66,781 logic cells) at `LANES` = 16, the top of its range; 75,944 placed with scan, repair, tree and 3,136 hold buffers | met |
 | outline | 1.6:1, 62% starting utilization, fixed at RTL freeze | die 291.6 x 182.5 um (53,223 um2, 1.598:1), core 290.52 x 181.44 um; 62.0% from the synthesized area at the freeze, 66.6% at placement, 67.6% routed | met |
 | pins | pixel west, output east, APB, clocks and scan north | placement check passes (own) | met |
 | layers and straps | M1 to M7; straps at most 25% of M7 and 20% of M6 | nothing above M7; M7 24.7%, M6 13.0% (own) | met |
 | static IR drop | 3% per rail, fed at both ends of every M7 strap | 2.64% VDD, 2.87% VSS (18.1 mV) | met (estimate: SRAM power from the specification) |
-| throughput | at most 4.0 cycles per pixel | 4.000 (`bench_cycles_per_pixel`) | met |
-| DRC, LVS | no class of error beyond a stock block's | 0 judged markers on the sampled windows; LVS clean | met |
+| throughput | at most 64/`LANES` cycles per pixel | 4.000 at 16 lanes (`bench_cycles_per_pixel`); 8.000 at 8 lanes (variant run) | met |
+| DRC, LVS | no class of error beyond a stock block's | 0 judged markers on every window drawn: 270 of the die's 570 windows (47.4%) over seven draws; LVS clean | met on the windows drawn |
 | function | bench, coverage, mutants, equivalence, gate-level, crossings | all pass; lines 99.8%, branches 99.5%, mutants 29 of 30 and 16 of 20 | met |
 | hand-off views | LEF and Liberty at SS, TT and FF equal to a fresh build | rebuilt check passes (5 views) | met |
 | power | no limit | 66.1 mW at SS: 27.8 mW SRAMs, 10.0 mW clock, 28.2 mW the rest | estimate |
+
+Two clock figures count different things. The clock skew of sign-off, 35.3 ps at SS (`clock_skew_ns`), is taken over the block's own registers, without the SRAM clock pins. The 103.0 ps that the insertion check prints is the spread of clock arrival over all 20,362 clock pins of `clk`, the 23 SRAM clock pins included, on the router's own extraction. The SRAM clocks are aimed ahead of the registers on purpose, and they make the early end: on sign-off's parasitics at SS the SRAM clock pins see 214.7 to 270.8 ps and the registers 277.6 to 315.1 ps (`make closure-reports`, run release-1.1).
+
+## Eight lanes
+
+`LANES` = 8 gives the same output beats as 16 for the same inputs and registers, one pixel every eight cycles. It is a variant with no layout of its own, because the macros set the outline (design review, case 17): `make synth cells trial-place LANES=8` synthesizes it and places it once in the released outline, and `signoff run signoff/dpd_engine.toml -D variant=-lanes8 --only function,logic` checks it (run record Eight-lane variant).
+
+| figure | 16 lanes | 8 lanes |
+|---|---|---|
+| cycles per pixel (bench workload) | 4.000 | 8.000 |
+| synthesized cells | 66,863 | 63,930 (-4.4%) |
+| of which the lanes | 5,625 (16 x `dpd_sgm_lane`) | 3,128 (8 x `dpd_sgm_lane_pair`) |
+| `u_sgm` | 14,761 | 11,827 |
+| every other unit | 52,102 | 52,103 |
+| placed setup slack at SS, ideal clocks (TNS) | -302.0 ps (-38.2 ns), closes to +35.5 ps after tree and repair | -246.5 ps (-25.3 ns), not taken further |
+| sign-off function and logic checks | PASS (release-1.1) | PARTIAL, 10 passed, nothing failed |
+
+The requirements expect about a third less logic at 8 lanes. The variant saves 4.4%, about 19,400 cells short, because only the lanes scale: the census windows, cost units, box filter, store capture, selection, filter, output and the focus tables are the same hardware at both values, and they are 78% of the cells.
 
 ## RTL freeze
 
 The RTL was frozen at commit 484dadc (16 lanes).
 Synthesis of that RTL gives 66,781 cells, 20,385 of them registers, and 9,869 um2 of cell area beside 22,823 um2 of macros.
 At 62% utilization, counted as cell and macro area over the core, and 1.6:1 wide, the outline is a core of 290.52 x 181.44 um (672 rows) in a die of 291.60 x 182.52 um, used from then on.
-Later RTL changes need a reason from a report, a review or a failing test; none was made.
+Later RTL changes need a reason from a report, a review or a failing test.
+One was made: `LANES` = 8, which the requirements' architecture allows and the frozen RTL did not build. At 16 lanes the changed RTL synthesizes to the same netlist, byte for byte, as the frozen one (run record Sixteen lanes against the frozen RTL), so the outline and the layout stand.
 
 ## Open items
 
-- `LANES` is built and tested at 16 only; the 8-lane arrangement that the architecture allows is not implemented, and the parameter is not a working sizing knob.
-- Five mutants survive that no port can observe; each is argued in the testbench notes.
+- DRC coverage: seven draws of the sign-off command (seeds 2 to 7 and the default) checked 270 of the die's 570 windows, short of 95%. The draw favours windows with standard cells (235 of 273 covered); the windows over the SRAMs are the least sampled (35 of 297), and more seeds add fewer than ten windows each (run record Release 1.1).
+- The eight-lane variant saves 4.4% of the cells against the requirements' "about a third"; only the lanes scale (run record Eight-lane variant).
+- Five mutants survive that no port can observe, at both lane counts; each is argued in the testbench notes.
 - Thin margins: hold +8.7 ps at FF, the VSS drop 2.87% against 3%, and M7 straps at 24.7% of tracks against 25%.
 - The SRAM views are scaled from a typical-only model, so every timing and power figure through the SRAMs is an estimate (Chomutov-DPD specification, section SRAM timing views).
-- The DRC deck runs on a sample of the die's windows (114 of 570), as the sign-off command draws them, and LVS traces to cell and macro pins only.
+- LVS traces to cell and macro pins only.
 - Synthesis still times the SRAMs with their typical view; only layout and sign-off read the slow and fast views.
 
 ## Documents
@@ -77,8 +100,11 @@ The tools are those of [tools/README.rst](tools/README.rst), the installed ASAP7
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks of `signoff` (lock, design, bench, coverage, mutants), the four-state reset check, the flow at full size through detailed routing (failing on overflow, router violations or negative slack), the early sign-off on the placed layout, the floorplan check, the equivalence proof of the routed netlist and the scan shift simulation of every chain; about ten minutes |
+| `make ci` | the test command: function checks of `signoff` (lock, design, bench, coverage, mutants), the bench at 8 lanes and the unit testbenches, the four-state reset check, the flow at full size through detailed routing (failing on overflow, router violations or negative slack), the early sign-off on the placed layout, the floorplan check, the equivalence proof of the routed netlist and the scan shift simulation of every chain; about ten minutes |
 | `make synth`, `make place`, `make route` | synthesis and the layout flow, each stage restarting from what changed |
+| `make unit` | the unit testbenches at 16 and 8 lanes |
+| `make synth cells trial-place LANES=8` | the eight-lane variant's synthesis, cell count by unit and trial placement |
+| `make frozen-equiv` | synthesizes the frozen RTL and proves its netlist equal to the current one |
 | `make signoff` | every level from a clean checkout to GDS and the hand-off views, then `signoff run signoff/dpd_engine.toml` and the own checks |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, stand-alone SDC and the scan chain file into `build/handoff/` |
 | `make closure-reports` | hold buffers by class, SRAM paths, clock arrivals and the worst paths on the last sign-off's parasitics |
