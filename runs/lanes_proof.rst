@@ -10,7 +10,7 @@ That is why the two netlists came out the same.
 How it was run
 --------------
 
-``make frozen-equiv`` takes ``rtl/`` of 484dadc with ``git archive``, synthesizes it into ``build/frozen/synth`` with ``tools/synth.tcl`` and ``constraints/func.sdc``, compares it byte for byte with ``build/synth/base/dpd_engine.v`` (the changed RTL at 16 lanes, from ``make synth``), and then runs the equivalence checker on the two netlists, register by register in its strict mode, with both clocks listed and the SRAMs compared at their pins.
+``make frozen-equiv`` takes ``rtl/`` of 484dadc with ``git archive``, synthesizes it into ``build/frozen/synth`` with ``tools/synth.tcl`` and ``constraints/func.sdc``, compares it byte for byte with ``build/synth/base/dpd_engine.v`` (the changed RTL at 16 lanes, from ``make synth``), and then runs the equivalence checker on the two netlists, register by register, with both clocks listed and the SRAMs compared at their pins.
 The checker's exact commands are in ``tools/equiv.mk``.
 
 Result at commit bc3607a:
