@@ -3,7 +3,8 @@
 # A clip is its window of the die's grid (tiles of about 10 um) with a halo,
 # and keeps whole the shapes that cross its edge, or lie over a macro only on
 # some layers. Its tile on each axis is the one whose halo edges the layers'
-# extents meet, each layer weighted by its number of shapes.
+# extents meet, each layer weighted by its number of shapes, and a tile whose
+# two edges are both met comes first.
 import math
 import re
 import sys
@@ -70,13 +71,13 @@ def best_tile(lows, highs, weights, tile, count):
     for index in range(count):
         low = max(index * tile - HALO_UM, 0.0)
         high = min((index + 1) * tile + HALO_UM, count * tile)
-        hits = sum(weight for value, weight in zip(lows, weights) if abs(value - low) < EDGE_TOLERANCE_UM)
-        hits += sum(weight for value, weight in zip(highs, weights) if abs(value - high) < EDGE_TOLERANCE_UM)
-        scores.append((hits, index))
+        low_hits = sum(weight for value, weight in zip(lows, weights) if abs(value - low) < EDGE_TOLERANCE_UM)
+        high_hits = sum(weight for value, weight in zip(highs, weights) if abs(value - high) < EDGE_TOLERANCE_UM)
+        scores.append((min(low_hits, high_hits) > 0, low_hits + high_hits, index))
     scores.sort(reverse=True)
-    if scores[0][0] < MIN_EDGE_HITS or scores[0][0] == scores[1][0]:
+    if scores[0][1] < MIN_EDGE_HITS or scores[0][:2] == scores[1][:2]:
         return None
-    return scores[0][1]
+    return scores[0][2]
 
 
 def main():
