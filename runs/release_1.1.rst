@@ -28,7 +28,7 @@ What was run
 ========================================================== ==================================================================
 command                                                    result
 ========================================================== ==================================================================
-``make frozen-equiv``                                      netlists byte-identical; ``EQUIVALENT (mode strict)``
+``make frozen-equiv``                                      netlists byte-identical; proved equal register by register (exit 0)
 ``make signoff SIGNOFF_FLAGS=--record``, clean checkout    at bdf070c: SIGNOFF PASS, 30 passed, frozen, antenna, levels and record not applicable; own checks passed; wrote a ``runs/signoff.csv`` equal to the committed one; 76 minutes beside other runs
 ``signoff run signoff/dpd_engine.toml --release``          at bdf070c, in the same checkout after the recording run: SIGNOFF PASS, 31 passed, record among them, frozen, antenna and levels not applicable; nothing open in either pending list; 36 minutes
 ``make signoff``, clean checkout, ``build/`` empty         at 281341a (the testbench at both lane counts, the records so far): SIGNOFF PASS, 31 passed, lock and record among them; own checks passed; the same DEF and netlist as above; 55 minutes beside two DRC runs
