@@ -34,7 +34,7 @@ command                                                    result
 ``make signoff``, clean checkout, ``build/`` empty         at 281341a (the testbench at both lane counts, the records so far): SIGNOFF PASS, 31 passed, lock and record among them; own checks passed; the same DEF and netlist as above; 55 minutes beside two DRC runs
 ``.ci/run``, clean checkout, empty HOME                    passed (exit 0) at 281341a in 24 minutes: function checks at 16 lanes, the bench at 8 lanes, the unit benches at both, the flow through detailed routing, the early sign-off, the equivalence proof and the scan shift
 ``make closure-reports``                                   same worst paths as release-1; clock arrivals for the README
-DRC with further seeds (2 to 9)                            every run PASS; see below
+DRC with further seeds (2 to 11)                           every run PASS; see below
 ========================================================== ==================================================================
 
 A few lines of the recording run (``build/so/full`` of the clean checkout):
@@ -75,14 +75,16 @@ drc-7        7        114         8       273 (47.9%)   PASS      1,321
 clean        default  114         0       273 (47.9%)   PASS      in the whole run
 drc-8        8        114         17      290 (50.9%)   PASS      1,436
 drc-9        9        114         5       295 (51.8%)   PASS      1,439
+drc-10       10       114         9       304 (53.3%)   PASS      1,507
+drc-11       11       114         6       310 (54.4%)   PASS      1,490
 ============ ======== =========== ======= ============= ========= ==========
 
 Every run passed: the GDS held to the database (no wire, via, pin or cell missing or different), 258 rules ran, and no marker fell outside the classes that stock blocks break too.
 No marker had to be fixed.
 
-Nine draws (seeds 2 to 9 and the default one of the whole runs) ran on 295 distinct windows, 51.8% of the die's 570, so the target of 95% was not reached, and more seeds would not reach it soon.
+Eleven draws (seeds 2 to 11 and the default one of the whole runs) ran on 310 distinct windows, 54.4% of the die's 570, so the target of 95% was not reached, and more seeds would not reach it soon.
 The draw favours windows with standard cells: 273 windows hold the origin of a logic cell and 297 lie over the macros with only routing and straps above them (``scripts/drc_windows.py`` counts both from the DEF).
-The nine draws covered 245 of the 273 and 50 of the 297, and the last four seeds added 8, 8, 17 and 5 windows.
+The eleven draws covered 250 of the 273 and 60 of the 297, and the last six seeds added 8, 8, 17, 5, 9 and 6 windows.
 Seeds 4 to 7 had also been started once before, only to read their draws, and stopped before the deck ran; their full runs above drew the same windows.
 The windows over the macros, where the M5 to M7 routing and the strap vias cross the SRAMs, are therefore the least sampled part of the die, and the coverage that the sign-off command reaches there is not known to be enough.
 A window is named from its clip's geometry, not from a list that the command writes, so each run's 114 clips were checked to name 114 distinct windows; a first version of the script, which weighed the two edges of a tile apart, named two clips of drc-9 as one window and placed a few clips of earlier runs one tile off (270 windows after drc-7 instead of 273), and the counts above are from the corrected one.
@@ -92,28 +94,28 @@ The map of the windows covered (north up, ``#`` covered):
 
    .######.......#.##############
    ..##..#.......################
-   .###....#.......##############
+   .###....#....#.###############
    ..##..#.......################
    ..##..#...#.....#.############
    .###......#.....##############
    .###.....#......##############
-   ..##...#...##...##############
-   #.##.###.#.##.################
+   ..###..#...##...##############
+   #.##.###.#.###################
    ..#.##########################
-   .....#####.#.#.##.#.#....##.##
-   ....#####.......#.....#.....##
-   ...######.....#...........#.##
-   .....####..#.......#........##
+   .....#####.###.######....##.##
+   ....#####....#..#.....#....###
+   .#.######.....#...........#.##
+   ....#####..##......#........##
    .....#####.....##....#.#..#.##
-   ..#.####..##........#......###
-   .#.#####..#..#.............###
-   ....####..#.#.......##......##
+   ..#.####..##........##.....###
+   .#.#####..#..#......#......###
+   ....####..#.#.......##.....###
    ......##..#...#......#.....###
 
 What stays unchecked
 --------------------
 
-* DRC ran on 295 of the die's 570 windows over nine draws, 245 of the 273 windows with logic cells and 50 of the 297 over the macros; the other 275 windows were not checked.
+* DRC ran on 310 of the die's 570 windows over eleven draws, 250 of the 273 windows with logic cells and 60 of the 297 over the macros; the other 260 windows were not checked.
 * LVS compares each pin of each instance; the insides of cells and macros are not traced.
 * The SRAMs are the kit's fakeram models, typical only. Their slow and fast views are scaled by this project, so every timing and power figure through them is an estimate.
 * The block was timed alone, not flat in a chip top.

@@ -44,7 +44,7 @@ Every figure comes from run release-1.1 at commit bdf070c (run record Release 1.
 | layers and straps | M1 to M7; straps at most 25% of M7 and 20% of M6 | nothing above M7; M7 24.7%, M6 13.0% (own) | met |
 | static IR drop | 3% per rail, fed at both ends of every M7 strap | 2.64% VDD, 2.87% VSS (18.1 mV) | met (estimate: SRAM power from the specification) |
 | throughput | at most 64/`LANES` cycles per pixel | 4.000 at 16 lanes (`bench_cycles_per_pixel`); 8.000 at 8 lanes (variant run) | met |
-| DRC, LVS | no class of error beyond a stock block's | 0 judged markers on every window drawn: 295 of the die's 570 windows (51.8%) over nine draws; LVS clean | met on the windows drawn |
+| DRC, LVS | no class of error beyond a stock block's | 0 judged markers on every window drawn: 310 of the die's 570 windows (54.4%) over eleven draws; LVS clean | met on the windows drawn |
 | function | bench, coverage, mutants, equivalence, gate-level, crossings | all pass; lines 99.8%, branches 99.5%, mutants 29 of 30 and 16 of 20 | met |
 | hand-off views | LEF and Liberty at SS, TT and FF equal to a fresh build | rebuilt check passes (5 views) | met |
 | power | no limit | 66.1 mW at SS: 27.8 mW SRAMs, 10.0 mW clock, 28.2 mW the rest | estimate |
@@ -77,7 +77,7 @@ One was made: `LANES` = 8, which the requirements' architecture allows and the f
 
 ## Open items
 
-- DRC coverage: nine draws of the sign-off command (seeds 2 to 9 and the default) checked 295 of the die's 570 windows (51.8%), short of 95%, all passing. The draw favours windows with standard cells (245 of 273 covered); the windows over the SRAMs are the least sampled (50 of 297), and the last seeds added 5 to 17 windows each (run record Release 1.1).
+- DRC coverage: eleven draws of the sign-off command (seeds 2 to 11 and the default) checked 310 of the die's 570 windows (54.4%), short of 95%, all passing. The draw favours windows with standard cells (250 of 273 covered); the windows over the SRAMs are the least sampled (60 of 297), and the last seeds added 5 to 17 windows each (run record Release 1.1).
 - The eight-lane variant saves 4.4% of the cells against the requirements' "about a third"; only the lanes scale (run record Eight-lane variant).
 - Five mutants survive that no port can observe, at both lane counts; each is argued in the testbench notes.
 - Thin margins: hold +8.7 ps at FF, the VSS drop 2.87% against 3%, and M7 straps at 24.7% of tracks against 25%.
