@@ -48,7 +48,7 @@ CONFIG := flow/config.mk
 
 .PHONY: stack libs synth cells floorplan place cts route finish final congestion images \
 	routed-image place-check slvt-check insertion-check layout-check scan-sim ir-estimate early signoff-slack \
-	signoff own-checks views handoff eco power-sources clean-flow closure-reports hold-estimates release-views port-clocks \
+	signoff own-checks views write-views handoff eco power-sources clean-flow closure-reports hold-estimates release-views port-clocks \
 	trial-place
 
 # KIT VIEWS
@@ -151,8 +151,9 @@ images: congestion
 	python3 scripts/congestion_map.py $(RESULTS)/3_placed.guide runs/$(VARIANT)_congestion.png $(RESULTS)/3_place.def
 
 # OWN CHECKS
+PLACE_CHECK_DEF ?= $(RESULTS)/3_place.def
 place-check:
-	tclsh scripts/check_placement.tcl $(RESULTS)/3_place.def flow/config.mk
+	tclsh scripts/check_placement.tcl $(PLACE_CHECK_DEF) flow/config.mk
 
 slvt-check:
 	tclsh scripts/check_slvt.tcl $(RESULTS)/6_final.def flow/config.mk
@@ -224,10 +225,12 @@ signoff-slack: final
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 OWN_CHECKS := scan-sim reset-x slvt-check layout-check insertion-check place-check
 SIGNOFF_FLAGS ?=
+ECO1_SIGNOFF_FLAGS ?=
 signoff: final views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/so/full || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
@@ -240,6 +243,9 @@ own-checks: $(OWN_CHECKS)
 VIEWS := dpd_engine.lef dpd_engine_ss.lib dpd_engine_tt.lib dpd_engine_ff.lib dpd_engine_scan_chains.txt
 
 views: final $(SLOW_MACRO_LIBS) $(FAST_MACRO_LIBS)
+	$(MAKE) --no-print-directory write-views
+
+write-views:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	grep -v set_driving_cell constraints/func.sdc > $(RESULTS)/func_views.sdc
@@ -283,3 +289,5 @@ clean-flow:
 	rm -rf $(WORK_HOME)/*/asap7/dpd_engine/$(VARIANT)
 include mk/ci.mk
 include mk/unit.mk
+include mk/eco1_function.mk
+include mk/eco1_layout.mk

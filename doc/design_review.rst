@@ -3,9 +3,9 @@ Design review
 
 The implementation plan was reviewed before any design work by readers who had no part in it and saw only the requirements and the plan.
 Each worked concrete cases through the plan and reported only faults that they could show with a failing case.
-A second reading of the plan later added four cases (R2-1 to R2-4), and a reading of the eight-lane plan added cases 16 to 20.
+A second reading of the plan later added four cases (R2-1 to R2-4), a reading of the eight-lane plan added cases 16 to 20, and a reading of ECO 1 added cases 21 to 23.
 The table keeps each case, its severity, the fix now in the specification, and the test or run that covers it.
-Rows 1 to 15 and R2-1 to R2-4 were checked against the release layout (release-1) and its sign-off run, and rows 16 to 20 against the runs named in them.
+Rows 1 to 15 and R2-1 to R2-4 were checked against the release layout (release-1) and its sign-off run, and rows 16 to 23 against the runs named in them.
 
 .. list-table::
    :header-rows: 1
@@ -136,3 +136,18 @@ Rows 1 to 15 and R2-1 to R2-4 were checked against the release layout (release-1
      - minor
      - the specification states that 64/LANES is exact at 8 and 16 only; any other value stops elaboration
      - an elaboration at LANES = 12 that fails (testbench notes, section Lane count check)
+   * - 21
+     - The FIFO head register has only an inverted output (the scan flop has QN alone), so the port cannot take the register's own output net, and a metal-only change needs a net that carries the last-of-stripe bit in true polarity
+     - minor
+     - the inverter that already feeds the stripe counter gives that bit in true polarity, and the port joins its net; the ECO script stops if it finds no such inverter or more than one
+     - the ECO layout session (no cell added, removed, resized or moved) and the ECO sign-off's frozen check (placement and base layers unchanged)
+   * - 22
+     - The port of bit 26 lies at the north end of the east edge among the constant bits, about 60 um from the inverter, which is a 1x cell and now also drives that wire and the 4 fF port load
+     - minor
+     - none needed; the port path is timed against the output budget of 310 ps at SS and hold at FF, and its slew and capacitance against the limits
+     - the ECO sign-off's slack and electrical checks (runs, record ECO 1)
+   * - 23
+     - The head register has no reset, so after a core reset, or after the last beat of a stripe has been taken, ``out_data[26]`` can read 1 while ``out_valid`` is low
+     - minor
+     - none; like every other bit of the beat, bit 26 is defined only while ``out_valid`` is high (interface, section Output)
+     - the ECO bench checks bit 26 on every beat of every run, the cut stripe of ``core_reset`` included

@@ -104,6 +104,8 @@ Output
 
 The output carries one beat per pixel of every paired stripe, in raster order, stripe after stripe.
 ``out_valid`` stays 1 until the beat is taken, and ``out_data`` holds.
+``out_data`` is defined only while ``out_valid`` is 1, and may hold an old beat at other times.
+Bit 26 of ``out_data`` is 1 on the last beat of a stripe, pixel (511, ``H``-1), from release 1.2, and it reads 0 in release 1.1 (specification, section Focus table and output beat).
 Sustained throughput is one beat every 64/``LANES`` cycles, that is every 4 cycles in the released block (16 lanes) and every 8 cycles in the eight-lane variant.
 
 Registers

@@ -125,8 +125,14 @@ bits      field
 [23:16]   confidence ``K`` of the pixel itself
 [24]      first pixel of the stripe ``(0, 0)``
 [25]      last pixel of a row (``x`` = 511)
-[31:26]   zero
+[26]      last pixel of the stripe ``(511, H-1)``
+[31:27]   zero
 ========= ============================================
+
+Bit 26 is the end-of-stripe flag from release 1.2.
+It is 1 on the one beat that ends a stripe, which is the beat whose pop STRIPES_DONE counts, and 0 on every other beat.
+A stripe cut short by a core reset has no such beat.
+Release 1.1 drives bit 26 as 0.
 
 Pixel slots and flow control
 ----------------------------

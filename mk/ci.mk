@@ -3,19 +3,22 @@
 # unit testbenches at both lane counts, the four-state reset check, the
 # flow at full size through detailed routing, the equivalence proof of its
 # routed netlist, the early sign-off on the placed layout and the floorplan
-# check.
+# check. The ECO of release 1.2 runs its patched bench and its change on the
+# routed layout, with the equivalence proof of the ECO's netlist.
 
 SIGNOFF_CONFIG := signoff/dpd_engine.toml
 PLACED_DEF := $(RESULTS)/3_place.def
 
-.PHONY: ci ci-function ci-flow ci-route ci-early ci-equiv ci-scan
+.PHONY: ci ci-function ci-flow ci-route ci-early ci-equiv ci-scan ci-eco1
 
-ci: ci-function reset-x ci-route ci-early place-check ci-equiv ci-scan
+ci: ci-function reset-x ci-route ci-early place-check ci-equiv ci-scan ci-eco1
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/so/ci-function
 	signoff run $(SIGNOFF_CONFIG) -D variant=-lanes8 --only design,bench --out build/so/ci-function-lanes8
 	$(MAKE) unit
+	$(MAKE) eco1-sources
+	signoff run $(ECO1_CONFIG) --only design,bench --out build/so/ci-function-eco1
 
 ci-flow: stack libs
 	$(MAKE) place
@@ -34,6 +37,10 @@ ci-early: ci-flow
 
 ci-equiv: ci-route
 	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS)/5_route.v
+
+ci-eco1: ci-route
+	$(MAKE) eco1
+	$(MAKE) eco1-equiv
 
 # Shift through every chain of the routed netlist.
 ci-scan: ci-route

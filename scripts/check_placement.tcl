@@ -71,6 +71,9 @@ set plain_flops 0
 set scan_flops 0
 foreach {-> name master x y orient} $components {
     if {![dict exists $sizes $master]} continue
+
+    # Filler and decap cells of a routed layout take no part in placement.
+    if {[string match DECAP* $master] || [string match FILLER* $master]} continue
     lassign [dict get $sizes $master] width height
     set x [expr {$x / double($dbu)}]
     set y [expr {$y / double($dbu)}]
