@@ -753,3 +753,4 @@ At its first synthesis the eight-lane variant has 63,930 cells against 66,863 at
 ``u_sgm`` goes from 14,761 to 11,827 cells, and every other unit stays within 114 cells of its 16-lane size.
 The lanes are a small part of the block, and the path-cost capture, the word delays and the other units do not shrink with them.
 The figures by unit are in the run record Eight-lane variant.
+The planned eight-lane size is therefore about 64,000 synthesized cells.
