@@ -14,3 +14,18 @@ dpd_engine,setup_slack_ns,0.035458
 dpd_engine,synth_cells,66863
 dpd_engine,timed_endpoints,86051
 dpd_engine,wire_length_um,716147
+dpd_engine_eco1,bench_cycles_per_pixel,4
+dpd_engine_eco1,cell_area_um2,12709.5
+dpd_engine_eco1,core_area_um2,52711.9
+dpd_engine_eco1,die_area_um2,53222.8
+dpd_engine_eco1,die_aspect,1.59763
+dpd_engine_eco1,excepted_endpoints,284
+dpd_engine_eco1,exceptions,14
+dpd_engine_eco1,hold_slack_ns,0.008744
+dpd_engine_eco1,max_delays_ns,10.6896
+dpd_engine_eco1,period_ns,0.6896
+dpd_engine_eco1,power_mw,66.068
+dpd_engine_eco1,setup_slack_ns,0.035458
+dpd_engine_eco1,synth_cells,66856
+dpd_engine_eco1,timed_endpoints,86053
+dpd_engine_eco1,wire_length_um,716207
