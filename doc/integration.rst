@@ -5,6 +5,7 @@ Integration notes
 These notes are for the chip top: what it must provide, and what it gets.
 Every figure below was measured on the layout released as 1.0 (run release-1, run record Release 1.0).
 Release 1.1 rebuilds the same layout from the RTL that also works at 8 lanes, with an identical DEF and netlist (run release-1.1, run record Release 1.1), so the figures hold for it.
+Release 1.2 is that layout with ECO 1 (run record ECO 1), which changes one port and nothing else, so the figures hold for it too; its changes for the chip top are in the section Release 1.2 below.
 
 Views
 -----
@@ -156,6 +157,19 @@ chains            clock    length   polarity
 1 to 6, 8 to 14   ``clk``  1354     non-inverted
 15                ``pclk`` 67       inverted
 ================= ======== ======== ==============
+
+Release 1.2
+-----------
+
+Release 1.2 drives ``out_data[26]`` as the end-of-stripe flag: 1 on the beat of pixel (511, ``H``-1) of each stripe and 0 on every other beat (Chomutov-DPD specification, section Focus table and output beat).
+In release 1.1 the pin was tied low, so a renderer that ignores bit 26 sees no change; one that uses it can stop counting rows against HEIGHT.
+For the chip top:
+
+* The pin keeps its place, shape and layer (east edge, M4, at the north end among bits 27 to 31), and the LEF of release 1.2 is equal to that of release 1.1.
+* The pin is now an output of the output interface, driven from the FIFO head register through the inverter that also feeds the stripe counter, without the output buffer that bits 0 to 25 have. Its path takes its place in the 310 ps output budget, with 192.3 ps of setup slack at SS and 66.1 ps of hold slack at FF inside the block (run eco1-record).
+* The Liberty views of release 1.2 carry arcs from ``clk`` to ``out_data[26]``, where release 1.1 had none. They are committed under ``views/release-1.2/`` beside those of release 1.1, and ``make eco1-views`` builds every hand-off view of the ECO layout into ``build/handoff-eco1/``.
+* The port register clock table above holds, because the head register was already counted as a port register of the output interface.
+* ``out_data`` is defined only while ``out_valid`` is 1, bit 26 included.
 
 What was not checked
 --------------------
