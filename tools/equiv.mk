@@ -3,7 +3,10 @@
 # it runs in the real build folder with its inputs one folder below.
 EQUIV_DIR := $(shell realpath -m build/equiv)
 EQUIV_NETLIST ?= $(RESULTS)/6_final.v
-EQUIV_LIBS := $(foreach vt,L SL,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*)))
+# Releases 1.1 and 1.2 hold L and SL cells; release 1.3 sets EQUIV_VTS to
+# "L SL R". The job file gets the Liberty list of the files copied in.
+EQUIV_VTS ?= L SL
+EQUIV_LIBS = $(foreach vt,$(EQUIV_VTS),$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*)))
 
 .PHONY: equiv
 
@@ -20,6 +23,7 @@ equiv:
 	perl -0pe 's/,\s*scan_out\)/)/; s/output \[15:0\] scan_out;/wire [15:0] scan_out;/' $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	cp tools/equiv.yaml $(EQUIV_DIR)/job.yaml
+	(echo "liberty_files:"; cd $(EQUIV_DIR) && LC_ALL=C ls in/lib/*.lib | sed "s/.*/  - '&'/") >> $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 || (tail -3 run.log; false)
 	grep -o "Verdict: [A-Z]* (exit 0)" $(EQUIV_DIR)/run.log
 

@@ -15,6 +15,14 @@ synthesize = KIT_DIR=$(KIT_DIR) $(SYNTH_DEFINES) $(SYNTH_TOOL) $(SYNTH_SCRIPT) $
 # synth_notes LOG: the timing notes of a synthesis run
 synth_notes = grep -h "FLOW-040\|FLOW-042" $(1) || true
 
+# extract_script SCRIPT LOG VARIABLES: a parasitic extraction by OpenROAD
+# itself, as sign-off runs it. On the routed release 1.2 layout the layout
+# tool's own extractor gave about 12% more capacitance than sign-off's, with
+# the same rules and cut resistances (tools/logs/leakage.txt), so the
+# leakage recovery reads this one.
+EXTRACT_EXE := openroad
+extract_script = env $(3) PROJECT_ROOT=$(CURDIR) KIT_DIR=$(CURDIR)/$(KIT_DIR) $(PIN) $(EXTRACT_EXE) -threads 8 -exit -no_splash $(1) > $(2) 2>&1
+
 # layout_script SCRIPT LOG VARIABLES: one layout session on a saved database
 layout_script = env $(3) PROJECT_ROOT=$(CURDIR) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(CURDIR)/$(KIT_DIR)/asap7 \
 	KIT_DIR=$(CURDIR)/$(KIT_DIR) $(PIN) $(PNR_EXE) -threads 8 -exit $(1) > $(2) 2>&1
