@@ -226,11 +226,13 @@ signoff-slack: final
 OWN_CHECKS := scan-sim reset-x slvt-check layout-check insertion-check place-check
 SIGNOFF_FLAGS ?=
 ECO1_SIGNOFF_FLAGS ?=
+LEAK_SIGNOFF_FLAGS ?=
 signoff: final views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/so/full || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory eco1-signoff || status=1; \
+	$(MAKE) --no-print-directory leak-signoff || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
@@ -291,3 +293,4 @@ include mk/ci.mk
 include mk/unit.mk
 include mk/eco1_function.mk
 include mk/eco1_layout.mk
+include mk/leakage.mk

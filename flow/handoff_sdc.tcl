@@ -6,9 +6,10 @@ set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 # The chip top reads this SDC at every corner, so all three are loaded and
 # the helper takes the register nearest the mean at each of them. A pin
 # picked at SS alone can sit several picoseconds off the FF mean.
+source $::env(PROJECT_ROOT)/flow/cell_libs.tcl
 define_corners SS TT FF
 foreach {corner sram_dir} {SS lib_slow TT lib FF lib_fast} {
-    foreach lib [glob $lib_dir/asap7sc7p5t_*_{L,SL}VT_${corner}_nldm_*] { read_liberty -corner $corner $lib }
+    foreach lib [cell_liberty $corner] { read_liberty -corner $corner $lib }
     foreach lib [glob $::env(KIT_DIR)/$sram_dir/*.lib] { read_liberty -corner $corner $lib }
 }
 read_db $::env(RESULTS_DIR)/6_final.odb

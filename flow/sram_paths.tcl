@@ -4,7 +4,8 @@ set macro_dir [dict get {SS lib_slow TT lib FF lib_fast} $corner]
 if {[info exists ::env(MACRO_VIEW)]} { set macro_dir $::env(MACRO_VIEW) }
 
 # LIBRARIES AND LAYOUT
-foreach lib [glob $lib_dir/asap7sc7p5t_*_{L,SL}VT_${corner}_nldm_*] {
+source $::env(PROJECT_ROOT)/flow/cell_libs.tcl
+foreach lib [cell_liberty $corner] {
     if {![string match *FAKE* $lib]} { read_liberty $lib }
 }
 foreach lib [glob $::env(KIT_DIR)/$macro_dir/*.lib] { read_liberty $lib }

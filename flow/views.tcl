@@ -6,7 +6,8 @@ set view $handoff/dpd_engine_[string tolower $corner]
 # LIBRARIES OF THIS CORNER
 # The SRAM views of SS and FF are made at build time from the typical one.
 lassign [dict get {SS {lib_slow slow} TT {lib typical} FF {lib_fast fast}} $corner] sram_folder sram_view
-foreach lib [glob $lib_dir/asap7sc7p5t_*_{L,SL}VT_${corner}_nldm_*] { read_liberty $lib }
+source $::env(PROJECT_ROOT)/flow/cell_libs.tcl
+foreach lib [cell_liberty $corner] { read_liberty $lib }
 foreach lib [glob $::env(KIT_DIR)/$sram_folder/*.lib] { read_liberty $lib }
 read_db $::env(RESULTS_DIR)/6_final.odb
 set ::clock_tree_built 1

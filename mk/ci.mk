@@ -4,14 +4,17 @@
 # flow at full size through detailed routing, the equivalence proof of its
 # routed netlist, the early sign-off on the placed layout and the floorplan
 # check. The ECO of release 1.2 runs its patched bench and its change on the
-# routed layout, with the equivalence proof of the ECO's netlist.
+# routed layout, with the equivalence proof of the ECO's netlist. The
+# leakage recovery of release 1.3 runs its swap stage on the ECO's layout,
+# with the equivalence proof of the swapped netlist; its final report and
+# GDS merge are left to make signoff.
 
 SIGNOFF_CONFIG := signoff/dpd_engine.toml
 PLACED_DEF := $(RESULTS)/3_place.def
 
-.PHONY: ci ci-function ci-flow ci-route ci-early ci-equiv ci-scan ci-eco1
+.PHONY: ci ci-function ci-flow ci-route ci-early ci-equiv ci-scan ci-eco1 ci-leak
 
-ci: ci-function reset-x ci-route ci-early place-check ci-equiv ci-scan ci-eco1
+ci: ci-function reset-x ci-route ci-early place-check ci-equiv ci-scan ci-eco1 ci-leak
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/so/ci-function
@@ -41,6 +44,11 @@ ci-equiv: ci-route
 ci-eco1: ci-route
 	$(MAKE) eco1
 	$(MAKE) eco1-equiv
+
+ci-leak: ci-eco1
+	$(MAKE) $(LEAK_VARS) leak-stage
+	$(MAKE) VARIANT=eco1 SYNTH_SOURCES="$(ECO1_SYNTH_SOURCES)" EQUIV_NETLIST=$(LEAK_RESULTS)/leak_swapped.v \
+		EQUIV_VTS="L SL R" equiv
 
 # Shift through every chain of the routed netlist.
 ci-scan: ci-route

@@ -1,7 +1,8 @@
 # usage: STAGE=NAME FLOW_CONFIG=FILE [SPEF=FILE] with the layout tool, on RESULTS_DIR/NAME.odb
 
 read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
-foreach lib [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_{L,SL}VT_SS_nldm_*] { read_liberty $lib }
+source $::env(PROJECT_ROOT)/flow/cell_libs.tcl
+foreach lib [cell_liberty SS] { read_liberty $lib }
 foreach lib [glob $::env(KIT_DIR)/lib_slow/*.lib] { read_liberty $lib }
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/flow.sdc

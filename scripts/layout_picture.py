@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Draw a placed or routed DEF as a small PNG, with cells coloured by RTL unit."""
+"""Draw a placed or routed DEF as a small PNG, with cells coloured by RTL unit,
+or with --by-flavour by threshold-voltage flavour."""
 import os
 import re
 import struct
@@ -11,17 +12,21 @@ def fail(message):
     sys.exit(f"layout_picture: {message}")
 
 
-if len(sys.argv) not in (3, 4):
-    fail("usage: layout_picture.py DEF OUT.png [WIDTH]")
-def_path, out_path = sys.argv[1], sys.argv[2]
+arguments = sys.argv[1:]
+by_flavour = bool(arguments) and arguments[-1] == "--by-flavour"
+if by_flavour:
+    arguments = arguments[:-1]
+if len(arguments) not in (2, 3):
+    fail("usage: layout_picture.py DEF OUT.png [WIDTH] [--by-flavour]")
+def_path, out_path = arguments[0], arguments[1]
 try:
-    width = int(sys.argv[3]) if len(sys.argv) == 4 else 800
+    width = int(arguments[2]) if len(arguments) == 3 else 800
 except ValueError:
-    fail(f"width {sys.argv[3]!r} is not a number")
+    fail(f"width {arguments[2]!r} is not a number")
 if not 100 <= width <= 4000:
     fail(f"width {width} is outside 100 to 4000 pixels")
 lef_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
-cell_lefs = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef"]
+cell_lefs = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef"]
 
 # PALETTE
 # Units in pipeline order. The reset synchronizers share one colour, as
@@ -47,6 +52,15 @@ units = [
 ]
 other_unit = ("other units", "magenta", "#ff00ff")
 top_level = ("top level and flow buffers", "grey", "#a8a8a8")
+if by_flavour:
+    units = [
+        (("L",), "LVT cells", "blue", "#2a6fdb"),
+        (("SL",), "SLVT cells", "red", "#e0302b"),
+        (("R",), "RVT cells", "green", "#1e9e3a"),
+    ]
+    other_unit = ("other flavours", "magenta", "#ff00ff")
+    top_level = ("cells without a flavour", "grey", "#a8a8a8")
+flavour_of = re.compile(r"_ASAP7_75t_(L|SL|R)$")
 pin_groups = [
     (r"(fr|hr)_", "pixel inputs (fr_*, hr_*)", "green", "#13a538"),
     (r"out_", "output stream (out_*)", "red", "#e0302b"),
@@ -197,7 +211,7 @@ try:
             continue
         if category.startswith(skipped_classes):
             continue
-        match = leading.match(name)
+        match = flavour_of.search(master) if by_flavour else leading.match(name)
         group = top_index if match is None else unit_of.get(match.group(1), other_index)
         cells.append((group, box))
 except (ValueError, IndexError):
@@ -357,7 +371,7 @@ for group, _ in cells:
     counts[group] += 1
 print(f"{out_path}: {width} x {height} px, {len(macros)} macros, {len(cells)} cells, {len(placed_pins)} pins")
 print()
-print("| Unit | Colour | Hex | Cells |")
+print(f"| {'Flavour' if by_flavour else 'Unit'} | Colour | Hex | Cells |")
 print("|---|---|---|---|")
 for index, (prefixes, label, name, colour) in enumerate(units):
     print(f"| {label} | {name} | `{colour}` | {counts[index]} |")

@@ -43,9 +43,11 @@ for column, name in ((3, "scan_in"), (4, "scan_out")):
 
 # CELL MODELS
 # The kit ships models of its RVT cells only. The LVT and SLVT copies differ
-# in the module names alone, and are made at run time.
+# in the module names alone, and are made at run time. Release 1.3 holds RVT
+# cells too: CELL_VTS="L SL R" adds the kit's models as they are.
 models = []
-for flavour in ("L", "SL"):
+flavours = os.environ.get("CELL_VTS", "").split() or ["L", "SL"]
+for flavour in flavours:
     for source in sorted(glob.glob(f"{flow_home}/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v")):
         target = os.path.join(out_dir, os.path.basename(source).replace("RVT", f"{flavour}VT"))
         with open(source) as handle:
