@@ -3,9 +3,9 @@ Design review
 
 The implementation plan was reviewed before any design work by readers who had no part in it and saw only the requirements and the plan.
 Each worked concrete cases through the plan and reported only faults that they could show with a failing case.
-A second reading of the plan later added four cases (R2-1 to R2-4), a reading of the eight-lane plan added cases 16 to 20, and a reading of ECO 1 added cases 21 to 23.
+A second reading of the plan later added four cases (R2-1 to R2-4), a reading of the eight-lane plan added cases 16 to 20, a reading of ECO 1 added cases 21 to 23, and a reading of the leakage recovery added cases 24 to 27.
 The table keeps each case, its severity, the fix now in the specification, and the test or run that covers it.
-Rows 1 to 15 and R2-1 to R2-4 were checked against the release layout (release-1) and its sign-off run, and rows 16 to 23 against the runs named in them.
+Rows 1 to 15 and R2-1 to R2-4 were checked against the release layout (release-1) and its sign-off run, and rows 16 to 27 against the runs named in them.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +151,23 @@ Rows 1 to 15 and R2-1 to R2-4 were checked against the release layout (release-1
      - minor
      - none; like every other bit of the beat, bit 26 is defined only while ``out_valid`` is high (interface, section Output)
      - the ECO bench checks bit 26 on every beat of every run, the cut stripe of ``core_reset`` included
+   * - 24
+     - The flow and its scripts know only L and SL cells. A first swap finds no R master; a swapped cell without a Liberty cell drops out of timing, so every swap passes the guard, and the GDS merge fails on the R cells
+     - serious
+     - the steps of release 1.3 load the RVT LEF, Liberty and GDS beside L and SL (``CELL_VTS``, and the flow's flavour list for the report and GDS steps), while releases 1.1 and 1.2 rebuild as before; every script that reads cell Liberty or models takes R cells in those steps; the swap stops on any instance whose master has no Liberty cell at the corner being timed
+     - the swap run without the RVT Liberty, which stops on the first R cell (``make leak-no-rvt``, runs, record Leakage recovery); the equivalence proof of the swapped netlist; the release 1.3 sign-off (timing, equiv, gatesim, lvs, rebuilt) and the own scan-shift and insertion checks on the swapped layout
+   * - 25
+     - A 30 ps guard is less than the spread of the scaled SRAM views (about 57 ps), so swapping the logic behind the SRAM reads down to +30 ps would leave those paths on a margin smaller than the estimate's uncertainty
+     - serious
+     - paths that start or end at an SRAM pin keep at least 90 ps: the gates between an SRAM pin and the registers on either side, and those registers on the side facing the SRAM, carry the 90 ps guard, and every batch is checked from the SRAM clock pins and to the SRAM inputs
+     - the slack of every SRAM path class before and after (runs, record Leakage recovery): the least, 96.8 ps, on the writes of the path-cost SRAMs
+   * - 26
+     - The swap rule has no electrical check; an R cell's output transition is about 1.23 times its L twin's, and the cells with the most slack, such as the ``scan_en`` buffers, rank first
+     - serious
+     - a swap stands only while no slew, capacitance or fanout limit breaks at any corner in either mode; every batch is checked, and each corner and mode is checked in a session of its own at the end of the stage
+     - the stage's sessions at SS, TT and FF in both modes (no limit broken) and the release 1.3 sign-off's electrical check
+   * - 27
+     - Taking registers first spends scarce slack badly: the flops hold about 0.52 mW of the 0.53 mW that must move, while the same slack buys more leakage in gates
+     - minor
+     - every candidate is ranked by leakage saved per picosecond of slack taken, a register charged with its launch and its capture side together, and no class goes first; where a batch breaks a guard, the swap with the least saving per picosecond on the failing path is given back
+     - the swaps by class and the leakage at SS (runs, record Leakage recovery)

@@ -641,6 +641,8 @@ Budgets
      - at most 380 ps at SS
    * - SLVT
      - at most 28% of cells
+   * - standard-cell leakage
+     - from release 1.3, at most 0.898 mW at SS, a third below release 1.2's 1.347 mW; by threshold-voltage swaps that keep 30 ps of setup slack at SS (90 ps on paths that start or end at an SRAM pin) and hold at +8.7 ps or more
    * - IR drop
      - 3% per rail at SS (18.9 mV), macros at 1.5, 1.0 and 0.6 mW, 27 mW in all
    * - throughput

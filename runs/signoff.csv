@@ -29,3 +29,18 @@ dpd_engine_eco1,setup_slack_ns,0.035458
 dpd_engine_eco1,synth_cells,66856
 dpd_engine_eco1,timed_endpoints,86053
 dpd_engine_eco1,wire_length_um,716207
+dpd_engine_leak,bench_cycles_per_pixel,4
+dpd_engine_leak,cell_area_um2,12709.5
+dpd_engine_leak,core_area_um2,52711.9
+dpd_engine_leak,die_area_um2,53222.8
+dpd_engine_leak,die_aspect,1.59763
+dpd_engine_leak,excepted_endpoints,284
+dpd_engine_leak,exceptions,14
+dpd_engine_leak,hold_slack_ns,0.012144
+dpd_engine_leak,max_delays_ns,10.6896
+dpd_engine_leak,period_ns,0.6896
+dpd_engine_leak,power_mw,63.0193
+dpd_engine_leak,setup_slack_ns,0.030994
+dpd_engine_leak,synth_cells,66856
+dpd_engine_leak,timed_endpoints,86053
+dpd_engine_leak,wire_length_um,716207

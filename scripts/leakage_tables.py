@@ -41,6 +41,7 @@ def read_cells(path):
             if len(fields) != 6:
                 fail(f"{path}: unread line {line!r}")
             name, master, flavour, cls, leakage, slack = fields
+            name = name.replace("\\", "")
             cells[name] = (master, flavour, cls, float(leakage), None if slack == "-" else float(slack))
     if not cells:
         fail(f"{path} holds no cell")
@@ -153,6 +154,7 @@ def main():
             if len(fields) != 8:
                 fail(f"{swaps_path}: unread line {line!r}")
             name, cls, source, target = fields[:4]
+            name = name.replace("\\", "")
             first.setdefault(name, source.rsplit("_", 1)[1])
             last[name] = target.rsplit("_", 1)[1]
             classes[name] = cls
