@@ -5,7 +5,7 @@ Integration notes
 These notes are for the chip top: what it must provide, and what it gets.
 Every figure below was measured on the layout released as 1.0 (run release-1, run record Release 1.0).
 Release 1.1 rebuilds the same layout from the RTL that also works at 8 lanes, with an identical DEF and netlist (run release-1.1, run record Release 1.1), so the figures hold for it.
-Release 1.2 is that layout with ECO 1 (run record ECO 1), which changes one port and nothing else, so the figures hold for it too; its changes for the chip top are in the section Release 1.2 below.
+Release 1.2 is that layout with ECO 1 (run record ECO 1), which changes one port and nothing else, so the figures hold for it too; its changes for the chip top are in the section Release 1.2 below, and those of release 1.3, the same layout with threshold-voltage swaps, in the section Release 1.3.
 
 Views
 -----
@@ -171,10 +171,24 @@ For the chip top:
 * The port register clock table above holds, because the head register was already counted as a port register of the output interface.
 * ``out_data`` is defined only while ``out_valid`` is 1, bit 26 included.
 
+Release 1.3
+-----------
+
+Release 1.3 is the release 1.2 layout with threshold-voltage swaps in place (run record Leakage recovery): 66,948 cells went from LVT to RVT or from SLVT to LVT or RVT, and nothing else changed: no cell was added, removed or moved, and no wire or via on M1 to M7 moved.
+The function is that of release 1.2.
+For the chip top:
+
+* Pins, pin order, outline, obstructions on the routing layers and the clock tree are those of release 1.2. The abstract LEF of release 1.3 differs from release 1.2's only by two obstruction rectangles over the whole block on the RVT implant layers (``RVTN``, ``RVTP``), beside those on the LVT and SLVT layers that it already had.
+* The GDS holds cells of all three flavours. R cells draw no threshold implant, so a chip-level DRC or LVS that merges the kit's cell views needs the RVT views too.
+* Standard-cell leakage is 0.508 mW at SS (1.347 mW in release 1.2) and total power 63.0 mW at SS (66.1 mW), sign-off figures with the bench workload's activity.
+* The Liberty views are committed under ``views/release-1.3/``; ``make leak-views`` builds every hand-off view of the swapped layout into ``build/handoff-leak/``. Their port arcs change: inside the block, at SS, the pixel inputs keep 31.2 ps of setup slack (40.9 ps in release 1.2), ``out_ready`` 31.3 ps (52.2), the ready outputs ``fr_ready`` and ``hr_ready`` 32.8 and 35.1 ps (67.8 and 82.9) and the ``out_*`` outputs 63.1 ps (118.2); hold at FF grew on every port group. The port budgets outside are unchanged, and a top that times the block with the release 1.3 views sees the new arcs.
+* No clock-tree cell was swapped. The registers' clock pins load the tree a little differently in RVT, and the port skew reads 22.02 ps at SS against 21.97 ps in release 1.2, the clock skew 35.3 ps as before, and the port registers' arrivals move by 0.3 ps or less.
+* Hold inside the block is +12.1 ps at FF (release 1.2: +8.7 ps); setup inside the block is +31.0 ps at SS (release 1.2: +35.5 ps), the swap's guard of 30 ps.
+
 What was not checked
 --------------------
 
-* DRC runs the kit's deck on a sample of the die's windows, as the sign-off command draws them, not on the whole die. Eleven draws for release 1.1 covered 310 of the 570 windows, and only 60 of the 297 windows over the SRAMs (run record Release 1.1).
+* DRC runs the kit's deck on a sample of the die's windows, as the sign-off command draws them, not on the whole die. Eleven draws for release 1.1 covered 310 of the 570 windows, and only 60 of the 297 windows over the SRAMs (run record Release 1.1). Three draws for release 1.3 covered 222 windows, 205 of the 273 that hold standard cells (run record Leakage recovery).
 * LVS compares each pin of each instance with the database, with the kit's cells and the SRAMs taken as black boxes. Nothing inside a cell or a macro is traced.
 * The SRAM models are the kit's fakeram views, typical only, with slow and fast views scaled from them by this project. Every timing and power figure through the SRAMs is an estimate.
-* The block was timed alone, not flat in a chip top. Its worst hold at FF is 8.7 ps.
+* The block was timed alone, not flat in a chip top. Its worst hold at FF is 8.7 ps (release 1.3: 12.1 ps).

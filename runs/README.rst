@@ -7,7 +7,7 @@ Overflow counts the routing tracks that global routing found missing. For the pl
 DRC is the count of router violations left after detailed routing.
 Area is the standard-cell area without the 22,823 um2 of macros.
 Up to frozen-4 the SRAMs were timed with their typical model and a 10% derate, and from closure-1 with slow and fast views scaled from it; every figure that crosses a macro is an estimate either way.
-The closure runs give the flow's routed slack check, and release-1, release-1.1, eco1 and release-1.2 give sign-off's figures.
+The closure runs give the flow's routed slack check, and release-1, release-1.1, eco1, release-1.2 and leak-record give sign-off's figures. The leak run's figures are its own sessions on sign-off's parasitics, one corner a session.
 
 =============== ================ ========== ========== ========= ========== ====== ===========
 run             stage reached    WNS (ps)   TNS (ps)   hold (ps) overflow   DRC    area (um2)
@@ -34,6 +34,8 @@ lanes8-trial    placement        -246.5     -25,311.7  -20.1     183        n/a 
 release-1.1     GDS, sign-off    +35.5      0          +8.7      0          0      12,820
 eco1-record     ECO, sign-off    +35.5      0          +8.7      0          0      12,820
 release-1.2     ECO, sign-off    +35.5      0          +8.7      0          0      12,820
+leak            swap, GDS        +31.0      0          +12.2     0          0      12,820
+leak-record     swap, sign-off   +31.0      0          +12.1     0          0      12,820
 =============== ================ ========== ========== ========= ========== ====== ===========
 
 Records
@@ -52,4 +54,6 @@ Records
 * ``lanes8.rst``: the eight-lane variant, its size by unit, its trial placement (run lanes8-trial) and its function and logic sign-off.
 * ``release_1.1.rst``: what was run for release 1.1 (run release-1.1, the layout of release-1 rebuilt), the DRC runs with further seeds and their coverage, with excerpts of the sign-off report in ``release11_signoff.json``.
 * ``eco1.rst``: ECO 1, the end-of-stripe flag on ``out_data[26]`` made metal-only on the routed release 1.1 database (run eco1), its sign-off runs and the DRC windows of its new wiring, with excerpts of the reports in ``eco1_signoff.json`` (run eco1-record) and ``release12_signoff.json`` (the release run of release-1.2), both written by ``scripts/signoff_excerpt.py``.
+* ``leakage.rst``: the leakage recovery of release 1.3, threshold-voltage swaps in place on the routed release 1.2 layout (run leak), its starting point, the swaps by class, the SRAM and port paths before and after, and its sign-off (run leak-record) with the DRC windows drawn, with an excerpt of the report in ``leak_signoff.json`` (``scripts/signoff_excerpt.py``).
+* ``release12_flavour.png`` and ``release13_flavour.png``: the layouts of releases 1.2 and 1.3 with cells coloured by threshold flavour (``scripts/layout_picture.py --by-flavour``).
 * ``dpd_engine_routed.png`` and ``dpd_engine_congestion.png``: the release layout, cells coloured by unit, and its global-route usage of M6 and M7.

@@ -20,37 +20,45 @@ The picture shows the routed release layout: SRAM macros in dark grey, standard 
 | `u_coarse_box` | green | `u_apb_bridge` | navy |
 | `u_coarse_rows` | maroon | flow buffers, top level | grey |
 
+**Release 1.3.** Release 1.3 is the release 1.2 layout with its leakage recovered by threshold-voltage swaps in place (architecture, section Leakage recovery; run record Leakage recovery). `flow/leakage_swap.tcl` ranks every LVT and SLVT cell outside the clock tree by the leakage that it saves at SS per picosecond of slack that it takes, a register charged with its launch and capture sides together, and swaps LVT to RVT and SLVT to LVT or RVT of the same cell and size while every path keeps 30 ps of setup slack at SS (90 ps where it starts or ends at an SRAM pin), hold stays at +8.7 ps or more and no slew, capacitance or fanout limit breaks, at every corner and in both modes. 66,948 of the 75,944 placed cells changed flavour, and none was added, removed or moved, nor any wire. Standard-cell leakage at SS fell from 1.347 to 0.508 mW (62.3% less, target at most 0.898 mW) and total power from 66.07 to 63.02 mW; setup at SS is +31.0 ps and hold at FF +12.1 ps. The swapped netlist is proved equal to the synthesized patched RTL of release 1.2, and `signoff run signoff/dpd_engine_leak.toml` passed with 31 checks (run leak-record), its frozen table finding 0 changes in ports, pins, pin order, outline, clock tree, placement, logic and every layer from M1 to M7. The testbench and the ECO 1 patch were locked before the work, so release 1.3 runs the function checks of release 1.2.
+
+![Cell flavours of release 1.3](runs/release13_flavour.png)
+
+The picture shows release 1.3 by flavour: RVT green, LVT blue, SLVT red, SRAMs dark grey; the LVT and SLVT cells left are the clock tree and the paths that the guard holds ([release 1.2 for comparison](runs/release12_flavour.png)).
+
 **Release 1.2.** Release 1.2 is the layout of ECO 1, which puts the end-of-stripe flag on `out_data[26]`: 1 on the beat of pixel (511, `H`-1), the beat that `STRIPES_DONE` counts, and 0 on every other beat (Chomutov-DPD specification, section Focus table and output beat). The change was made the way a released block is changed. `rtl/`, `tb/` and the layout scripts stay as release 1.1 has them, the RTL and test change is a patch in `eco/` that `make eco1-sources` applies to a copy, and `flow/eco1.tcl` makes the change on the routed release 1.1 database. It is metal-only: the port joins the inverter that already gives the head register's last-of-stripe bit, no cell is added or moved, two nets are rerouted, and the port path meets its 310 ps budget with 192.3 ps to spare at SS and holds with 66.1 ps at FF. In a clean checkout of commit 1b4b4c4 with an empty `build/`, `make signoff` rebuilt the release 1.1 layout with the same DEF and netlist (SIGNOFF PASS, 31 checks passed, record among them) and then the ECO on it (run release-1.2): SIGNOFF PASS for `dpd_engine_eco1` with 32 checks passed, frozen, goals and record among them, and the project's own checks passing on both layouts. The release run of the ECO in the same checkout (`signoff run signoff/dpd_engine_eco1.toml --release`) passed with 32 checks, nothing open in `signoff/pending` and only the project's own rows in `tb/pending`. CI (`.ci/run` in a clean clone with an empty HOME) passed at 1b4b4c4 in 24.5 minutes, beside that sign-off. The picture above is that of release 1.1, because the ECO's 60 um wire on the east edge does not show at its scale (run record ECO 1).
 
 **Release 1.1.** Release 1.1 is the 16-lane block built from the RTL in which `LANES` also works at 8. That RTL at 16 lanes synthesizes to a netlist byte-identical to the frozen RTL's (484dadc), proved equal by the equivalence checker (run record Sixteen lanes against the frozen RTL), so the layout flow rebuilt the layout of release 1.0: identical DEF and routed netlist, and a GDS that differs only in its date stamps. The figures below come from run release-1.1: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit bdf070c with an empty `build/` ended in SIGNOFF PASS (30 checks passed) with the project's own checks passing, and wrote a `runs/signoff.csv` equal to the committed one. The release run of the same checkout (`signoff run signoff/dpd_engine.toml --release`) passed with 31 checks, the record check among them, and nothing open in either pending list at that commit. Two rows of the project's own were added to `tb/pending` later, for the two items below that fall short of a goal without failing a check: the DRC window coverage and the eight-lane saving. CI (`.ci/run` in a clean clone with an empty HOME) passed at commit 281341a in 24 minutes. A second clean checkout, of commit 281341a with the testbench at both lane counts, ran `make signoff` from an empty `build/`: SIGNOFF PASS with 31 checks passed, the record check among them, the project's own checks passing, and the same DEF and netlist again. Timing and power through the SRAMs rest on slow and fast views scaled from the kit's typical-only models and are estimates.
 
-Release 1.0 stays buildable from its own commit: clone the repository beside the locked limits, `git checkout 3366a66` and run `make signoff` with an empty `build/`. Release 1.1 is built the same way from commit bdf070c. At the current commit `make final` still rebuilds the release 1.1 layout from the frozen sources, and `make signoff` signs off both it (`signoff/dpd_engine.toml`) and the ECO on top of it (`signoff/dpd_engine_eco1.toml`).
+Release 1.0 stays buildable from its own commit: clone the repository beside the locked limits, `git checkout 3366a66` and run `make signoff` with an empty `build/`. Release 1.1 is built the same way from commit bdf070c. At the current commit `make final` still rebuilds the release 1.1 layout from the frozen sources, `make eco1` the release 1.2 layout on it and `make leak` the release 1.3 layout on that, each with the DEF and netlist of its release, and `make signoff` signs off all three (`signoff/dpd_engine.toml`, `signoff/dpd_engine_eco1.toml`, `signoff/dpd_engine_leak.toml`) with the project's own checks on each layout.
 
 ## Targets and measured results
 
-Every figure comes from run release-1.2, the sign-off of the ECO layout (`signoff/dpd_engine_eco1.toml`) in a clean checkout of commit 1b4b4c4 (run record ECO 1, `runs/release12_signoff.json`, `runs/signoff.csv`), or a script of this project on the same layout where marked "own". Apart from the rows of ECO 1, every figure equals that of release-1.1, whose layout the ECO changes by one wire. Every row is met, the DRC row on the windows that were drawn; what stays open is listed under Open items.
+Every figure comes from run leak-record, the sign-off of release 1.3 (`signoff/dpd_engine_leak.toml`) at commit 8e19696 with the release 1.3 views of 00f5ad1 (run record Leakage recovery, `runs/leak_signoff.json`, `runs/signoff.csv`), or a script of this project on the same layout where marked "own". Rows that the swap does not change carry the figures of release 1.2 (run release-1.2, commit 1b4b4c4), which equal those of release 1.1 apart from ECO 1. Every row is met, the DRC row on the windows that were drawn; what stays open is listed under Open items.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock | 1.45 GHz (689.6 ps) at SS, 5% OCV | setup +35.5 ps (func, SS) | met (estimate through SRAMs) |
-| hold | SS, TT and FF, 8 ps uncertainty | +8.7 ps (FF) | met (estimate through SRAMs) |
+| core clock | 1.45 GHz (689.6 ps) at SS, 5% OCV | setup +31.0 ps (func, SS); release 1.2 +35.5 ps | met (estimate through SRAMs) |
+| hold | SS, TT and FF, 8 ps uncertainty | +12.1 ps (FF); release 1.2 +8.7 ps | met (estimate through SRAMs) |
 | APB clock | 200 MHz, asynchronous | all paths met; crossings bounded and checked | met |
-| scan shift | 100 MHz, 16 chains, full scan with clock gating | setup +3.31 ns (SS); 16 chains shift 64 bits each with no mismatch (own) | met |
+| scan shift | 100 MHz, 16 chains, full scan with clock gating | setup +3.24 ns (SS); 16 chains shift 64 bits each with no mismatch (own) | met |
 | uncertainty and I/O budgets | 3% setup, 8 ps hold; pixel 280 ps, output 310 ps, APB 2.5 ns | sdc, constrained and exceptions checks pass | met |
-| insertion delay | at most 380 ps at SS | 216.9 to 319.9 ps at every register and SRAM clock pin (own) | met |
+| insertion delay | at most 380 ps at SS | 216.9 to 319.7 ps at every register and SRAM clock pin (own) | met |
 | port skew | registers on port paths within 5% of the period | 22.0 ps (limit 34.5 ps) | met |
-| SLVT share | at most 28% of cells | 4.6% (own) | met |
-| size | about 80,000 cells estimated | 66,863 cells synthesized (66,781 logic cells) at `LANES` = 16 for release 1.1, 66,856 for the patched RTL of release 1.2, the top of its range; 75,944 placed with scan, repair, tree and 3,136 hold buffers | met |
+| SLVT share | at most 28% of cells; release 1.3 at most release 1.2's 4.6% | 2.0% (own); release 1.2 4.6% | met |
+| leakage | standard cells at most 0.898 mW at SS, a third below release 1.2; total power not above 66.07 mW | 0.508 mW (release 1.2: 1.347 mW, 62.3% less); total 63.02 mW | met |
+| size | about 80,000 cells estimated | 66,863 cells synthesized (66,781 logic cells) at `LANES` = 16 for release 1.1, 66,856 for the patched RTL of releases 1.2 and 1.3, the top of its range; 75,944 placed with scan, repair, tree and 3,136 hold buffers | met |
 | outline | 1.6:1, 62% starting utilization, fixed at RTL freeze | die 291.6 x 182.5 um (53,223 um2, 1.598:1), core 290.52 x 181.44 um; 62.0% from the synthesized area at the freeze, 66.6% at placement, 67.6% routed | met |
 | pins | pixel west, output east, APB, clocks and scan north | placement check passes (own) | met |
 | layers and straps | M1 to M7; straps at most 25% of M7 and 20% of M6 | nothing above M7; M7 24.7%, M6 13.0% (own) | met |
-| static IR drop | 3% per rail, fed at both ends of every M7 strap | 2.64% VDD, 2.87% VSS (18.1 mV) | met (estimate: SRAM power from the specification) |
+| static IR drop | 3% per rail, fed at both ends of every M7 strap | 2.47% VDD, 2.67% VSS (16.8 mV); release 1.2 2.64% and 2.87% | met (estimate: SRAM power from the specification) |
 | throughput | at most 64/`LANES` cycles per pixel | 4.000 at 16 lanes (`bench_cycles_per_pixel`); 8.000 at 8 lanes (variant run) | met |
-| DRC, LVS | no class of error beyond a stock block's | 0 judged markers on every window drawn: 310 of the die's 570 windows (54.4%) over eleven draws of release 1.1, and all 6 windows of the ECO's new wiring over two draws of the ECO layout (default and seed 9); LVS clean | met on the windows drawn |
-| ECO 1 | metal-only where timing allows; pins, pin order, outline, clock tree, placement and base layers kept | metal-only: 0 cells added, 0 moved, 2 nets rerouted (own goals at most 0, 0 and 5); every frozen item 0 changes; `out_data[26]` setup +192.3 ps at SS against the 310 ps budget, hold +66.1 ps at FF | met |
-| function | bench, coverage, mutants, equivalence, gate-level, crossings | all pass; lines 99.8%, branches 99.5%, mutants 29 of 30 and 16 of 20 | met |
-| hand-off views | LEF and Liberty at SS, TT and FF equal to a fresh build | rebuilt check passes for release 1.1 (5 views in `views/`) and release 1.2 (5 views in `views/release-1.2/`) | met |
-| power | no limit | 66.1 mW at SS: 27.8 mW SRAMs, 10.0 mW clock, 28.2 mW the rest | estimate |
+| DRC, LVS | no class of error beyond a stock block's | 0 judged markers on every window drawn: 222 of the die's 570 windows over three draws of release 1.3 (default, seeds 2 and 3), 205 of them among the 273 that hold standard cells; 310 windows over eleven draws of release 1.1 and the 6 windows of ECO 1's wiring; LVS clean | met on the windows drawn |
+| leakage recovery | threshold-voltage swaps only; ports, pins, pin order, outline, clock tree, placement, logic and the wiring of M1 to M7 kept | 66,948 cells swapped; 0 added, 0 moved, 0 nets rerouted (goals at most 0); every frozen item 0 changes | met |
+| ECO 1 (release 1.2) | metal-only where timing allows; pins, pin order, outline, clock tree, placement and base layers kept | metal-only: 0 cells added, 0 moved, 2 nets rerouted (own goals at most 0, 0 and 5); every frozen item 0 changes; `out_data[26]` setup +192.3 ps at SS against the 310 ps budget, hold +66.1 ps at FF (run release-1.2) | met |
+| function | bench, coverage, mutants, equivalence, gate-level, crossings | all pass; lines 99.8%, branches 99.5%, mutants 29 of 30 and 16 of 20; the swapped netlist proved equal to the synthesized patched RTL | met |
+| hand-off views | LEF and Liberty at SS, TT and FF equal to a fresh build | rebuilt check passes for release 1.1 (5 views in `views/`), release 1.2 (`views/release-1.2/`) and release 1.3 (`views/release-1.3/`) | met |
+| power | no limit | 63.0 mW at SS: 27.8 mW SRAMs, 9.9 mW clock, 25.3 mW the rest (release 1.2: 66.1 mW) | estimate |
 
 Two clock figures count different things. The clock skew of sign-off, 35.3 ps at SS (`clock_skew_ns`), is taken over the block's own registers, without the SRAM clock pins. The 103.0 ps that the insertion check prints is the spread of clock arrival over all 20,362 clock pins of `clk`, the 23 SRAM clock pins included, on the router's own extraction. The SRAM clocks are aimed ahead of the registers on purpose, and they make the early end: on sign-off's parasitics at SS the SRAM clock pins see 214.7 to 270.8 ps and the registers 277.6 to 315.1 ps (`make closure-reports`, run release-1.1).
 
@@ -84,7 +92,9 @@ One was made: `LANES` = 8, which the requirements' architecture allows and the f
 - The eight-lane variant (`tb/pending`, `lanes8_logic_saving`) saves 4.4% of the cells against the requirements' "about a third"; only the lanes scale (run record Eight-lane variant).
 - Five mutants survive that no port can observe, at both lane counts and in the patched design of release 1.2; each is argued in the testbench notes.
 - ECO 1 leaves the tie cell that held `out_data[26]` in its place without a load, so that the change stays metal-only; the sign-off command counts it as removed (`cells_removed` 1). The ECO changes no cell, so the filler cells of release 1.1 stay as they were and the fill step is not run again.
-- Thin margins: hold +8.7 ps at FF, the VSS drop 2.87% against 3%, and M7 straps at 24.7% of tracks against 25%.
+- Thin margins: release 1.3 holds setup at SS to its 30 ps guard on many paths (2,242 registers, 163 hold buffers and 8,995 gates have a worst slack under 40 ps, against 5, 1 and 29 in release 1.2), as the leakage recovery intends; M7 straps take 24.7% of tracks against 25%; the VSS drop is 2.67% against 3% (2.87% in release 1.2). Hold at FF is +12.1 ps in release 1.3 and +8.7 ps in release 1.2.
+- The clock tree (1,102 cells, 270 uW of the 508 uW left at SS, nearly all SLVT) was not swapped, as the plan requires; it is now the largest part of the leakage.
+- Release 1.3's leakage at TT and FF is the project's own figure with the timer's default activity (50.9 and 32.2 uW); sign-off's power check reports SS only.
 - The SRAM views are scaled from a typical-only model, so every timing and power figure through the SRAMs is an estimate (Chomutov-DPD specification, section SRAM timing views).
 - LVS traces to cell and macro pins only.
 - Synthesis still times the SRAMs with their typical view; only layout and sign-off read the slow and fast views.
@@ -104,15 +114,17 @@ The tools are those of [tools/README.rst](tools/README.rst), the installed ASAP7
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks of `signoff` (lock, design, bench, coverage, mutants), the bench at 8 lanes and the unit testbenches, the four-state reset check, the flow at full size through detailed routing (failing on overflow, router violations or negative slack), the early sign-off on the placed layout, the floorplan check, the equivalence proof of the routed netlist, the scan shift simulation of every chain, and for ECO 1 the patched bench, the change on the routed layout and the equivalence proof of its netlist |
+| `make ci` | the test command: function checks of `signoff` (lock, design, bench, coverage, mutants), the bench at 8 lanes and the unit testbenches, the four-state reset check, the flow at full size through detailed routing (failing on overflow, router violations or negative slack), the early sign-off on the placed layout, the floorplan check, the equivalence proof of the routed netlist, the scan shift simulation of every chain, for ECO 1 the patched bench, the change on the routed layout and the equivalence proof of its netlist, and for release 1.3 the swap stage on the ECO layout and the equivalence proof of the swapped netlist (its final report and GDS merge are left to `make signoff`) |
 | `make synth`, `make place`, `make route` | synthesis and the layout flow, each stage restarting from what changed |
 | `make unit` | the unit testbenches at 16 and 8 lanes |
 | `make synth cells trial-place LANES=8` | the eight-lane variant's synthesis, cell count by unit and trial placement |
 | `make frozen-equiv` | synthesizes the frozen RTL and proves its netlist equal to the current one |
-| `make signoff` | every level from a clean checkout to GDS and the hand-off views, then `signoff run signoff/dpd_engine.toml` and the own checks; then ECO 1 on that layout, its views, `signoff run signoff/dpd_engine_eco1.toml` and the own checks on the ECO layout |
+| `make signoff` | every level from a clean checkout to GDS and the hand-off views, then `signoff run signoff/dpd_engine.toml` and the own checks; then ECO 1 on that layout, its views, `signoff run signoff/dpd_engine_eco1.toml` and the own checks on the ECO layout; then the leakage recovery on the ECO layout, its views, `signoff run signoff/dpd_engine_leak.toml` and the own checks on the swapped layout |
 | `make eco1-sources` | applies `eco/eco1.patch` to a copy of the RTL, benches, model and scenes in `build/eco1/src` |
 | `make eco1`, `make eco1-views` | ECO 1 on the routed release 1.1 database (`flow/eco1.tcl`), and the hand-off views of its layout into `build/handoff-eco1/` |
 | `make eco1-unit`, `make eco1-equiv` | the patched unit benches at both lane counts; the equivalence proof of the ECO netlist against the patched RTL |
+| `make leak`, `make leak-views` | release 1.3: the threshold-voltage swaps on the routed release 1.2 database (`flow/leakage_swap.tcl`), the flow's final report and GDS steps, and the hand-off views into `build/handoff-leak/` |
+| `make leak-equiv`, `make leak-no-rvt`, `make leak-report` | the equivalence proof of the swapped netlist; the swap with the RVT Liberty left out, which must stop; every cell's leakage and slack at SS, TT and FF before and after, with the record's tables |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, stand-alone SDC and the scan chain file into `build/handoff/` |
 | `make closure-reports` | hold buffers by class, SRAM paths, clock arrivals and the worst paths on the last sign-off's parasitics |
 | `python3 model/make_cases.py` | regenerates the test scenes in `tests/cases/` |
