@@ -188,7 +188,7 @@ For the chip top:
 What was not checked
 --------------------
 
-* DRC runs the kit's deck on a sample of the die's windows, as the sign-off command draws them, not on the whole die. Eleven draws for release 1.1 covered 310 of the 570 windows, and only 60 of the 297 windows over the SRAMs (run record Release 1.1). Three draws for release 1.3 covered 222 windows, 205 of the 273 that hold standard cells (run record Leakage recovery).
+* DRC runs the kit's deck on a sample of the die's windows, as the sign-off command draws them, not on the whole die. Eleven draws for release 1.1 covered 310 of the 570 windows, and only 60 of the 297 windows over the SRAMs (run record Release 1.1). Four draws for release 1.3 covered 243 windows, 222 of the 273 that hold standard cells (run record Leakage recovery).
 * LVS compares each pin of each instance with the database, with the kit's cells and the SRAMs taken as black boxes. Nothing inside a cell or a macro is traced.
 * The SRAM models are the kit's fakeram views, typical only, with slow and fast views scaled from them by this project. Every timing and power figure through the SRAMs is an estimate.
 * The block was timed alone, not flat in a chip top. Its worst hold at FF is 8.7 ps (release 1.3: 12.1 ps).

@@ -21,8 +21,9 @@ leak-report    ``make leak-report``: every cell's leakage and slack at SS, TT an
                before and after, one corner a session
 leak-record    ``make leak-signoff LEAK_SIGNOFF_FLAGS=--record`` (commit 8e19696 with the  SIGNOFF PASS, 31 passed; own checks pass
                views committed in 00f5ad1)
-leak-drc-2,    ``signoff run signoff/dpd_engine_leak.toml --only drc --seed N``            PASS at both seeds (114 windows each)
-leak-drc-3
+leak-drc-2,    ``signoff run signoff/dpd_engine_leak.toml --only drc --seed N``            PASS at each seed (114 windows each)
+leak-drc-3,
+leak-drc-4
 ============== =========================================================================== ==========================================================
 
 The excerpt of the leak-record report is ``runs/leak_signoff.json`` (``scripts/signoff_excerpt.py``), and its figures are the ``dpd_engine_leak`` rows of ``runs/signoff.csv``.
@@ -116,6 +117,7 @@ The swap
 * Guards in the session at SS in ``func``: 31 ps of setup slack on every path and 91 ps on paths that start or end at an SRAM pin, hold at 9.7 ps or more, and no slew, capacitance or fanout limit broken. The extra 1 ps above the targets' 30 ps, 90 ps and 8.7 ps covers the difference between this timer and sign-off's measured above.
 * Then each of the six corners and modes in a session of its own (``func`` and ``shift`` at FF, TT and SS) gives back what breaks a guard there, until a whole round gives back nothing. Here the first round gave back nothing: ``shift`` keeps 1 ps of setup slack as its guard, and every session kept hold at 12.1 ps or more and broke no limit.
 * Checks: the script stops if any cell is added, removed or changed other than in flavour, moved, reoriented or changed in status, or if any net's wire changes, and it writes the swaps in ``leakage_swaps.tsv`` beside the database.
+* Supplies: a swap keeps each cell's supply pins on their nets, since the twins have the same pins, so no supply connection is made again; the sign-off run's LVS, grid and drop checks pass on the result. The flow's final report and GDS steps then run on the database as a flow variant of their own, with the RVT views in the platform's flavour list, as for ECO 1.
 
 The first pass of 39 batches left 67,575 steps standing, and three more passes over the 7,641 steps that had waited for room added 65: over all batches 69,035 steps went in and 1,395 were given back. The session took about 45 s, loading included.
 
@@ -212,7 +214,7 @@ Goal lines: ``leakage_power_mw`` 0.50791 (at most 0.898), ``power_mw`` 63.019 (a
 The own checks on the swapped layout pass: scan shift through all 16 chains (1,024 bits, no mismatch), insertion delay 216.9 to 319.7 ps at SS (at most 380), SLVT share 2.0% (release 1.2: 4.6%; limit 28%), M7 and M6 straps 24.7% and 13.0%, and the placement check.
 
 DRC draws windows of the die.
-On the release 1.3 GDS the default draw (in leak-record) took 114 windows, seed 2 114 with 67 new and seed 3 114 with 41 new: 222 of the 570 windows (38.9%), every one passing, among them 205 of the 273 windows that hold standard cells, where the swaps are (``scripts/drc_windows.py``).
+On the release 1.3 GDS the default draw (in leak-record) took 114 windows, seed 2 114 with 67 new and seed 3 114 with 41 new: 222 of the 570 windows (38.9%), every one passing, among them 205 of the 273 windows that hold standard cells, where the swaps are (``scripts/drc_windows.py``). A fourth draw, seed 4 (run leak-drc-4), added 21 windows: 243 of 570 (42.6%), 222 of the 273 with standard cells, again all passing.
 The decks' only rule on the threshold layers forbids LVT, SLVT and SRAM implants overlapping; R cells draw none.
 
 What was not done

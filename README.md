@@ -53,7 +53,7 @@ Every figure comes from run leak-record, the sign-off of release 1.3 (`signoff/d
 | layers and straps | M1 to M7; straps at most 25% of M7 and 20% of M6 | nothing above M7; M7 24.7%, M6 13.0% (own) | met |
 | static IR drop | 3% per rail, fed at both ends of every M7 strap | 2.47% VDD, 2.67% VSS (16.8 mV); release 1.2 2.64% and 2.87% | met (estimate: SRAM power from the specification) |
 | throughput | at most 64/`LANES` cycles per pixel | 4.000 at 16 lanes (`bench_cycles_per_pixel`); 8.000 at 8 lanes (variant run) | met |
-| DRC, LVS | no class of error beyond a stock block's | 0 judged markers on every window drawn: 222 of the die's 570 windows over three draws of release 1.3 (default, seeds 2 and 3), 205 of them among the 273 that hold standard cells; 310 windows over eleven draws of release 1.1 and the 6 windows of ECO 1's wiring; LVS clean | met on the windows drawn |
+| DRC, LVS | no class of error beyond a stock block's | 0 judged markers on every window drawn: 243 of the die's 570 windows over four draws of release 1.3 (default, seeds 2 to 4), 222 of them among the 273 that hold standard cells; 310 windows over eleven draws of release 1.1 and the 6 windows of ECO 1's wiring; LVS clean | met on the windows drawn |
 | leakage recovery | threshold-voltage swaps only; ports, pins, pin order, outline, clock tree, placement, logic and the wiring of M1 to M7 kept | 66,948 cells swapped; 0 added, 0 moved, 0 nets rerouted (goals at most 0); every frozen item 0 changes | met |
 | ECO 1 (release 1.2) | metal-only where timing allows; pins, pin order, outline, clock tree, placement and base layers kept | metal-only: 0 cells added, 0 moved, 2 nets rerouted (own goals at most 0, 0 and 5); every frozen item 0 changes; `out_data[26]` setup +192.3 ps at SS against the 310 ps budget, hold +66.1 ps at FF (run release-1.2) | met |
 | function | bench, coverage, mutants, equivalence, gate-level, crossings | all pass; lines 99.8%, branches 99.5%, mutants 29 of 30 and 16 of 20; the swapped netlist proved equal to the synthesized patched RTL | met |
@@ -88,7 +88,7 @@ One was made: `LANES` = 8, which the requirements' architecture allows and the f
 
 ## Open items
 
-- DRC coverage (`tb/pending`, `drc_window_coverage`): eleven draws of the sign-off command (seeds 2 to 11 and the default) checked 310 of the die's 570 windows (54.4%), short of 95%, all passing. The draw favours windows with standard cells (250 of 273 covered); the windows over the SRAMs are the least sampled (60 of 297), and the last seeds added 5 to 17 windows each (run record Release 1.1).
+- DRC coverage (`tb/pending`, `drc_window_coverage`): eleven draws of the sign-off command (seeds 2 to 11 and the default) checked 310 of the die's 570 windows of release 1.1 (54.4%), and four draws (seeds 2 to 4 and the default) 243 windows of release 1.3 (42.6%), short of 95%, all passing. The draw favours windows with standard cells (250 of 273 covered); the windows over the SRAMs are the least sampled (60 of 297), and the last seeds added 5 to 17 windows each (run record Release 1.1).
 - The eight-lane variant (`tb/pending`, `lanes8_logic_saving`) saves 4.4% of the cells against the requirements' "about a third"; only the lanes scale (run record Eight-lane variant).
 - Five mutants survive that no port can observe, at both lane counts and in the patched design of release 1.2; each is argued in the testbench notes.
 - ECO 1 leaves the tie cell that held `out_data[26]` in its place without a load, so that the change stays metal-only; the sign-off command counts it as removed (`cells_removed` 1). The ECO changes no cell, so the filler cells of release 1.1 stay as they were and the fill step is not run again.
