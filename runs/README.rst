@@ -7,7 +7,7 @@ Overflow counts the routing tracks that global routing found missing. For the pl
 DRC is the count of router violations left after detailed routing.
 Area is the standard-cell area without the 22,823 um2 of macros.
 Up to frozen-4 the SRAMs were timed with their typical model and a 10% derate, and from closure-1 with slow and fast views scaled from it; every figure that crosses a macro is an estimate either way.
-The closure runs give the flow's routed slack check, and release-1, release-1.1, eco1, release-1.2 and leak-record give sign-off's figures. The leak run's figures are its own sessions on sign-off's parasitics, one corner a session.
+The closure runs give the flow's routed slack check, and release-1, release-1.1, eco1, release-1.2, leak-record and release-1.3 give sign-off's figures. The leak run's figures are its own sessions on sign-off's parasitics, one corner a session.
 
 =============== ================ ========== ========== ========= ========== ====== ===========
 run             stage reached    WNS (ps)   TNS (ps)   hold (ps) overflow   DRC    area (um2)
@@ -36,6 +36,7 @@ eco1-record     ECO, sign-off    +35.5      0          +8.7      0          0   
 release-1.2     ECO, sign-off    +35.5      0          +8.7      0          0      12,820
 leak            swap, GDS        +31.0      0          +12.2     0          0      12,820
 leak-record     swap, sign-off   +31.0      0          +12.1     0          0      12,820
+release-1.3     swap, sign-off   +31.0      0          +12.1     0          0      12,820
 =============== ================ ========== ========== ========= ========== ====== ===========
 
 Records

@@ -24,6 +24,11 @@ leak-record    ``make leak-signoff LEAK_SIGNOFF_FLAGS=--record`` (commit 8e19696
 leak-drc-2,    ``signoff run signoff/dpd_engine_leak.toml --only drc --seed N``            PASS at each seed (114 windows each)
 leak-drc-3,
 leak-drc-4
+release-1.3    ``make signoff`` in a clean checkout of commit 00f5ad1 with an empty        SIGNOFF PASS for ``dpd_engine`` (31), ``dpd_engine_eco1``
+               ``build/``: releases 1.1, 1.2 and 1.3 built and signed off in turn          (32) and ``dpd_engine_leak`` (32); own checks pass on all
+                                                                                           three layouts; 132 min
+ci             ``.ci/run`` in a clean clone of commit 655a360 with an empty HOME,          passed in 27.1 min; the swap stage gave the same swap
+               beside release-1.3                                                          table and netlist as run leak
 ============== =========================================================================== ==========================================================
 
 The excerpt of the leak-record report is ``runs/leak_signoff.json`` (``scripts/signoff_excerpt.py``), and its figures are the ``dpd_engine_leak`` rows of ``runs/signoff.csv``.
@@ -87,7 +92,7 @@ Swapping only the cells with 200 ps or more, enough for a whole path of them to 
 RVT in the flow
 ---------------
 
-Releases 1.1 and 1.2 load only the L and SL kit views, and still do: ``make signoff`` rebuilt release 1.1 and 1.2 with the DEF and netlist checksums of those releases (base DEF ``f14d4ce4...``, netlist ``340a98d0...``; ECO DEF ``65827b39...``, netlist ``6f023471...``) in this session's rebuild before the swap.
+Releases 1.1 and 1.2 load only the L and SL kit views, and still do: the rebuild before the swap and run release-1.3 both gave the DEF and netlist checksums (md5) of those releases (release 1.1 DEF ``f14d4ce4...``, netlist ``340a98d0...``; release 1.2 DEF ``65827b39...``, netlist ``6f023471...``), and release 1.3 came out the same in runs leak and release-1.3 (DEF ``e1e578c5...``, netlist ``2206ecac...``).
 The steps of release 1.3 set ``CELL_VTS="L SL R"``, which ``flow/cell_libs.tcl`` turns into the RVT Liberty beside L and SL, and the flow's final report and GDS steps get the RVT LEF, Liberty and GDS through the platform's flavour list.
 Every script that reads cell Liberty or models takes R cells there: the swap and its checks (``flow/leakage_swap.tcl``), the record figures (``flow/leakage_report.tcl``), the hand-off views and SDC (``flow/views.tcl``, ``flow/handoff_sdc.tcl``), the insertion check (``scripts/check_insertion.tcl``), the scan-shift simulation (``scripts/scan_shift.py``, the kit's RVT models as they are), the equivalence proof (``EQUIV_VTS``) and the GDS merge.
 The database of release 1.2 holds no R master, so the swap reads the RVT LEF into it.
