@@ -55,6 +55,6 @@ Records
 * ``lanes8.rst``: the eight-lane variant, its size by unit, its trial placement (run lanes8-trial) and its function and logic sign-off.
 * ``release_1.1.rst``: what was run for release 1.1 (run release-1.1, the layout of release-1 rebuilt), the DRC runs with further seeds and their coverage, with excerpts of the sign-off report in ``release11_signoff.json``.
 * ``eco1.rst``: ECO 1, the end-of-stripe flag on ``out_data[26]`` made metal-only on the routed release 1.1 database (run eco1), its sign-off runs and the DRC windows of its new wiring, with excerpts of the reports in ``eco1_signoff.json`` (run eco1-record) and ``release12_signoff.json`` (the release run of release-1.2), both written by ``scripts/signoff_excerpt.py``.
-* ``leakage.rst``: the leakage recovery of release 1.3, threshold-voltage swaps in place on the routed release 1.2 layout (run leak), its starting point, the swaps by class, the SRAM and port paths before and after, and its sign-off (run leak-record) with the DRC windows drawn, with an excerpt of the report in ``leak_signoff.json`` (``scripts/signoff_excerpt.py``).
+* ``leakage.rst``: the leakage recovery of release 1.3, threshold-voltage swaps in place on the routed release 1.2 layout (run leak), its starting point, the swaps by class, the SRAM and port paths before and after, and its sign-off (run leak-record) with the DRC windows drawn, with excerpts of the reports in ``leak_signoff.json`` (run leak-record) and ``release13_signoff.json`` (the release run of release-1.3), both written by ``scripts/signoff_excerpt.py``.
 * ``release12_flavour.png`` and ``release13_flavour.png``: the layouts of releases 1.2 and 1.3 with cells coloured by threshold flavour (``scripts/layout_picture.py --by-flavour``).
 * ``dpd_engine_routed.png`` and ``dpd_engine_congestion.png``: the release layout, cells coloured by unit, and its global-route usage of M6 and M7.

@@ -27,11 +27,12 @@ leak-drc-4
 release-1.3    ``make signoff`` in a clean checkout of commit 00f5ad1 with an empty        SIGNOFF PASS for ``dpd_engine`` (31), ``dpd_engine_eco1``
                ``build/``: releases 1.1, 1.2 and 1.3 built and signed off in turn          (32) and ``dpd_engine_leak`` (32); own checks pass on all
                                                                                            three layouts; 132 min
+release run    ``signoff run signoff/dpd_engine_leak.toml --release`` in that checkout     SIGNOFF PASS, 32 passed, record 17 of 17; 31 min
 ci             ``.ci/run`` in a clean clone of commit 655a360 with an empty HOME,          passed in 27.1 min; the swap stage gave the same swap
                beside release-1.3                                                          table and netlist as run leak
 ============== =========================================================================== ==========================================================
 
-The excerpt of the leak-record report is ``runs/leak_signoff.json`` (``scripts/signoff_excerpt.py``), and its figures are the ``dpd_engine_leak`` rows of ``runs/signoff.csv``.
+The excerpt of the leak-record report is ``runs/leak_signoff.json`` and that of the release run ``runs/release13_signoff.json`` (``scripts/signoff_excerpt.py``); the figures are the ``dpd_engine_leak`` rows of ``runs/signoff.csv``, and run release-1.3 gave the same figures as leak-record but the simulation time.
 Figures named "own" come from the project's sessions (``make leak-report``) on the parasitics of ``flow/extract_routed.tcl``, which equal those of sign-off; their leakage uses the timer's default activity, while sign-off's power check uses the bench workload's activity, and it reports SS only.
 
 Starting point: release 1.2

@@ -20,13 +20,13 @@ The picture shows the routed release layout: SRAM macros in dark grey, standard 
 | `u_coarse_box` | green | `u_apb_bridge` | navy |
 | `u_coarse_rows` | maroon | flow buffers, top level | grey |
 
-**Release 1.3.** Release 1.3 is the release 1.2 layout with its leakage recovered by threshold-voltage swaps in place (architecture, section Leakage recovery; run record Leakage recovery). `flow/leakage_swap.tcl` ranks every LVT and SLVT cell outside the clock tree by the leakage that it saves at SS per picosecond of slack that it takes, a register charged with its launch and capture sides together, and swaps LVT to RVT and SLVT to LVT or RVT of the same cell and size while every path keeps 30 ps of setup slack at SS (90 ps where it starts or ends at an SRAM pin), hold stays at +8.7 ps or more and no slew, capacitance or fanout limit breaks, at every corner and in both modes. 66,948 of the 75,944 placed cells changed flavour, and none was added, removed or moved, nor any wire. Standard-cell leakage at SS fell from 1.347 to 0.508 mW (62.3% less, target at most 0.898 mW) and total power from 66.07 to 63.02 mW; setup at SS is +31.0 ps and hold at FF +12.1 ps. The swapped netlist is proved equal to the synthesized patched RTL of release 1.2, and `signoff run signoff/dpd_engine_leak.toml` passed with 31 checks (run leak-record), its frozen table finding 0 changes in ports, pins, pin order, outline, clock tree, placement, logic and every layer from M1 to M7. The testbench and the ECO 1 patch were locked before the work, so release 1.3 runs the function checks of release 1.2. In a clean checkout of commit 00f5ad1 with an empty `build/`, `make signoff` (run release-1.3, 132 minutes) rebuilt release 1.1 and release 1.2 with the DEF and netlist checksums of those releases and release 1.3 with the same DEF and netlist as run leak-record, and gave SIGNOFF PASS for all three configurations (`dpd_engine` 31 checks, `dpd_engine_eco1` 32, `dpd_engine_leak` 32, the record check among them), with the project's own checks passing on each layout. CI (`.ci/run` in a clean clone with an empty HOME) passed at commit 655a360 in 27.1 minutes beside that sign-off; its swap stage gave the same swaps and netlist.
+**Release 1.3.** Release 1.3 is the release 1.2 layout with its leakage recovered by threshold-voltage swaps in place (architecture, section Leakage recovery; run record Leakage recovery). `flow/leakage_swap.tcl` ranks every LVT and SLVT cell outside the clock tree by the leakage that it saves at SS per picosecond of slack that it takes, a register charged with its launch and capture sides together, and swaps LVT to RVT and SLVT to LVT or RVT of the same cell and size while every path keeps 30 ps of setup slack at SS (90 ps where it starts or ends at an SRAM pin), hold stays at +8.7 ps or more and no slew, capacitance or fanout limit breaks, at every corner and in both modes. 66,948 of the 75,944 placed cells changed flavour, and none was added, removed or moved, nor any wire. Standard-cell leakage at SS fell from 1.347 to 0.508 mW (62.3% less, target at most 0.898 mW) and total power from 66.07 to 63.02 mW; setup at SS is +31.0 ps and hold at FF +12.1 ps. The swapped netlist is proved equal to the synthesized patched RTL of release 1.2, and `signoff run signoff/dpd_engine_leak.toml` passed with 31 checks (run leak-record), its frozen table finding 0 changes in ports, pins, pin order, outline, clock tree, placement, logic and every layer from M1 to M7. The testbench and the ECO 1 patch were locked before the work, so release 1.3 runs the function checks of release 1.2. In a clean checkout of commit 00f5ad1 with an empty `build/`, `make signoff` (run release-1.3, 132 minutes) rebuilt release 1.1 and release 1.2 with the DEF and netlist checksums of those releases and release 1.3 with the same DEF and netlist as run leak-record, and gave SIGNOFF PASS for all three configurations (`dpd_engine` 31 checks, `dpd_engine_eco1` 32, `dpd_engine_leak` 32, the record check among them), with the project's own checks passing on each layout. The release run of release 1.3 in the same checkout (`signoff run signoff/dpd_engine_leak.toml --release`) passed with 32 checks, the record check comparing 17 figures with `runs/signoff.csv` among them (`runs/release13_signoff.json`). CI (`.ci/run` in a clean clone with an empty HOME) passed at commit 655a360 in 27.1 minutes beside that sign-off; its swap stage gave the same swaps and netlist.
 
 ![Cell flavours of release 1.3](runs/release13_flavour.png)
 
 The picture shows release 1.3 by flavour: RVT green, LVT blue, SLVT red, SRAMs dark grey; the LVT and SLVT cells left are the clock tree and the paths that the guard holds ([release 1.2 for comparison](runs/release12_flavour.png)).
 
-**Release 1.2.** Release 1.2 is the layout of ECO 1, which puts the end-of-stripe flag on `out_data[26]`: 1 on the beat of pixel (511, `H`-1), the beat that `STRIPES_DONE` counts, and 0 on every other beat (Chomutov-DPD specification, section Focus table and output beat). The change was made the way a released block is changed. `rtl/`, `tb/` and the layout scripts stay as release 1.1 has them, the RTL and test change is a patch in `eco/` that `make eco1-sources` applies to a copy, and `flow/eco1.tcl` makes the change on the routed release 1.1 database. It is metal-only: the port joins the inverter that already gives the head register's last-of-stripe bit, no cell is added or moved, two nets are rerouted, and the port path meets its 310 ps budget with 192.3 ps to spare at SS and holds with 66.1 ps at FF. In a clean checkout of commit 1b4b4c4 with an empty `build/`, `make signoff` rebuilt the release 1.1 layout with the same DEF and netlist (SIGNOFF PASS, 31 checks passed, record among them) and then the ECO on it (run release-1.2): SIGNOFF PASS for `dpd_engine_eco1` with 32 checks passed, frozen, goals and record among them, and the project's own checks passing on both layouts. The release run of the ECO in the same checkout (`signoff run signoff/dpd_engine_eco1.toml --release`) passed with 32 checks, nothing open in `signoff/pending` and only the project's own rows in `tb/pending`. CI (`.ci/run` in a clean clone with an empty HOME) passed at 1b4b4c4 in 24.5 minutes, beside that sign-off. The picture above is that of release 1.1, because the ECO's 60 um wire on the east edge does not show at its scale (run record ECO 1).
+**Release 1.2.** Release 1.2 is the layout of ECO 1, which puts the end-of-stripe flag on `out_data[26]`: 1 on the beat of pixel (511, `H`-1), the beat that `STRIPES_DONE` counts, and 0 on every other beat (Chomutov-DPD specification, section Focus table and output beat). The change was made the way a released block is changed. `rtl/`, `tb/` and the layout scripts stay as release 1.1 has them, the RTL and test change is a patch in `eco/` that `make eco1-sources` applies to a copy, and `flow/eco1.tcl` makes the change on the routed release 1.1 database. It is metal-only: the port joins the inverter that already gives the head register's last-of-stripe bit, no cell is added or moved, two nets are rerouted, and the port path meets its 310 ps budget with 192.3 ps to spare at SS and holds with 66.1 ps at FF. In a clean checkout of commit 1b4b4c4 with an empty `build/`, `make signoff` rebuilt the release 1.1 layout with the same DEF and netlist (SIGNOFF PASS, 31 checks passed, record among them) and then the ECO on it (run release-1.2): SIGNOFF PASS for `dpd_engine_eco1` with 32 checks passed, frozen, goals and record among them, and the project's own checks passing on both layouts. The release run of the ECO in the same checkout (`signoff run signoff/dpd_engine_eco1.toml --release`) passed with 32 checks, nothing open in `signoff/pending` and only the project's own rows in `tb/pending`. CI (`.ci/run` in a clean clone with an empty HOME) passed at 1b4b4c4 in 24.5 minutes, beside that sign-off. The first picture of this page is that of release 1.1, because the ECO's 60 um wire on the east edge does not show at its scale (run record ECO 1).
 
 **Release 1.1.** Release 1.1 is the 16-lane block built from the RTL in which `LANES` also works at 8. That RTL at 16 lanes synthesizes to a netlist byte-identical to the frozen RTL's (484dadc), proved equal by the equivalence checker (run record Sixteen lanes against the frozen RTL), so the layout flow rebuilt the layout of release 1.0: identical DEF and routed netlist, and a GDS that differs only in its date stamps. The figures below come from run release-1.1: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit bdf070c with an empty `build/` ended in SIGNOFF PASS (30 checks passed) with the project's own checks passing, and wrote a `runs/signoff.csv` equal to the committed one. The release run of the same checkout (`signoff run signoff/dpd_engine.toml --release`) passed with 31 checks, the record check among them, and nothing open in either pending list at that commit. Two rows of the project's own were added to `tb/pending` later, for the two items below that fall short of a goal without failing a check: the DRC window coverage and the eight-lane saving. CI (`.ci/run` in a clean clone with an empty HOME) passed at commit 281341a in 24 minutes. A second clean checkout, of commit 281341a with the testbench at both lane counts, ran `make signoff` from an empty `build/`: SIGNOFF PASS with 31 checks passed, the record check among them, the project's own checks passing, and the same DEF and netlist again. Timing and power through the SRAMs rest on slow and fast views scaled from the kit's typical-only models and are estimates.
 
