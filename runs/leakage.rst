@@ -30,6 +30,7 @@ release-1.3    ``make signoff`` in a clean checkout of commit 00f5ad1 with an em
 release run    ``signoff run signoff/dpd_engine_leak.toml --release`` in that checkout     SIGNOFF PASS, 32 passed, record 17 of 17; 31 min
 ci             ``.ci/run`` in a clean clone of commit 655a360 with an empty HOME,          passed in 27.1 min; the swap stage gave the same swap
                beside release-1.3                                                          table and netlist as run leak
+               and again at commit 8ef4d3e on an idle machine                              exit 0 in 23.1 min
 ============== =========================================================================== ==========================================================
 
 The excerpt of the leak-record report is ``runs/leak_signoff.json`` and that of the release run ``runs/release13_signoff.json`` (``scripts/signoff_excerpt.py``); the figures are the ``dpd_engine_leak`` rows of ``runs/signoff.csv``, and run release-1.3 gave the same figures as leak-record but the simulation time.

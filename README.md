@@ -20,7 +20,7 @@ The picture shows the routed release layout: SRAM macros in dark grey, standard 
 | `u_coarse_box` | green | `u_apb_bridge` | navy |
 | `u_coarse_rows` | maroon | flow buffers, top level | grey |
 
-**Release 1.3.** Release 1.3 is the release 1.2 layout with its leakage recovered by threshold-voltage swaps in place (architecture, section Leakage recovery; run record Leakage recovery). `flow/leakage_swap.tcl` ranks every LVT and SLVT cell outside the clock tree by the leakage that it saves at SS per picosecond of slack that it takes, a register charged with its launch and capture sides together, and swaps LVT to RVT and SLVT to LVT or RVT of the same cell and size while every path keeps 30 ps of setup slack at SS (90 ps where it starts or ends at an SRAM pin), hold stays at +8.7 ps or more and no slew, capacitance or fanout limit breaks, at every corner and in both modes. 66,948 of the 75,944 placed cells changed flavour, and none was added, removed or moved, nor any wire. Standard-cell leakage at SS fell from 1.347 to 0.508 mW (62.3% less, target at most 0.898 mW) and total power from 66.07 to 63.02 mW; setup at SS is +31.0 ps and hold at FF +12.1 ps. The swapped netlist is proved equal to the synthesized patched RTL of release 1.2, and `signoff run signoff/dpd_engine_leak.toml` passed with 31 checks (run leak-record), its frozen table finding 0 changes in ports, pins, pin order, outline, clock tree, placement, logic and every layer from M1 to M7. The testbench and the ECO 1 patch were locked before the work, so release 1.3 runs the function checks of release 1.2. In a clean checkout of commit 00f5ad1 with an empty `build/`, `make signoff` (run release-1.3, 132 minutes) rebuilt release 1.1 and release 1.2 with the DEF and netlist checksums of those releases and release 1.3 with the same DEF and netlist as run leak-record, and gave SIGNOFF PASS for all three configurations (`dpd_engine` 31 checks, `dpd_engine_eco1` 32, `dpd_engine_leak` 32, the record check among them), with the project's own checks passing on each layout. The release run of release 1.3 in the same checkout (`signoff run signoff/dpd_engine_leak.toml --release`) passed with 32 checks, the record check comparing 17 figures with `runs/signoff.csv` among them (`runs/release13_signoff.json`). CI (`.ci/run` in a clean clone with an empty HOME) passed at commit 655a360 in 27.1 minutes beside that sign-off; its swap stage gave the same swaps and netlist.
+**Release 1.3.** Release 1.3 is the release 1.2 layout with its leakage recovered by threshold-voltage swaps in place (architecture, section Leakage recovery; run record Leakage recovery). `flow/leakage_swap.tcl` ranks every LVT and SLVT cell outside the clock tree by the leakage that it saves at SS per picosecond of slack that it takes, a register charged with its launch and capture sides together, and swaps LVT to RVT and SLVT to LVT or RVT of the same cell and size while every path keeps 30 ps of setup slack at SS (90 ps where it starts or ends at an SRAM pin), hold stays at +8.7 ps or more and no slew, capacitance or fanout limit breaks, at every corner and in both modes. 66,948 of the 75,944 placed cells changed flavour, and none was added, removed or moved, nor any wire. Standard-cell leakage at SS fell from 1.347 to 0.508 mW (62.3% less, target at most 0.898 mW) and total power from 66.07 to 63.02 mW; setup at SS is +31.0 ps and hold at FF +12.1 ps. The swapped netlist is proved equal to the synthesized patched RTL of release 1.2, and `signoff run signoff/dpd_engine_leak.toml` passed with 31 checks (run leak-record), its frozen table finding 0 changes in ports, pins, pin order, outline, clock tree, placement, logic and every layer from M1 to M7. The testbench and the ECO 1 patch were locked before the work, so release 1.3 runs the function checks of release 1.2. In a clean checkout of commit 00f5ad1 with an empty `build/`, `make signoff` (run release-1.3, 132 minutes) rebuilt release 1.1 and release 1.2 with the DEF and netlist checksums of those releases and release 1.3 with the same DEF and netlist as run leak-record, and gave SIGNOFF PASS for all three configurations (`dpd_engine` 31 checks, `dpd_engine_eco1` 32, `dpd_engine_leak` 32, the record check among them), with the project's own checks passing on each layout. The release run of release 1.3 in the same checkout (`signoff run signoff/dpd_engine_leak.toml --release`) passed with 32 checks, the record check comparing 17 figures with `runs/signoff.csv` among them (`runs/release13_signoff.json`). CI (`.ci/run` in a clean clone with an empty HOME) passed at commit 655a360 in 27.1 minutes beside that sign-off, its swap stage giving the same swaps and netlist, and at commit 8ef4d3e in 23.1 minutes (exit 0) on an idle machine.
 
 ![Cell flavours of release 1.3](runs/release13_flavour.png)
 
