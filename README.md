@@ -34,7 +34,7 @@ Release 1.0 stays buildable from its own commit: clone the repository beside the
 
 ## Targets and measured results
 
-Every figure comes from run release-1.3, the sign-off of release 1.3 (`signoff/dpd_engine_leak.toml`) by `make signoff` in a clean checkout of commit 00f5ad1, whose figures equal those of run leak-record (run record Leakage recovery, `runs/leak_signoff.json`, `runs/signoff.csv`), or a script of this project on the same layout where marked "own". Rows that the swap does not change carry the figures of release 1.2 (run release-1.2, commit 1b4b4c4), which equal those of release 1.1 apart from ECO 1. Every row is met, the DRC row on the windows that were drawn; what stays open is listed under Open items.
+Every figure comes from run release-1.3, the sign-off of release 1.3 (`signoff/dpd_engine_leak.toml`) by `make signoff` in a clean checkout of commit 00f5ad1, whose figures equal those of run leak-record (run record Leakage recovery, `runs/leak_signoff.json`, `runs/signoff.csv`), or a script of this project on the same layout where marked "own" (the own checks ran in run release-1.3 too). Rows that the swap does not change carry the figures of release 1.2 (run release-1.2, commit 1b4b4c4), which equal those of release 1.1 apart from ECO 1. Every row is met, the DRC row on the windows that were drawn; what stays open (DRC coverage of the whole die, the eight-lane saving, thin setup margin, the untouched clock-tree leakage and the estimates) is listed under Open items and, where it misses a figure, in `tb/pending`.
 
 | target | limit | measured | state |
 |---|---|---|---|
@@ -47,16 +47,16 @@ Every figure comes from run release-1.3, the sign-off of release 1.3 (`signoff/d
 | port skew | registers on port paths within 5% of the period | 22.0 ps (limit 34.5 ps) | met |
 | SLVT share | at most 28% of cells; release 1.3 at most release 1.2's 4.6% | 2.0% (own); release 1.2 4.6% | met |
 | leakage | standard cells at most 0.898 mW at SS, a third below release 1.2; total power not above 66.07 mW | 0.508 mW (release 1.2: 1.347 mW, 62.3% less); total 63.02 mW | met |
-| size | about 80,000 cells estimated | 66,863 cells synthesized (66,781 logic cells) at `LANES` = 16 for release 1.1, 66,856 for the patched RTL of releases 1.2 and 1.3, the top of its range; 75,944 placed with scan, repair, tree and 3,136 hold buffers | met |
-| outline | 1.6:1, 62% starting utilization, fixed at RTL freeze | die 291.6 x 182.5 um (53,223 um2, 1.598:1), core 290.52 x 181.44 um; 62.0% from the synthesized area at the freeze, 66.6% at placement, 67.6% routed | met |
+| size | about 80,000 cells estimated | 66,863 cells synthesized (66,781 logic cells) at `LANES` = 16 for release 1.1 (run release-1.1, commit bdf070c), 66,856 for the patched RTL of releases 1.2 and 1.3 (run release-1.3), the top of its range; 75,944 placed with scan, repair, tree and 3,136 hold buffers | met |
+| outline | 1.6:1, 62% starting utilization, fixed at RTL freeze | die 291.6 x 182.5 um (53,223 um2, 1.598:1), core 290.52 x 181.44 um; 62.0% from the synthesized area at the freeze (commit 484dadc), 66.6% at placement, 67.6% routed (run release-1.1) | met |
 | pins | pixel west, output east, APB, clocks and scan north | placement check passes (own) | met |
 | layers and straps | M1 to M7; straps at most 25% of M7 and 20% of M6 | nothing above M7; M7 24.7%, M6 13.0% (own) | met |
 | static IR drop | 3% per rail, fed at both ends of every M7 strap | 2.47% VDD, 2.67% VSS (16.8 mV); release 1.2 2.64% and 2.87% | met (estimate: SRAM power from the specification) |
-| throughput | at most 64/`LANES` cycles per pixel | 4.000 at 16 lanes (`bench_cycles_per_pixel`); 8.000 at 8 lanes (variant run) | met |
-| DRC, LVS | no class of error beyond a stock block's | 0 judged markers on every window drawn: 243 of the die's 570 windows over four draws of release 1.3 (default, seeds 2 to 4), 222 of them among the 273 that hold standard cells; 310 windows over eleven draws of release 1.1 and the 6 windows of ECO 1's wiring; LVS clean | met on the windows drawn |
+| throughput | at most 64/`LANES` cycles per pixel | 4.000 at 16 lanes (`bench_cycles_per_pixel`); 8.000 at 8 lanes (run lanes8, commit ed161f9) | met |
+| DRC, LVS | no class of error beyond a stock block's | 0 judged markers on every window drawn: 243 of the die's 570 windows over four draws of release 1.3 (default in run leak-record at 8e19696, seeds 2 to 4 in runs leak-drc-2 to 4 on the same layout), 222 of them among the 273 that hold standard cells; 310 windows over eleven draws of release 1.1 (run record Release 1.1, commit bdf070c) and the 6 windows of ECO 1's wiring (run release-1.2); LVS clean (run release-1.3) | met on the windows drawn |
 | leakage recovery | threshold-voltage swaps only; ports, pins, pin order, outline, clock tree, placement, logic and the wiring of M1 to M7 kept | 66,948 cells swapped; 0 added, 0 moved, 0 nets rerouted (goals at most 0); every frozen item 0 changes | met |
 | ECO 1 (release 1.2) | metal-only where timing allows; pins, pin order, outline, clock tree, placement and base layers kept | metal-only: 0 cells added, 0 moved, 2 nets rerouted (own goals at most 0, 0 and 5); every frozen item 0 changes; `out_data[26]` setup +192.3 ps at SS against the 310 ps budget, hold +66.1 ps at FF (run release-1.2) | met |
-| function | bench, coverage, mutants, equivalence, gate-level, crossings | all pass; lines 99.8%, branches 99.5%, mutants 29 of 30 and 16 of 20; the swapped netlist proved equal to the synthesized patched RTL | met |
+| function | bench, coverage, mutants, equivalence, gate-level, crossings | all pass in run release-1.3; lines 99.8%, branches 99.5%, mutants 29 of 30 and 16 of 20; the swapped netlist proved equal to the synthesized patched RTL | met |
 | hand-off views | LEF and Liberty at SS, TT and FF equal to a fresh build | rebuilt check passes for release 1.1 (5 views in `views/`), release 1.2 (`views/release-1.2/`) and release 1.3 (`views/release-1.3/`) | met |
 | power | no limit | 63.0 mW at SS: 27.8 mW SRAMs, 9.9 mW clock, 25.3 mW the rest (release 1.2: 66.1 mW) | estimate |
 
