@@ -35,7 +35,7 @@ FINAL := build/flow$(LANES_SUFFIX)/final
 HANDOFF := build/handoff
 
 ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_ROOT=$(CURDIR) \
+	DESIGN_CONFIG=$(CURDIR)/$(CONFIG) PROJECT_ROOT=$(CURDIR) SDC_DIR=$(SDC_DIR) \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(VARIANT) \
 	SYNTH_DIR=$(CURDIR)/$(SYNTH_DIR) KIT_DIR=$(CURDIR)/$(KIT_DIR) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=8 \
@@ -44,9 +44,18 @@ ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A stage result is removed when the content of its inputs changed, so that
 # the flow restarts from that stage. Sections of flow/config.mk count apart.
 restart = python3 scripts/stage_inputs.py $(RESULTS)/$(1) $(2)
-CONFIG := flow/config.mk
+CONFIG ?= flow/config.mk
 
-.PHONY: stack libs synth cells floorplan place cts route finish final congestion images \
+# CONSTRAINTS
+# The functional constraints of a grade lie in SDC_DIR (constraints for the
+# 1.45 GHz product); flow.sdc reads them from there and adds the layout
+# flow's own settings. Shift mode is the same for every grade.
+SDC_DIR ?= constraints
+FUNC_SDC := $(SDC_DIR)/func.sdc
+FLOW_SDC := constraints/flow.sdc
+export SDC_DIR
+
+.PHONY: stack libs synth cells floorplan place cts groute route stage-report finish final congestion images \
 	routed-image place-check slvt-check insertion-check layout-check scan-sim ir-estimate early signoff-slack \
 	signoff own-checks views write-views handoff eco power-sources clean-flow closure-reports hold-estimates release-views port-clocks \
 	trial-place
@@ -76,9 +85,9 @@ $(SLOW_MACRO_LIBS) $(FAST_MACRO_LIBS) &: scripts/sram_corner_views.py $(MACRO_LI
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/dpd_engine.v
-$(SYNTH_DIR)/dpd_engine.v: $(SYNTH_SOURCES) $(SYNTH_SCRIPT) constraints/func.sdc $(MACRO_LIBS)
+$(SYNTH_DIR)/dpd_engine.v: $(SYNTH_SOURCES) $(SYNTH_SCRIPT) $(FUNC_SDC) $(MACRO_LIBS)
 	mkdir -p $(SYNTH_DIR)
-	$(call synthesize,$(SYNTH_DIR),constraints/func.sdc,$(SYNTH_SOURCES)) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
+	$(call synthesize,$(SYNTH_DIR),$(FUNC_SDC),$(SYNTH_SOURCES)) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
 	$(call synth_notes,$(SYNTH_DIR)/synth.log)
 
 cells: $(SYNTH_DIR)/dpd_engine.v
@@ -87,17 +96,17 @@ cells: $(SYNTH_DIR)/dpd_engine.v
 
 # The flow reads the netlist again only when its content or the constraints
 # changed, so a synthesis run that gives the same netlist restarts nothing.
-$(RESULTS)/1_synth.odb: $(SYNTH_DIR)/dpd_engine.v constraints/flow.sdc constraints/func.sdc $(STACK_LEF) $(PLATFORM_COPY) $(MACRO_LIBS) $(SLOW_MACRO_LIBS) $(FAST_MACRO_LIBS)
+$(RESULTS)/1_synth.odb: $(SYNTH_DIR)/dpd_engine.v $(FLOW_SDC) $(FUNC_SDC) $(STACK_LEF) $(PLATFORM_COPY) $(MACRO_LIBS) $(SLOW_MACRO_LIBS) $(FAST_MACRO_LIBS)
 	mkdir -p $(RESULTS)
-	$(call restart,1_synth.odb,$(SYNTH_DIR)/dpd_engine.v constraints/flow.sdc constraints/func.sdc $(STACK_LEF) $(SLOW_MACRO_LIBS) $(FAST_MACRO_LIBS))
+	$(call restart,1_synth.odb,$(SYNTH_DIR)/dpd_engine.v $(FLOW_SDC) $(FUNC_SDC) $(STACK_LEF) $(SLOW_MACRO_LIBS) $(FAST_MACRO_LIBS))
 	cp $(SYNTH_DIR)/dpd_engine.v $(RESULTS)/1_2_yosys.v
-	cp constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) $(RESULTS)/1_synth.odb
 
 # FLOORPLAN AND PLACEMENT
 floorplan: $(RESULTS)/1_synth.odb
 	$(call restart,2_1_floorplan.odb,$(CONFIG):DESIGN "$(CONFIG):STACK AND LIBRARIES" $(CONFIG):FLOORPLAN \
-		flow/scan_swap.tcl flow/tracks.tcl flow/set_rc.tcl constraints/flow.sdc constraints/func.sdc)
+		flow/scan_swap.tcl flow/tracks.tcl flow/set_rc.tcl $(FLOW_SDC) $(FUNC_SDC))
 	$(call restart,2_2_floorplan_macro.odb,"$(CONFIG):MACRO PLACEMENT" flow/macro_place.tcl)
 	$(call restart,2_3_floorplan_tapcell.odb,"$(CONFIG):TAPS AND GRID" flow/tapcell.tcl)
 	$(call restart,2_4_floorplan_pdn.odb,"$(CONFIG):TAPS AND GRID" flow/pdn.tcl flow/floorplan_report.tcl)
@@ -113,6 +122,13 @@ place: floorplan
 cts: place
 	$(call restart,4_1_cts.odb,"$(CONFIG):CLOCK TREE" flow/cts_sram_clocks.tcl flow/cts_repair.tcl)
 	$(ORFS) cts
+
+# Global route alone, to judge a layout before detailed routing.
+groute: cts
+	$(call restart,5_1_grt.odb,$(CONFIG):ROUTING)
+	$(ORFS) grt
+	$(call route_ready,$(LOGS)/5_1_grt.log)
+	grep "^worst slack\|^tns" $(LOGS)/5_1_grt.log | tail -3
 
 # Detailed routing starts only from a global route without overflow.
 route: cts
@@ -153,17 +169,17 @@ images: congestion
 # OWN CHECKS
 PLACE_CHECK_DEF ?= $(RESULTS)/3_place.def
 place-check:
-	tclsh scripts/check_placement.tcl $(PLACE_CHECK_DEF) flow/config.mk
+	tclsh scripts/check_placement.tcl $(PLACE_CHECK_DEF) $(CONFIG)
 
 slvt-check:
-	tclsh scripts/check_slvt.tcl $(RESULTS)/6_final.def flow/config.mk
+	tclsh scripts/check_slvt.tcl $(RESULTS)/6_final.def $(CONFIG)
 
 layout-check:
-	tclsh scripts/check_layout.tcl $(RESULTS)/6_final.def flow/config.mk $(STACK_LEF)
+	tclsh scripts/check_layout.tcl $(RESULTS)/6_final.def $(CONFIG) $(STACK_LEF)
 
 INSERTION_STAGE ?= 6_final
 insertion-check:
-	$(call layout_script,scripts/check_insertion.tcl,$(LOGS)/insertion_check.log,STAGE=$(INSERTION_STAGE) FLOW_CONFIG=flow/config.mk \
+	$(call layout_script,scripts/check_insertion.tcl,$(LOGS)/insertion_check.log,STAGE=$(INSERTION_STAGE) FLOW_CONFIG=$(CONFIG) \
 		$(if $(wildcard $(RESULTS)/$(INSERTION_STAGE).spef),SPEF=$(RESULTS)/$(INSERTION_STAGE).spef)) ; \
 		status=$$?; tail -8 $(LOGS)/insertion_check.log; exit $$status
 
@@ -189,7 +205,7 @@ closure-reports:
 	$(call layout_script,flow/hold_report.tcl,$(CLOSURE_DIR)/hold_buffers.log,STAGE=6_final)
 	for corner in SS FF; do \
 		$(call layout_script,flow/sram_paths.tcl,$(CLOSURE_DIR)/sram_paths_$$corner.log,STAGE=6_final VIEW_CORNER=$$corner \
-			SDC=$(CURDIR)/constraints/func.sdc SPEF=$(CURDIR)/$(SIGNOFF_SPEF)/$$corner.spef) || exit 1; \
+			SDC=$(CURDIR)/$(FUNC_SDC) SPEF=$(CURDIR)/$(SIGNOFF_SPEF)/$$corner.spef) || exit 1; \
 		$(call layout_script,flow/clock_report.tcl,$(CLOSURE_DIR)/clocks_$$corner.log,STAGE=6_final VIEW_CORNER=$$corner \
 			SPEF=$(CURDIR)/$(SIGNOFF_SPEF)/$$corner.spef) || exit 1; \
 	done
@@ -198,6 +214,17 @@ closure-reports:
 	$(call layout_script,flow/worst_paths.tcl,$(CLOSURE_DIR)/worst_hold.log,STAGE=6_final VIEW_CORNER=FF VIEW_MODE=func \
 		CHECK=hold SPEF=$(CURDIR)/$(SIGNOFF_SPEF)/FF.spef)
 	grep -h "hold_report:\|sram_paths:\|worst_paths:" $(CLOSURE_DIR)/*.log
+
+# Timing at SS, leakage and SLVT share of a saved stage, with the
+# parasitics that the flow used there (flow/stage_report.tcl).
+STAGE_REPORT ?= 5_1_grt
+STAGE_PARASITICS ?= global_route
+stage-report:
+	mkdir -p $(CLOSURE_DIR)
+	$(call layout_script,flow/stage_report.tcl,$(LOGS)/stage_report_$(STAGE_REPORT).log,STAGE=$(STAGE_REPORT) \
+		PARASITICS=$(STAGE_PARASITICS) OUT=$(CURDIR)/$(CLOSURE_DIR)/stage_$(STAGE_REPORT).txt) || \
+		(tail -5 $(LOGS)/stage_report_$(STAGE_REPORT).log; false)
+	head -24 $(CLOSURE_DIR)/stage_$(STAGE_REPORT).txt
 
 # Hold at the fast corner as global routing estimated it and as the routed
 # layout extracts, for the flow's hold margin.
@@ -250,7 +277,7 @@ views: final $(SLOW_MACRO_LIBS) $(FAST_MACRO_LIBS)
 write-views:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	grep -v set_driving_cell constraints/func.sdc > $(RESULTS)/func_views.sdc
+	grep -v set_driving_cell $(FUNC_SDC) > $(RESULTS)/func_views.sdc
 	for corner in SS TT FF; do \
 		$(call layout_script,flow/views.tcl,$(LOGS)/views_$$corner.log,VIEW_CORNER=$$corner HANDOFF=$(CURDIR)/$(HANDOFF)) || exit 1; \
 	done
@@ -294,3 +321,4 @@ include mk/unit.mk
 include mk/eco1_function.mk
 include mk/eco1_layout.mk
 include mk/leakage.mk
+include mk/grade_1g6.mk

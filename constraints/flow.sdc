@@ -1,4 +1,5 @@
-source $::env(PROJECT_ROOT)/constraints/func.sdc
+# The functional constraints of the grade being built (SDC_DIR).
+source $::env(PROJECT_ROOT)/$::env(SDC_DIR)/func.sdc
 
 # SCAN ENABLE
 # The layout flow leaves scan_en free, so that the shift paths through SI get

@@ -11,7 +11,7 @@ foreach lib [cell_liberty $corner] {
 foreach lib [glob $::env(KIT_DIR)/$macro_dir/*.lib] { read_liberty $lib }
 read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+read_sdc $::env(PROJECT_ROOT)/$::env(SDC_DIR)/func.sdc
 if {[info exists ::env(SPEF)]} {
     read_spef $::env(SPEF)
 } else {

@@ -1,5 +1,5 @@
 set mode $::env(SDC_MODE)
-set source_file constraints/$mode.sdc
+set source_file [expr {$mode eq "func" ? "$::env(SDC_DIR)/func.sdc" : "constraints/$mode.sdc"}]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # LIBRARIES AND DATABASE

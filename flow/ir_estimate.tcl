@@ -7,7 +7,7 @@ foreach lib [glob $lib_dir/asap7sc7p5t_*_{L,SL}VT_SS_nldm_*] { read_liberty $lib
 foreach lib [glob $::env(KIT_DIR)/lib/*.lib] { read_liberty $lib }
 read_db $::env(RESULTS_DIR)/$stage.odb
 set ::clock_tree_built [string match {[456]_*} $stage]
-read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+read_sdc $::env(PROJECT_ROOT)/$::env(SDC_DIR)/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
@@ -19,8 +19,10 @@ set_power_activity -global -activity 0.05 -duty 0.5
 
 # MACRO POWER
 # The SRAM Liberty copies carry no power, so each macro gets the figure of
-# the specification, as in sign-off.
-set macro_power {fakeram_256x128 1.5e-3 fakeram_256x64 1.0e-3 fakeram7_256x32 0.6e-3}
+# the specification, as in sign-off: in watts, from MACRO_POWER (the grade's
+# figures) or those of the 1.45 GHz product.
+set macro_power [expr {[info exists ::env(MACRO_POWER)] && $::env(MACRO_POWER) ne "" ? $::env(MACRO_POWER) : \
+    {fakeram_256x128 1.5e-3 fakeram_256x64 1.0e-3 fakeram7_256x32 0.6e-3}}]
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]

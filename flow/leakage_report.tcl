@@ -17,7 +17,7 @@ foreach lib [glob $::env(KIT_DIR)/$sram_dir/*.lib] { read_liberty $lib }
 read_db $::env(DB)
 set ::clock_tree_built 1
 cd $::env(PROJECT_ROOT)
-read_sdc constraints/func.sdc
+read_sdc $::env(SDC_DIR)/func.sdc
 read_spef $::env(SPEF)
 set scene [lindex [sta::scenes] 0]
 sta::worst_slack_cmd max

@@ -19,6 +19,10 @@
 #     starts or ends at an SRAM pin (design review, case 25); shift meets;
 #   hold stays at or above release 1.2's +8.7 ps at every corner and mode;
 #   no slew, capacitance or fanout limit breaks (case 26).
+# The guards are taken from the stage's start (case 28): a path end that is
+# already under its guard before the stage, or a pin already over a limit,
+# keeps the figure that it had then and is not a stop. The cells of such a
+# path have no room, so they are no candidates.
 # A batch that breaks one of these gives back, path by path, the swap with
 # the least leakage saved per picosecond among those that the failing path
 # sees, until all hold.
@@ -67,7 +71,7 @@ if {[[ord::get_db] findMaster INVx1_ASAP7_75t_R] eq "NULL"} {
 }
 set ::clock_tree_built 1
 cd $::env(PROJECT_ROOT)
-read_sdc constraints/$mode.sdc
+read_sdc [expr {$mode eq "func" ? "$::env(SDC_DIR)/func.sdc" : "constraints/$mode.sdc"}]
 read_spef $::env(SPEF)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -286,7 +290,9 @@ proc room {inst} {
 # 90 ps, hold below the floor; and pins over a slew, capacitance or fanout
 # limit at any corner.
 proc path_ends {args} { find_timing_paths {*}$args -group_path_count 1000000 -endpoint_path_count 1 }
-proc violations {} {
+# Path ends under a guard, each with its kind; the key names the kind and
+# the end pin, whose worst path it stands for.
+proc under_guards {} {
     set found {}
     foreach end [path_ends -path_delay max -slack_max $::setup_guard] { lappend found [list setup $end] }
     foreach end [path_ends -path_delay max -to $::sram_inputs -slack_max $::sram_guard] { lappend found [list sram $end] }
@@ -294,7 +300,10 @@ proc violations {} {
     foreach end [path_ends -path_delay min -slack_max $::hold_floor] { lappend found [list hold $end] }
     return $found
 }
-proc electrical {} {
+proc end_key {kind end} { list $kind [get_full_name [$end pin]] }
+# Pins over a slew, capacitance or fanout limit, each with the slack that
+# the report gives for it.
+proc limit_pins {} {
     set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
     if {!$count} { return {} }
     set pins {}
@@ -302,11 +311,54 @@ proc electrical {} {
     foreach line [split $text \n] {
         if {[string match *VIOLATED* $line]} {
             set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
-            if {$pin eq ""} { error "leakage: cannot read the violation line '$line'" }
-            lappend pins $pin
+            set slack [num [lindex $line 3]]
+            if {$pin eq "" || $slack eq ""} { error "leakage: cannot read the violation line '$line'" }
+            lappend pins [list $pin $slack]
         }
     }
     if {![llength $pins]} { error "leakage: $count limit violations, none read from the report" }
+    return $pins
+}
+# The figures before the stage: guards already broken then, by key or pin.
+set start_ends [dict create]
+set start_pins [dict create]
+proc record_start {} {
+    foreach found [under_guards] {
+        lassign $found kind end
+        set key [end_key $kind $end]
+        set slack [get_property $end slack]
+        if {![dict exists $::start_ends $key] || $slack < [dict get $::start_ends $key]} { dict set ::start_ends $key $slack }
+    }
+    foreach found [limit_pins] {
+        lassign $found pin slack
+        dict set ::start_pins [get_full_name $pin] $slack
+    }
+    say [format "start: %d path ends under their guard and %d pins over a limit before the stage; they keep those figures" \
+        [dict size $::start_ends] [dict size $::start_pins]]
+    set kinds [dict create]
+    dict for {key slack} $::start_ends { dict incr kinds [lindex $key 0] }
+    dict for {kind count} $kinds { say "start: $count $kind path ends under their guard" }
+}
+# A broken guard counts only where it is not the start's figure or better.
+set start_tolerance 0.01
+proc violations {} {
+    set found {}
+    foreach item [under_guards] {
+        lassign $item kind end
+        set key [end_key $kind $end]
+        if {[dict exists $::start_ends $key] && [get_property $end slack] >= [dict get $::start_ends $key] - $::start_tolerance} continue
+        lappend found $item
+    }
+    return $found
+}
+proc electrical {} {
+    set pins {}
+    foreach item [limit_pins] {
+        lassign $item pin slack
+        set name [get_full_name $pin]
+        if {[dict exists $::start_pins $name] && $slack >= [dict get $::start_pins $name] - $::start_tolerance} continue
+        lappend pins $pin
+    }
     return $pins
 }
 
@@ -442,6 +494,9 @@ proc offer {steps} {
 }
 
 if {$phase eq "swap"} {
+    sta::worst_slack_cmd max
+    record_start
+
     # RANKING
     # The cost of each swap is measured with every candidate swapped at once
     # (state R, and state L for the SLVT cells): a cell's own delay change, and
@@ -533,6 +588,19 @@ if {$phase eq "swap"} {
         if {[vt_of $master] ne [lindex $stack 0 3]} { error "leakage: $name is $master, not as the table has it" }
     }
     say "[dict size $applied] swapped cells read"
+    # The start's figures at this corner and mode: every swap is taken back
+    # for the reading, then made again.
+    dict for {name stack} $applied {
+        set inst [$block findInst $name]
+        $inst swapMaster [twin [[$inst getMaster] getName] [lindex $stack end 2]]
+    }
+    sta::worst_slack_cmd max
+    record_start
+    dict for {name stack} $applied {
+        set inst [$block findInst $name]
+        $inst swapMaster [twin [[$inst getMaster] getName] [lindex $stack 0 3]]
+    }
+    sta::worst_slack_cmd max
     set given [repair]
     say [format "%d given back, %d standing" $given [dict size $applied]]
 }

@@ -10,7 +10,7 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 set ::clock_tree_built 1
 source $::env(PLATFORM_DIR)/setRC.tcl
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+read_sdc $::env(PROJECT_ROOT)/$::env(SDC_DIR)/func.sdc
 
 # PORT REGISTERS
 # Insertion delay is taken midway between the early and late arrival of the

@@ -11,21 +11,11 @@ foreach lib [cell_liberty $corner] {
 foreach lib [glob $::env(KIT_DIR)/$macro_dir/*.lib] { read_liberty $lib }
 read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/$mode.sdc
+read_sdc $::env(PROJECT_ROOT)/[expr {$mode eq "func" ? "$::env(SDC_DIR)/func.sdc" : "constraints/$mode.sdc"}]
 read_spef $::env(SPEF)
 
 # PATH CLASSES
-proc path_class {start end} {
-    set names "$start $end"
-    if {[string match *u_ram* $start]} { return "SRAM read" }
-    if {[string match *u_ram* $end]} { return "SRAM write" }
-    if {[string match */SI $end]} { return "scan shift" }
-    if {![string match *.* $start] || ![string match *.* $end]} { return port }
-    if {[regexp {^u_apb_bridge\.req.*u_regs\.|^u_regs\.(ack|core_active).*u_apb_bridge\.} $names]} { return crossing }
-    if {[regexp {_tree\.} $names]} { return "minimum tree" }
-    if {[regexp {u_lane\[} $names]} { return "aggregation loop" }
-    return "register, [lindex [split $end .] 0]"
-}
+source $::env(PROJECT_ROOT)/flow/path_classes.tcl
 
 # DELAY PARTS
 # Each arc of the data path counts as an SRAM access, a hold buffer, a wire or a

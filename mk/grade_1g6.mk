@@ -1,0 +1,113 @@
+# THE 1.6 GHZ GRADE (RELEASE 2.0)
+# A new layout of the release 1.2 function at 625 ps in the slot of the
+# 1.45 GHz product. rtl/ stays frozen for releases 1.1 to 1.3; the grade's
+# sources are the ECO 1 copy of the RTL (build/eco1/src/rtl) with the
+# grade's own patch of timing changes applied, built under build/1g6/src.
+# Its constraints lie in constraints/1g6, its flow settings in
+# flow/config_1g6.mk, and its flow runs as the variant 1g6.
+G16_DIR := build/1g6
+G16_SRC := $(G16_DIR)/src
+G16_PATCH := eco/grade_1g6.patch
+G16_SYNTH_SOURCES := $(patsubst rtl/%,$(G16_SRC)/rtl/%,$(wildcard rtl/*.v))
+G16_RESULTS := $(WORK_HOME)/results/asap7/dpd_engine/1g6
+G16_FINAL := build/flow-1g6/final
+G16_HANDOFF := build/handoff-1g6
+G16_CONFIG := signoff/dpd_engine_1g6.toml
+G16_VARS := VARIANT=1g6 CONFIG=flow/config_1g6.mk SDC_DIR=constraints/1g6 FINAL=$(G16_FINAL) \
+	HANDOFF=$(G16_HANDOFF) SYNTH_SOURCES="$(G16_SYNTH_SOURCES)"
+G16_SIGNOFF_FLAGS ?=
+# SRAM power at 1.6 GHz (W), as the grade's limits give it, for the drop estimate.
+G16_MACRO_POWER := fakeram_256x128 1.66e-3 fakeram_256x64 1.11e-3 fakeram7_256x32 0.67e-3
+export MACRO_POWER = $(if $(filter 1g6,$(VARIANT)),$(G16_MACRO_POWER))
+
+.PHONY: 1g6-sources 1g6-synth 1g6-place 1g6-grt 1g6 1g6-views 1g6-own-checks 1g6-signoff 1g6-equiv \
+	1g6-release-views 1g6-unit sdc-check
+
+# The copy is judged by content, as the ECO 1 copy is (mk/eco1_function.mk).
+1g6-sources: eco1-sources
+	@inputs=$$($(call eco1_sum,$(G16_PATCH) $(ECO1_SRC)/rtl)); \
+	copy=$$(test -d $(G16_SRC) && cd $(G16_SRC) && $(call eco1_sum,.)); \
+	if [ "$$inputs $$copy" = "$$(cat $(G16_SRC)/.stamp 2>/dev/null)" ]; then \
+		echo "1g6-sources: $(G16_SRC) is up to date"; exit 0; \
+	fi; \
+	rm -rf $(G16_SRC).new; \
+	mkdir -p $(G16_SRC).new; \
+	cp -r $(ECO1_SRC)/rtl $(G16_SRC).new/; \
+	if ! patch -d $(G16_SRC).new -p1 -F0 -s --no-backup-if-mismatch < $(G16_PATCH); then \
+		rm -rf $(G16_SRC).new $(G16_SRC); echo "1g6-sources: $(G16_PATCH) does not apply"; exit 1; \
+	fi; \
+	copy=$$(cd $(G16_SRC).new && $(call eco1_sum,.)); \
+	echo "$$inputs $$copy" > $(G16_SRC).new/.stamp; \
+	mkdir -p $(G16_SRC); \
+	rsync -rc --delete $(G16_SRC).new/ $(G16_SRC)/ || exit 1; \
+	rm -rf $(G16_SRC).new; \
+	echo "1g6-sources: $(G16_PATCH) applied in $(G16_SRC)"
+
+# The grade's constraints differ from the 1.45 GHz product's only in the
+# core clock section.
+SDC_CHECK_FILE ?= constraints/1g6/func.sdc
+sdc-check:
+	@mkdir -p $(G16_DIR)
+	@sed '/^# CORE CLOCK/,/^$$/d' constraints/func.sdc > $(G16_DIR)/sdc_product.txt
+	@sed '/^# CORE CLOCK/,/^$$/d' $(SDC_CHECK_FILE) > $(G16_DIR)/sdc_grade.txt
+	@grep -q "^set clk_period 625.0$$" $(SDC_CHECK_FILE) || (echo "sdc-check: $(SDC_CHECK_FILE) does not set the period to 625 ps"; false)
+	@diff $(G16_DIR)/sdc_product.txt $(G16_DIR)/sdc_grade.txt \
+		&& echo "sdc-check: $(SDC_CHECK_FILE) differs from constraints/func.sdc only in its core clock" \
+		|| (echo "sdc-check: $(SDC_CHECK_FILE) differs outside its core clock"; false)
+
+1g6-synth: 1g6-sources
+	$(MAKE) --no-print-directory $(G16_VARS) synth
+
+# Synthesis and placement with the trial route and placed timing report.
+1g6-place: 1g6-synth stack libs
+	$(MAKE) --no-print-directory $(G16_VARS) congestion
+
+# Through global route, where a layout is judged before detailed routing.
+1g6-grt: 1g6-synth stack libs
+	$(MAKE) --no-print-directory $(G16_VARS) groute
+
+1g6: 1g6-synth stack libs
+	$(MAKE) --no-print-directory $(G16_VARS) final
+
+1g6-views: 1g6 $(SLOW_MACRO_LIBS) $(FAST_MACRO_LIBS)
+	$(MAKE) --no-print-directory $(G16_VARS) write-views
+
+1g6-release-views: 1g6-views
+	mkdir -p views/release-2.0
+	cp $(VIEWS:%=$(G16_HANDOFF)/%) views/release-2.0/
+
+1g6-own-checks:
+	$(MAKE) --no-print-directory -k $(G16_VARS) scan-sim slvt-check layout-check insertion-check place-check
+
+1g6-signoff: 1g6-views
+	status=0; \
+	signoff run $(G16_CONFIG) $(G16_SIGNOFF_FLAGS) --out build/so/1g6-full || status=1; \
+	$(MAKE) --no-print-directory -k 1g6-own-checks || status=1; \
+	exit $$status
+
+# The grade's routed netlist against its sources, by the checker of CI.
+1g6-equiv: 1g6-synth
+	$(MAKE) --no-print-directory $(G16_VARS) EQUIV_NETLIST=$(G16_RESULTS)/6_final.v equiv
+
+# UNIT TESTBENCHES
+# The ECO 1 copy's unit benches on the grade's RTL, at both lane counts.
+G16_UNIT_DIR := $(G16_DIR)/unit
+1g6-unit: 1g6-sources
+	rm -rf $(G16_UNIT_DIR)
+	mkdir -p $(G16_UNIT_DIR)
+	ls $(G16_SRC)/rtl/*.v $(ECO1_SRC)/tb/models/*.v > $(G16_UNIT_DIR)/design.f
+	@passed=0; failed=0; \
+	for lanes in $(UNIT_LANES); do \
+		for bench in $$(cd $(ECO1_SRC)/tb/unit && ls *_tb.sv | sed 's/\.sv$$//'); do \
+			cp $(G16_UNIT_DIR)/design.f $(G16_UNIT_DIR)/$$bench.f; \
+			echo $(ECO1_SRC)/tb/unit/$$bench.sv >> $(G16_UNIT_DIR)/$$bench.f; \
+			log=$(G16_UNIT_DIR)/$${bench}_lanes$$lanes.log; \
+			if { $(call simulate_unit,$(G16_UNIT_DIR)/$$bench.f,$$bench,$$lanes,$$log); } && grep -q "UNIT PASS" $$log; then \
+				echo "PASS $$bench lanes=$$lanes"; passed=$$((passed + 1)); \
+			else \
+				echo "FAIL $$bench lanes=$$lanes ($$log)"; failed=$$((failed + 1)); \
+			fi; \
+		done; \
+	done; \
+	echo "1g6-unit: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
