@@ -137,3 +137,34 @@ diff -ruN a/rtl/dpd_intake_pass.v b/rtl/dpd_intake_pass.v
        pend_ctx <= claim_ctx;
      end
    end
+diff -ruN a/rtl/dpd_output.v b/rtl/dpd_output.v
+--- a/rtl/dpd_output.v	2026-12-21 05:55:36.418320748 +0000
++++ b/rtl/dpd_output.v	2026-12-21 06:18:32.809635481 +0000
+@@ -173,7 +173,15 @@
+   wire        head_load = (~out_valid_q & (~store_empty | push)) | (pop & ~store_empty);
+   wire [26:0] head_next = head_from_push ? push_beat : store_head;
+ 
+-  assign store_count_next = store_count + {4'd0, store_write} - {4'd0, store_read};
++  // The next count and empty flag are formed for both outcomes of the read
++  // ahead of out_ready, which then only picks one (1.6 GHz grade: out_ready
++  // reached store_empty through the whole count and compare).
++  wire [4:0]  count_stay = store_count + {4'd0, store_write};
++  wire [4:0]  count_read = count_stay - 5'd1;
++  wire        empty_stay = (count_stay == 5'd0);
++  wire        empty_read = (count_read == 5'd0);
++  wire        empty_next = store_read ? empty_read : empty_stay;
++  assign store_count_next = store_read ? count_read : count_stay;
+   integer     k;
+ 
+   always @(posedge clk) begin
+@@ -200,8 +208,8 @@
+         read_select <= {read_select[STORE_LAST-1:0], read_select[STORE_LAST]};
+       end
+       store_count <= store_count_next;
+-      store_empty <= (store_count_next == 5'd0);
+-      head_from_push <= (store_count_next == 5'd0);
++      store_empty <= empty_next;
++      head_from_push <= empty_next;
+       if (out_valid_q) begin
+         out_valid_q <= ~out_ready | ~store_empty;
+       end else begin

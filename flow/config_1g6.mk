@@ -70,7 +70,14 @@ export TAP_DISTANCE = 25
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
 # M7 at a 5.8 um pitch takes 24.7% of its tracks, just under its share, so
 # dense M5 straps carry part of the current to the feed.
-export CORE_M5_WIDTH = 0.6
+# The grade's drop limit is 2.85% per rail at about 73 mW. The own estimate
+# at global route read 3.76% (VDD) and 3.98% (VSS) with 0.6 um core straps,
+# worst in the centre band's east end, farthest from the north and south
+# feeds; release 1.2's routed layout reads 3.54% and 3.78% on the same
+# estimate, for 2.87% at sign-off. Core straps of 0.792 um (the next widths
+# that the rules allow are 0.696 and 0.792) read 3.50% and 3.61%, with no
+# overflow and the same global-route slack.
+export CORE_M5_WIDTH = 0.792
 export CORE_M5_PITCH = 2.7
 export MACRO_M5_WIDTH = 0.792
 export CORE_M7_PITCH = 5.8
@@ -91,7 +98,15 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/port_buffers.tcl
 # timing unless it is bounded, and the port registers must arrive within 5%
 # of the period of their mean. Timing repair runs in the post-tree hook,
 # after the constraints are read again with the tree built.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr half -max_skew 20
+# The grade names the tree's buffers: left to choose, the tree builder took
+# LVT buffers at 625 ps, and insertion reached 392.6 ps at SS (325 clock pins
+# over the 380 ps limit, skew 128.7 ps), where the SLVT tree of release 1.2
+# reached 319.7 ps. With every SLVT buffer offered, the latest pin came at
+# 375.0 ps at global route through twelve stages, five of them BUFx2 to BUFx5
+# at 26 to 48 ps each; the tree takes SLVT buffers of x8 and up only.
+CTS_BUFFERS = BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr half -max_skew 20 \
+	-buf_list {$(CTS_BUFFERS:%=%_ASAP7_75t_SL)}
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_sram_clocks.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
