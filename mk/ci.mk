@@ -7,14 +7,19 @@
 # routed layout, with the equivalence proof of the ECO's netlist. The
 # leakage recovery of release 1.3 runs its swap stage on the ECO's layout,
 # with the equivalence proof of the swapped netlist; its final report and
-# GDS merge are left to make signoff.
+# GDS merge are left to make signoff. The 1.6 GHz grade runs its function
+# checks (the locked bench on the grade's design file, the unit benches on
+# its RTL), the checks of its constraints and straps with their bad inputs,
+# and its flow through placement with the trial route; its tree, routing,
+# leakage stage and sign-off are left to make signoff, which keeps CI near
+# its 30-minute aim.
 
 SIGNOFF_CONFIG := signoff/dpd_engine.toml
 PLACED_DEF := $(RESULTS)/3_place.def
 
-.PHONY: ci ci-function ci-flow ci-route ci-early ci-equiv ci-scan ci-eco1 ci-leak
+.PHONY: ci ci-function ci-flow ci-route ci-early ci-equiv ci-scan ci-eco1 ci-leak ci-1g6
 
-ci: ci-function reset-x ci-route ci-early place-check ci-equiv ci-scan ci-eco1 ci-leak
+ci: ci-function reset-x ci-route ci-early place-check ci-equiv ci-scan ci-eco1 ci-leak ci-1g6
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/so/ci-function
@@ -49,6 +54,15 @@ ci-leak: ci-eco1
 	$(MAKE) $(LEAK_VARS) leak-stage
 	$(MAKE) VARIANT=eco1 SYNTH_SOURCES="$(ECO1_SYNTH_SOURCES)" EQUIV_NETLIST=$(LEAK_RESULTS)/leak_swapped.v \
 		EQUIV_VTS="L SL R" equiv
+
+ci-1g6: ci-eco1
+	$(MAKE) 1g6-sources
+	signoff run $(G16_CONFIG) --only design,bench --out build/so/ci-function-1g6
+	$(MAKE) 1g6-unit
+	$(MAKE) sdc-check
+	$(MAKE) checks-fail
+	$(MAKE) 1g6-place
+	$(MAKE) $(G16_VARS) place-check
 
 # Shift through every chain of the routed netlist.
 ci-scan: ci-route

@@ -21,7 +21,7 @@ G16_MACRO_POWER := fakeram_256x128 1.66e-3 fakeram_256x64 1.11e-3 fakeram7_256x3
 export MACRO_POWER = $(if $(filter 1g6,$(VARIANT)),$(G16_MACRO_POWER))
 
 .PHONY: 1g6-sources 1g6-synth 1g6-place 1g6-grt 1g6 1g6-views 1g6-own-checks 1g6-signoff 1g6-equiv \
-	1g6-release-views 1g6-unit sdc-check
+	1g6-release-views 1g6-unit sdc-check m7-check checks-fail
 
 # The copy is judged by content, as the ECO 1 copy is (mk/eco1_function.mk).
 1g6-sources: eco1-sources
@@ -69,25 +69,45 @@ sdc-check:
 1g6: 1g6-synth stack libs
 	$(MAKE) --no-print-directory $(G16_VARS) final
 
-1g6-views: 1g6 $(SLOW_MACRO_LIBS) $(FAST_MACRO_LIBS)
-	$(MAKE) --no-print-directory $(G16_VARS) write-views
+# Release 2.0 is the grade's routed layout after the leakage stage (below):
+# its views, own checks, equivalence proof and sign-off read that layout.
+1g6-views: 1g6-leak $(SLOW_MACRO_LIBS) $(FAST_MACRO_LIBS)
+	$(MAKE) --no-print-directory $(G16_LEAK_VARS) write-views
 
 1g6-release-views: 1g6-views
 	mkdir -p views/release-2.0
-	cp $(VIEWS:%=$(G16_HANDOFF)/%) views/release-2.0/
+	cp $(VIEWS:%=$(G16_LEAK_HANDOFF)/%) views/release-2.0/
 
+# Placement is that of the routed layout, filler aside.
 1g6-own-checks:
-	$(MAKE) --no-print-directory -k $(G16_VARS) scan-sim slvt-check layout-check insertion-check place-check
+	$(MAKE) --no-print-directory -k $(G16_LEAK_VARS) PLACE_CHECK_DEF=$(G16_LEAK_RESULTS)/6_final.def \
+		scan-sim slvt-check layout-check insertion-check place-check m7-check
 
-1g6-signoff: 1g6-views
+# The M7 straps, which the chip top feeds, equal those of release 1.2.
+m7-check:
+	python3 scripts/check_m7_straps.py $(G16_LEAK_FINAL)/dpd_engine.def $(ECO1_FINAL)/dpd_engine.def
+
+# The checks of this file on a bad input: one M7 stripe moved, and an input
+# budget changed outside the core clock. Each must fail.
+checks-fail:
+	mkdir -p $(G16_DIR)
+	sed '0,/NEW M7 544 + SHAPE STRIPE ( \([0-9]*\) /s//NEW M7 544 + SHAPE STRIPE ( 1\1 /' $(ECO1_FINAL)/dpd_engine.def > $(G16_DIR)/m7_bad.def
+	if python3 scripts/check_m7_straps.py $(G16_DIR)/m7_bad.def $(ECO1_FINAL)/dpd_engine.def; then \
+		echo "checks-fail: the M7 check passed a moved stripe"; exit 1; fi
+	sed 's/-max 280 $$stream_inputs/-max 270 $$stream_inputs/' constraints/1g6/func.sdc > $(G16_DIR)/func_bad.sdc
+	if $(MAKE) --no-print-directory sdc-check SDC_CHECK_FILE=$(G16_DIR)/func_bad.sdc; then \
+		echo "checks-fail: the SDC check passed a changed budget"; exit 1; fi
+	echo "checks-fail: both checks failed on their bad inputs, as they must"
+
+1g6-signoff: 1g6-synth 1g6-views
 	status=0; \
 	signoff run $(G16_CONFIG) $(G16_SIGNOFF_FLAGS) --out build/so/1g6-full || status=1; \
 	$(MAKE) --no-print-directory -k 1g6-own-checks || status=1; \
 	exit $$status
 
-# The grade's routed netlist against its sources, by the checker of CI.
+# Release 2.0's routed netlist against the grade's sources, by the checker of CI.
 1g6-equiv: 1g6-synth
-	$(MAKE) --no-print-directory $(G16_VARS) EQUIV_NETLIST=$(G16_RESULTS)/6_final.v equiv
+	$(MAKE) --no-print-directory $(G16_VARS) EQUIV_NETLIST=$(G16_LEAK_RESULTS)/6_final.v EQUIV_VTS="L SL R" equiv
 
 # UNIT TESTBENCHES
 # The ECO 1 copy's unit benches on the grade's RTL, at both lane counts.
@@ -111,3 +131,36 @@ G16_UNIT_DIR := $(G16_DIR)/unit
 	done; \
 	echo "1g6-unit: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# LEAKAGE RECOVERY ON THE GRADE
+# The release 1.3 stage (flow/leakage_swap.tcl) on the grade's routed layout,
+# in the variant 1g6leak, with the grade's constraints. Its guards are taken
+# from its start (design review case 28): at 625 ps many paths start under
+# the 30 ps guard, and they keep their figures instead of stopping the stage.
+G16_LEAK_RESULTS := $(WORK_HOME)/results/asap7/dpd_engine/1g6leak
+G16_LEAK_FINAL := build/flow-1g6leak/final
+G16_LEAK_HANDOFF := build/handoff-1g6leak
+G16_LEAK_VARS := VARIANT=1g6leak CONFIG=flow/config_1g6.mk SDC_DIR=constraints/1g6 CELL_VTS="L SL R" \
+	FINAL=$(G16_LEAK_FINAL) HANDOFF=$(G16_LEAK_HANDOFF) LEAK_START=$(G16_RESULTS) \
+	LEAK_START_DEF=$(G16_FINAL)/dpd_engine.def \
+	LEAK_INPUTS="$(G16_FINAL)/dpd_engine.def flow/leakage_swap.tcl flow/extract_routed.tcl flow/extract.tcl \
+		flow/cell_libs.tcl flow/cell_classes.tcl constraints/1g6/func.sdc constraints/shift.sdc"
+
+.PHONY: 1g6-leak-stage 1g6-leak
+
+1g6-leak-stage: 1g6
+	$(MAKE) --no-print-directory $(G16_LEAK_VARS) leak-stage
+
+1g6-leak: 1g6-leak-stage
+	$(MAKE) --no-print-directory $(G16_LEAK_VARS) leak-route
+
+# FOUR-STATE RESET CHECK
+# The four-state reset bench on the grade's RTL.
+G16_RESET_X_DIR := $(G16_DIR)/reset_x
+.PHONY: 1g6-reset-x
+1g6-reset-x: 1g6-sources
+	mkdir -p $(G16_RESET_X_DIR)
+	ls $(G16_SRC)/rtl/*.v $(ECO1_SRC)/tb/models/*.v > $(G16_RESET_X_DIR)/files.f
+	echo $(ECO1_SRC)/tb/dpd_reset_x_tb.sv >> $(G16_RESET_X_DIR)/files.f
+	$(call simulate_four_state,$(G16_RESET_X_DIR)/files.f,dpd_reset_x_tb,$(G16_RESET_X_DIR)/run.log)
+	grep -q "RESET-X PASS" $(G16_RESET_X_DIR)/run.log

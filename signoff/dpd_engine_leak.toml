@@ -1,4 +1,4 @@
-include = ["signoff/dpd_engine.limits.toml", "signoff/dpd_engine_shared.toml", "signoff/dpd_engine_modes.toml"]
+include = ["signoff/dpd_engine.limits.toml", "signoff/dpd_engine_shared.toml", "signoff/dpd_engine_product.toml"]
 name = "dpd_engine_leak"
 design = "design-eco1.json"
 patience = 3
