@@ -260,6 +260,7 @@ signoff: final views
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	$(MAKE) --no-print-directory leak-signoff || status=1; \
+	$(MAKE) --no-print-directory 1g6-signoff || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
