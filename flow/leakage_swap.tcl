@@ -72,8 +72,17 @@ if {[[ord::get_db] findMaster INVx1_ASAP7_75t_R] eq "NULL"} {
 set ::clock_tree_built 1
 cd $::env(PROJECT_ROOT)
 read_sdc [expr {$mode eq "func" ? "$::env(SDC_DIR)/func.sdc" : "constraints/$mode.sdc"}]
+# The reference registers of the port budgets, as the constraints took them
+# (before the parasitics are read, as when the constraints were read).
+set reference_pins {}
+foreach clock {clk pclk} {
+    set reference [at_mean_arrival $clock]
+    set at [lsearch -exact $reference -reference_pin]
+    if {$at >= 0} { lappend reference_pins [lindex $reference [expr {$at + 1}]] }
+}
 read_spef $::env(SPEF)
 set block [ord::get_db_block]
+say "port budgets count from [join [lmap pin $reference_pins {get_full_name $pin}] {, }]"
 set db [ord::get_db]
 
 # LIBERTY CELLS BY CORNER
@@ -321,13 +330,24 @@ proc limit_pins {} {
 }
 # The figures before the stage: guards already broken then, by key or pin.
 set start_ends [dict create]
+set start_first [dict create]
+set start_floor [dict create]
 set start_pins [dict create]
+# Such an end can still move a little with no swapped cell on its data path,
+# beside it or on the clock paths, by slews that change two or more cells
+# away: on release 2.0 up to 0.135 ps. A move of up to 0.5 ps without a
+# swapped cell is left and logged; a larger one stops the stage.
+set start_noise 0.5
 proc record_start {} {
     foreach found [under_guards] {
         lassign $found kind end
         set key [end_key $kind $end]
         set slack [get_property $end slack]
-        if {![dict exists $::start_ends $key] || $slack < [dict get $::start_ends $key]} { dict set ::start_ends $key $slack }
+        if {![dict exists $::start_ends $key] || $slack < [dict get $::start_ends $key]} {
+            dict set ::start_ends $key $slack
+            dict set ::start_first $key $slack
+            dict set ::start_floor $key [expr {$slack - $::start_noise}]
+        }
     }
     foreach found [limit_pins] {
         lassign $found pin slack
@@ -409,6 +429,25 @@ proc pin_net {pin} {
     set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
     expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}
 }
+# The clock nets from a clock pin's net up to the clock port, through the
+# tree's buffers, inverters and clock gates.
+proc clock_nets_above {net} {
+    set nets {}
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        lappend nets $net
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm; break }
+        }
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]]} break
+        set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return $nets
+}
 proc path_cells {kind end} {
     set names {}
     foreach pin [[$end path] pins] {
@@ -418,8 +457,37 @@ proc path_cells {kind end} {
     if {![llength $names]} {
         foreach pin [list [$end pin] [get_property $end startpoint]] {
             if {[$pin is_top_level_port]} continue
-            set clock [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
-            if {$clock ne "NULL"} { lappend names {*}[swapped_on [$clock getNet]] }
+            # The clock pin of a register (CLK) or of an SRAM (clk), and every
+            # net of the tree above it: a swapped register beside a clock
+            # gate or buffer of that path changes the path's clock arrival.
+            foreach iterm [[sta::sta_to_db_inst [$pin instance]] getITerms] {
+                if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} continue
+                if {[[$iterm getMTerm] getName] ni {CLK clk}} continue
+                foreach net [clock_nets_above [$iterm getNet]] { lappend names {*}[swapped_on $net] }
+            }
+        }
+    }
+    # The timer gives a pin the worst slew over all arcs into it, so a
+    # swapped cell that drives a side input of a cell on the path slows the
+    # path from there on.
+    if {![llength $names]} {
+        foreach pin [[$end path] pins] {
+            if {[sta::is_clock $pin] || [$pin is_top_level_port]} continue
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                lappend names {*}[swapped_on [$iterm getNet]]
+            }
+        }
+    }
+    # A port path's budget counts from the clock arrival at its reference
+    # register (at_mean_arrival in the constraints): a swapped register on
+    # the reference's clock nets moves it.
+    if {![llength $names] && ([[get_property $end startpoint] is_top_level_port] || [[$end pin] is_top_level_port])} {
+        foreach pin $::reference_pins {
+            set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            foreach net [clock_nets_above [$iterm getNet]] { lappend names {*}[swapped_on $net] }
         }
     }
     lsort -unique $names
@@ -434,7 +502,20 @@ proc repair {} {
             lassign $found kind end
             set names [path_cells $kind $end]
             if {![llength $names]} {
-                error "leakage: $kind path to [get_full_name [$end pin]] at [get_property $end slack] ps with no swapped cell on it"
+                set key [end_key $kind $end]
+                # A path end that was under its guard before the stage and has
+                # moved by less than the timer's noise with no swapped cell on
+                # its data path or its clock paths stands at its new figure.
+                set slack [get_property $end slack]
+                if {[dict exists $::start_ends $key] && $slack >= [dict get $::start_floor $key]} {
+                    say [format "%s path to %s at %.3f ps, %.3f ps before the stage, with no swapped cell on it: left" \
+                        $kind [get_full_name [$end pin]] $slack [dict get $::start_first $key]]
+                    dict set ::start_ends $key $slack
+                    continue
+                }
+                set before [expr {[dict exists $::start_ends $key] ? "[format %.3f [dict get $::start_ends $key]] ps" : "above its guard"}]
+                report_checks -path_delay [expr {$kind eq "hold" ? "min" : "max"}] -to [$end pin] -format full_clock_expanded -digits 3
+                error "leakage: $kind path to [get_full_name [$end pin]] at [get_property $end slack] ps (before the stage: $before) with no swapped cell on it"
             }
             lappend groups $names
         }
@@ -496,6 +577,46 @@ proc offer {steps} {
 if {$phase eq "swap"} {
     sta::worst_slack_cmd max
     record_start
+    # The cells of a path that starts under its guard are no candidates, nor
+    # those beside it: the drivers of its cells' other inputs (the timer
+    # gives a pin the worst slew of its arcs), the other loads of its nets,
+    # and the registers on the clock nets of its two ends and, for a port
+    # path, of the port budgets' reference.
+    set frozen [dict create]
+    proc freeze_net {net} {
+        if {$net eq "NULL" || $net eq ""} return
+        foreach iterm [$net getITerms] { dict set ::frozen [[$iterm getInst] getName] 1 }
+    }
+    proc freeze_clock {pin} {
+        if {[$pin is_top_level_port]} return
+        foreach iterm [[sta::sta_to_db_inst [$pin instance]] getITerms] {
+            if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} continue
+            if {[[$iterm getMTerm] getName] ni {CLK clk}} continue
+            freeze_net [$iterm getNet]
+        }
+    }
+    dict for {key slack} $start_ends {
+        lassign $key kind end_name
+        set delay [expr {$kind eq "hold" ? "min" : "max"}]
+        foreach end [find_timing_paths -path_delay $delay -to [get_pins -quiet $end_name] -group_path_count 1 -endpoint_path_count 1] {
+            foreach pin [[$end path] pins] {
+                if {[sta::is_clock $pin]} continue
+                freeze_net [pin_net $pin]
+                if {[$pin is_top_level_port]} continue
+                foreach iterm [[sta::sta_to_db_inst [$pin instance]] getITerms] {
+                    if {[$iterm isInputSignal]} { freeze_net [$iterm getNet] }
+                }
+            }
+            freeze_clock [$end pin]
+            freeze_clock [get_property $end startpoint]
+            if {[[get_property $end startpoint] is_top_level_port] || [[$end pin] is_top_level_port]} {
+                foreach pin $reference_pins { freeze_clock $pin }
+            }
+        }
+    }
+    set before [llength $candidates]
+    set candidates [lmap inst $candidates { expr {[dict exists $frozen [$inst getName]] ? [continue] : $inst} }]
+    say "[expr {$before - [llength $candidates]}] candidates on or beside the paths that start under their guard are kept"
 
     # RANKING
     # The cost of each swap is measured with every candidate swapped at once
