@@ -52,6 +52,13 @@ CONFIG ?= flow/config.mk
 # flow's own settings. Shift mode is the same for every grade.
 SDC_DIR ?= constraints
 FUNC_SDC := $(SDC_DIR)/func.sdc
+
+# PINS
+# A layout that takes another's slot places every pin as that layout's
+# pin placement gives it (PIN_PLACEMENT, place_pin commands); the others
+# place them from the regions of flow/pins.tcl.
+PIN_PLACEMENT ?=
+export PIN_PLACEMENT
 FLOW_SDC := constraints/flow.sdc
 export SDC_DIR
 
@@ -114,7 +121,7 @@ floorplan: $(RESULTS)/1_synth.odb
 
 place: floorplan
 	$(call restart,3_1_place_gp_skip_io.odb,$(CONFIG):PLACEMENT flow/port_regions.tcl flow/scan_stitch.tcl)
-	$(call restart,3_2_place_iop.odb,flow/pins.tcl)
+	$(call restart,3_2_place_iop.odb,flow/pins.tcl $(PIN_PLACEMENT))
 	$(call restart,3_3_place_gp.odb,flow/port_buffers.tcl)
 	$(ORFS) place
 	$(call layout_script,flow/write_def.tcl,$(LOGS)/3_write_def.log,STAGE=3_place)

@@ -49,3 +49,17 @@ foreach bterm [$block getBTerms] {
     if {[regexp {^(rst_n|pclk|presetn|apb_|scan_)} [$bterm getName]]} { lappend north_pins [$bterm getName] }
 }
 set_io_pin_constraint -pin_names $north_pins -region top:[format %.3f $north_macro_end]-[format %.3f $die_ux]
+
+# PINS OF ANOTHER LAYOUT'S SLOT
+# Every pin at the place, on the layer, that PIN_PLACEMENT gives it: the
+# place_pin commands that the pin placer wrote for the layout whose slot
+# this one takes. Placed so, the pins are fixed.
+if {[info exists ::env(PIN_PLACEMENT)] && $::env(PIN_PLACEMENT) ne ""} {
+    source $::env(PIN_PLACEMENT)
+    set placed 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {[$bterm getFirstPinPlacementStatus] in {FIXED LOCKED FIRM PLACED}} { incr placed }
+    }
+    puts "pins: $placed signal pins placed from $::env(PIN_PLACEMENT)"
+}

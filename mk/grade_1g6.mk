@@ -13,15 +13,18 @@ G16_RESULTS := $(WORK_HOME)/results/asap7/dpd_engine/1g6
 G16_FINAL := build/flow-1g6/final
 G16_HANDOFF := build/handoff-1g6
 G16_CONFIG := signoff/dpd_engine_1g6.toml
+# The pins are placed as the pin placer placed them for release 1.1, whose
+# pins release 1.2 keeps.
+G16_PINS := $(WORK_HOME)/results/asap7/dpd_engine/base/3_2_place_iop.tcl
 G16_VARS := VARIANT=1g6 CONFIG=flow/config_1g6.mk SDC_DIR=constraints/1g6 FINAL=$(G16_FINAL) \
-	HANDOFF=$(G16_HANDOFF) SYNTH_SOURCES="$(G16_SYNTH_SOURCES)"
+	HANDOFF=$(G16_HANDOFF) SYNTH_SOURCES="$(G16_SYNTH_SOURCES)" PIN_PLACEMENT=$(G16_PINS)
 G16_SIGNOFF_FLAGS ?=
 # SRAM power at 1.6 GHz (W), as the grade's limits give it, for the drop estimate.
 G16_MACRO_POWER := fakeram_256x128 1.66e-3 fakeram_256x64 1.11e-3 fakeram7_256x32 0.67e-3
 export MACRO_POWER = $(if $(filter 1g6,$(VARIANT)),$(G16_MACRO_POWER))
 
 .PHONY: 1g6-sources 1g6-synth 1g6-place 1g6-grt 1g6 1g6-views 1g6-own-checks 1g6-signoff 1g6-equiv \
-	1g6-release-views 1g6-unit sdc-check m7-check checks-fail
+	1g6-release-views 1g6-unit sdc-check m7-check lef-check checks-fail
 
 # The copy is judged by content, as the ECO 1 copy is (mk/eco1_function.mk).
 1g6-sources: eco1-sources
@@ -59,15 +62,19 @@ sdc-check:
 	$(MAKE) --no-print-directory $(G16_VARS) synth
 
 # Synthesis and placement with the trial route and placed timing report.
-1g6-place: 1g6-synth stack libs
+1g6-place: 1g6-synth stack libs $(G16_PINS)
 	$(MAKE) --no-print-directory $(G16_VARS) congestion
 
 # Through global route, where a layout is judged before detailed routing.
-1g6-grt: 1g6-synth stack libs
+1g6-grt: 1g6-synth stack libs $(G16_PINS)
 	$(MAKE) --no-print-directory $(G16_VARS) groute
 
-1g6: 1g6-synth stack libs
+1g6: 1g6-synth stack libs $(G16_PINS)
 	$(MAKE) --no-print-directory $(G16_VARS) final
+
+# Release 1.1's pin placement comes with its placement.
+$(G16_PINS):
+	$(MAKE) --no-print-directory place
 
 # Release 2.0 is the grade's routed layout after the leakage stage (below):
 # its views, own checks, equivalence proof and sign-off read that layout.
@@ -81,14 +88,18 @@ sdc-check:
 # Placement is that of the routed layout, filler aside.
 1g6-own-checks:
 	$(MAKE) --no-print-directory -k $(G16_LEAK_VARS) PLACE_CHECK_DEF=$(G16_LEAK_RESULTS)/6_final.def \
-		scan-sim slvt-check layout-check insertion-check place-check m7-check
+		scan-sim slvt-check layout-check insertion-check place-check m7-check lef-check
+
+# The hand-off LEF's pins equal release 1.2's.
+lef-check:
+	python3 scripts/compare_lef_pins.py views/release-2.0/dpd_engine.lef views/release-1.2/dpd_engine.lef
 
 # The M7 straps, which the chip top feeds, equal those of release 1.2.
 m7-check:
 	python3 scripts/check_m7_straps.py $(G16_LEAK_FINAL)/dpd_engine.def $(ECO1_FINAL)/dpd_engine.def
 
-# The checks of this file on a bad input: one M7 stripe moved, and an input
-# budget changed outside the core clock. Each must fail.
+# The checks of this file on a bad input: one M7 stripe moved, an input
+# budget changed outside the core clock, and one pin moved. Each must fail.
 checks-fail:
 	mkdir -p $(G16_DIR)
 	sed '0,/NEW M7 544 + SHAPE STRIPE ( \([0-9]*\) /s//NEW M7 544 + SHAPE STRIPE ( 1\1 /' $(ECO1_FINAL)/dpd_engine.def > $(G16_DIR)/m7_bad.def
@@ -97,7 +108,10 @@ checks-fail:
 	sed 's/-max 280 $$stream_inputs/-max 270 $$stream_inputs/' constraints/1g6/func.sdc > $(G16_DIR)/func_bad.sdc
 	if $(MAKE) --no-print-directory sdc-check SDC_CHECK_FILE=$(G16_DIR)/func_bad.sdc; then \
 		echo "checks-fail: the SDC check passed a changed budget"; exit 1; fi
-	echo "checks-fail: both checks failed on their bad inputs, as they must"
+	sed '0,/RECT  0 96.864 0.084 96.888/s//RECT  0 96.960 0.084 96.984/' views/release-2.0/dpd_engine.lef > $(G16_DIR)/lef_bad.lef
+	if python3 scripts/compare_lef_pins.py $(G16_DIR)/lef_bad.lef views/release-1.2/dpd_engine.lef; then \
+		echo "checks-fail: the LEF check passed a moved pin"; exit 1; fi
+	echo "checks-fail: the three checks failed on their bad inputs, as they must"
 
 1g6-signoff: 1g6-synth 1g6-views
 	status=0; \
@@ -137,19 +151,25 @@ G16_UNIT_DIR := $(G16_DIR)/unit
 # in the variant 1g6leak, with the grade's constraints. Its guards are taken
 # from its start (design review case 28): at 625 ps many paths start under
 # the 30 ps guard, and they keep their figures instead of stopping the stage.
+# The port budgets count from the register nearest the mean clock arrival,
+# which the swaps move, so the settle rounds may take more than three.
 G16_LEAK_RESULTS := $(WORK_HOME)/results/asap7/dpd_engine/1g6leak
 G16_LEAK_FINAL := build/flow-1g6leak/final
 G16_LEAK_HANDOFF := build/handoff-1g6leak
 G16_LEAK_VARS := VARIANT=1g6leak CONFIG=flow/config_1g6.mk SDC_DIR=constraints/1g6 CELL_VTS="L SL R" \
-	FINAL=$(G16_LEAK_FINAL) HANDOFF=$(G16_LEAK_HANDOFF) LEAK_START=$(G16_RESULTS) \
+	FINAL=$(G16_LEAK_FINAL) HANDOFF=$(G16_LEAK_HANDOFF) LEAK_START=$(G16_RESULTS) LEAK_ROUNDS=8 \
 	LEAK_START_DEF=$(G16_FINAL)/dpd_engine.def \
 	LEAK_INPUTS="$(G16_FINAL)/dpd_engine.def flow/leakage_swap.tcl flow/extract_routed.tcl flow/extract.tcl \
 		flow/cell_libs.tcl flow/cell_classes.tcl constraints/1g6/func.sdc constraints/shift.sdc"
 
-.PHONY: 1g6-leak-stage 1g6-leak
+.PHONY: 1g6-leak-stage 1g6-leak 1g6-leak-settle
 
 1g6-leak-stage: 1g6
 	$(MAKE) --no-print-directory $(G16_LEAK_VARS) leak-stage
+
+# The settle rounds again on the swapped database that a stopped stage left.
+1g6-leak-settle:
+	$(MAKE) --no-print-directory $(G16_LEAK_VARS) leak-settle
 
 1g6-leak: 1g6-leak-stage
 	$(MAKE) --no-print-directory $(G16_LEAK_VARS) leak-route
