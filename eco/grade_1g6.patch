@@ -65,9 +65,51 @@ diff -ruN a/rtl/dpd_census5.v b/rtl/dpd_census5.v
      centre_left = window_left[2][29:20];
      centre_right = window_right[2][29:20];
      code_left = 24'd0;
+diff -ruN a/rtl/dpd_fine_lines.v b/rtl/dpd_fine_lines.v
+--- a/rtl/dpd_fine_lines.v	2026-12-21 05:55:36.417982290 +0000
++++ b/rtl/dpd_fine_lines.v	2026-12-21 08:23:56.824018603 +0000
+@@ -17,16 +17,22 @@
+   // SLOT SEQUENCE
+   reg        read_wait;
+   reg        read_done;
++  // read_done enables all 120 capture registers of the read rows, so each
++  // quarter of them has a kept copy of its own (1.6 GHz grade: from one
++  // register the enable ran through a chain of 50 buffers).
++  (* keep *) reg [3:0] read_done_row;
+   reg        bank_odd;
+ 
+   always @(posedge clk) begin
+     if (core_rst) begin
+       read_wait <= 1'b0;
+       read_done <= 1'b0;
++      read_done_row <= 4'd0;
+       lines_go <= 1'b0;
+     end else begin
+       read_wait <= fs_go;
+       read_done <= read_wait;
++      read_done_row <= {4{read_wait}};
+       lines_go <= read_done;
+     end
+   end
+@@ -83,9 +89,13 @@
+   end
+ 
+   // READ CAPTURE
++  integer quarter;
++
+   always @(posedge clk) begin
+-    if (read_done) begin
+-      lines_rows <= bank_odd ? ram_rdata_odd[119:0] : ram_rdata_even[119:0];
++    for (quarter = 0; quarter < 4; quarter = quarter + 1) begin
++      if (read_done_row[quarter]) begin
++        lines_rows[30*quarter +: 30] <= bank_odd ? ram_rdata_odd[30*quarter +: 30] : ram_rdata_even[30*quarter +: 30];
++      end
+     end
+   end
+ 
 diff -ruN a/rtl/dpd_intake_pass.v b/rtl/dpd_intake_pass.v
 --- a/rtl/dpd_intake_pass.v	2026-12-21 05:55:36.418258107 +0000
-+++ b/rtl/dpd_intake_pass.v	2026-12-21 05:55:36.647309144 +0000
++++ b/rtl/dpd_intake_pass.v	2026-12-21 08:23:56.825663813 +0000
 @@ -80,7 +80,6 @@
    reg  [YW-1:0] pend_h;
    reg  [13:0]  pend_base;
@@ -89,7 +131,7 @@ diff -ruN a/rtl/dpd_intake_pass.v b/rtl/dpd_intake_pass.v
    wire take_pixel = accept & cur_input;
    wire take_start = accept & !cur_input & in_sos;
    wire ibuf_load = take_pixel | take_start;
-@@ -145,12 +148,14 @@
+@@ -145,17 +148,24 @@
        ibuf_valid <= 1'b0;
        ibuf_start <= 1'b0;
        in_ready_q <= 1'b0;
@@ -104,7 +146,18 @@ diff -ruN a/rtl/dpd_intake_pass.v b/rtl/dpd_intake_pass.v
      end
    end
  
-@@ -164,6 +169,9 @@
++  // The beat's data is taken in every cycle that the stage is ready, so that
++  // no port lies on the enable of these registers (1.6 GHz grade: in_sos
++  // reached them through the acceptance logic and a fanout of 42). While
++  // ready the stage holds no beat (in_ready_int is low whenever ibuf_valid
++  // is high), so only data that no one reads is written over.
+   always @(posedge clk) begin
+-    if (ibuf_load) begin
++    if (in_ready_int) begin
+       ibuf_left <= in_left;
+       ibuf_right <= in_right;
+       ibuf_stripe <= in_stripe;
+@@ -164,6 +174,9 @@
  
    // BASE MODULO 6
    // The digits of base 4 sum to the value modulo 3, and bit 0 picks between r and r+3.
@@ -114,7 +167,7 @@ diff -ruN a/rtl/dpd_intake_pass.v b/rtl/dpd_intake_pass.v
    reg [4:0] digit_sum;
    reg [4:0] base_mod3;
    integer   digit;
-@@ -171,12 +179,12 @@
+@@ -171,12 +184,12 @@
    always @(*) begin
      digit_sum = 5'd0;
      for (digit = 0; digit < 7; digit = digit + 1) begin
@@ -129,7 +182,7 @@ diff -ruN a/rtl/dpd_intake_pass.v b/rtl/dpd_intake_pass.v
  
    // PENDING STRIPE
    always @(posedge clk) begin
-@@ -194,7 +202,6 @@
+@@ -194,7 +207,6 @@
        pend_h <= claim_h;
        pend_base <= claim_base;
        pend_end <= claim_end;
