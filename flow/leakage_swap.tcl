@@ -498,6 +498,7 @@ proc repair {} {
     set given 0
     for {set round 1} {$round <= $::repair_rounds} {incr round} {
         set groups {}
+        set whole [dict create]
         foreach found [violations] {
             lassign $found kind end
             set names [path_cells $kind $end]
@@ -517,6 +518,12 @@ proc repair {} {
                 report_checks -path_delay [expr {$kind eq "hold" ? "min" : "max"}] -to [$end pin] -format full_clock_expanded -digits 3
                 error "leakage: $kind path to [get_full_name [$end pin]] at [get_property $end slack] ps (before the stage: $before) with no swapped cell on it"
             }
+            # A path that started under its guard gets back every swap that
+            # it sees at once: it may lose no slack, and each of them took some.
+            if {[dict exists $::start_ends [end_key $kind $end]]} {
+                foreach name $names { dict set whole $name 1 }
+                continue
+            }
             lappend groups $names
         }
         foreach pin [electrical] {
@@ -524,7 +531,7 @@ proc repair {} {
             if {![llength $names]} { error "leakage: limit broken at [get_full_name $pin] with no swapped cell on its net" }
             lappend groups $names
         }
-        if {![llength $groups]} { return $given }
+        if {![llength $groups] && ![dict size $whole]} { return $given }
         # The swaps of the batch that broke the guard go first; earlier ones
         # only where the failing path sees none of the batch.
         set back [dict create]
@@ -534,6 +541,7 @@ proc repair {} {
             set worst [lindex [lsort -real -index 1 [lmap name $names { list $name [last_ratio $name] }]] 0 0]
             dict set back $worst 1
         }
+        foreach name [dict keys $whole] { dict set back $name 1 }
         foreach name [dict keys $back] { give_back $name }
         incr given [dict size $back]
     }
@@ -598,7 +606,10 @@ if {$phase eq "swap"} {
     dict for {key slack} $start_ends {
         lassign $key kind end_name
         set delay [expr {$kind eq "hold" ? "min" : "max"}]
-        foreach end [find_timing_paths -path_delay $delay -to [get_pins -quiet $end_name] -group_path_count 1 -endpoint_path_count 1] {
+        set to [get_pins -quiet $end_name]
+        if {$to eq ""} { set to [get_ports -quiet $end_name] }
+        if {$to eq ""} { error "leakage: the path end $end_name of the start's figures is not found again" }
+        foreach end [find_timing_paths -path_delay $delay -to $to -group_path_count 1 -endpoint_path_count 1] {
             foreach pin [[$end path] pins] {
                 if {[sta::is_clock $pin]} continue
                 freeze_net [pin_net $pin]

@@ -19,7 +19,7 @@ LEAK_INPUTS := $(LEAK_START_DEF) flow/leakage_swap.tcl flow/extract_routed.tcl f
 	flow/cell_classes.tcl constraints/func.sdc constraints/shift.sdc $(MACRO_LIBS) $(SLOW_MACRO_LIBS) $(FAST_MACRO_LIBS)
 export CELL_VTS
 
-.PHONY: leak leak-route leak-stage leak-swap leak-views leak-release-views leak-own-checks leak-signoff leak-equiv \
+.PHONY: leak leak-route leak-stage leak-swap leak-settle leak-views leak-release-views leak-own-checks leak-signoff leak-equiv \
 	leak-report leak-no-rvt leak-image
 
 leak: eco1
@@ -59,7 +59,13 @@ leak-swap:
 	$(call layout_script,flow/leakage_swap.tcl,$(LOGS)/6_leak_swap.log,$(LEAK_SESSION) PHASE=swap MODE=func CORNER=SS \
 		START_DB=$(LEAK_START)/6_final.odb OUT_DB=$(RESULTS)/leak_swapped.odb) || (tail -5 $(LOGS)/6_leak_swap.log; false)
 	grep "^leakage:" $(LOGS)/6_leak_swap.log | grep -v " batch "
-	for round in 1 2 3; do \
+	$(MAKE) --no-print-directory leak-settle
+
+# The settle rounds on the swapped database, until one round gives back
+# nothing; LEAK_ROUNDS bounds them.
+LEAK_ROUNDS ?= 3
+leak-settle:
+	for round in $$(seq 1 $(LEAK_ROUNDS)); do \
 		given=0; \
 		for step in $(LEAK_CORNERS); do \
 			mode=$${step%:*}; corner=$${step#*:}; log=$(LOGS)/6_leak_settle_$${round}_$${mode}_$$corner.log; \
@@ -69,7 +75,7 @@ leak-swap:
 			given=$$((given + $$(sed -n 's/.*: \([0-9]*\) given back.*/\1/p' $$log))); \
 		done; \
 		if [ $$given -eq 0 ]; then break; fi; \
-		if [ $$round -eq 3 ]; then echo "leak-swap: swaps still given back after three rounds"; exit 1; fi; \
+		if [ $$round -eq $(LEAK_ROUNDS) ]; then echo "leak-settle: swaps still given back after $(LEAK_ROUNDS) rounds"; exit 1; fi; \
 	done
 	mv $(RESULTS)/leak_swapped.odb $(RESULTS)/6_1_fill.odb
 
