@@ -64,7 +64,7 @@ export SDC_DIR
 
 .PHONY: stack libs synth cells floorplan place cts groute route stage-report finish final congestion images \
 	routed-image place-check slvt-check insertion-check layout-check scan-sim ir-estimate early signoff-slack \
-	signoff own-checks views write-views handoff eco power-sources clean-flow closure-reports hold-estimates release-views port-clocks \
+	signoff own-checks views write-views handoff eco power-sources clean-flow closure-reports hold-estimates release-views port-clocks port-clocks-report \
 	trial-place
 
 # KIT VIEWS
@@ -308,6 +308,9 @@ release-views: views
 # Clock insertion delay at the port registers of each interface, one corner a
 # session, beside the mean that the port budgets count from.
 port-clocks: final $(SLOW_MACRO_LIBS) $(FAST_MACRO_LIBS)
+	$(MAKE) --no-print-directory port-clocks-report
+
+port-clocks-report:
 	mkdir -p $(HANDOFF)
 	$(call layout_script,flow/handoff_sdc.tcl,$(LOGS)/handoff_sdc_func.log,SDC_MODE=func HANDOFF=$(CURDIR)/$(HANDOFF))
 	for corner in SS TT FF; do \

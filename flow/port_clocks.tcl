@@ -4,7 +4,8 @@ set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 # LIBRARIES AND DATABASE
 # One corner a session, because with several loaded the arrivals mix them.
 set sram_dir $::env(KIT_DIR)/[dict get {SS lib_slow TT lib FF lib_fast} $corner]
-foreach lib [glob $lib_dir/asap7sc7p5t_*_{L,SL}VT_${corner}_nldm_*] { read_liberty $lib }
+source $::env(PROJECT_ROOT)/flow/cell_libs.tcl
+foreach lib [cell_liberty $corner] { read_liberty $lib }
 foreach lib [glob $sram_dir/*.lib] { read_liberty $lib }
 read_db $::env(RESULTS_DIR)/6_final.odb
 set ::clock_tree_built 1

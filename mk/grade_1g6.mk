@@ -24,7 +24,7 @@ G16_MACRO_POWER := fakeram_256x128 1.66e-3 fakeram_256x64 1.11e-3 fakeram7_256x3
 export MACRO_POWER = $(if $(filter 1g6,$(VARIANT)),$(G16_MACRO_POWER))
 
 .PHONY: 1g6-sources 1g6-synth 1g6-place 1g6-grt 1g6 1g6-views 1g6-own-checks 1g6-signoff 1g6-equiv \
-	1g6-release-views 1g6-unit sdc-check m7-check lef-check checks-fail
+	1g6-release-views 1g6-unit sdc-check m7-check lef-check checks-fail 1g6-port-clocks
 
 # The copy is judged by content, as the ECO 1 copy is (mk/eco1_function.mk).
 1g6-sources: eco1-sources
@@ -89,6 +89,11 @@ $(G16_PINS):
 1g6-own-checks:
 	$(MAKE) --no-print-directory -k $(G16_LEAK_VARS) PLACE_CHECK_DEF=$(G16_LEAK_RESULTS)/6_final.def \
 		scan-sim slvt-check layout-check insertion-check place-check m7-check lef-check
+
+# Clock insertion at the port registers of each interface, one corner a
+# session, on release 2.0 (integration notes).
+1g6-port-clocks:
+	$(MAKE) --no-print-directory $(G16_LEAK_VARS) HANDOFF=build/reports/1g6leak/port_clocks port-clocks-report
 
 # The hand-off LEF's pins equal release 1.2's.
 lef-check:
