@@ -168,7 +168,9 @@ foreach cell $cells {
 if {$intruders} { fail "$intruders cells inside a macro halo of $halo um" } else { pass "no cell inside a macro halo" }
 
 # PIN SIDES
-set pins [regexp -all -inline {\n\s*- (\S+) \+ NET \S+[^;]*?\+ LAYER (\S+) [^;]*?\+ PLACED \( (-?\d+) (-?\d+) \)} $text]
+# Pins placed by the pin placer are PLACED; those placed from another
+# layout's pin placement (the 1.6 GHz grade) are FIXED.
+set pins [regexp -all -inline {\n\s*- (\S+) \+ NET \S+[^;]*?\+ LAYER (\S+) [^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)} $text]
 set checked 0
 foreach {-> name layer x y} $pins {
     if {$name in {VDD VSS}} continue
@@ -185,7 +187,7 @@ foreach {-> name layer x y} $pins {
     }
     incr checked
 }
-pass "$checked signal pins checked for their side"
+if {$checked == 0} { fail "no signal pin found placed" } else { pass "$checked signal pins checked for their side" }
 
 # SCAN
 if {$plain_flops} { fail "$plain_flops flops have no scan twin" } else { pass "$scan_flops flops are scan flops" }
