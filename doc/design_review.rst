@@ -3,9 +3,9 @@ Design review
 
 The implementation plan was reviewed before any design work by readers who had no part in it and saw only the requirements and the plan.
 Each worked concrete cases through the plan and reported only faults that they could show with a failing case.
-A second reading of the plan later added four cases (R2-1 to R2-4), a reading of the eight-lane plan added cases 16 to 20, a reading of ECO 1 added cases 21 to 23, and a reading of the leakage recovery added cases 24 to 27.
+A second reading of the plan later added four cases (R2-1 to R2-4), a reading of the eight-lane plan added cases 16 to 20, a reading of ECO 1 added cases 21 to 23, a reading of the leakage recovery added cases 24 to 27, and a reading of the 1.6 GHz grade added cases 28 to 34.
 The table keeps each case, its severity, the fix now in the specification, and the test or run that covers it.
-Rows 1 to 15 and R2-1 to R2-4 were checked against the release layout (release-1) and its sign-off run, and rows 16 to 27 against the runs named in them.
+Rows 1 to 15 and R2-1 to R2-4 were checked against the release layout (release-1) and its sign-off run, and rows 16 to 34 against the runs named in them.
 
 .. list-table::
    :header-rows: 1
@@ -171,3 +171,38 @@ Rows 1 to 15 and R2-1 to R2-4 were checked against the release layout (release-1
      - minor
      - every candidate is ranked by leakage saved per picosecond of slack taken, a register charged with its launch and its capture side together, and no class goes first; where a batch breaks a guard, the swap with the least saving per picosecond on the failing path is given back
      - the swaps by class and the leakage at SS (runs, record Leakage recovery)
+   * - 28
+     - The leakage recovery stage stops on the 1.6 GHz grade's start: its guards were fixed, and it stopped on any broken guard that it did not cause; at 625 ps paths start under the 30 ps and 90 ps guards
+     - serious
+     - guards taken from the stage's start: a path end under its guard before the stage keeps its figure and is no stop, and its cells and those beside it (other inputs' drivers, other loads, the registers on its clock nets and on the port budgets' reference clock) are no candidates; a move of up to 0.5 ps with no swapped cell on or beside the path is left and logged
+     - the grade's leakage stage (run record 1.6 GHz grade): 78 path ends under their guard at its start, none a stop; the stage ran through and 60,228 swaps stand; sign-off of release 2.0
+   * - 29
+     - SLVT up to 28% cannot meet the grade's leakage goal of 1.347 mW
+     - serious
+     - the goal bounds SLVT; leakage and SLVT share are reported after each closure step
+     - the closure table of the run record 1.6 GHz grade (leakage and SLVT share by run) and sign-off's ``leakage_power_mw`` goal
+   * - 30
+     - The drop plan leaves the chip top nothing at the grade's current and leans on M6
+     - serious
+     - the grade's locked drop limit is 2.85%; M6 stays at 13%; the cut comes from M5 and power
+     - sign-off's ir check against the grade's limits and the own strap shares (run record 1.6 GHz grade, section The drop against 2.85%)
+   * - 31
+     - Grade RTL edits in ``rtl/`` would break the ECO 1 patch and the rebuild of releases 1.1 to 1.3
+     - serious
+     - ``rtl/`` stays frozen; the grade is built from a copy (RTL, ECO 1 patch, the grade's patch) with its own design file, targets and build folder
+     - ``make leak`` rebuilding releases 1.1 to 1.3 with their checksums after the grade's changes, CI, and the equivalence proof of the grade's netlist against its sources
+   * - 32
+     - (minor) The reset rule loses its margin at 625 ps
+     - minor
+     - the specification restates it: 25 cycles are 15.6 ns against three ``pclk`` periods (15 ns)
+     - the locked bench's reset cases on the grade's design file (``core_reset``, ``reset_pairing``, ``reset_pulses``)
+   * - 33
+     - (minor) The ``u_sgm`` minimum trees are not the recurrence; only the left-to-right recurrence is bound to four cycles
+     - minor
+     - the plan names only the recurrence as bound to the slot
+     - the grade's worst-path record: the worst tree path at 625 ps was the up word's first level, a feed-forward path; it closed without an RTL change
+   * - 34
+     - (minor) The grade was called a base-layer change
+     - minor
+     - worded as a new layout
+     - the specification's section 1.6 GHz grade

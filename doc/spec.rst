@@ -756,3 +756,36 @@ At its first synthesis the eight-lane variant has 63,930 cells against 66,863 at
 The lanes are a small part of the block, and the path-cost capture, the word delays and the other units do not shrink with them.
 The figures by unit are in the run record Eight-lane variant.
 The planned eight-lane size is therefore about 64,000 synthesized cells.
+
+1.6 GHz grade
+-------------
+
+The 1.6 GHz grade (release 2.0) runs the release 1.2 function at 625 ps for a premium application processor that runs the ISP at 1.6 GHz: four cycles a pixel give 400 Mpixel/s against 362.5.
+It takes the slot of the 1.45 GHz product: the same die (291.60 x 182.52 um), core, pins, pin positions, layers and order, and M7 straps, so either grade drops into the same chip-top floorplan.
+Its placement, clock tree, grid below M7 and routing are its own: it is a new layout, not a change to the layers of an existing one.
+The RTL of the product stays as it is; the grade is built from a copy with the ECO 1 patch and the grade's own patch of timing changes, each of which keeps the function cycle for cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.6 GHz grade
+   * - ``clk``
+     - 625 ps; setup uncertainty 18.75 ps (3%), hold 8 ps; the 5% derates as before
+   * - ``pclk``, scan shift
+     - 200 MHz asynchronous, and 100 MHz in shift, as before; modes ``func`` and ``shift``
+   * - ports
+     - the same absolute budgets as the product, since the neighbours' delays do not change with this block's clock: pixel inputs 280 ps, output stream 310 ps, APB 2.5 ns outside. Inside the block the pixel input paths have 345 ps before uncertainty (409.6 ps at 1.45 GHz) and the output paths 315 ps. Nothing else changes at the ports: names, widths, protocols and pins are the product's
+   * - clock tree
+     - insertion delay at most 380 ps at SS (it matches the neighbours, not the period); registers on port paths within 31.25 ps (5% of the period) of their mean; SRAM clocks as early as their paths need
+   * - static drop
+     - at most 2.85% per rail, since the chip top keeps 0.15% of the 3% at the grade's current; SRAMs at 1.66 (256x128), 1.11 (256x64) and 0.67 mW (256x32), 1.6/1.45 of the product's figures
+   * - M6 and M7 straps
+     - M7 as in release 1.2, at most 25% of its tracks; M6 at 13%, at most 20%
+   * - standard-cell leakage
+     - at most release 1.2's 1.347 mW at SS; this goal, not the 28% limit, bounds the SLVT share
+   * - throughput
+     - 4.0 cycles per pixel (``bench_cycles_per_pixel``), as for the product
+
+The reset rule restated at 625 ps: the internal reset ``core_rst`` is held until the 27th ``clk`` edge, 25 cycles after the synchroniser's release, which at 625 ps is 15.6 ns against the three ``pclk`` periods (15 ns) that it must outlast, 0.6 ns to spare (24 cycles would be exactly 15 ns).
+The counter is unchanged; from a 600 ps ``clk`` (1.667 GHz) on, 25 cycles would no longer outlast 15 ns.

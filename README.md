@@ -2,7 +2,7 @@
 
 Chomutov-DPD is the dual-pixel depth and bokeh-mask engine of the camera ISP.
 It takes one stereo stripe (left and right 10-bit luma, 512 pixels wide) at full and half resolution, matches census codes over 32 coarse and 16 fine disparities, aggregates the fine costs semi-globally along four paths, smooths the disparity with an edge-aware filter and maps it through a focus-plane table to a blur radius, one pixel every 64/`LANES` cycles.
-It is one flat hardened block, `dpd_engine`, in ASAP7 on a seven-layer stack (M1 to M7) at 1.45 GHz, with 23 SRAM macros.
+It is one flat hardened block, `dpd_engine`, in ASAP7 on a seven-layer stack (M1 to M7) at 1.45 GHz, with 23 SRAM macros; release 2.0 is its 1.6 GHz grade, a new layout of the same function in the same slot.
 The released block has 16 disparity lanes (a pixel every four cycles); `LANES` = 8 is a variant built and checked at function and logic level (a pixel every eight cycles).
 
 ![Routed layout of release 1.1](runs/dpd_engine_routed.png)
@@ -20,6 +20,12 @@ The picture shows the routed release layout: SRAM macros in dark grey, standard 
 | `u_coarse_box` | green | `u_apb_bridge` | navy |
 | `u_coarse_rows` | maroon | flow buffers, top level | grey |
 
+**Release 2.0: the 1.6 GHz grade.** Release 2.0 is a new layout of the release 1.2 function at 625 ps (1.6 GHz, 400 Mpixel/s at four cycles a pixel) in the slot of the 1.45 GHz product: the same die, every pin at the place, on the layer and in the order of release 1.2, and the same M7 straps (architecture, section 1.6 GHz grade; Chomutov-DPD specification, section 1.6 GHz grade; run record 1.6 GHz grade). `rtl/` stays frozen for releases 1.1 to 1.3: the grade builds from the ECO 1 copy of the RTL with its own patch `eco/grade_1g6.patch` (`make 1g6-sources`), its design file `design-1g6.json`, its constraints `constraints/1g6/func.sdc` (the one place that sets its period), its flow settings `flow/config_1g6.mk` and its make targets (`mk/grade_1g6.mk`). Six RTL changes, each from a timing report and each keeping the function cycle for cycle, took global route from -55.4 ps on 53 endpoints (no RTL change) to -13.8 ps on 3 with the pins fixed; the locked bench passes unchanged on the grade's design file (4.000 cycles a pixel). The grid has 0.792 um core M5 straps (0.6 um in 1.x), the tree SLVT buffers of x8 and up, and the pins are placed by release 1.1's pin placement. The leakage stage of release 1.3, now with its guards taken from its start (design review, case 28), swapped 54,856 cells of the routed layout with 105 path ends under their guard at its start and no stop; it took the drop under the grade's 2.85%. `signoff run signoff/dpd_engine_1g6.toml --record` gave SIGNOFF PASS with 31 checks passed (run g16-record, commit 9a9fff9): setup +8.2 ps at SS, hold +9.0 ps at FF, standard-cell leakage 0.702 mW against the 1.347 mW goal, total power 70.0 mW, drop 2.54% (VDD) and 2.69% (VSS) against 2.85%, and the frozen table found the ports, pins, pin order and outline of release 1.2 unchanged (`runs/release20_signoff.json`). The routed netlist is proved equal to the grade's sources, and the own checks pass (scan shift through 16 chains, insertion 230.4 to 346.0 ps at SS, SLVT 3.2%, M6 13.0% and M7 24.7% of tracks, the M7 stripes and the LEF's pins equal to release 1.2's, placement). Not yet done for release 2.0: the clean-checkout `make signoff`, which now builds all four releases; see Open items.
+
+![Routed layout of release 2.0](runs/release20_routed.png)
+
+Release 2.0 by unit, in the colours of the first picture: the macro rows and the pins are those of release 1.2, the logic is placed anew ([by flavour](runs/release20_flavour.png), [global-route usage of M6 and M7](runs/release20_congestion.png)).
+
 **Release 1.3.** Release 1.3 is the release 1.2 layout with its leakage recovered by threshold-voltage swaps in place (architecture, section Leakage recovery; run record Leakage recovery). `flow/leakage_swap.tcl` ranks every LVT and SLVT cell outside the clock tree by the leakage that it saves at SS per picosecond of slack that it takes, a register charged with its launch and capture sides together, and swaps LVT to RVT and SLVT to LVT or RVT of the same cell and size while every path keeps 30 ps of setup slack at SS (90 ps where it starts or ends at an SRAM pin), hold stays at +8.7 ps or more and no slew, capacitance or fanout limit breaks, at every corner and in both modes. 66,948 of the 75,944 placed cells changed flavour, and none was added, removed or moved, nor any wire. Standard-cell leakage at SS fell from 1.347 to 0.508 mW (62.3% less, target at most 0.898 mW) and total power from 66.07 to 63.02 mW; setup at SS is +31.0 ps and hold at FF +12.1 ps. The swapped netlist is proved equal to the synthesized patched RTL of release 1.2, and `signoff run signoff/dpd_engine_leak.toml` passed with 31 checks (run leak-record), its frozen table finding 0 changes in ports, pins, pin order, outline, clock tree, placement, logic and every layer from M1 to M7. The testbench and the ECO 1 patch were locked before the work, so release 1.3 runs the function checks of release 1.2. In a clean checkout of commit 00f5ad1 with an empty `build/`, `make signoff` (run release-1.3, 132 minutes) rebuilt release 1.1 and release 1.2 with the DEF and netlist checksums of those releases and release 1.3 with the same DEF and netlist as run leak-record, and gave SIGNOFF PASS for all three configurations (`dpd_engine` 31 checks, `dpd_engine_eco1` 32, `dpd_engine_leak` 32, the record check among them), with the project's own checks passing on each layout. The release run of release 1.3 in the same checkout (`signoff run signoff/dpd_engine_leak.toml --release`) passed with 32 checks, the record check comparing 17 figures with `runs/signoff.csv` among them (`runs/release13_signoff.json`). CI (`.ci/run` in a clean clone with an empty HOME) passed at commit 655a360 in 27.1 minutes beside that sign-off, its swap stage giving the same swaps and netlist, and at commit 8ef4d3e in 23.1 minutes (exit 0) on an idle machine.
 
 ![Cell flavours of release 1.3](runs/release13_flavour.png)
@@ -30,7 +36,8 @@ The picture shows release 1.3 by flavour: RVT green, LVT blue, SLVT red, SRAMs d
 
 **Release 1.1.** Release 1.1 is the 16-lane block built from the RTL in which `LANES` also works at 8. That RTL at 16 lanes synthesizes to a netlist byte-identical to the frozen RTL's (484dadc), proved equal by the equivalence checker (run record Sixteen lanes against the frozen RTL), so the layout flow rebuilt the layout of release 1.0: identical DEF and routed netlist, and a GDS that differs only in its date stamps. The figures below come from run release-1.1: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit bdf070c with an empty `build/` ended in SIGNOFF PASS (30 checks passed) with the project's own checks passing, and wrote a `runs/signoff.csv` equal to the committed one. The release run of the same checkout (`signoff run signoff/dpd_engine.toml --release`) passed with 31 checks, the record check among them, and nothing open in either pending list at that commit. Two rows of the project's own were added to `tb/pending` later, for the two items below that fall short of a goal without failing a check: the DRC window coverage and the eight-lane saving. CI (`.ci/run` in a clean clone with an empty HOME) passed at commit 281341a in 24 minutes. A second clean checkout, of commit 281341a with the testbench at both lane counts, ran `make signoff` from an empty `build/`: SIGNOFF PASS with 31 checks passed, the record check among them, the project's own checks passing, and the same DEF and netlist again. Timing and power through the SRAMs rest on slow and fast views scaled from the kit's typical-only models and are estimates.
 
-Release 1.0 stays buildable from its own commit: clone the repository beside the locked limits, `git checkout 3366a66` and run `make signoff` with an empty `build/`. Release 1.1 is built the same way from commit bdf070c. At the current commit `make final` still rebuilds the release 1.1 layout from the frozen sources, `make eco1` the release 1.2 layout on it and `make leak` the release 1.3 layout on that, each with the DEF and netlist of its release, and `make signoff` signs off all three (`signoff/dpd_engine.toml`, `signoff/dpd_engine_eco1.toml`, `signoff/dpd_engine_leak.toml`) with the project's own checks on each layout.
+Release 2.0 is built by `make 1g6-leak` (the grade's flow through routing, then the leakage stage, the flow's final report and GDS) and signed off by `make 1g6-signoff` (views, `signoff run signoff/dpd_engine_1g6.toml` and the own checks on its layout); its pins come from release 1.1's placement, so `make place` of release 1.1 runs first where it has not.
+Release 1.0 stays buildable from its own commit: clone the repository beside the locked limits, `git checkout 3366a66` and run `make signoff` with an empty `build/`. Release 1.1 is built the same way from commit bdf070c. At the current commit `make final` still rebuilds the release 1.1 layout from the frozen sources, `make eco1` the release 1.2 layout on it and `make leak` the release 1.3 layout on that, each with the DEF and netlist of its release, and `make signoff` signs off all four releases (`signoff/dpd_engine.toml`, `signoff/dpd_engine_eco1.toml`, `signoff/dpd_engine_leak.toml`, `signoff/dpd_engine_1g6.toml`) with the project's own checks on each layout.
 
 ## Targets and measured results
 
@@ -62,6 +69,28 @@ Every figure comes from run release-1.3, the sign-off of release 1.3 (`signoff/d
 
 Two clock figures count different things. The clock skew of sign-off, 35.3 ps at SS (`clock_skew_ns`), is taken over the block's own registers, without the SRAM clock pins. The 103.0 ps that the insertion check prints is the spread of clock arrival over all 20,362 clock pins of `clk`, the 23 SRAM clock pins included, on the router's own extraction. The SRAM clocks are aimed ahead of the registers on purpose, and they make the early end: on sign-off's parasitics at SS the SRAM clock pins see 214.7 to 270.8 ps and the registers 277.6 to 315.1 ps (`make closure-reports`, run release-1.1).
 
+## Release 2.0 targets and measured results
+
+The 1.6 GHz grade's locked limits (`signoff/dpd_engine_1g6.limits.toml`) and the plan's targets for it, against run g16-record, the sign-off of release 2.0 at commit 9a9fff9 (`runs/release20_signoff.json`, `runs/signoff.csv`), or a script of this project on the same layout where marked "own"; release 1.3's figures from run release-1.3 beside them. The DRC draws with seeds and the clean-checkout run are listed under Open items while they are not done.
+
+| target | limit (release 2.0) | release 2.0 (g16-record) | release 1.3 (release-1.3) | state |
+|---|---|---|---|---|
+| core clock | 1.6 GHz (625 ps) at SS, 18.75 ps setup uncertainty, 5% OCV | setup +8.2 ps (func, SS) | +31.0 ps at 689.6 ps | met (estimate through SRAMs) |
+| hold | SS, TT and FF, 8 ps uncertainty | +9.0 ps (FF) | +12.1 ps | met (estimate through SRAMs) |
+| I/O budgets | pixel 280 ps, output 310 ps, APB 2.5 ns outside, as for 1.x | sdc, constrained and exceptions checks pass | same budgets | met |
+| insertion delay | at most 380 ps at SS | 230.4 to 346.0 ps at every register and SRAM clock pin (own) | 216.9 to 319.7 ps | met |
+| port skew | port registers within 31.25 ps (5%) of their mean | 25.1 ps | 22.0 ps (limit 34.5 ps) | met |
+| leakage | standard cells at most release 1.2's 1.347 mW at SS (goal) | 0.702 mW; 1.472 mW on the grade's layout before the leakage stage (run g16-route4, an earlier layout) | 0.508 mW | met |
+| SLVT share | at most 28%; the leakage goal bounds it | 3.2% (own) | 2.0% | met |
+| static IR drop | 2.85% per rail (the top keeps 0.15% of 3%), SRAMs at 1.66, 1.11 and 0.67 mW | 2.54% VDD, 2.69% VSS (16.9 mV) | 2.47% and 2.67% against 3% | met (estimate: SRAM power from the limits) |
+| power | no limit | 70.0 mW at SS: 30.9 mW SRAMs, 10.6 mW clock | 63.0 mW | estimate |
+| outline, pins, straps | die 291.60 x 182.52 um, every pin's place, layer and order and the M7 straps of release 1.2; M7 at most 25%, M6 at most 20% (13% planned) | frozen table: ports, pins, pin order, outline unchanged; M7 stripes and LEF pins equal release 1.2's (own); M7 24.7%, M6 13.0% (own) | same die and pins | met |
+| throughput | at most 4.0 cycles per pixel | 4.000 (`bench_cycles_per_pixel`) | 4.000 | met |
+| function | locked bench unchanged on the grade's design file; netlist proved equal to the grade's sources | bench, coverage, mutants, gate-level, equivalence and rtl checks pass; lines 99.8%, branches 99.5%, mutants 96.7% and 85% in control; equivalence proof of the routed netlist EQUIVALENT (own) | all pass | met |
+| DRC, LVS | no class of error beyond a stock block's | LVS passes; DRC passes on the default draw | 243 windows over four draws | met on the windows drawn |
+| hand-off views | LEF, Liberty at SS, TT and FF and scan chains equal to a fresh build; LEF pins equal release 1.2's | rebuilt check passes for `views/release-2.0/` | passes | met |
+| scan | 16 chains, full scan | 16 chains shift with no mismatch, longest 1,357 (own) | 16 chains | met |
+
 ## Eight lanes
 
 `LANES` = 8 gives the same output beats as 16 for the same inputs and registers, one pixel every eight cycles. It is a variant with no layout of its own, because the macros set the outline (design review, case 17): `make synth cells trial-place LANES=8` synthesizes it and places it once in the released outline, and `signoff run signoff/dpd_engine.toml -D variant=-lanes8 --only function,logic` checks it (run record Eight-lane variant).
@@ -87,6 +116,13 @@ Later RTL changes need a reason from a report, a review or a failing test.
 One was made: `LANES` = 8, which the requirements' architecture allows and the frozen RTL did not build. At 16 lanes the changed RTL synthesizes to the same netlist, byte for byte, as the frozen one (run record Sixteen lanes against the frozen RTL), so the outline and the layout stand.
 
 ## Open items
+
+- Release 2.0: `make signoff` from a clean checkout with an empty `build/` has not been run at the grade's commits; it now builds and signs off releases 1.1, 1.2, 1.3 and 2.0 in one run (about three hours), so release 2.0's sign-off rests on the main build (run g16-record), where releases 1.1 to 1.3 were rebuilt with their checksums after every change that reached them.
+- Release 2.0 holds setup at SS by 8.2 ps. The grade's port paths (pixel inputs into the intake, `out_ready` into the output FIFO, the ready outputs) and the census compares are the closest, as the plan foresaw; every layout run of the grade drew a new placement and tree, and the worst slack of such runs at global route moved between -70 and +11 ps, so a change that reaches the layout needs its own sign-off (run record 1.6 GHz grade).
+- Release 2.0's drop (2.69% on VSS) rests on the leakage stage: an earlier grade layout (pins placed anew, run g16-route4) read 2.94% without the stage, 0.09 point over the limit, and 2.77% after it (run g16-leak1); the core M5 straps cannot widen past 0.792 um without overflow (run record 1.6 GHz grade, section The drop against 2.85%).
+- The leakage stage leaves a path that started under its guard at its new figure where it moved by up to 0.5 ps with no swapped cell on or beside it; on release 2.0, 218 such moves of at most 0.159 ps were logged.
+- Release 2.0's clock tree is SLVT (x8 and up), the largest part of its leakage left, as in 1.x.
+- CI at commit d286b9e passed in 41.3 minutes beside a whole sign-off run, over its 30-minute aim; the grade adds about five minutes to it on an idle machine (function checks and placement only).
 
 - DRC coverage (`tb/pending`, `drc_window_coverage`): eleven draws of the sign-off command (seeds 2 to 11 and the default) checked 310 of the die's 570 windows of release 1.1 (54.4%), and four draws (seeds 2 to 4 and the default) 243 windows of release 1.3 (42.6%), short of 95%, all passing. The draw favours windows with standard cells (250 of 273 covered); the windows over the SRAMs are the least sampled (60 of 297), and the last seeds added 5 to 17 windows each (run record Release 1.1).
 - The eight-lane variant (`tb/pending`, `lanes8_logic_saving`) saves 4.4% of the cells against the requirements' "about a third"; only the lanes scale (run record Eight-lane variant).
@@ -114,16 +150,21 @@ The tools are those of [tools/README.rst](tools/README.rst), the installed ASAP7
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks of `signoff` (lock, design, bench, coverage, mutants), the bench at 8 lanes and the unit testbenches, the four-state reset check, the flow at full size through detailed routing (failing on overflow, router violations or negative slack), the early sign-off on the placed layout, the floorplan check, the equivalence proof of the routed netlist, the scan shift simulation of every chain, for ECO 1 the patched bench, the change on the routed layout and the equivalence proof of its netlist, and for release 1.3 the swap stage on the ECO layout and the equivalence proof of the swapped netlist (its final report and GDS merge are left to `make signoff`) |
+| `make ci` | the test command: function checks of `signoff` (lock, design, bench, coverage, mutants), the bench at 8 lanes and the unit testbenches, the four-state reset check, the flow at full size through detailed routing (failing on overflow, router violations or negative slack), the early sign-off on the placed layout, the floorplan check, the equivalence proof of the routed netlist, the scan shift simulation of every chain, for ECO 1 the patched bench, the change on the routed layout and the equivalence proof of its netlist, for release 1.3 the swap stage on the ECO layout and the equivalence proof of the swapped netlist (its final report and GDS merge are left to `make signoff`), and for the 1.6 GHz grade the locked bench on its design file, its unit benches, its constraint, strap and pin checks with their bad inputs, and its synthesis and placement (its tree, routing, leakage stage and sign-off are left to `make signoff`) |
 | `make synth`, `make place`, `make route` | synthesis and the layout flow, each stage restarting from what changed |
 | `make unit` | the unit testbenches at 16 and 8 lanes |
 | `make synth cells trial-place LANES=8` | the eight-lane variant's synthesis, cell count by unit and trial placement |
 | `make frozen-equiv` | synthesizes the frozen RTL and proves its netlist equal to the current one |
-| `make signoff` | every level from a clean checkout to GDS and the hand-off views, then `signoff run signoff/dpd_engine.toml` and the own checks; then ECO 1 on that layout, its views, `signoff run signoff/dpd_engine_eco1.toml` and the own checks on the ECO layout; then the leakage recovery on the ECO layout, its views, `signoff run signoff/dpd_engine_leak.toml` and the own checks on the swapped layout |
+| `make signoff` | every level from a clean checkout to GDS and the hand-off views, then `signoff run signoff/dpd_engine.toml` and the own checks; then ECO 1 on that layout, its views, `signoff run signoff/dpd_engine_eco1.toml` and the own checks on the ECO layout; then the leakage recovery on the ECO layout, its views, `signoff run signoff/dpd_engine_leak.toml` and the own checks on the swapped layout; then release 2.0 (`make 1g6-signoff`) |
 | `make eco1-sources` | applies `eco/eco1.patch` to a copy of the RTL, benches, model and scenes in `build/eco1/src` |
 | `make eco1`, `make eco1-views` | ECO 1 on the routed release 1.1 database (`flow/eco1.tcl`), and the hand-off views of its layout into `build/handoff-eco1/` |
 | `make eco1-unit`, `make eco1-equiv` | the patched unit benches at both lane counts; the equivalence proof of the ECO netlist against the patched RTL |
 | `make leak`, `make leak-views` | release 1.3: the threshold-voltage swaps on the routed release 1.2 database (`flow/leakage_swap.tcl`), the flow's final report and GDS steps, and the hand-off views into `build/handoff-leak/` |
+| `make 1g6-sources`, `make 1g6-unit`, `make 1g6-reset-x` | the grade's sources (`eco/grade_1g6.patch` on the ECO 1 copy) in `build/1g6/src`; its unit benches and four-state reset check |
+| `make 1g6-place`, `make 1g6-grt`, `make stage-report` | the grade's synthesis and placement with the trial route, through global route, and the timing, leakage and SLVT report of a saved stage |
+| `make 1g6`, `make 1g6-leak`, `make 1g6-release-views` | release 2.0: the grade's flow to GDS, the leakage stage on it, and its views into `views/release-2.0/` |
+| `make 1g6-signoff`, `make 1g6-equiv`, `make 1g6-own-checks` | `signoff run signoff/dpd_engine_1g6.toml` and the own checks on release 2.0; the equivalence proof of its netlist; the own checks alone |
+| `make sdc-check`, `make m7-check`, `make lef-check`, `make checks-fail` | the grade's constraints against the product's, its M7 stripes and LEF pins against release 1.2's, and the three checks on bad inputs |
 | `make leak-equiv`, `make leak-no-rvt`, `make leak-report` | the equivalence proof of the swapped netlist; the swap with the RVT Liberty left out, which must stop; every cell's leakage and slack at SS, TT and FF before and after, with the record's tables |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, stand-alone SDC and the scan chain file into `build/handoff/` |
 | `make closure-reports` | hold buffers by class, SRAM paths, clock arrivals and the worst paths on the last sign-off's parasitics |
