@@ -185,6 +185,30 @@ For the chip top:
 * No clock-tree cell was swapped. The registers' clock pins load the tree a little differently in RVT, and the port skew reads 22.02 ps at SS against 21.97 ps in release 1.2, the clock skew 35.3 ps as before, and the port registers' arrivals move by 0.3 ps or less.
 * Hold inside the block is +12.1 ps at FF (release 1.2: +8.7 ps); setup inside the block is +31.0 ps at SS (release 1.2: +35.5 ps), the swap's guard of 30 ps.
 
+Release 2.0: the 1.6 GHz grade
+------------------------------
+
+Release 2.0 runs the release 1.2 function at 625 ps (1.6 GHz) for a top that runs the ISP at 1.6 GHz (Chomutov-DPD specification, section 1.6 GHz grade; run record 1.6 GHz grade).
+It is a new layout in the same slot: the die, every pin's place, layer and order, and the M7 straps are those of release 1.2 (the sign-off's frozen table and ``make m7-check``, ``make lef-check``), so either grade drops into the same chip-top floorplan.
+For the chip top:
+
+* Clocks of the grade:
+
+  ======== ========== ====================================================================
+  clock    frequency  notes
+  ======== ========== ====================================================================
+  ``clk``  1.6 GHz    625 ps; setup uncertainty 18.75 ps (3%), hold 8 ps; 5% derates
+  ``pclk`` 200 MHz    asynchronous to ``clk``, as for 1.x
+  shift    100 MHz    both clocks in scan shift, as for 1.x
+  ======== ========== ====================================================================
+
+* Port budgets outside the block are the 1.x ones in absolute time (pixel inputs 280 ps, output stream 310 ps, APB 2.5 ns), counted from the mean clock arrival of the block's registers; inside the block the pixel paths have 345 ps and the output paths 315 ps before uncertainty. The hand-off SDC of release 2.0 states the 625 ps clock and takes its reference registers from the routed layout.
+* Insertion delay at the port registers at SS (``make 1g6-port-clocks``): pixel inputs 290.2 to 323.2 ps (mean 319.6 ps), output 291.1 to 294.4 ps (mean 292.4 ps), APB 54.1 to 55.6 ps, against the budgets' reference at 298.7 ps (``clk``) and 54.7 ps (``pclk``); at FF 193.8 to 213.5 ps, 194.0 to 196.4 ps and 35.5 to 36.7 ps. All ``clk`` pins lie between 230.4 and 346.0 ps at SS, within the 380 ps that the neighbours match.
+* Supplies: the block's own static drop at the grade's current is 2.54% on VDD and 2.69% on VSS (16.9 mV) at 70.0 mW at SS, fed at both ends of every M7 strap (run g16-record). The grade's limit is 2.85%, so at least 0.15% of the 3% stays with the top's grid and bumps; at the measured drop the top has 0.31% on VSS. The SRAMs are taken at 1.66, 1.11 and 0.67 mW (1.6/1.45 of the 1.x figures), 30.9 mW in all.
+* Standard-cell leakage is 0.702 mW at SS (release 1.2: 1.347 mW): the grade's layout went through the leakage stage of release 1.3, so its GDS holds cells of all three flavours, as release 1.3's does.
+* Hold inside the block is +9.0 ps at FF and setup +8.2 ps at SS, both on sign-off's parasitics; the block was timed alone, as for 1.x (What was not checked).
+* The views are committed under ``views/release-2.0/``; ``make 1g6-release-views`` builds them into ``build/handoff-1g6leak/``. The LEF's pins equal release 1.2's.
+
 What was not checked
 --------------------
 
