@@ -88,15 +88,14 @@ The macro rows' M5 straps (0.792 um at 2.4 um, in pairs) were not changed.
 Clock tree
 ----------
 
-========================= ===================== ============ ============ ============ ==========
-run                       buffers               insertion at SS          skew         SLVT cells
-------------------------- --------------------- ------------------------- ------------ ----------
-                                                global route  routed
-========================= ===================== ============ ============ ============ ==========
-g16-route2                LVT, builder's choice 285.7-388.6  264.0-392.6  128.7 ps     0 of 1,163
-g16-tree                  every SLVT buffer     255.5-375.0  not routed   119.5 ps     1,119
-g16-grt3 and g16-route4   SLVT x8 and up        238.4-332.0  230.4-345.7  115.4 ps     tree only
-========================= ===================== ============ ============ ============ ==========
+======================== ===================== ========================= ================ ======================= ==========
+run                      buffers               insertion at global route insertion routed skew (routed)           SLVT cells
+======================== ===================== ========================= ================ ======================= ==========
+g16-route2               LVT, builder's choice 285.7-388.6 ps            264.0-392.6 ps   128.7 ps                0 of 1,163
+g16-tree                 every SLVT buffer     255.5-375.0 ps            not routed       119.5 ps (global route) 1,119
+g16-grt3, g16-route4     SLVT x8 and up        238.4-332.0 ps            230.4-345.7 ps   115.4 ps                the tree
+release 2.0 (g16-record) SLVT x8 and up        259.6-354.5 ps            230.4-346.0 ps   115.6 ps                the tree
+======================== ===================== ========================= ================ ======================= ==========
 
 Left to choose, the tree builder took LVT buffers at 625 ps (SLVT at 689.6 ps in release 1.1), and 325 clock pins came over the 380 ps limit.
 Offered every SLVT buffer, the latest pin came through twelve stages, five of them BUFx2 to BUFx5 at 26 to 48 ps each; with SLVT buffers of x8 and up only, the latest pin is at 345.7 ps on the routed layout.
@@ -106,19 +105,24 @@ The scan chains are ordered again after the tree, as in 1.x.
 Closure steps
 -------------
 
-========= ================================ ========== ========= ======== ============ ========== =====
-run       change                           stage      WNS (ps)  failing  leakage (own) SLVT share router
-========= ================================ ========== ========= ======== ============ ========== =====
-g16-grt1  none (release 1.2 function)      global rt  -55.4     53       1.247 mW     4.8%       n/a
-g16-grt2  RTL changes 1 to 3               global rt  +11.3     0        1.081 mW     4.8%       n/a
-g16-route2 as g16-grt2                     routed     +26.5 (s) 0        1.175 mW (s) n/a        0
-g16-m5    core M5 0.792 um                 global rt  +11.9     0        1.095 mW     5.0%       n/a
-g16-tree  SLVT tree, every buffer          global rt  +7.1      0        1.281 mW     6.4%       n/a
-g16-grt3  M5 0.792 and SLVT tree x8 and up global rt  -5.2      4        1.280 mW     6.7%       n/a
-g16-route4 RTL change 4                    global rt  +4.0      0        1.295 mW     6.9%       0
-========= ================================ ========== ========= ======== ============ ========== =====
+========== ================================ ========= ========= ======= ============= ========== ======
+run        change                           stage     WNS (ps)  failing leakage (own) SLVT share router
+========== ================================ ========= ========= ======= ============= ========== ======
+g16-grt1   none (release 1.2 function)      global rt -55.4     53      1.247 mW      4.8%       n/a
+g16-grt2   RTL changes 1 to 3               global rt +11.3     0       1.081 mW      4.8%       n/a
+g16-route2 as g16-grt2                      routed    +26.5 (s) 0       1.175 mW (s)  n/a        0
+g16-m5     core M5 0.792 um                 global rt +11.9     0       1.095 mW      5.0%       n/a
+g16-tree   SLVT tree, every buffer          global rt +7.1      0       1.281 mW      6.4%       n/a
+g16-grt3   M5 0.792 and SLVT tree x8 and up global rt -5.2      4       1.280 mW      6.7%       n/a
+g16-route4 RTL change 4                     global rt +4.0      0       1.295 mW      6.9%       0
+g16-route4 the same, routed                 routed    +13.6 (s) 0       1.472 mW (s)  n/a        0
+g16-leak1  leakage stage on g16-route4      routed    +13.6 (s) 0       0.699 mW (s)  n/a        0
+g16-pins   pins of release 1.2              global rt -70.3     82      not kept      not kept   n/a
+g16-grt6   RTL changes 5 and 6              global rt -13.8     3       1.185 mW      5.6%       0
+g16-record leakage stage, release 2.0       routed    +8.2 (s)  0       0.702 mW (s)  3.2%       0
+========== ================================ ========= ========= ======= ============= ========== ======
 
-(s) sign-off's figure (``--only parasitics,slack,clocks,electrical,power,ir``): run g16-route2 had setup +26.5 ps at SS, hold +7.8 ps, power 71.5 mW, port skew 15.8 ps, and failed only the drop (2.929% on VSS).
+(s) sign-off's figure (g16-record: the whole sign-off; the others ``--only parasitics,slack,clocks,electrical,power,ir``): run g16-route2 had setup +26.5 ps at SS, hold +7.8 ps, power 71.5 mW, port skew 15.8 ps, and failed only the drop (2.929% on VSS).
 The own leakage is the timer's default activity at SS over the standard cells; sign-off's ``leakage_power_mw`` is the same quantity on its own parasitics.
 The SLVT tree costs about 0.2 mW of leakage against the LVT one (g16-grt2 against g16-grt3), which takes the layout near the 1.347 mW goal: the leakage stage runs on the routed layout (below).
 
