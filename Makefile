@@ -64,7 +64,7 @@ export SDC_DIR
 
 .PHONY: stack libs synth cells floorplan place cts groute route stage-report finish final congestion images \
 	routed-image place-check slvt-check insertion-check layout-check scan-sim ir-estimate early signoff-slack \
-	signoff own-checks views write-views handoff eco power-sources clean-flow closure-reports hold-estimates release-views port-clocks port-clocks-report \
+	signoff signoff-1x release-checksums own-checks views write-views handoff eco power-sources clean-flow closure-reports hold-estimates release-views port-clocks port-clocks-report \
 	trial-place
 
 # KIT VIEWS
@@ -261,14 +261,29 @@ OWN_CHECKS := scan-sim reset-x slvt-check layout-check insertion-check place-che
 SIGNOFF_FLAGS ?=
 ECO1_SIGNOFF_FLAGS ?=
 LEAK_SIGNOFF_FLAGS ?=
-signoff: final views
+# make signoff rebuilds releases 1.1 to 1.3 and compares their DEF and
+# netlist with the released ones, then signs off release 2.0 with its own
+# checks. make signoff-1x signs off releases 1.1 to 1.3 as before.
+signoff: leak
+	status=0; \
+	$(MAKE) --no-print-directory release-checksums || status=1; \
+	$(MAKE) --no-print-directory 1g6-signoff || status=1; \
+	exit $$status
+
+signoff-1x: final views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/so/full || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	$(MAKE) --no-print-directory leak-signoff || status=1; \
-	$(MAKE) --no-print-directory 1g6-signoff || status=1; \
 	exit $$status
+
+# RELEASE CHECKSUMS
+# runs/release_checksums.md5 holds the MD5 sums of the DEF and netlist of
+# releases 1.1, 1.2 and 1.3 as released (written by md5sum from the build
+# of those releases); a rebuild must give the same files.
+release-checksums:
+	md5sum -c runs/release_checksums.md5
 
 own-checks: $(OWN_CHECKS)
 
