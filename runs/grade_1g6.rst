@@ -211,6 +211,21 @@ Own checks on the same layout (``make 1g6-own-checks``): scan shift through the 
 The routed netlist of release 2.0 is EQUIVALENT to the grade's sources (``make 1g6-equiv``).
 Port registers at SS (``make 1g6-port-clocks``): the pixel inputs' 56 registers see 290.2 to 323.2 ps (mean 319.6 ps), the output's 56 registers 291.1 to 294.4 ps (mean 292.4 ps), against the budgets' reference at 298.7 ps.
 
+DRC draws
+---------
+
+The sign-off's drc check draws windows of the die; each draw on release 2.0's GDS passed with 0 judged markers (``scripts/drc_windows.py`` counts the windows):
+
+=========== =================== =========== =========================
+run         draw                new windows windows covered (of 570)
+=========== =================== =========== =========================
+g16-record  default             114         114 (20.0%)
+g16-drc-2   ``--seed 2``        71          185 (32.5%)
+g16-drc-3   ``--seed 3``        42          227 (39.8%)
+=========== =================== =========== =========================
+
+208 of the 272 windows that hold a standard cell's origin are covered, and 19 of the 298 others (most over the SRAMs).
+
 Views
 -----
 
@@ -219,6 +234,6 @@ Views
 What was not done
 -----------------
 
-* The clean-checkout ``make signoff`` of the grade's commits, and the release run of release 2.0 and its DRC draws with seeds where the README does not list them as done.
+* The clean-checkout ``make signoff`` of the grade's commits and the release run of release 2.0, where the README does not list them as done.
 * No power-saving RTL change: the focus table's 1,024 registers and the output FIFO's store have no clock gate, but a gate needs the scan enable in ``dpd_regs`` and ``dpd_output``, whose unit benches are locked and connect their ports by name.
 * The grade's hand-off views and sign-off use the layout tool's extraction for the views and sign-off's own for the checks, as for 1.x.
