@@ -207,6 +207,23 @@ frozen                       ports, pins, pin order, outline: no change
 function                     lines 99.8%, branches 99.5%, mutants 96.7% (85% in control)
 ============================ ============================================
 
+Worst paths after (``make closure-reports`` on release 2.0 with run g16-record's parasitics, one corner a session):
+
+========= ========= ======================================================================== ==========================
+check     slack     path                                                                     class
+========= ========= ======================================================================== ==========================
+setup SS  +8.2 ps   ``u_select.gain_slice[12]`` to ``u_select.gain_low[13]``                   register, ``u_select``
+setup SS  +9.2 ps   ``u_census5.row_high[0]`` to ``u_census5.c5_census_right[23]``             register, ``u_census5``
+setup SS  +10.6 ps  ``u_intake.u_coarse.pend_base[5]`` to ``cur_mod6[1]``                      register, ``u_intake``
+setup SS  +14.2 ps  ``fr_valid`` to ``u_intake.u_fine.in_ready_q``                             port
+setup SS  +16.0 ps  ``out_ready`` to ``u_output.stripe_done`` (147 ps in hold buffers)         port
+hold FF   +9.0 ps   ``u_select.late_x[7]`` to ``u_select.late_x[1]/SI``                        scan shift
+hold FF   +9.2 ps   ``u_sgm.step_ul[5]`` to ``u_sgm.step_up[7]/SI``                            scan shift
+========= ========= ======================================================================== ==========================
+
+The ten worst hold paths at FF are all scan-shift paths into SI pins, between +9.0 and +10.4 ps.
+SRAM paths at SS (worst of each group): reads from 60.0 ps (coarse band, CB) to 163.6 ps (path costs, PC), writes from 92.0 ps (CB) to 216.1 ps; the CB reads keep less than the 90 ps that design review case 25 sets for the leakage stage, because they started under that guard, which the stage then holds at their figure rather than raising. Hold at FF on SRAM inputs from 18.0 ps (PC writes). 2,956 hold buffers, 1,210 of them in ``u_sgm`` and 318 on scan SI paths.
+
 Own checks on the same layout (``make 1g6-own-checks``): scan shift through the 16 chains (longest 1,357) with no mismatch; insertion 230.4 to 346.0 ps at SS over the 20,398 clock pins of ``clk``, pclk 58.5 to 60.1 ps; SLVT 3.2% (R 70.5%); M6 straps 13.0% and M7 24.7% of their tracks, nothing above M7; all 100 M7 stripes equal release 1.2's; the LEF's 205 pins equal release 1.2's; placement check (203 signal pins on their sides; the check had passed on 0 pins before it read the pins that the grade fixes, and now fails where it finds none).
 The routed netlist of release 2.0 is EQUIVALENT to the grade's sources (``make 1g6-equiv``).
 Port registers at SS (``make 1g6-port-clocks``): the pixel inputs' 56 registers see 290.2 to 323.2 ps (mean 319.6 ps), the output's 56 registers 291.1 to 294.4 ps (mean 292.4 ps), against the budgets' reference at 298.7 ps.
