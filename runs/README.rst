@@ -58,6 +58,7 @@ g16-leak1       swap, sign-off   +13.6      0          +9.7      0          0   
 g16-pins        global route     -70.3      n/a        n/a       0          n/a    n/a
 g16-grt6        global route     -13.8      n/a        n/a       0          0      n/a
 g16-record      swap, sign-off   +8.2       0          +9.0      0          0      12,715
+release-2.0     swap, sign-off   +8.2       0          +9.0      0          0      12,715
 =============== ================ ========== ========== ========= ========== ====== ===========
 
 Records

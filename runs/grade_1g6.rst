@@ -224,6 +224,8 @@ hold FF   +9.2 ps   ``u_sgm.step_ul[5]`` to ``u_sgm.step_up[7]/SI``             
 The ten worst hold paths at FF are all scan-shift paths into SI pins, between +9.0 and +10.4 ps.
 SRAM paths at SS (worst of each group): reads from 60.0 ps (coarse band, CB) to 163.6 ps (path costs, PC), writes from 92.0 ps (CB) to 216.1 ps; the CB reads keep less than the 90 ps that design review case 25 sets for the leakage stage, because they started under that guard, which the stage then holds at their figure rather than raising. Hold at FF on SRAM inputs from 18.0 ps (PC writes). 2,956 hold buffers, 1,210 of them in ``u_sgm`` and 318 on scan SI paths.
 
+Clean checkout (run release-2.0): ``make signoff`` in a clone of commit 46f8655 with an empty ``build/`` took 75 minutes; ``md5sum -c runs/release_checksums.md5`` passed for the DEF and netlist of releases 1.1, 1.2 and 1.3; the grade's routed DEF and netlist before the leakage stage and release 2.0's DEF (b783d585...) and netlist (138f4202...) equal the main build's; sign-off gave SIGNOFF PASS with 32 checks passed, the record check comparing 17 figures with ``runs/signoff.csv`` (setup +8.2 ps, hold +9.0 ps, power 70.04 mW as in g16-record), and the own checks passed.
+
 No ECO stage ran on the routed database: the routed layout with the leakage stage met every check of the sign-off and every own check, so there was no last violation to fix (the project's ECO script, ``flow/eco.tcl``, stays as written for 1.x).
 
 Own checks on the same layout (``make 1g6-own-checks``): scan shift through the 16 chains (longest 1,357) with no mismatch; insertion 230.4 to 346.0 ps at SS over the 20,398 clock pins of ``clk``, pclk 58.5 to 60.1 ps; SLVT 3.2% (R 70.5%); M6 straps 13.0% and M7 24.7% of their tracks, nothing above M7; all 100 M7 stripes equal release 1.2's; the LEF's 205 pins equal release 1.2's; placement check (203 signal pins on their sides; the check had passed on 0 pins before it read the pins that the grade fixes, and now fails where it finds none).
@@ -253,6 +255,6 @@ Views
 What was not done
 -----------------
 
-* The clean-checkout ``make signoff`` of the grade's commits and the release run of release 2.0, where the README does not list them as done.
+* The release run of release 2.0, where the README does not list it as done.
 * No power-saving RTL change: the focus table's 1,024 registers and the output FIFO's store have no clock gate, but a gate needs the scan enable in ``dpd_regs`` and ``dpd_output``, whose unit benches are locked and connect their ports by name.
 * The grade's hand-off views and sign-off use the layout tool's extraction for the views and sign-off's own for the checks, as for 1.x.
