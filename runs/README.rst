@@ -7,59 +7,61 @@ Overflow counts the routing tracks that global routing found missing. For the pl
 DRC is the count of router violations left after detailed routing.
 Area is the standard-cell area without the 22,823 um2 of macros.
 Up to frozen-4 the SRAMs were timed with their typical model and a 10% derate, and from closure-1 with slow and fast views scaled from it; every figure that crosses a macro is an estimate either way.
-The closure runs give the flow's routed slack check, and release-1, release-1.1, eco1, release-1.2, leak-record and release-1.3 give sign-off's figures.
+The closure runs give the flow's routed slack check, and release-1, release-1.1, eco1, release-1.2, leak-record and release-1.3 give sign-off's figures; release-2.0-release is the release run (``--release``) of release 2.0.
 The g16 runs are the 1.6 GHz grade at 625 ps (run record 1.6 GHz grade): their global-route figures are ``flow/stage_report.tcl`` at SS on the flow's own estimate, and their sign-off figures come from runs of the sign-off command on its timing, power and drop groups; the DRC column of g16-x2 counts the router's violations left. The leak run's figures are its own sessions on sign-off's parasitics, one corner a session.
 
-=============== ================ ========== ========== ========= ========== ====== ===========
-run             stage reached    WNS (ps)   TNS (ps)   hold (ps) overflow   DRC    area (um2)
-=============== ================ ========== ========== ========= ========== ====== ===========
-scratch-1       global route     -1037.0    -3137.7    -7.0      23         n/a    3,223
-base-1          global route     -459.4     -64,088    -5.9      31         n/a    10,901
-lvt-1           detailed route   -673.9     n/a        n/a       n/a        5      n/a
-lvt-2           GDS              +22.6      0          +2.5      0          0      11,809
-base-2          GDS              +45.8      0          +6.9      0          0      13,519
-base-3          GDS              +45.2      0          +6.1      0          0      13,490
-base-4          GDS              +57.6      0          +4.4      0          0      13,443
-base-5          GDS              +52.9      0          +4.6      0          0      13,426
-frozen-1        GDS              +38.6      0          +14.7     0          0      13,937
-frozen-2        GDS              -79.8      -79.8      -1.7      0          2      13,624
-frozen-3        GDS              +12.1      0          +8.7      0          0      13,387
-frozen-4        GDS              +10.8      0          +9.4      0          0      13,682
-closure-1       detailed route   +3.5       n/a        +10.2     0          0      13,800
-closure-2       detailed route   +20.9      n/a        +0.6      0          0      13,632
-closure-3       detailed route   -12.2      n/a        +3.5      0          0      13,578
-closure-4       detailed route   +29.2      n/a        +8.8      0          0      12,820
-release-1       GDS, sign-off    +35.5      0          +8.7      0          0      12,820
-closure-5       detailed route   +15.1      n/a        +5.5      0          0      12,822
-lanes8-trial    placement        -246.5     -25,311.7  -20.1     183        n/a    11,947
-release-1.1     GDS, sign-off    +35.5      0          +8.7      0          0      12,820
-eco1-record     ECO, sign-off    +35.5      0          +8.7      0          0      12,820
-release-1.2     ECO, sign-off    +35.5      0          +8.7      0          0      12,820
-leak            swap, GDS        +31.0      0          +12.2     0          0      12,820
-leak-record     swap, sign-off   +31.0      0          +12.1     0          0      12,820
-release-1.3     swap, sign-off   +31.0      0          +12.1     0          0      12,820
-g16-grt1        global route     -55.4      -1,181.2   n/a       0          n/a    n/a
-g16-grt2        global route     +11.3      0          n/a       0          n/a    n/a
-g16-route2      GDS, sign-off    +26.5      0          +7.8      0          0      n/a
-g16-m5          global route     +11.9      0          n/a       0          n/a    n/a
-g16-tree        global route     +7.1       0          n/a       0          n/a    n/a
-g16-grt3        global route     -5.2       n/a        n/a       0          n/a    n/a
-g16-route4      GDS, sign-off    +13.6      0          +7.4      0          0      n/a
-g16-e1          global route     n/a        n/a        n/a       overflow   n/a    n/a
-g16-e3          global route     n/a        n/a        n/a       overflow   n/a    n/a
-g16-e4          global route     n/a        n/a        n/a       0          n/a    n/a
-g16-e5          global route     n/a        n/a        n/a       overflow   n/a    n/a
-g16-e6          global route     -64.9      n/a        n/a       0          n/a    n/a
-g16-e7          global route     -56.5      n/a        n/a       0          n/a    n/a
-g16-e8          global route     n/a        n/a        n/a       overflow   n/a    n/a
-g16-e9          global route     n/a        n/a        n/a       0          n/a    n/a
-g16-x2          GDS, sign-off    +9.3       0          +7.5      0          2      n/a
-g16-leak1       swap, sign-off   +13.6      0          +9.7      0          0      n/a
-g16-pins        global route     -70.3      n/a        n/a       0          n/a    n/a
-g16-grt6        global route     -13.8      n/a        n/a       0          0      n/a
-g16-record      swap, sign-off   +8.2       0          +9.0      0          0      12,715
-release-2.0     swap, sign-off   +8.2       0          +9.0      0          0      12,715
-=============== ================ ========== ========== ========= ========== ====== ===========
+=================== ================ ========== ========== ========= ========== ====== ===========
+run                 stage reached    WNS (ps)   TNS (ps)   hold (ps) overflow   DRC    area (um2)
+=================== ================ ========== ========== ========= ========== ====== ===========
+scratch-1           global route     -1037.0    -3137.7    -7.0      23         n/a    3,223
+base-1              global route     -459.4     -64,088    -5.9      31         n/a    10,901
+lvt-1               detailed route   -673.9     n/a        n/a       n/a        5      n/a
+lvt-2               GDS              +22.6      0          +2.5      0          0      11,809
+base-2              GDS              +45.8      0          +6.9      0          0      13,519
+base-3              GDS              +45.2      0          +6.1      0          0      13,490
+base-4              GDS              +57.6      0          +4.4      0          0      13,443
+base-5              GDS              +52.9      0          +4.6      0          0      13,426
+frozen-1            GDS              +38.6      0          +14.7     0          0      13,937
+frozen-2            GDS              -79.8      -79.8      -1.7      0          2      13,624
+frozen-3            GDS              +12.1      0          +8.7      0          0      13,387
+frozen-4            GDS              +10.8      0          +9.4      0          0      13,682
+closure-1           detailed route   +3.5       n/a        +10.2     0          0      13,800
+closure-2           detailed route   +20.9      n/a        +0.6      0          0      13,632
+closure-3           detailed route   -12.2      n/a        +3.5      0          0      13,578
+closure-4           detailed route   +29.2      n/a        +8.8      0          0      12,820
+release-1           GDS, sign-off    +35.5      0          +8.7      0          0      12,820
+closure-5           detailed route   +15.1      n/a        +5.5      0          0      12,822
+lanes8-trial        placement        -246.5     -25,311.7  -20.1     183        n/a    11,947
+release-1.1         GDS, sign-off    +35.5      0          +8.7      0          0      12,820
+eco1-record         ECO, sign-off    +35.5      0          +8.7      0          0      12,820
+release-1.2         ECO, sign-off    +35.5      0          +8.7      0          0      12,820
+leak                swap, GDS        +31.0      0          +12.2     0          0      12,820
+leak-record         swap, sign-off   +31.0      0          +12.1     0          0      12,820
+release-1.3         swap, sign-off   +31.0      0          +12.1     0          0      12,820
+g16-grt1            global route     -55.4      -1,181.2   n/a       0          n/a    n/a
+g16-grt2            global route     +11.3      0          n/a       0          n/a    n/a
+g16-route2          GDS, sign-off    +26.5      0          +7.8      0          0      n/a
+g16-m5              global route     +11.9      0          n/a       0          n/a    n/a
+g16-tree            global route     +7.1       0          n/a       0          n/a    n/a
+g16-grt3            global route     -5.2       n/a        n/a       0          n/a    n/a
+g16-route4          GDS, sign-off    +13.6      0          +7.4      0          0      n/a
+g16-e1              global route     n/a        n/a        n/a       overflow   n/a    n/a
+g16-e3              global route     n/a        n/a        n/a       overflow   n/a    n/a
+g16-e4              global route     n/a        n/a        n/a       0          n/a    n/a
+g16-e5              global route     n/a        n/a        n/a       overflow   n/a    n/a
+g16-e6              global route     -64.9      n/a        n/a       0          n/a    n/a
+g16-e7              global route     -56.5      n/a        n/a       0          n/a    n/a
+g16-e8              global route     n/a        n/a        n/a       overflow   n/a    n/a
+g16-e9              global route     n/a        n/a        n/a       0          n/a    n/a
+g16-x2              GDS, sign-off    +9.3       0          +7.5      0          2      n/a
+g16-leak1           swap, sign-off   +13.6      0          +9.7      0          0      n/a
+g16-pins            global route     -70.3      n/a        n/a       0          n/a    n/a
+g16-grt6            global route     -13.8      n/a        n/a       0          0      n/a
+g16-record          swap, sign-off   +8.2       0          +9.0      0          0      12,715
+release-2.0         swap, sign-off   +8.2       0          +9.0      0          0      12,715
+release-2.0b        swap, sign-off   +8.2       0          +9.0      0          0      12,715
+release-2.0-release release run      +8.2       0          +9.0      0          0      12,715
+=================== ================ ========== ========== ========= ========== ====== ===========
 
 Records
 -------
@@ -78,7 +80,7 @@ Records
 * ``release_1.1.rst``: what was run for release 1.1 (run release-1.1, the layout of release-1 rebuilt), the DRC runs with further seeds and their coverage, with excerpts of the sign-off report in ``release11_signoff.json``.
 * ``eco1.rst``: ECO 1, the end-of-stripe flag on ``out_data[26]`` made metal-only on the routed release 1.1 database (run eco1), its sign-off runs and the DRC windows of its new wiring, with excerpts of the reports in ``eco1_signoff.json`` (run eco1-record) and ``release12_signoff.json`` (the release run of release-1.2), both written by ``scripts/signoff_excerpt.py``.
 * ``leakage.rst``: the leakage recovery of release 1.3, threshold-voltage swaps in place on the routed release 1.2 layout (run leak), its starting point, the swaps by class, the SRAM and port paths before and after, and its sign-off (run leak-record) with the DRC windows drawn, with excerpts of the reports in ``leak_signoff.json`` (run leak-record) and ``release13_signoff.json`` (the release run of release-1.3), both written by ``scripts/signoff_excerpt.py``.
-* ``grade_1g6.rst``: the 1.6 GHz grade (release 2.0): its sources and constraints, the starting point at 625 ps, the RTL timing changes with their reasons, the grid against the 2.85% drop, the tree, the pins of release 1.2, the leakage stage with guards from its start, the closure steps with leakage and SLVT share, and its sign-off (runs g16-grt1 to g16-grt6 and release-2.0).
+* ``grade_1g6.rst``: the 1.6 GHz grade (release 2.0): its sources and constraints, the starting point at 625 ps, the RTL timing changes with their reasons, the grid against the 2.85% drop, the tree, the pins of release 1.2, the leakage stage with guards from its start, the closure steps with leakage and SLVT share, and its sign-off (runs g16-grt1 to g16-grt6, release-2.0, release-2.0b and the release run release-2.0-release), with excerpts of the sign-off reports in ``release20_signoff.json`` (run g16-record) and ``release20_release.json`` (run release-2.0-release).
 * ``release20_routed.png``, ``release20_flavour.png`` and ``release20_congestion.png``: the layout of release 2.0 by unit and by flavour, and its global-route usage of M6 and M7.
 * ``release12_flavour.png`` and ``release13_flavour.png``: the layouts of releases 1.2 and 1.3 with cells coloured by threshold flavour (``scripts/layout_picture.py --by-flavour``).
 * ``dpd_engine_routed.png`` and ``dpd_engine_congestion.png``: the release layout, cells coloured by unit, and its global-route usage of M6 and M7.

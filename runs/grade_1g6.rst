@@ -226,6 +226,8 @@ SRAM paths at SS (worst of each group): reads from 60.0 ps (coarse band, CB) to 
 
 Clean checkout (run release-2.0): ``make signoff`` in a clone of commit 46f8655 with an empty ``build/`` took 75 minutes; ``md5sum -c runs/release_checksums.md5`` passed for the DEF and netlist of releases 1.1, 1.2 and 1.3; the grade's routed DEF and netlist before the leakage stage and release 2.0's DEF (b783d585...) and netlist (138f4202...) equal the main build's; sign-off gave SIGNOFF PASS with 32 checks passed, the record check comparing 17 figures with ``runs/signoff.csv`` (setup +8.2 ps, hold +9.0 ps, power 70.04 mW as in g16-record), and the own checks passed.
 
+Second clean build and release run: in a new checkout of commit 24fb6c5 with an empty ``build/``, ``make signoff`` (run release-2.0b) took 67 minutes, passed ``md5sum -c runs/release_checksums.md5`` for releases 1.1 to 1.3, gave release 2.0's DEF (b783d585...) and netlist (138f4202...) again, SIGNOFF PASS with 32 checks passed and the own checks passing. ``signoff run signoff/dpd_engine_1g6.toml --release --out build/so/1g6-release`` on that build (run release-2.0-release) took 38 minutes and gave SIGNOFF PASS with 32 checks passed, antenna (the kit has no antenna rules) and levels (no hardened block) not applicable, the record check comparing 17 of 17 figures, setup +8.2 ps at SS, hold +9.0 ps at FF, leakage 0.702 mW, drop 2.69% (``runs/release20_release.json``, made by ``scripts/signoff_excerpt.py``).
+
 No ECO stage ran on the routed database: the routed layout with the leakage stage met every check of the sign-off and every own check, so there was no last violation to fix (the project's ECO script, ``flow/eco.tcl``, stays as written for 1.x).
 
 Own checks on the same layout (``make 1g6-own-checks``): scan shift through the 16 chains (longest 1,357) with no mismatch; insertion 230.4 to 346.0 ps at SS over the 20,398 clock pins of ``clk``, pclk 58.5 to 60.1 ps; SLVT 3.2% (R 70.5%); M6 straps 13.0% and M7 24.7% of their tracks, nothing above M7; all 100 M7 stripes equal release 1.2's; the LEF's 205 pins equal release 1.2's; placement check (203 signal pins on their sides; the check had passed on 0 pins before it read the pins that the grade fixes, and now fails where it finds none).
@@ -255,6 +257,5 @@ Views
 What was not done
 -----------------
 
-* The release run of release 2.0, where the README does not list it as done.
 * No power-saving RTL change: the focus table's 1,024 registers and the output FIFO's store have no clock gate, but a gate needs the scan enable in ``dpd_regs`` and ``dpd_output``, whose unit benches are locked and connect their ports by name.
 * The grade's hand-off views and sign-off use the layout tool's extraction for the views and sign-off's own for the checks, as for 1.x.

@@ -20,7 +20,7 @@ The picture shows the routed release layout: SRAM macros in dark grey, standard 
 | `u_coarse_box` | green | `u_apb_bridge` | navy |
 | `u_coarse_rows` | maroon | flow buffers, top level | grey |
 
-**Release 2.0: the 1.6 GHz grade.** Release 2.0 is a new layout of the release 1.2 function at 625 ps (1.6 GHz, 400 Mpixel/s at four cycles a pixel) in the slot of the 1.45 GHz product: the same die, every pin at the place, on the layer and in the order of release 1.2, and the same M7 straps (architecture, section 1.6 GHz grade; Chomutov-DPD specification, section 1.6 GHz grade; run record 1.6 GHz grade). `rtl/` stays frozen for releases 1.1 to 1.3: the grade builds from the ECO 1 copy of the RTL with its own patch `eco/grade_1g6.patch` (`make 1g6-sources`), its design file `design-1g6.json`, its constraints `constraints/1g6/func.sdc` (the one place that sets its period), its flow settings `flow/config_1g6.mk` and its make targets (`mk/grade_1g6.mk`). Six RTL changes, each from a timing report and each keeping the function cycle for cycle, took global route from -55.4 ps on 53 endpoints (no RTL change) to -13.8 ps on 3 with the pins fixed; the locked bench passes unchanged on the grade's design file (4.000 cycles a pixel). The grid has 0.792 um core M5 straps (0.6 um in 1.x), the tree SLVT buffers of x8 and up, and the pins are placed by release 1.1's pin placement. The leakage stage of release 1.3, now with its guards taken from its start (design review, case 28), swapped 54,856 cells of the routed layout with 105 path ends under their guard at its start and no stop; it took the drop under the grade's 2.85%. `signoff run signoff/dpd_engine_1g6.toml --record` gave SIGNOFF PASS with 31 checks passed (run g16-record, commit 9a9fff9): setup +8.2 ps at SS, hold +9.0 ps at FF, standard-cell leakage 0.702 mW against the 1.347 mW goal, total power 70.0 mW, drop 2.54% (VDD) and 2.69% (VSS) against 2.85%, and the frozen table found the ports, pins, pin order and outline of release 1.2 unchanged (`runs/release20_signoff.json`). The routed netlist is proved equal to the grade's sources, and the own checks pass (scan shift through 16 chains, insertion 230.4 to 346.0 ps at SS, SLVT 3.2%, M6 13.0% and M7 24.7% of tracks, the M7 stripes and the LEF's pins equal to release 1.2's, placement). In a clean checkout of commit 46f8655 with an empty `build/`, `make signoff` (run release-2.0, 75 minutes) rebuilt releases 1.1, 1.2 and 1.3 with their released DEF and netlist checksums and release 2.0 with the same DEF (b783d585...) and netlist (138f4202...) as the main build, and gave SIGNOFF PASS for `dpd_engine_1g6` with 32 checks passed, the record check comparing 17 figures with `runs/signoff.csv` among them, and the own checks passing. The release run (`--release`) is listed under Open items until it has passed.
+**Release 2.0: the 1.6 GHz grade.** Release 2.0 is a new layout of the release 1.2 function at 625 ps (1.6 GHz, 400 Mpixel/s at four cycles a pixel) in the slot of the 1.45 GHz product: the same die, every pin at the place, on the layer and in the order of release 1.2, and the same M7 straps (architecture, section 1.6 GHz grade; Chomutov-DPD specification, section 1.6 GHz grade; run record 1.6 GHz grade). `rtl/` stays frozen for releases 1.1 to 1.3: the grade builds from the ECO 1 copy of the RTL with its own patch `eco/grade_1g6.patch` (`make 1g6-sources`), its design file `design-1g6.json`, its constraints `constraints/1g6/func.sdc` (the one place that sets its period), its flow settings `flow/config_1g6.mk` and its make targets (`mk/grade_1g6.mk`). Six RTL changes, each from a timing report and each keeping the function cycle for cycle, took global route from -55.4 ps on 53 endpoints (no RTL change) to -13.8 ps on 3 with the pins fixed; the locked bench passes unchanged on the grade's design file (4.000 cycles a pixel). The grid has 0.792 um core M5 straps (0.6 um in 1.x), the tree SLVT buffers of x8 and up, and the pins are placed by release 1.1's pin placement. The leakage stage of release 1.3, now with its guards taken from its start (design review, case 28), swapped 54,856 cells of the routed layout with 105 path ends under their guard at its start and no stop; it took the drop under the grade's 2.85%. `signoff run signoff/dpd_engine_1g6.toml --record` gave SIGNOFF PASS with 31 checks passed (run g16-record, commit 9a9fff9): setup +8.2 ps at SS, hold +9.0 ps at FF, standard-cell leakage 0.702 mW against the 1.347 mW goal, total power 70.0 mW, drop 2.54% (VDD) and 2.69% (VSS) against 2.85%, and the frozen table found the ports, pins, pin order and outline of release 1.2 unchanged (`runs/release20_signoff.json`). The routed netlist is proved equal to the grade's sources, and the own checks pass (scan shift through 16 chains, insertion 230.4 to 346.0 ps at SS, SLVT 3.2%, M6 13.0% and M7 24.7% of tracks, the M7 stripes and the LEF's pins equal to release 1.2's, placement). In a clean checkout of commit 46f8655 with an empty `build/`, `make signoff` (run release-2.0, 75 minutes) rebuilt releases 1.1, 1.2 and 1.3 with their released DEF and netlist checksums and release 2.0 with the same DEF (b783d585...) and netlist (138f4202...) as the main build, and gave SIGNOFF PASS for `dpd_engine_1g6` with 32 checks passed, the record check comparing 17 figures with `runs/signoff.csv` among them, and the own checks passing. In a new checkout of commit 24fb6c5 with an empty `build/`, `make signoff` (run release-2.0b, 67 minutes) gave the same checksums, DEF and netlist and SIGNOFF PASS again, and the release run `signoff run signoff/dpd_engine_1g6.toml --release` on that build (run release-2.0-release, 38 minutes) gave SIGNOFF PASS with 32 checks passed, antenna and levels not applicable, and the same figures (`runs/release20_release.json`). Release 2.0 is signed off.
 
 ![Routed layout of release 2.0](runs/release20_routed.png)
 
@@ -71,7 +71,7 @@ Two clock figures count different things. The clock skew of sign-off, 35.3 ps at
 
 ## Release 2.0 targets and measured results
 
-The 1.6 GHz grade's locked limits (`signoff/dpd_engine_1g6.limits.toml`) and the plan's targets for it, against run g16-record, the sign-off of release 2.0 at commit 9a9fff9 (`runs/release20_signoff.json`, `runs/signoff.csv`), whose figures run release-2.0 (clean checkout of 46f8655) gave again, or a script of this project on the same layout where marked "own"; release 1.3's figures from run release-1.3 beside them. The release run is listed under Open items while it is not done.
+The 1.6 GHz grade's locked limits (`signoff/dpd_engine_1g6.limits.toml`) and the plan's targets for it, against run g16-record, the sign-off of release 2.0 at commit 9a9fff9 (`runs/release20_signoff.json`, `runs/signoff.csv`), whose figures runs release-2.0 (clean checkout of 46f8655), release-2.0b and release-2.0-release (`--release`, new checkout of 24fb6c5) gave again, or a script of this project on the same layout where marked "own"; release 1.3's figures from run release-1.3 beside them.
 
 | target | limit (release 2.0) | release 2.0 (g16-record) | release 1.3 (release-1.3) | state |
 |---|---|---|---|---|
@@ -90,6 +90,7 @@ The 1.6 GHz grade's locked limits (`signoff/dpd_engine_1g6.limits.toml`) and the
 | DRC, LVS | no class of error beyond a stock block's | LVS passes; 0 judged markers on every window drawn: 227 of the die's 570 windows over three draws (default in run g16-record, seeds 2 and 3 in runs g16-drc-2 and g16-drc-3 on the same layout), 208 of the 272 that hold standard cells | 243 windows over four draws | met on the windows drawn |
 | hand-off views | LEF, Liberty at SS, TT and FF and scan chains equal to a fresh build; LEF pins equal release 1.2's | rebuilt check passes for `views/release-2.0/` | passes | met |
 | scan | 16 chains, full scan | 16 chains shift with no mismatch, longest 1,357 (own) | 16 chains | met |
+| sign-off | SIGNOFF PASS and the release run | SIGNOFF PASS, 31 checks (g16-record); `--release`: SIGNOFF PASS, 32 checks, antenna and levels not applicable (release-2.0-release, commit 24fb6c5) | SIGNOFF PASS and `--release` (release-1.3 and its release run) | met |
 
 ## Eight lanes
 
@@ -117,13 +118,13 @@ One was made: `LANES` = 8, which the requirements' architecture allows and the f
 
 ## Open items
 
-- Release 2.0's release run (`signoff run signoff/dpd_engine_1g6.toml --release` in the clean checkout of run release-2.0) is running at the end of this work; its verdict is recorded in the run record once it has ended. `make signoff` now rebuilds 1.1 to 1.3 with their checksums and signs off 2.0; `make signoff-1x` signs off 1.1 to 1.3, whose last sign-off is run release-1.3.
+- `make signoff` rebuilds releases 1.1 to 1.3 with their checksums and signs off release 2.0 only; `make signoff-1x` signs off 1.1 to 1.3, whose last sign-off is run release-1.3 (commit 00f5ad1), and was not run again for release 2.0, whose changes reach none of the 1.x layouts (their DEF and netlist checksums held in runs release-2.0 and release-2.0b).
 - Release 2.0 holds setup at SS by 8.2 ps. The grade's port paths (pixel inputs into the intake, `out_ready` into the output FIFO, the ready outputs) and the census compares are the closest, as the plan foresaw; every layout run of the grade drew a new placement and tree, and the worst slack of such runs at global route moved between -70 and +11 ps, so a change that reaches the layout needs its own sign-off (run record 1.6 GHz grade).
 - Release 2.0's drop (2.69% on VSS) rests on the leakage stage: an earlier grade layout (pins placed anew, run g16-route4) read 2.94% without the stage, 0.09 point over the limit, and 2.77% after it (run g16-leak1); the core M5 straps cannot widen past 0.792 um without overflow (run record 1.6 GHz grade, section The drop against 2.85%).
 - The leakage stage leaves a path that started under its guard at its new figure where it moved by up to 0.5 ps with no swapped cell on or beside it; on release 2.0, 218 such moves of at most 0.159 ps were logged.
 - Release 2.0's clock tree is SLVT (x8 and up), the largest part of its leakage left, as in 1.x.
 - Release 2.0's coarse-band SRAM reads keep +60.0 ps at SS, less than the 90 ps that the leakage recovery holds on SRAM paths (design review, case 25) and close to the SRAM slow view's own spread; every figure through the SRAMs is an estimate (run record 1.6 GHz grade, worst paths after).
-- CI (`.ci/run` in a clean clone with an empty HOME) passed at commit d286b9e in 41.3 minutes beside a whole sign-off run and at commit 46f8655 in 42.4 minutes beside the clean-checkout run and two DRC draws, over its 30-minute aim on a loaded machine; the grade adds its function checks and placement (about five minutes alone). A first CI run at 8d05573 stopped when the disk filled (no space left on device) and was run again.
+- CI (`.ci/run` in a clean clone with an empty HOME) passed at commit 24fb6c5 in 28.5 minutes, within its 30-minute aim, beside the first hour of run release-2.0b; it passed at commit d286b9e in 41.3 minutes beside a whole sign-off run and at commit 46f8655 in 42.4 minutes beside the clean-checkout run and two DRC draws, so on a loaded machine it can run over the aim; the grade adds its function checks and placement (about five minutes alone). A first CI run at 8d05573 stopped when the disk filled (no space left on device) and was run again.
 
 - DRC coverage (`tb/pending`, `drc_window_coverage`): eleven draws of the sign-off command (seeds 2 to 11 and the default) checked 310 of the die's 570 windows of release 1.1 (54.4%), four draws (seeds 2 to 4 and the default) 243 windows of release 1.3 (42.6%), and three draws (seeds 2 and 3 and the default) 227 windows of release 2.0 (39.8%), short of 95%, all passing. The draw favours windows with standard cells (250 of 273 covered); the windows over the SRAMs are the least sampled (60 of 297), and the last seeds added 5 to 17 windows each (run record Release 1.1).
 - The eight-lane variant (`tb/pending`, `lanes8_logic_saving`) saves 4.4% of the cells against the requirements' "about a third"; only the lanes scale (run record Eight-lane variant).
