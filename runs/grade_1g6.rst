@@ -245,9 +245,11 @@ run         draw                new windows windows covered (of 570)
 g16-record  default             114         114 (20.0%)
 g16-drc-2   ``--seed 2``        71          185 (32.5%)
 g16-drc-3   ``--seed 3``        42          227 (39.8%)
+g16-drc-4   ``--seed 4``        22          249 (43.7%)
+g16-drc-5   ``--seed 5``        9           258 (45.3%)
 =========== =================== =========== =========================
 
-208 of the 272 windows that hold a standard cell's origin are covered, and 19 of the 298 others (most over the SRAMs).
+Runs g16-drc-4 and g16-drc-5 drew on the build of run release-2.0b (the same DEF, b783d585...); seeds 2 and 3 drawn again on that build and the default draw of run release-2.0-release gave the same windows as before (71 and 42 new). 231 of the 272 windows that hold a standard cell's origin are covered, and 27 of the 298 others (most over the SRAMs); seeds 2 to 5 added 71, 42, 22 and 9 windows, so further draws of the sampler add few.
 
 Views
 -----

@@ -87,7 +87,7 @@ The 1.6 GHz grade's locked limits (`signoff/dpd_engine_1g6.limits.toml`) and the
 | outline, pins, straps | die 291.60 x 182.52 um, every pin's place, layer and order and the M7 straps of release 1.2; M7 at most 25%, M6 at most 20% (13% planned) | frozen table: ports, pins, pin order, outline unchanged; M7 stripes and LEF pins equal release 1.2's (own); M7 24.7%, M6 13.0% (own) | same die and pins | met |
 | throughput | at most 4.0 cycles per pixel | 4.000 (`bench_cycles_per_pixel`) | 4.000 | met |
 | function | locked bench unchanged on the grade's design file; netlist proved equal to the grade's sources | bench, coverage, mutants, gate-level, equivalence and rtl checks pass; lines 99.8%, branches 99.5%, mutants 96.7% and 85% in control; equivalence proof of the routed netlist EQUIVALENT (own) | all pass | met |
-| DRC, LVS | no class of error beyond a stock block's | LVS passes; 0 judged markers on every window drawn: 227 of the die's 570 windows over three draws (default in run g16-record, seeds 2 and 3 in runs g16-drc-2 and g16-drc-3 on the same layout), 208 of the 272 that hold standard cells | 243 windows over four draws | met on the windows drawn |
+| DRC, LVS | no class of error beyond a stock block's | LVS passes; 0 judged markers on every window drawn: 258 of the die's 570 windows over five draws (default in run g16-record, seeds 2 to 5 in runs g16-drc-2 to g16-drc-5 on the same layout), 231 of the 272 that hold standard cells | 243 windows over four draws | met on the windows drawn |
 | hand-off views | LEF, Liberty at SS, TT and FF and scan chains equal to a fresh build; LEF pins equal release 1.2's | rebuilt check passes for `views/release-2.0/` | passes | met |
 | scan | 16 chains, full scan | 16 chains shift with no mismatch, longest 1,357 (own) | 16 chains | met |
 | sign-off | SIGNOFF PASS and the release run | SIGNOFF PASS, 31 checks (g16-record); `--release`: SIGNOFF PASS, 32 checks, antenna and levels not applicable (release-2.0-release, commit 24fb6c5) | SIGNOFF PASS and `--release` (release-1.3 and its release run) | met |
@@ -126,7 +126,7 @@ One was made: `LANES` = 8, which the requirements' architecture allows and the f
 - Release 2.0's coarse-band SRAM reads keep +60.0 ps at SS, less than the 90 ps that the leakage recovery holds on SRAM paths (design review, case 25) and close to the SRAM slow view's own spread; every figure through the SRAMs is an estimate (run record 1.6 GHz grade, worst paths after).
 - CI (`.ci/run` in a clean clone with an empty HOME) passed at commit 24fb6c5 in 28.5 minutes, within its 30-minute aim, beside the first hour of run release-2.0b; it passed at commit d286b9e in 41.3 minutes beside a whole sign-off run and at commit 46f8655 in 42.4 minutes beside the clean-checkout run and two DRC draws, so on a loaded machine it can run over the aim; the grade adds its function checks and placement (about five minutes alone). A first CI run at 8d05573 stopped when the disk filled (no space left on device) and was run again.
 
-- DRC coverage (`tb/pending`, `drc_window_coverage`): eleven draws of the sign-off command (seeds 2 to 11 and the default) checked 310 of the die's 570 windows of release 1.1 (54.4%), four draws (seeds 2 to 4 and the default) 243 windows of release 1.3 (42.6%), and three draws (seeds 2 and 3 and the default) 227 windows of release 2.0 (39.8%), short of 95%, all passing. The draw favours windows with standard cells (250 of 273 covered); the windows over the SRAMs are the least sampled (60 of 297), and the last seeds added 5 to 17 windows each (run record Release 1.1).
+- DRC coverage (`tb/pending`, `drc_window_coverage`): eleven draws of the sign-off command (seeds 2 to 11 and the default) checked 310 of the die's 570 windows of release 1.1 (54.4%), four draws (seeds 2 to 4 and the default) 243 windows of release 1.3 (42.6%), and five draws (seeds 2 to 5 and the default) 258 windows of release 2.0 (45.3%), short of 95%, all passing. The draw favours windows with standard cells (250 of 273 covered); the windows over the SRAMs are the least sampled (60 of 297), and the last seeds added 5 to 17 windows each (run record Release 1.1).
 - The eight-lane variant (`tb/pending`, `lanes8_logic_saving`) saves 4.4% of the cells against the requirements' "about a third"; only the lanes scale (run record Eight-lane variant).
 - Five mutants survive that no port can observe, at both lane counts and in the patched design of release 1.2; each is argued in the testbench notes.
 - ECO 1 leaves the tie cell that held `out_data[26]` in its place without a load, so that the change stays metal-only; the sign-off command counts it as removed (`cells_removed` 1). The ECO changes no cell, so the filler cells of release 1.1 stay as they were and the fill step is not run again.
