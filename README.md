@@ -37,7 +37,7 @@ The picture shows release 1.3 by flavour: RVT green, LVT blue, SLVT red, SRAMs d
 **Release 1.1.** Release 1.1 is the 16-lane block built from the RTL in which `LANES` also works at 8. That RTL at 16 lanes synthesizes to a netlist byte-identical to the frozen RTL's (484dadc), proved equal by the equivalence checker (run record Sixteen lanes against the frozen RTL), so the layout flow rebuilt the layout of release 1.0: identical DEF and routed netlist, and a GDS that differs only in its date stamps. The figures below come from run release-1.1: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit bdf070c with an empty `build/` ended in SIGNOFF PASS (30 checks passed) with the project's own checks passing, and wrote a `runs/signoff.csv` equal to the committed one. The release run of the same checkout (`signoff run signoff/dpd_engine.toml --release`) passed with 31 checks, the record check among them, and nothing open in either pending list at that commit. Two rows of the project's own were added to `tb/pending` later, for the two items below that fall short of a goal without failing a check: the DRC window coverage and the eight-lane saving. CI (`.ci/run` in a clean clone with an empty HOME) passed at commit 281341a in 24 minutes. A second clean checkout, of commit 281341a with the testbench at both lane counts, ran `make signoff` from an empty `build/`: SIGNOFF PASS with 31 checks passed, the record check among them, the project's own checks passing, and the same DEF and netlist again. Timing and power through the SRAMs rest on slow and fast views scaled from the kit's typical-only models and are estimates.
 
 Release 2.0 is built by `make 1g6-leak` (the grade's flow through routing, then the leakage stage, the flow's final report and GDS) and signed off by `make 1g6-signoff` (views, `signoff run signoff/dpd_engine_1g6.toml` and the own checks on its layout); its pins come from release 1.1's placement, so `make place` of release 1.1 runs first where it has not.
-Release 1.0 stays buildable from its own commit: clone the repository beside the locked limits, `git checkout 3366a66` and run `make signoff` with an empty `build/`. Release 1.1 is built the same way from commit bdf070c. At the current commit `make final` still rebuilds the release 1.1 layout from the frozen sources, `make eco1` the release 1.2 layout on it and `make leak` the release 1.3 layout on that, each with the DEF and netlist of its release, `make signoff` compares those three with their released checksums and signs off release 2.0 (`signoff/dpd_engine_1g6.toml`) with its own checks, and `make signoff-1x` signs off releases 1.1 to 1.3 (`signoff/dpd_engine.toml`, `signoff/dpd_engine_eco1.toml`, `signoff/dpd_engine_leak.toml`) with the own checks on each layout, as `make signoff` did up to release 1.3 (run release-1.3: SIGNOFF PASS for all three in a clean checkout of 00f5ad1). Their layouts have not changed since: the rebuilt DEF and netlist equal the released ones.
+Release 1.0 stays buildable from its own commit: clone the repository beside the locked limits, `git checkout 3366a66` and run `make signoff` with an empty `build/`. Release 1.1 is built the same way from commit bdf070c. At the current commit `make final` still rebuilds the release 1.1 layout from the frozen sources, `make eco1` the release 1.2 layout on it and `make leak` the release 1.3 layout on that, each with the DEF and netlist of its release, `make signoff` compares those three with their released checksums and signs off release 2.0 (`signoff/dpd_engine_1g6.toml`) with its own checks, and `make signoff-1x` signs off releases 1.1 to 1.3 (`signoff/dpd_engine.toml`, `signoff/dpd_engine_eco1.toml`, `signoff/dpd_engine_leak.toml`) with the own checks on each layout, as `make signoff` did up to release 1.3 (run release-1.3: SIGNOFF PASS for all three in a clean checkout of 00f5ad1; run release-1x-check: `make signoff-1x` at commit 3c5111b, on the build of run release-2.0b, SIGNOFF PASS for all three again with 31, 32 and 32 checks, the record check comparing 17 of 17 figures for each, and the own checks passing on the three layouts, 95 minutes). Their layouts have not changed since: the rebuilt DEF and netlist equal the released ones.
 
 ## Targets and measured results
 
@@ -118,7 +118,7 @@ One was made: `LANES` = 8, which the requirements' architecture allows and the f
 
 ## Open items
 
-- `make signoff` rebuilds releases 1.1 to 1.3 with their checksums and signs off release 2.0 only; `make signoff-1x` signs off 1.1 to 1.3, whose last sign-off is run release-1.3 (commit 00f5ad1), and was not run again for release 2.0, whose changes reach none of the 1.x layouts (their DEF and netlist checksums held in runs release-2.0 and release-2.0b).
+- `make signoff` rebuilds releases 1.1 to 1.3 with their checksums and signs off release 2.0 only; `make signoff-1x` signs off 1.1 to 1.3, whose last sign-off is run release-1.3 (commit 00f5ad1), and again in run release-1x-check at commit 3c5111b (SIGNOFF PASS for all three); release 2.0's changes reach none of the 1.x layouts (their DEF and netlist checksums held in runs release-2.0 and release-2.0b).
 - Release 2.0 holds setup at SS by 8.2 ps. The grade's port paths (pixel inputs into the intake, `out_ready` into the output FIFO, the ready outputs) and the census compares are the closest, as the plan foresaw; every layout run of the grade drew a new placement and tree, and the worst slack of such runs at global route moved between -70 and +11 ps, so a change that reaches the layout needs its own sign-off (run record 1.6 GHz grade).
 - Release 2.0's drop (2.69% on VSS) rests on the leakage stage: an earlier grade layout (pins placed anew, run g16-route4) read 2.94% without the stage, 0.09 point over the limit, and 2.77% after it (run g16-leak1); the core M5 straps cannot widen past 0.792 um without overflow (run record 1.6 GHz grade, section The drop against 2.85%).
 - The leakage stage leaves a path that started under its guard at its new figure where it moved by up to 0.5 ps with no swapped cell on or beside it; on release 2.0, 218 such moves of at most 0.159 ps were logged.
