@@ -87,7 +87,7 @@ The 1.6 GHz grade's locked limits (`signoff/dpd_engine_1g6.limits.toml`) and the
 | outline, pins, straps | die 291.60 x 182.52 um, every pin's place, layer and order and the M7 straps of release 1.2; M7 at most 25%, M6 at most 20% (13% planned) | frozen table: ports, pins, pin order, outline unchanged; M7 stripes and LEF pins equal release 1.2's (own); M7 24.7%, M6 13.0% (own) | same die and pins | met |
 | throughput | at most 4.0 cycles per pixel | 4.000 (`bench_cycles_per_pixel`) | 4.000 | met |
 | function | locked bench unchanged on the grade's design file; netlist proved equal to the grade's sources | bench, coverage, mutants, gate-level, equivalence and rtl checks pass; lines 99.8%, branches 99.5%, mutants 96.7% and 85% in control; equivalence proof of the routed netlist EQUIVALENT (own) | all pass | met |
-| DRC, LVS | no class of error beyond a stock block's | LVS passes; 0 judged markers on every window drawn: 258 of the die's 570 windows over five draws (default in run g16-record, seeds 2 to 5 in runs g16-drc-2 to g16-drc-5 on the same layout), 231 of the 272 that hold standard cells | 243 windows over four draws | met on the windows drawn |
+| DRC, LVS | no class of error beyond a stock block's | LVS passes; 0 judged markers on every window drawn: 258 of the die's 570 windows over five draws (default in run g16-record, seeds 2 and 3 in runs g16-drc-2 and g16-drc-3 at commit 9a9fff9, seeds 4 and 5 in runs g16-drc-4 and g16-drc-5 on the same layout rebuilt at commit 24fb6c5 in run release-2.0b), 231 of the 272 that hold standard cells | 243 windows over four draws | met on the windows drawn |
 | hand-off views | LEF, Liberty at SS, TT and FF and scan chains equal to a fresh build; LEF pins equal release 1.2's | rebuilt check passes for `views/release-2.0/` | passes | met |
 | scan | 16 chains, full scan | 16 chains shift with no mismatch, longest 1,357 (own) | 16 chains | met |
 | sign-off | SIGNOFF PASS and the release run | SIGNOFF PASS, 31 checks (g16-record); `--release`: SIGNOFF PASS, 32 checks, antenna and levels not applicable (release-2.0-release, commit 24fb6c5) | SIGNOFF PASS and `--release` (release-1.3 and its release run) | met |
