@@ -64,7 +64,7 @@ export SDC_DIR
 
 .PHONY: stack libs synth cells floorplan place cts groute route stage-report finish final congestion images \
 	routed-image place-check slvt-check insertion-check layout-check scan-sim ir-estimate early signoff-slack \
-	signoff signoff-1x release-checksums own-checks views write-views handoff eco power-sources clean-flow closure-reports hold-estimates release-views port-clocks port-clocks-report \
+	signoff signoff-1x release-checksums own-checks views write-views handoff eco clean-flow closure-reports hold-estimates release-views port-clocks port-clocks-report \
 	trial-place
 
 # KIT VIEWS
@@ -246,9 +246,6 @@ hold-estimates:
 # SIGN-OFF
 SIGNOFF_CONFIG := signoff/dpd_engine.toml
 
-power-sources: final
-	tclsh scripts/power_sources.tcl $(FINAL)/dpd_engine.def flow/power_sources.toml
-
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out build/so/early
 
@@ -348,3 +345,4 @@ include mk/eco1_function.mk
 include mk/eco1_layout.mk
 include mk/leakage.mk
 include mk/grade_1g6.mk
+include mk/feed.mk

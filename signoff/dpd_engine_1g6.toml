@@ -1,4 +1,4 @@
-include = ["signoff/dpd_engine_1g6.limits.toml", "signoff/dpd_engine_shared.toml"]
+include = ["signoff/dpd_engine_1g6.limits.toml", "signoff/dpd_engine_shared.toml", "signoff/feed/dpd_engine_1g6.toml"]
 name = "dpd_engine_1g6"
 design = "design-1g6.json"
 patience = 3

@@ -1,4 +1,5 @@
-include = ["signoff/dpd_engine.limits.toml", "signoff/dpd_engine_shared.toml", "signoff/dpd_engine_product.toml"]
+include = ["signoff/dpd_engine.limits.toml", "signoff/dpd_engine_shared.toml", "signoff/dpd_engine_product.toml",
+           "signoff/feed/dpd_engine_eco1.toml"]
 name = "dpd_engine_eco1"
 design = "design-eco1.json"
 patience = 3
