@@ -111,12 +111,17 @@ $(RESULTS)/1_synth.odb: $(SYNTH_DIR)/dpd_engine.v $(FLOW_SDC) $(FUNC_SDC) $(STAC
 	$(ORFS) $(RESULTS)/1_synth.odb
 
 # FLOORPLAN AND PLACEMENT
+# A variant that runs scripts of its own in a stage names them here, so
+# that their content restarts that stage too.
+MACRO_SCRIPTS ?=
+GRID_SCRIPTS ?=
+CTS_SCRIPTS ?=
 floorplan: $(RESULTS)/1_synth.odb
 	$(call restart,2_1_floorplan.odb,$(CONFIG):DESIGN "$(CONFIG):STACK AND LIBRARIES" $(CONFIG):FLOORPLAN \
 		flow/scan_swap.tcl flow/tracks.tcl flow/set_rc.tcl $(FLOW_SDC) $(FUNC_SDC))
-	$(call restart,2_2_floorplan_macro.odb,"$(CONFIG):MACRO PLACEMENT" flow/macro_place.tcl)
+	$(call restart,2_2_floorplan_macro.odb,"$(CONFIG):MACRO PLACEMENT" flow/macro_place.tcl $(MACRO_SCRIPTS))
 	$(call restart,2_3_floorplan_tapcell.odb,"$(CONFIG):TAPS AND GRID" flow/tapcell.tcl)
-	$(call restart,2_4_floorplan_pdn.odb,"$(CONFIG):TAPS AND GRID" flow/pdn.tcl flow/floorplan_report.tcl)
+	$(call restart,2_4_floorplan_pdn.odb,"$(CONFIG):TAPS AND GRID" flow/pdn.tcl flow/floorplan_report.tcl $(GRID_SCRIPTS))
 	$(ORFS) floorplan
 
 place: floorplan
@@ -127,7 +132,7 @@ place: floorplan
 	$(call layout_script,flow/write_def.tcl,$(LOGS)/3_write_def.log,STAGE=3_place)
 
 cts: place
-	$(call restart,4_1_cts.odb,"$(CONFIG):CLOCK TREE" flow/cts_sram_clocks.tcl flow/cts_repair.tcl)
+	$(call restart,4_1_cts.odb,"$(CONFIG):CLOCK TREE" flow/cts_sram_clocks.tcl flow/cts_repair.tcl $(CTS_SCRIPTS))
 	$(ORFS) cts
 
 # Global route alone, to judge a layout before detailed routing.
@@ -345,4 +350,6 @@ include mk/eco1_function.mk
 include mk/eco1_layout.mk
 include mk/leakage.mk
 include mk/grade_1g6.mk
+include mk/compact.mk
+include mk/compact_checks.mk
 include mk/feed.mk

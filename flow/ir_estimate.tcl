@@ -1,9 +1,10 @@
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
 set reports $::env(REPORTS_DIR)
 
 # LIBRARIES AND DATABASE
-foreach lib [glob $lib_dir/asap7sc7p5t_*_{L,SL}VT_SS_nldm_*] { read_liberty $lib }
+# A swapped layout holds RVT cells, which CELL_VTS brings in.
+source $::env(PROJECT_ROOT)/flow/cell_libs.tcl
+foreach lib [cell_liberty SS] { read_liberty $lib }
 foreach lib [glob $::env(KIT_DIR)/lib/*.lib] { read_liberty $lib }
 read_db $::env(RESULTS_DIR)/$stage.odb
 set ::clock_tree_built [string match {[456]_*} $stage]

@@ -1,0 +1,97 @@
+# THE COMPACT DERIVATIVE (RELEASE 3.0)
+# A new layout of the release 1.2 function at 1.45 GHz in the 266.06 x
+# 182.52 um slot of the cost-down chip. It builds from the grade's sources
+# (build/1g6/src, made by make 1g6-sources) with the product's constraints,
+# its own flow settings (flow/config_compact.mk) and the variant compact.
+# The leakage stage of release 1.3 follows on the routed layout (variant
+# compactleak), and release 3.0 is that stage's layout.
+CMP_RESULTS := $(WORK_HOME)/results/asap7/dpd_engine/compact
+CMP_LOGS := $(WORK_HOME)/logs/asap7/dpd_engine/compact
+CMP_FINAL := build/flow-compact/final
+CMP_HANDOFF := build/handoff-compact
+CMP_CONFIG := signoff/dpd_engine_compact.toml
+# Release 1.2's pins, as the pin placer placed them for release 1.1 (the
+# grade's make rule builds them).
+CMP_RELEASE_PINS := $(WORK_HOME)/results/asap7/dpd_engine/base/3_2_place_iop.tcl
+RELEASE_PINS ?=
+export RELEASE_PINS
+LEAK_REPAIR_ROUNDS ?=
+export LEAK_REPAIR_ROUNDS
+CMP_VARS := VARIANT=compact CONFIG=flow/config_compact.mk SDC_DIR=constraints FINAL=$(CMP_FINAL) \
+	HANDOFF=$(CMP_HANDOFF) SYNTH_SOURCES="$(G16_SYNTH_SOURCES)" PIN_PLACEMENT=$(CURDIR)/flow/pins_compact.tcl \
+	RELEASE_PINS=$(CMP_RELEASE_PINS) MACRO_SCRIPTS=flow/macro_place_compact.tcl GRID_SCRIPTS=flow/pdn_compact.tcl \
+	CTS_SCRIPTS=flow/cts_compact.tcl
+
+.PHONY: compact-synth compact-floorplan compact-place compact-grt compact compact-leak-stage compact-leak \
+	compact-leak-settle compact-views compact-release-views compact-equiv compact-signoff
+
+compact-synth: 1g6-sources
+	$(MAKE) --no-print-directory $(CMP_VARS) synth
+
+compact-floorplan: compact-synth stack libs $(CMP_RELEASE_PINS)
+	$(MAKE) --no-print-directory $(CMP_VARS) floorplan
+
+# Placement with the trial route and placed timing report.
+compact-place: compact-synth stack libs $(CMP_RELEASE_PINS)
+	$(MAKE) --no-print-directory $(CMP_VARS) congestion
+
+compact-grt: compact-synth stack libs $(CMP_RELEASE_PINS)
+	$(MAKE) --no-print-directory $(CMP_VARS) groute
+
+compact: compact-synth stack libs $(CMP_RELEASE_PINS)
+	$(MAKE) --no-print-directory $(CMP_VARS) final
+
+# LEAKAGE RECOVERY
+# The release 1.3 stage on the routed layout with the product's constraints.
+# Its guards are taken from its start (design review case 28). Its first
+# batches break more paths than on release 1.2, so the rounds of giving back
+# are bounded at 300 instead of 60.
+CMP_LEAK_RESULTS := $(WORK_HOME)/results/asap7/dpd_engine/compactleak
+CMP_LEAK_FINAL := build/flow-compactleak/final
+CMP_LEAK_HANDOFF := build/handoff-compactleak
+CMP_LEAK_VARS := VARIANT=compactleak CONFIG=flow/config_compact.mk SDC_DIR=constraints CELL_VTS="L SL R" \
+	FINAL=$(CMP_LEAK_FINAL) HANDOFF=$(CMP_LEAK_HANDOFF) LEAK_START=$(CMP_RESULTS) LEAK_ROUNDS=8 LEAK_REPAIR_ROUNDS=300 \
+	LEAK_START_DEF=$(CMP_FINAL)/dpd_engine.def \
+	LEAK_INPUTS="$(CMP_FINAL)/dpd_engine.def flow/leakage_swap.tcl flow/extract_routed.tcl flow/extract.tcl \
+		flow/cell_libs.tcl flow/cell_classes.tcl constraints/func.sdc constraints/shift.sdc"
+
+compact-leak-stage: compact
+	$(MAKE) --no-print-directory $(CMP_LEAK_VARS) leak-stage
+
+compact-leak-settle:
+	$(MAKE) --no-print-directory $(CMP_LEAK_VARS) leak-settle
+
+compact-leak: compact-leak-stage
+	$(MAKE) --no-print-directory $(CMP_LEAK_VARS) leak-route
+
+compact-views: compact-leak $(SLOW_MACRO_LIBS) $(FAST_MACRO_LIBS)
+	$(MAKE) --no-print-directory $(CMP_LEAK_VARS) write-views
+
+compact-release-views: compact-views
+	mkdir -p views/release-3.0
+	cp $(VIEWS:%=$(CMP_LEAK_HANDOFF)/%) views/release-3.0/
+
+# Release 3.0's routed netlist against the grade's sources at the product's
+# constraints, by the checker of CI.
+compact-equiv: compact-synth
+	$(MAKE) --no-print-directory $(CMP_VARS) EQUIV_NETLIST=$(CMP_LEAK_RESULTS)/6_final.v EQUIV_VTS="L SL R" equiv
+
+# OWN DROP ESTIMATE
+# The estimate reads 1.3 to 1.4 times sign-off, so it is calibrated on the
+# first routed and swapped layout and judges changes, not the limit.
+.PHONY: compact-ir-estimate compact-leak-ir-estimate
+compact-ir-estimate:
+	$(MAKE) --no-print-directory $(CMP_VARS) ir-estimate
+
+compact-leak-ir-estimate:
+	$(MAKE) --no-print-directory $(CMP_LEAK_VARS) ir-estimate
+
+# Timing at SS, leakage by class (the tree apart) and SLVT share of a saved
+# stage of the derivative (flow/stage_report.tcl).
+.PHONY: compact-stage-report compact-leak-stage-report
+compact-stage-report:
+	$(MAKE) --no-print-directory $(CMP_VARS) stage-report
+
+compact-leak-stage-report:
+	$(MAKE) --no-print-directory $(CMP_LEAK_VARS) STAGE_REPORT=6_final \
+		STAGE_PARASITICS=$(CMP_LEAK_RESULTS)/leak_start.spef stage-report
