@@ -49,7 +49,9 @@ set setup_guard [expr {($mode eq "func" ? 30.0 : 0.0) + $timer_margin}]
 set sram_guard [expr {($mode eq "func" ? 90.0 : 0.0) + $timer_margin}]
 set hold_floor [expr {8.7 + $timer_margin}]
 set batch_size 2000
-set repair_rounds 60
+# LEAK_REPAIR_ROUNDS raises the bound where the first batches break more
+# paths than 60 rounds of giving back can mend.
+set repair_rounds [expr {[info exists ::env(LEAK_REPAIR_ROUNDS)] && $::env(LEAK_REPAIR_ROUNDS) ne "" ? $::env(LEAK_REPAIR_ROUNDS) : 60}]
 
 proc say {text} { puts "leakage: $::phase $::mode $::corner: $text" }
 proc num {value} {
@@ -310,6 +312,16 @@ proc under_guards {} {
     return $found
 }
 proc end_key {kind end} { list $kind [get_full_name [$end pin]] }
+# Path ends above a guard by less than the timer's noise.
+proc near_guards {} {
+    set found {}
+    set noise $::start_noise
+    foreach end [path_ends -path_delay max -slack_min $::setup_guard -slack_max [expr {$::setup_guard + $noise}]] { lappend found [list setup $end] }
+    foreach end [path_ends -path_delay max -to $::sram_inputs -slack_min $::sram_guard -slack_max [expr {$::sram_guard + $noise}]] { lappend found [list sram $end] }
+    foreach end [path_ends -path_delay max -from $::sram_clocks -slack_min $::sram_guard -slack_max [expr {$::sram_guard + $noise}]] { lappend found [list sram $end] }
+    foreach end [path_ends -path_delay min -slack_min $::hold_floor -slack_max [expr {$::hold_floor + $noise}]] { lappend found [list hold $end] }
+    return $found
+}
 # Pins over a slew, capacitance or fanout limit, each with the slack that
 # the report gives for it.
 proc limit_pins {} {
@@ -333,6 +345,7 @@ set start_ends [dict create]
 set start_first [dict create]
 set start_floor [dict create]
 set start_pins [dict create]
+set start_near [dict create]
 # Such an end can still move a little with no swapped cell on its data path,
 # beside it or on the clock paths, by slews that change two or more cells
 # away: on release 2.0 up to 0.135 ps. A move of up to 0.5 ps without a
@@ -352,6 +365,11 @@ proc record_start {} {
     foreach found [limit_pins] {
         lassign $found pin slack
         dict set ::start_pins [get_full_name $pin] $slack
+    }
+    foreach found [near_guards] {
+        lassign $found kind end
+        set key [end_key $kind $end]
+        if {![dict exists $::start_ends $key]} { dict set ::start_near $key [get_property $end slack] }
     }
     say [format "start: %d path ends under their guard and %d pins over a limit before the stage; they keep those figures" \
         [dict size $::start_ends] [dict size $::start_pins]]
@@ -512,6 +530,17 @@ proc repair {} {
                     say [format "%s path to %s at %.3f ps, %.3f ps before the stage, with no swapped cell on it: left" \
                         $kind [get_full_name [$end pin]] $slack [dict get $::start_first $key]]
                     dict set ::start_ends $key $slack
+                    continue
+                }
+                # One that stood less than the noise above its guard and has
+                # crossed it by no more than that is taken as a start figure.
+                if {![dict exists $::start_ends $key] && [dict exists $::start_near $key] && \
+                        $slack >= [dict get $::start_near $key] - $::start_noise} {
+                    say [format "%s path to %s at %.3f ps, %.3f ps before the stage (above its guard), with no swapped cell on it: left" \
+                        $kind [get_full_name [$end pin]] $slack [dict get $::start_near $key]]
+                    dict set ::start_ends $key $slack
+                    dict set ::start_first $key [dict get $::start_near $key]
+                    dict set ::start_floor $key [expr {[dict get $::start_near $key] - $::start_noise}]
                     continue
                 }
                 set before [expr {[dict exists $::start_ends $key] ? "[format %.3f [dict get $::start_ends $key]] ps" : "above its guard"}]
