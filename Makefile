@@ -263,13 +263,14 @@ OWN_CHECKS := scan-sim reset-x slvt-check layout-check insertion-check place-che
 SIGNOFF_FLAGS ?=
 ECO1_SIGNOFF_FLAGS ?=
 LEAK_SIGNOFF_FLAGS ?=
-# make signoff rebuilds releases 1.1 to 1.3 and compares their DEF and
-# netlist with the released ones, then signs off release 2.0 with its own
-# checks. make signoff-1x signs off releases 1.1 to 1.3 as before.
-signoff: leak
+# make signoff rebuilds releases 1.1 to 1.3 and 2.0 and compares their DEF
+# and netlist with the released ones, then signs off release 3.0 with its
+# own checks. make 1g6-signoff signs off release 2.0 and make signoff-1x
+# releases 1.1 to 1.3, as before.
+signoff: leak 1g6-leak
 	status=0; \
 	$(MAKE) --no-print-directory release-checksums || status=1; \
-	$(MAKE) --no-print-directory 1g6-signoff || status=1; \
+	$(MAKE) --no-print-directory compact-signoff || status=1; \
 	exit $$status
 
 signoff-1x: final views
@@ -282,8 +283,8 @@ signoff-1x: final views
 
 # RELEASE CHECKSUMS
 # runs/release_checksums.md5 holds the MD5 sums of the DEF and netlist of
-# releases 1.1, 1.2 and 1.3 as released (written by md5sum from the build
-# of those releases); a rebuild must give the same files.
+# releases 1.1, 1.2, 1.3 and 2.0 as released (written by md5sum from the
+# build of those releases); a rebuild must give the same files.
 release-checksums:
 	md5sum -c runs/release_checksums.md5
 

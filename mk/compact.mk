@@ -95,3 +95,15 @@ compact-stage-report:
 compact-leak-stage-report:
 	$(MAKE) --no-print-directory $(CMP_LEAK_VARS) STAGE_REPORT=6_final \
 		STAGE_PARASITICS=$(CMP_LEAK_RESULTS)/leak_start.spef stage-report
+
+# SIGN-OFF OF RELEASE 3.0
+# Views, the sign-off configuration and the own checks on release 3.0's
+# layout. CMP_SIGNOFF_FLAGS=--record renews its row of runs/signoff.csv.
+CMP_SIGNOFF_FLAGS ?=
+.PHONY: compact-signoff
+compact-signoff: compact-synth compact-views
+	status=0; \
+	signoff run $(CMP_CONFIG) $(CMP_SIGNOFF_FLAGS) --out build/so/compact-full || status=1; \
+	$(MAKE) --no-print-directory -k compact-own-checks || status=1; \
+	$(MAKE) --no-print-directory feed-check-compact || status=1; \
+	exit $$status
