@@ -12,14 +12,17 @@
 # its RTL), the checks of its constraints and straps with their bad inputs,
 # and its flow through placement with the trial route; its tree, routing,
 # leakage stage and sign-off are left to make signoff, which keeps CI near
-# its 30-minute aim.
+# its 30-minute aim. The compact derivative (release 3.0) is placed, and its
+# own placement, grid, pin and feed-point checks run on the placed layout
+# with their bad inputs, as do the feed-point checks of release 1.1; its
+# tree, routing, leakage stage, views and sign-off are left to make signoff.
 
 SIGNOFF_CONFIG := signoff/dpd_engine.toml
 PLACED_DEF := $(RESULTS)/3_place.def
 
-.PHONY: ci ci-function ci-flow ci-route ci-early ci-equiv ci-scan ci-eco1 ci-leak ci-1g6
+.PHONY: ci ci-function ci-flow ci-route ci-early ci-equiv ci-scan ci-eco1 ci-leak ci-1g6 ci-compact
 
-ci: ci-function reset-x ci-route ci-early place-check ci-equiv ci-scan ci-eco1 ci-leak ci-1g6
+ci: ci-function reset-x ci-route ci-early place-check ci-equiv ci-scan ci-eco1 ci-leak ci-1g6 ci-compact
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/so/ci-function
@@ -63,6 +66,16 @@ ci-1g6: ci-eco1
 	$(MAKE) checks-fail
 	$(MAKE) 1g6-place
 	$(MAKE) $(G16_VARS) place-check
+
+# The M7 straps and pins are those of the routed layout already at
+# placement, so the feed points and the own checks read the placed DEF.
+ci-compact: ci-1g6
+	signoff run $(CMP_CONFIG) --only lock,design --out build/so/ci-compact
+	$(MAKE) compact-place
+	$(MAKE) CMP_CHECK_DEF=$(CMP_RESULTS)/3_place.def compact-place-check compact-grid-check compact-pin-check \
+		compact-feed-check compact-checks-fail
+	$(MAKE) FEED_DEF.dpd_engine=$(RESULTS)/3_place.def feed-checks-fail
+	python3 scripts/check_feed_points.py $(RESULTS)/3_place.def signoff/feed/dpd_engine.toml
 
 # Shift through every chain of the routed netlist.
 ci-scan: ci-route
