@@ -75,6 +75,7 @@ ci-compact: ci-1g6
 	$(MAKE) CMP_CHECK_DEF=$(CMP_RESULTS)/3_place.def compact-place-check compact-grid-check compact-pin-check \
 		compact-feed-check compact-checks-fail
 	$(MAKE) FEED_DEF.dpd_engine=$(RESULTS)/3_place.def feed-checks-fail
+	$(MAKE) compact-port-spread-fail
 	python3 scripts/check_feed_points.py $(RESULTS)/3_place.def signoff/feed/dpd_engine.toml
 
 # Shift through every chain of the routed netlist.

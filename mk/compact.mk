@@ -105,5 +105,24 @@ compact-signoff: compact-synth compact-views
 	status=0; \
 	signoff run $(CMP_CONFIG) $(CMP_SIGNOFF_FLAGS) --out build/so/compact-full || status=1; \
 	$(MAKE) --no-print-directory -k compact-own-checks || status=1; \
+	$(MAKE) --no-print-directory compact-port-spread-check || status=1; \
 	$(MAKE) --no-print-directory feed-check-compact || status=1; \
 	exit $$status
+
+# Clock insertion at the port registers of each interface, one corner a
+# session, on release 3.0 (integration notes).
+.PHONY: compact-port-clocks compact-port-spread-check compact-port-spread-fail
+compact-port-clocks:
+	$(MAKE) --no-print-directory $(CMP_LEAK_VARS) HANDOFF=build/reports/compactleak/port_clocks port-clocks-report
+
+# The port registers' arrivals within 5% of the period (34.5 ps) of the mean
+# that the budgets count from, at SS, TT and FF. The bad input is release
+# 3.0's SS report with the pixel interface's farthest register 34.6 ps out.
+CMP_PORT_CLOCKS := $(WORK_HOME)/reports/asap7/dpd_engine/compactleak
+compact-port-spread-check: compact-port-clocks
+	python3 scripts/check_port_spread.py 689.6 $(foreach corner,SS TT FF,$(CMP_PORT_CLOCKS)/port_clocks_$(corner).txt)
+
+compact-port-spread-fail:
+	if python3 scripts/check_port_spread.py 689.6 tests/cases/port_spread/port_clocks_over.txt; then \
+		echo "compact-port-spread-fail: the check passed a register 34.6 ps from the mean"; exit 1; fi
+	echo "compact-port-spread-fail: the check failed on its bad input, as it must"
