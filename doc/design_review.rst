@@ -3,9 +3,9 @@ Design review
 
 The implementation plan was reviewed before any design work by readers who had no part in it and saw only the requirements and the plan.
 Each worked concrete cases through the plan and reported only faults that they could show with a failing case.
-A second reading of the plan later added four cases (R2-1 to R2-4), a reading of the eight-lane plan added cases 16 to 20, a reading of ECO 1 added cases 21 to 23, a reading of the leakage recovery added cases 24 to 27, and a reading of the 1.6 GHz grade added cases 28 to 34.
+A second reading of the plan later added four cases (R2-1 to R2-4), a reading of the eight-lane plan added cases 16 to 20, a reading of ECO 1 added cases 21 to 23, a reading of the leakage recovery added cases 24 to 27, a reading of the 1.6 GHz grade added cases 28 to 34, and a reading of the compact derivative added cases 35 to 39.
 The table keeps each case, its severity, the fix now in the specification, and the test or run that covers it.
-Rows 1 to 15 and R2-1 to R2-4 were checked against the release layout (release-1) and its sign-off run, and rows 16 to 34 against the runs named in them.
+Rows 1 to 15 and R2-1 to R2-4 were checked against the release layout (release-1) and its sign-off run, and rows 16 to 39 against the runs named in them.
 
 .. list-table::
    :header-rows: 1
@@ -206,3 +206,28 @@ Rows 1 to 15 and R2-1 to R2-4 were checked against the release layout (release-1
      - minor
      - worded as a new layout
      - the specification's section 1.6 GHz grade
+   * - 35
+     - Release 1.2's south row does not fit a 264.98 um core, and channels cannot be shared
+     - serious
+     - CD and the output stage move to the north row (CD at the west end of its free area, pin edge east; the output stage at the east edge); the fine cost area keeps 30.24 um; each region's placed area is checked against the placement density and global-route congestion on M6 and M7 is read at each floorplan change
+     - the run record Compact derivative (regions and densities, signal tracks on M6 and M7, global route in runs cmp-1 and cmp-2, both routed clean) and ``make compact-place-check``
+   * - 36
+     - A 3% drop limit leaves the chip top nothing at about 63 mW
+     - serious
+     - the locked limit is 2.87% per rail; the leakage stage runs from the first routed layout; the outer M7 straps of each rail stand 1.6 um inside the core edges; the own estimate is calibrated on the first routed and swapped layout
+     - sign-off's ir check (run cmp-1: 2.885% and 2.971%, over; release 3.0: 2.323% and 2.393%) and the record's drop by grid change
+   * - 37
+     - Sign-off would feed the derivative at release 1.2's strap ends
+     - serious
+     - each configuration includes its own feed points, generated from its own layout's M7 straps (``make feed-points``)
+     - ``--only ir`` on releases 1.3 and 2.0 (runs feed-leak and feed-1g6: 2.6744% and 2.69%, as released), ``make feed-check`` and ``scripts/check_feed_points.py`` on every layout, and ``make feed-checks-fail``
+   * - 38
+     - The grade's own checks fail on every compact layout
+     - serious
+     - the derivative has its own placement, grid, pin, feed-point and port-spread checks, with the scan, SLVT, layout and insertion checks that read their limits from its flow settings
+     - ``make compact-own-checks`` and ``make compact-port-spread-check`` on release 3.0; ``make compact-checks-fail`` and ``make compact-port-spread-fail`` see each new check fail on a bad input
+   * - 39
+     - A leakage goal at release 1.3's own figure has no margin
+     - serious
+     - the cost-down chip's budget is 0.55 mW, locked; the tree builder chooses its buffers, and only its leaf buffers are swapped to LVT, with the report in the run record; leakage is reported with the tree apart
+     - sign-off's ``leakage_power_mw`` goal (run cmp-1: 0.600 mW, the tree 0.292 mW; release 3.0: 0.347 mW) and the record's leakage by closure step

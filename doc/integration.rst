@@ -209,6 +209,43 @@ For the chip top:
 * Hold inside the block is +9.0 ps at FF and setup +8.2 ps at SS, both on sign-off's parasitics; the block was timed alone, as for 1.x (What was not checked).
 * The views are committed under ``views/release-2.0/``; ``make 1g6-release-views`` builds them into ``build/handoff-1g6leak/``. The LEF's pins equal release 1.2's.
 
+Release 3.0: the compact derivative
+-----------------------------------
+
+Release 3.0 runs the release 1.2 function at 1.45 GHz in the cost-down chip's slot, 266.06 um wide and 182.52 um high (Chomutov-DPD specification, section Compact derivative; run record Compact derivative).
+Its ports, protocols, clocks and port budgets are the product's, so only the slot, the pin positions and the supply straps change for the chip top.
+
+* Slot: die 266.06 x 182.52 um (48,561 um2), core 0.54 um inside it on every side. The height is the product's, so the stripe reader meets the west edge and the renderer the east edge as before.
+* Pins: every signal pin keeps release 1.2's edge, layer and order. West pins (pixel inputs and their handshakes, M4) are at release 1.2's positions. East pins (output stream, M4) keep their heights on the east edge at 266.06 um. North pins (APB, ``clk``, ``pclk``, resets and scan, M5) lie from 170.304 to 265.164 um in release 1.2's order, ``clk`` at 173.724 um. The LEF is ``views/release-3.0/dpd_engine.lef``.
+* Supply straps: M7, 0.544 um wide, from the south to the north die edge, 46 a rail. VSS straps are centred at x = 2.140 + 5.784 k um and VDD straps at x = 3.640 + 5.784 k um (k = 0 to 45), so the last VDD strap is at 263.920 um. The top must feed both ends of every strap, as sign-off does (``signoff/feed/dpd_engine_compact.toml``, 92 points a rail, half a micron inside the die).
+* Clocks:
+
+  ======== ========== ====================================================================
+  clock    frequency  notes
+  ======== ========== ====================================================================
+  ``clk``  1.45 GHz   689.6 ps; setup uncertainty 20.7 ps, hold 8 ps; 5% derates
+  ``pclk`` 200 MHz    asynchronous to ``clk``, as for 1.x
+  shift    100 MHz    both clocks in scan shift, as for 1.x
+  ======== ========== ====================================================================
+
+* Insertion delay at the port registers (``make compact-port-clocks``), against the budgets' reference (the mean over all registers of the clock):
+
+  =========== ======== ======= ========== ========== ========== =============
+  interface   clock    corner  registers  least (ps) most (ps)  reference (ps)
+  =========== ======== ======= ========== ========== ========== =============
+  pixel       ``clk``  SS      56         289.9      322.3      297.8
+  output      ``clk``  SS      56         292.0      296.6      297.8
+  APB         ``pclk`` SS      61         54.9       55.9       55.4
+  pixel       ``clk``  FF      56         182.4      200.0      188.1
+  output      ``clk``  FF      56         185.3      187.2      188.1
+  APB         ``pclk`` FF      61         34.6       36.1       35.3
+  =========== ======== ======= ========== ========== ========== =============
+
+* Drop: the block's own static drop is 2.32% on VDD and 2.39% on VSS (15.1 mV) at 61.9 mW at SS (run c2-ir), against its limit of 2.87%. The limit leaves the top at least 0.13% of the 3%, which the product's integration notes give it at 66.1 mW (about 0.12% at 63 mW); at the measured drop the top has 0.61% on VSS. The SRAMs are taken at 1.5, 1.0 and 0.6 mW, 27.9 mW in all.
+* Standard-cell leakage is 0.347 mW at SS (run c2-ir), and the GDS holds cells of all three flavours, as release 1.3's does.
+* Setup inside the block is +27.7 ps at SS and hold +10.1 ps at FF on sign-off's parasitics (run c2-slack); the block was timed alone, as for 1.x.
+* The views are committed under ``views/release-3.0/``; ``make compact-release-views`` builds them into ``build/handoff-compactleak/``.
+
 What was not checked
 --------------------
 

@@ -789,3 +789,67 @@ The RTL of the product stays as it is; the grade is built from a copy with the E
 
 The reset rule restated at 625 ps: the internal reset ``core_rst`` is held until the 27th ``clk`` edge, 25 cycles after the synchroniser's release, which at 625 ps is 15.6 ns against the three ``pclk`` periods (15 ns) that it must outlast, 0.6 ns to spare (24 cycles would be exactly 15 ns).
 The counter is unchanged; from a 600 ps ``clk`` (1.667 GHz) on, 25 cycles would no longer outlast 15 ns.
+
+Compact derivative
+------------------
+
+The compact derivative (release 3.0) runs the release 1.2 function at 1.45 GHz for a cost-down application processor, whose floorplan gives the ISP a block 266.06 um wide and 182.52 um high.
+That is the product's height, so the stripe reader and the renderer meet the west and east edges as they do in the product, and 48,561 um2 against 53,223 (8.8% less).
+It is a new layout, built from the grade's sources (the RTL, the ECO 1 patch and the grade's patch, which hold the release 1.2 function cycle for cycle) with the product's constraints, whose clock period is set once in the functional SDC.
+Releases 1.3 and 2.0 stay as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - compact derivative
+   * - ``clk``, ``pclk``, scan shift
+     - the product's: 689.6 ps with 20.7 ps setup and 8 ps hold uncertainty and the 5% derates, 5 ns asynchronous, 10 ns in shift; modes ``func`` and ``shift``
+   * - ports
+     - the product's budgets: pixel inputs 280 ps, output stream 310 ps, APB 2.5 ns outside
+   * - outline
+     - die 266.06 x 182.52 um (1.458:1), core 264.98 x 181.44 um (4,907 sites by 672 rows); the die area between 48,450 and 48,650 um2 and the aspect between 1.44 and 1.47
+   * - clock tree
+     - insertion delay at most 380 ps at SS; registers on port paths within 34.5 ps (5%) of their mean; SRAM clocks early where their paths need it
+   * - static drop
+     - at most 2.87% per rail, with the SRAMs at 1.5 (256x128), 1.0 (256x64) and 0.6 mW (256x32)
+   * - M6 and M7 straps
+     - at most 20% of M6 tracks and 25% of M7 tracks; M7 is the top layer
+   * - standard-cell leakage
+     - at most 0.55 mW at SS, the tree included
+   * - throughput
+     - 4.0 cycles per pixel (``bench_cycles_per_pixel``)
+
+The drop limit leaves the chip top its share of the 3%.
+The product's integration notes give the top 0.13% at 66.1 mW, which is about 0.12% at the 63 mW of release 1.3, so the block may drop 2.87% per rail.
+At the same height the drop grows with power over width, and release 1.3's 2.67% becomes about 2.93% at 266 um, so the leakage recovery of release 1.3 runs on the derivative's routed layout from the first one on.
+The cost-down chip budgets 0.55 mW of standard-cell leakage at SS for the block.
+
+Floorplan
+~~~~~~~~~
+
+The two macro rows and a centre band of at least 12 um fix the height as in the product.
+Channels are 13.5 um (12 um between two 0.54 um halos), and every south channel has a macro pin edge on both sides, so none can be shared.
+Release 1.2's south row holds 175.6 um of macros, five channels (67.5 um), the fine cost area (29.5 um) and the output stage (18 um), which in a 264.98 um core would leave the fine cost 3.9 um.
+CD (8.36 um, written by the coarse pass in the north row) and the output stage (whose pins lie in the north-east) therefore move to the north row.
+
+* South row: the FR pair with the fine census in its channel, the fine cost area (30.24 um), the three PC pairs and the FL pair, which ends at the east core edge.
+* North row: the HR column with the coarse census (20 um), the CB pairs, then CD with its pin edge east, 77.3 um of macro-free area for the coarse pass, lanes, select, registers and APB bridge, and the output stage in the last 18 um beside its pins.
+
+The flow places the macros by query (``flow/macro_place_compact.tcl``) and the channels hold no rows, so the standard cells fill the fine cost area, the band and the north row's free areas at about 0.78, against 0.52 to 0.63 in the product.
+
+Pins
+~~~~
+
+Every signal pin keeps release 1.2's edge, layer and order.
+West pins keep their positions and east pins their heights on the new east edge.
+North pins (APB, clocks, resets and scan) keep their order over the free part of the north edge, east of CD, from 170.30 to 265.16 um: the first pin stands as far from the last north macro and the last as far from the corner as in release 1.2, neighbours keep at least two M5 tracks (96 nm) between them, and only the part of each gap above that is scaled, by 0.711.
+The clock pin lands at 173.72 um, near the west end of that part, and the tree is built from there.
+
+Grid
+~~~~
+
+The M7 straps are the block's supply pins, fed by the chip top at both ends of every strap.
+There are 46 straps a rail at a 5.784 um pitch, each VDD strap 1.5 um east of its VSS strap, so the first (VSS) stands 1.6 um inside the west core edge and the last (VDD) 1.6 um inside the east one; they take 24.9% of the M7 tracks.
+M6 keeps the product's straps (13.1% of its tracks).
+The core M5 straps keep the grade's width (0.792 um) at a 2.16 um pitch, where the grade has 2.7 um, because they carry part of each column's current north and south beside M7 (run record Compact derivative).
