@@ -2,7 +2,7 @@
 
 Chomutov-DPD is the dual-pixel depth and bokeh-mask engine of the camera ISP.
 It takes one stereo stripe (left and right 10-bit luma, 512 pixels wide) at full and half resolution, matches census codes over 32 coarse and 16 fine disparities, aggregates the fine costs semi-globally along four paths, smooths the disparity with an edge-aware filter and maps it through a focus-plane table to a blur radius, one pixel every 64/`LANES` cycles.
-It is one flat hardened block, `dpd_engine`, in ASAP7 on a seven-layer stack (M1 to M7) at 1.45 GHz, with 23 SRAM macros; release 2.0 is its 1.6 GHz grade, a new layout of the same function in the same slot.
+It is one flat hardened block, `dpd_engine`, in ASAP7 on a seven-layer stack (M1 to M7) at 1.45 GHz, with 23 SRAM macros; release 2.0 is its 1.6 GHz grade, a new layout of the same function in the same slot, and release 3.0 its compact derivative, a new layout of the same function at 1.45 GHz in a slot 8.8% smaller.
 The released block has 16 disparity lanes (a pixel every four cycles); `LANES` = 8 is a variant built and checked at function and logic level (a pixel every eight cycles).
 
 ![Routed layout of release 1.1](runs/dpd_engine_routed.png)
@@ -20,6 +20,12 @@ The picture shows the routed release layout: SRAM macros in dark grey, standard 
 | `u_coarse_box` | green | `u_apb_bridge` | navy |
 | `u_coarse_rows` | maroon | flow buffers, top level | grey |
 
+**Release 3.0: the compact derivative.** Release 3.0 is a new layout of the release 1.2 function at 1.45 GHz in the 266.06 x 182.52 um slot of a cost-down application processor: 48,561 um2 against 53,223, the product's height, so the pixel inputs still enter the west edge and the output stream leaves the east one (architecture, section Compact derivative; Chomutov-DPD specification, section Compact derivative; run record Compact derivative; design review, cases 35 to 39). It builds from the grade's sources (`make 1g6-sources`: the RTL, the ECO 1 patch and the grade's patch, which hold the release 1.2 function cycle for cycle) with the product's constraints, its design file `design-compact.json`, its flow settings `flow/config_compact.mk` and its make targets (`mk/compact.mk`); it needed no patch of its own. CD and the output stage move to the north row, so the south row keeps a 30.24 um fine cost area; the pins keep release 1.2's edges, layers and order (west and east pins at its heights, north pins spread over the free part of the shorter north edge); the grid has 46 M7 straps a rail (24.9% of the tracks) fed at both ends from the derivative's own feed points, and 0.792 um core M5 straps at 2.16 um. The first routed and swapped layout (run cmp-1) dropped 2.89% and 2.97% against the 2.87% limit and leaked 0.600 mW against the 0.55 mW goal; the denser M5 straps and LVT leaf buffers on the tree builder's SLVT tree took release 3.0 to 2.32% and 2.39% and 0.347 mW. `make compact-signoff CMP_SIGNOFF_FLAGS=--record` at commit fdf8bc1 (run cmp-record) gave SIGNOFF PASS for `dpd_engine_compact` with 31 checks passed: setup +27.7 ps at SS, hold +10.1 ps at FF, total power 61.94 mW against release 1.3's 63.0 mW (`runs/release30_signoff.json`); the routed netlist is proved equal to its sources (`make compact-equiv`), and the own checks written for this outline pass.
+
+![Routed layout of release 3.0](runs/release30_routed.png)
+
+Release 3.0 by unit, in the colours of the first picture: CD (maroon) and the output stage (red) now stand at the north row, the FL stacks end at the east core edge ([placed](runs/release30_placed.png), [by flavour](runs/release30_flavour.png), [global-route usage of M6 and M7](runs/release30_congestion.png)).
+
 **Release 2.0: the 1.6 GHz grade.** Release 2.0 is a new layout of the release 1.2 function at 625 ps (1.6 GHz, 400 Mpixel/s at four cycles a pixel) in the slot of the 1.45 GHz product: the same die, every pin at the place, on the layer and in the order of release 1.2, and the same M7 straps (architecture, section 1.6 GHz grade; Chomutov-DPD specification, section 1.6 GHz grade; run record 1.6 GHz grade). `rtl/` stays frozen for releases 1.1 to 1.3: the grade builds from the ECO 1 copy of the RTL with its own patch `eco/grade_1g6.patch` (`make 1g6-sources`), its design file `design-1g6.json`, its constraints `constraints/1g6/func.sdc` (the one place that sets its period), its flow settings `flow/config_1g6.mk` and its make targets (`mk/grade_1g6.mk`). Six RTL changes, each from a timing report and each keeping the function cycle for cycle, took global route from -55.4 ps on 53 endpoints (no RTL change) to -13.8 ps on 3 with the pins fixed; the locked bench passes unchanged on the grade's design file (4.000 cycles a pixel). The grid has 0.792 um core M5 straps (0.6 um in 1.x), the tree SLVT buffers of x8 and up, and the pins are placed by release 1.1's pin placement. The leakage stage of release 1.3, now with its guards taken from its start (design review, case 28), swapped 54,856 cells of the routed layout with 105 path ends under their guard at its start and no stop; it took the drop under the grade's 2.85%. `signoff run signoff/dpd_engine_1g6.toml --record` gave SIGNOFF PASS with 31 checks passed (run g16-record, commit 9a9fff9): setup +8.2 ps at SS, hold +9.0 ps at FF, standard-cell leakage 0.702 mW against the 1.347 mW goal, total power 70.0 mW, drop 2.54% (VDD) and 2.69% (VSS) against 2.85%, and the frozen table found the ports, pins, pin order and outline of release 1.2 unchanged (`runs/release20_signoff.json`). The routed netlist is proved equal to the grade's sources, and the own checks pass (scan shift through 16 chains, insertion 230.4 to 346.0 ps at SS, SLVT 3.2%, M6 13.0% and M7 24.7% of tracks, the M7 stripes and the LEF's pins equal to release 1.2's, placement). In a clean checkout of commit 46f8655 with an empty `build/`, `make signoff` (run release-2.0, 75 minutes) rebuilt releases 1.1, 1.2 and 1.3 with their released DEF and netlist checksums and release 2.0 with the same DEF (b783d585...) and netlist (138f4202...) as the main build, and gave SIGNOFF PASS for `dpd_engine_1g6` with 32 checks passed, the record check comparing 17 figures with `runs/signoff.csv` among them, and the own checks passing. In a new checkout of commit 24fb6c5 with an empty `build/`, `make signoff` (run release-2.0b, 67 minutes) gave the same checksums, DEF and netlist and SIGNOFF PASS again, and the release run `signoff run signoff/dpd_engine_1g6.toml --release` on that build (run release-2.0-release, 38 minutes) gave SIGNOFF PASS with 32 checks passed, antenna and levels not applicable, and the same figures (`runs/release20_release.json`). Release 2.0 is signed off.
 
 ![Routed layout of release 2.0](runs/release20_routed.png)
@@ -36,8 +42,8 @@ The picture shows release 1.3 by flavour: RVT green, LVT blue, SLVT red, SRAMs d
 
 **Release 1.1.** Release 1.1 is the 16-lane block built from the RTL in which `LANES` also works at 8. That RTL at 16 lanes synthesizes to a netlist byte-identical to the frozen RTL's (484dadc), proved equal by the equivalence checker (run record Sixteen lanes against the frozen RTL), so the layout flow rebuilt the layout of release 1.0: identical DEF and routed netlist, and a GDS that differs only in its date stamps. The figures below come from run release-1.1: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit bdf070c with an empty `build/` ended in SIGNOFF PASS (30 checks passed) with the project's own checks passing, and wrote a `runs/signoff.csv` equal to the committed one. The release run of the same checkout (`signoff run signoff/dpd_engine.toml --release`) passed with 31 checks, the record check among them, and nothing open in either pending list at that commit. Two rows of the project's own were added to `tb/pending` later, for the two items below that fall short of a goal without failing a check: the DRC window coverage and the eight-lane saving. CI (`.ci/run` in a clean clone with an empty HOME) passed at commit 281341a in 24 minutes. A second clean checkout, of commit 281341a with the testbench at both lane counts, ran `make signoff` from an empty `build/`: SIGNOFF PASS with 31 checks passed, the record check among them, the project's own checks passing, and the same DEF and netlist again. Timing and power through the SRAMs rest on slow and fast views scaled from the kit's typical-only models and are estimates.
 
-Release 2.0 is built by `make 1g6-leak` (the grade's flow through routing, then the leakage stage, the flow's final report and GDS) and signed off by `make 1g6-signoff` (views, `signoff run signoff/dpd_engine_1g6.toml` and the own checks on its layout); its pins come from release 1.1's placement, so `make place` of release 1.1 runs first where it has not.
-Release 1.0 stays buildable from its own commit: clone the repository beside the locked limits, `git checkout 3366a66` and run `make signoff` with an empty `build/`. Release 1.1 is built the same way from commit bdf070c. At the current commit `make final` still rebuilds the release 1.1 layout from the frozen sources, `make eco1` the release 1.2 layout on it and `make leak` the release 1.3 layout on that, each with the DEF and netlist of its release, `make signoff` compares those three with their released checksums and signs off release 2.0 (`signoff/dpd_engine_1g6.toml`) with its own checks, and `make signoff-1x` signs off releases 1.1 to 1.3 (`signoff/dpd_engine.toml`, `signoff/dpd_engine_eco1.toml`, `signoff/dpd_engine_leak.toml`) with the own checks on each layout, as `make signoff` did up to release 1.3 (run release-1.3: SIGNOFF PASS for all three in a clean checkout of 00f5ad1; run release-1x-check: `make signoff-1x` at commit 3c5111b, on the build of run release-2.0b, SIGNOFF PASS for all three again with 31, 32 and 32 checks, the record check comparing 17 of 17 figures for each, and the own checks passing on the three layouts, 95 minutes). Their layouts have not changed since: the rebuilt DEF and netlist equal the released ones.
+Release 3.0 is built by `make compact-leak` (the derivative's flow to GDS, then the leakage stage) and signed off by `make compact-signoff` (views, `signoff run signoff/dpd_engine_compact.toml`, the own checks and the feed-point check). Release 2.0 is built by `make 1g6-leak` (the grade's flow through routing, then the leakage stage, the flow's final report and GDS) and signed off by `make 1g6-signoff` (views, `signoff run signoff/dpd_engine_1g6.toml` and the own checks on its layout); its pins come from release 1.1's placement, so `make place` of release 1.1 runs first where it has not.
+Release 1.0 stays buildable from its own commit: clone the repository beside the locked limits, `git checkout 3366a66` and run `make signoff` with an empty `build/`. Release 1.1 is built the same way from commit bdf070c. At the current commit `make final` still rebuilds the release 1.1 layout from the frozen sources, `make eco1` the release 1.2 layout on it and `make leak` the release 1.3 layout on that, each with the DEF and netlist of its release, `make 1g6-leak` rebuilds release 2.0 with its DEF and netlist, `make signoff` compares those four with their released checksums and signs off release 3.0 (`signoff/dpd_engine_compact.toml`) with its own checks, `make 1g6-signoff` signs off release 2.0 (`signoff/dpd_engine_1g6.toml`) with its own checks, and `make signoff-1x` signs off releases 1.1 to 1.3 (`signoff/dpd_engine.toml`, `signoff/dpd_engine_eco1.toml`, `signoff/dpd_engine_leak.toml`) with the own checks on each layout, as `make signoff` did up to release 1.3 (run release-1.3: SIGNOFF PASS for all three in a clean checkout of 00f5ad1; run release-1x-check: `make signoff-1x` at commit 3c5111b, on the build of run release-2.0b, SIGNOFF PASS for all three again with 31, 32 and 32 checks, the record check comparing 17 of 17 figures for each, and the own checks passing on the three layouts, 95 minutes). Their layouts have not changed since: the rebuilt DEF and netlist equal the released ones.
 
 ## Targets and measured results
 
@@ -68,6 +74,31 @@ Every figure comes from run release-1.3, the sign-off of release 1.3 (`signoff/d
 | power | no limit | 63.0 mW at SS: 27.8 mW SRAMs, 9.9 mW clock, 25.3 mW the rest (release 1.2: 66.1 mW) | estimate |
 
 Two clock figures count different things. The clock skew of sign-off, 35.3 ps at SS (`clock_skew_ns`), is taken over the block's own registers, without the SRAM clock pins. The 103.0 ps that the insertion check prints is the spread of clock arrival over all 20,362 clock pins of `clk`, the 23 SRAM clock pins included, on the router's own extraction. The SRAM clocks are aimed ahead of the registers on purpose, and they make the early end: on sign-off's parasitics at SS the SRAM clock pins see 214.7 to 270.8 ps and the registers 277.6 to 315.1 ps (`make closure-reports`, run release-1.1).
+
+## Release 3.0 targets and measured results
+
+The derivative's locked limits (`signoff/dpd_engine_compact.limits.toml`) and the plan's targets for it, against run cmp-record, the sign-off of release 3.0 at commit fdf8bc1 (`runs/release30_signoff.json`, `runs/signoff.csv`), or a script of this project on the same layout where marked "own"; release 1.3's figures from run release-1.3 beside them.
+
+| target | limit (release 3.0) | release 3.0 (cmp-record) | release 1.3 (release-1.3) | state |
+|---|---|---|---|---|
+| core clock | 1.45 GHz (689.6 ps) at SS, 20.7 ps setup uncertainty, 5% OCV | setup +27.7 ps (func, SS) | +31.0 ps | met (estimate through SRAMs) |
+| hold | SS, TT and FF, 8 ps uncertainty | +10.1 ps (FF) | +12.1 ps | met (estimate through SRAMs) |
+| I/O budgets | pixel 280 ps, output 310 ps, APB 2.5 ns outside | sdc, constrained and exceptions checks pass | same budgets | met |
+| insertion delay | at most 380 ps at SS | 247.3 to 353.5 ps at every `clk` pin (own) | 216.9 to 319.7 ps | met |
+| port skew | port registers within 34.5 ps (5%) of their mean | 20.6 ps; 24.5 ps from the budgets' mean at SS (own) | 22.0 ps | met |
+| leakage | standard cells at most 0.55 mW at SS (goal) | 0.347 mW; 0.600 mW in run cmp-1 (SLVT tree) | 0.508 mW | met |
+| SLVT share | at most 28% | 1.1% (own) | 2.0% | met |
+| static IR drop | 2.87% per rail (the top keeps 0.12% of 3% at 63 mW), SRAMs at 1.5, 1.0 and 0.6 mW | 2.32% VDD, 2.39% VSS (15.1 mV); 2.89% and 2.97% in run cmp-1 | 2.47% and 2.67% | met (estimate: SRAM power from the specification) |
+| power | no limit; against release 1.3 | 61.94 mW at SS: 27.9 mW SRAMs, 8.7 mW clock | 63.0 mW | estimate |
+| outline | die area 48,450 to 48,650 um2, aspect 1.44 to 1.47 | 266.06 x 182.52 um, 48,561 um2, 1.4577; 73.0% placed, 74.2% routed | 291.60 x 182.52 um | met |
+| pins | release 1.2's edges, layers and order; west and east at its heights | frozen table: ports and pin order unchanged; pin check passes (own) | release 1.2's | met |
+| straps | M7 top layer, M7 at most 25%, M6 at most 20% | M7 24.9%, M6 13.1% (own); every feed point on its own strap (own) | 24.7%, 13.0% | met |
+| throughput | at most 4.0 cycles per pixel | 4.000 (`bench_cycles_per_pixel`) | 4.000 | met |
+| function | locked bench unchanged; netlist proved equal to its sources | bench, coverage, mutants, gate-level, equivalence and rtl checks pass; equivalence proof EQUIVALENT (own) | all pass | met |
+| DRC, LVS | no class of error beyond a stock block's | LVS passes; 0 judged markers on the 103 of the die's 513 windows of the default draw | 243 windows over four draws | met on the windows drawn |
+| hand-off views | LEF, Liberty at SS, TT and FF and scan chains equal to a fresh build | rebuilt check passes for `views/release-3.0/` | passes | met |
+| scan | 16 chains, full scan | 16 chains shift with no mismatch, longest 1,357 (own) | 16 chains | met |
+| sign-off | SIGNOFF PASS and the release run | SIGNOFF PASS, 31 checks (cmp-record) | SIGNOFF PASS and `--release` | met; release run open |
 
 ## Release 2.0 targets and measured results
 
@@ -118,7 +149,11 @@ One was made: `LANES` = 8, which the requirements' architecture allows and the f
 
 ## Open items
 
-- `make signoff` rebuilds releases 1.1 to 1.3 with their checksums and signs off release 2.0 only; `make signoff-1x` signs off 1.1 to 1.3, whose last sign-off is run release-1.3 (commit 00f5ad1), and again in run release-1x-check at commit 3c5111b (SIGNOFF PASS for all three); release 2.0's changes reach none of the 1.x layouts (their DEF and netlist checksums held in runs release-2.0 and release-2.0b).
+- `make signoff` rebuilds releases 1.1 to 1.3 and 2.0 with their checksums and signs off release 3.0 only; `make 1g6-signoff` signs off release 2.0 (last in runs release-2.0b and release-2.0-release at commit 24fb6c5) and `make signoff-1x` releases 1.1 to 1.3 (last in run release-1x-check at commit 3c5111b, SIGNOFF PASS for all three). The derivative's changes to shared files reach none of those layouts: the leakage stage rerun after its two changes gave release 1.3's and 2.0's DEF and netlist again, and `--only ir` on 1.3 and 2.0 with the feed points in their own configurations gave 2.6744% and 2.69% as before (runs feed-leak and feed-1g6).
+- Release 3.0's release run (`--release`) and its clean-checkout `make signoff` are not yet recorded here; DRC ran on the default draw only (103 of 513 windows).
+- Release 3.0's cell regions are placed at 0.78 to 0.81 against a placement density of 0.68, because the channels hold no rows (run record Compact derivative); global routing left no edge without a free track but 5,488 over the router's margin, against 554 in release 2.0, and detailed routing ended clean after 30 passes. M7 straps take 1,029 of the 1,035 tracks that 25% allows.
+- Release 3.0's tree is the builder's SLVT tree with its 835 leaf buffers swapped to LVT (`flow/cts_compact.tcl`), not the builder's own choice throughout: at 689.6 ps the builder's SLVT tree leaked 0.292 mW of the first layout's 0.600 mW against the 0.55 mW goal, and an LVT tree from the builder reached 394.8 ps at SS against the 380 ps limit (design review, case 39; run record Compact derivative).
+- The leakage stage now takes an end that stood less than 0.5 ps above its guard and crosses it with no swapped cell on it as a start end, and its rounds of giving back are bounded at 300 for the derivative (60 for releases 1.3 and 2.0), both because the derivative's layouts stopped the stage.
 - Release 2.0 holds setup at SS by 8.2 ps. The grade's port paths (pixel inputs into the intake, `out_ready` into the output FIFO, the ready outputs) and the census compares are the closest, as the plan foresaw; every layout run of the grade drew a new placement and tree, and the worst slack of such runs at global route moved between -70 and +11 ps, so a change that reaches the layout needs its own sign-off (run record 1.6 GHz grade).
 - Release 2.0's drop (2.69% on VSS) rests on the leakage stage: an earlier grade layout (pins placed anew, run g16-route4) read 2.94% without the stage, 0.09 point over the limit, and 2.77% after it (run g16-leak1); the core M5 straps cannot widen past 0.792 um without overflow (run record 1.6 GHz grade, section The drop against 2.85%).
 - The leakage stage leaves a path that started under its guard at its new figure where it moved by up to 0.5 ps with no swapped cell on or beside it; on release 2.0, 218 such moves of at most 0.159 ps were logged.
@@ -152,12 +187,12 @@ The tools are those of [tools/README.rst](tools/README.rst), the installed ASAP7
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks of `signoff` (lock, design, bench, coverage, mutants), the bench at 8 lanes and the unit testbenches, the four-state reset check, the flow at full size through detailed routing (failing on overflow, router violations or negative slack), the early sign-off on the placed layout, the floorplan check, the equivalence proof of the routed netlist, the scan shift simulation of every chain, for ECO 1 the patched bench, the change on the routed layout and the equivalence proof of its netlist, for release 1.3 the swap stage on the ECO layout and the equivalence proof of the swapped netlist (its final report and GDS merge are left to `make signoff`), and for the 1.6 GHz grade the locked bench on its design file, its unit benches, its constraint, strap and pin checks with their bad inputs, and its synthesis and placement (its tree, routing, leakage stage and sign-off are left to `make signoff`) |
+| `make ci` | the test command: function checks of `signoff` (lock, design, bench, coverage, mutants), the bench at 8 lanes and the unit testbenches, the four-state reset check, the flow at full size through detailed routing (failing on overflow, router violations or negative slack), the early sign-off on the placed layout, the floorplan check, the equivalence proof of the routed netlist, the scan shift simulation of every chain, for ECO 1 the patched bench, the change on the routed layout and the equivalence proof of its netlist, for release 1.3 the swap stage on the ECO layout and the equivalence proof of the swapped netlist (its final report and GDS merge are left to `make signoff`), and for the 1.6 GHz grade the locked bench on its design file, its unit benches, its constraint, strap and pin checks with their bad inputs, and its synthesis and placement (its tree, routing, leakage stage and sign-off are left to `make signoff`), and for the compact derivative its lock and design checks, its synthesis and placement, and its placement, grid, pin and feed-point checks on the placed layout with the bad inputs of those and of the port-spread check (its tree, routing, leakage stage, views and sign-off are left to `make signoff`) |
 | `make synth`, `make place`, `make route` | synthesis and the layout flow, each stage restarting from what changed |
 | `make unit` | the unit testbenches at 16 and 8 lanes |
 | `make synth cells trial-place LANES=8` | the eight-lane variant's synthesis, cell count by unit and trial placement |
 | `make frozen-equiv` | synthesizes the frozen RTL and proves its netlist equal to the current one |
-| `make signoff` | rebuilds releases 1.1, 1.2 and 1.3 from a clean checkout (`make leak`) and compares their DEF and netlist with the released ones (`make release-checksums`, `runs/release_checksums.md5`), then builds release 2.0 and signs it off with its own checks (`make 1g6-signoff`) |
+| `make signoff` | rebuilds releases 1.1, 1.2, 1.3 and 2.0 from a clean checkout (`make leak`, `make 1g6-leak`) and compares their DEF and netlist with the released ones (`make release-checksums`, `runs/release_checksums.md5`), then builds release 3.0 and signs it off with its own checks (`make compact-signoff`) |
 | `make signoff-1x` | signs off releases 1.1, 1.2 and 1.3 as `make signoff` did up to release 1.3: every level to GDS and the views, `signoff run signoff/dpd_engine.toml` and the own checks, then ECO 1, `signoff/dpd_engine_eco1.toml` and its own checks, then the leakage recovery, `signoff/dpd_engine_leak.toml` and its own checks |
 | `make eco1-sources` | applies `eco/eco1.patch` to a copy of the RTL, benches, model and scenes in `build/eco1/src` |
 | `make eco1`, `make eco1-views` | ECO 1 on the routed release 1.1 database (`flow/eco1.tcl`), and the hand-off views of its layout into `build/handoff-eco1/` |
@@ -169,6 +204,12 @@ The tools are those of [tools/README.rst](tools/README.rst), the installed ASAP7
 | `make 1g6-signoff`, `make 1g6-equiv`, `make 1g6-own-checks` | `signoff run signoff/dpd_engine_1g6.toml` and the own checks on release 2.0; the equivalence proof of its netlist; the own checks alone |
 | `make sdc-check`, `make m7-check`, `make lef-check`, `make checks-fail` | the grade's constraints against the product's, its M7 stripes and LEF pins against release 1.2's, and the three checks on bad inputs |
 | `make leak-equiv`, `make leak-no-rvt`, `make leak-report` | the equivalence proof of the swapped netlist; the swap with the RVT Liberty left out, which must stop; every cell's leakage and slack at SS, TT and FF before and after, with the record's tables |
+| `make compact-place`, `make compact-grt`, `make compact` | the derivative's synthesis and placement with the trial route, through global route, and to GDS (variant `compact`) |
+| `make compact-leak`, `make compact-release-views` | release 3.0: the leakage stage on the derivative's routed layout (variant `compactleak`) and its views into `views/release-3.0/` |
+| `make compact-signoff`, `make compact-equiv` | `signoff run signoff/dpd_engine_compact.toml`, the own checks, the port-spread check and the feed-point check on release 3.0; the equivalence proof of its netlist |
+| `make compact-own-checks`, `make compact-checks-fail`, `make compact-port-spread-check`, `make compact-port-spread-fail` | the derivative's own checks (scan shift, SLVT, layout, insertion, placement, grid, pins, feed points), the new ones on bad inputs, and the port registers' spread with its bad input |
+| `make compact-port-clocks`, `make compact-leak-ir-estimate`, `make compact-leak-stage-report` | clock arrival at the port registers at SS, TT and FF; the own drop estimate; timing, leakage by class and SLVT share of release 3.0 |
+| `make feed-points`, `make feed-check`, `make feed-checks-fail` | each configuration's drop feed points (`signoff/feed/`) from its own layout's M7 straps, their comparison with the committed lists and the check that each lies on its own strap, and both on bad inputs |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, stand-alone SDC and the scan chain file into `build/handoff/` |
 | `make closure-reports` | hold buffers by class, SRAM paths, clock arrivals and the worst paths on the last sign-off's parasitics |
 | `python3 model/make_cases.py` | regenerates the test scenes in `tests/cases/` |
