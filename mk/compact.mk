@@ -126,3 +126,9 @@ compact-port-spread-fail:
 	if python3 scripts/check_port_spread.py 689.6 tests/cases/port_spread/port_clocks_over.txt; then \
 		echo "compact-port-spread-fail: the check passed a register 34.6 ps from the mean"; exit 1; fi
 	echo "compact-port-spread-fail: the check failed on its bad input, as it must"
+
+# Hold buffers by class, SRAM paths, clock arrivals and the worst paths of
+# release 3.0 on the parasitics of its last sign-off run.
+.PHONY: compact-closure-reports
+compact-closure-reports:
+	$(MAKE) --no-print-directory $(CMP_LEAK_VARS) SIGNOFF_SPEF=build/so/compact-full/parasitics closure-reports

@@ -122,6 +122,12 @@ Its leaf buffers are swapped to LVT after the tree is built and before the SRAM 
 On release 3.0 the own insertion check reads the 20,398 ``clk`` pins at SS between 247.3 and 353.5 ps (limit 380 ps) and the 69 ``pclk`` pins between 59.5 and 60.6 ps, the port registers lie within 24.5 ps of the budgets' mean at SS (``make compact-port-spread-check``, limit 34.5 ps), sign-off's port skew is 20.6 ps and its clock skew 47.9 ps.
 The SRAM clocks are hung on the register tree about 40 ps ahead of the registers, as in the product, and the scan chains are ordered again by clock leaf after the tree.
 
+Hold buffers and SRAM paths
+---------------------------
+
+``make compact-closure-reports`` on release 3.0 with the parasitics of run cmp-record counts 3,535 hold buffers (release 1.2: 3,136): 1,325 in ``u_sgm``, 379 in ``u_fine_cost``, 312 on SRAM inputs (FR 100, PC 81, FL 70, CB 56, HR 5), 286 on scan SI pins, 256 in ``u_coarse_box``, 255 in ``u_census7``, 32 on port inputs and 690 on the other units' registers.
+At SS the tightest SRAM paths are the coarse-band writes and reads (CB, 91.1 and 95.3 ps of setup); CD, now in the north row, is read with 211.6 ps of setup and written with 244.1 ps.
+
 Closure steps, leakage and SLVT share
 -------------------------------------
 
