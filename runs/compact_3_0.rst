@@ -178,8 +178,16 @@ throughput                     4.0 cycles a pixel               4.000
 DRC                            no judged marker                 0 on 103 of 513 windows (default draw)
 ============================== ================================ =====================
 
+DRC windows
+-----------
+
+The sign-off command's DRC draws 103 of the die's 513 windows (27 x 19 windows of 9.854 x 9.606 um) a run.
+The default draw (run cmp-record) and seeds 2 and 3 (``signoff run signoff/dpd_engine_compact.toml --only drc --seed N --out build/so/cmp-drc-N``, runs cmp-drc-2 and cmp-drc-3, on the same layout) each passed with no judged marker, and together covered 186 windows (36.3%), 170 of the 216 that hold a standard cell's origin and 16 of the 297 others (``scripts/drc_windows.py``); the seeds added 55 and 28 windows.
+
 What was not done
 -----------------
 
 * No patch of the derivative's own: no RTL change was needed.
 * The placement density could not be held at 0.68 in any region, because the channels hold no rows; the layout routed clean at 0.78 to 0.81.
+* DRC covered 186 of the 513 windows over three draws, short of the whole die (``tb/pending``, ``drc_window_coverage``).
+* No ECO stage was run: release 3.0 left no violation to fix, and the hold miss of run cmp-1 was not carried into the next layout.

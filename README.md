@@ -95,7 +95,7 @@ The derivative's locked limits (`signoff/dpd_engine_compact.limits.toml`) and th
 | straps | M7 top layer, M7 at most 25%, M6 at most 20% | M7 24.9%, M6 13.1% (own); every feed point on its own strap (own) | 24.7%, 13.0% | met |
 | throughput | at most 4.0 cycles per pixel | 4.000 (`bench_cycles_per_pixel`) | 4.000 | met |
 | function | locked bench unchanged; netlist proved equal to its sources | bench, coverage, mutants, gate-level, equivalence and rtl checks pass; equivalence proof EQUIVALENT (own) | all pass | met |
-| DRC, LVS | no class of error beyond a stock block's | LVS passes; 0 judged markers on the 103 of the die's 513 windows of the default draw | 243 windows over four draws | met on the windows drawn |
+| DRC, LVS | no class of error beyond a stock block's | LVS passes; 0 judged markers on every window drawn: 186 of the die's 513 windows over three draws (default in run cmp-record, seeds 2 and 3 in runs cmp-drc-2 and cmp-drc-3), 170 of the 216 that hold standard cells | 243 windows over four draws | met on the windows drawn |
 | hand-off views | LEF, Liberty at SS, TT and FF and scan chains equal to a fresh build | rebuilt check passes for `views/release-3.0/` | passes | met |
 | scan | 16 chains, full scan | 16 chains shift with no mismatch, longest 1,357 (own) | 16 chains | met |
 | sign-off | SIGNOFF PASS and the release run | SIGNOFF PASS, 31 checks (cmp-record) | SIGNOFF PASS and `--release` | met; release run open |
@@ -150,7 +150,7 @@ One was made: `LANES` = 8, which the requirements' architecture allows and the f
 ## Open items
 
 - `make signoff` rebuilds releases 1.1 to 1.3 and 2.0 with their checksums and signs off release 3.0 only; `make 1g6-signoff` signs off release 2.0 (last in runs release-2.0b and release-2.0-release at commit 24fb6c5) and `make signoff-1x` releases 1.1 to 1.3 (last in run release-1x-check at commit 3c5111b, SIGNOFF PASS for all three). The derivative's changes to shared files reach none of those layouts: the leakage stage rerun after its two changes gave release 1.3's and 2.0's DEF and netlist again, and `--only ir` on 1.3 and 2.0 with the feed points in their own configurations gave 2.6744% and 2.69% as before (runs feed-leak and feed-1g6).
-- Release 3.0's release run (`--release`) and its clean-checkout `make signoff` are not yet recorded here; DRC ran on the default draw only (103 of 513 windows).
+- Release 3.0's release run (`--release`) and its clean-checkout `make signoff` are not yet recorded here. Its DRC covered 186 of the 513 windows over three draws (`tb/pending`, `drc_window_coverage`).
 - Release 3.0's cell regions are placed at 0.78 to 0.81 against a placement density of 0.68, because the channels hold no rows (run record Compact derivative); global routing left no edge without a free track but 5,488 over the router's margin, against 554 in release 2.0, and detailed routing ended clean after 30 passes. M7 straps take 1,029 of the 1,035 tracks that 25% allows.
 - Release 3.0's tree is the builder's SLVT tree with its 835 leaf buffers swapped to LVT (`flow/cts_compact.tcl`), not the builder's own choice throughout: at 689.6 ps the builder's SLVT tree leaked 0.292 mW of the first layout's 0.600 mW against the 0.55 mW goal, and an LVT tree from the builder reached 394.8 ps at SS against the 380 ps limit (design review, case 39; run record Compact derivative).
 - The leakage stage now takes an end that stood less than 0.5 ps above its guard and crosses it with no swapped cell on it as a start end, and its rounds of giving back are bounded at 300 for the derivative (60 for releases 1.3 and 2.0), both because the derivative's layouts stopped the stage.
