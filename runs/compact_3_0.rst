@@ -163,6 +163,9 @@ Sign-off
 ``make compact-signoff CMP_SIGNOFF_FLAGS=--record`` at commit fdf8bc1 (run cmp-record) gave SIGNOFF PASS for ``dpd_engine_compact`` with 31 checks passed, antenna (the kit has no antenna rules) and levels (no hardened block) not applicable, and wrote its 15 figures to ``runs/signoff.csv``; the own checks passed (scan shift through 16 chains with 0 mismatches, SLVT 1.1%, layout, insertion, placement, grid, pins and feed points), and so did ``make compact-port-spread-check``.
 Excerpts are in ``runs/release30_signoff.json`` (``scripts/signoff_excerpt.py``).
 
+Clean checkout (run release-3.0): ``make signoff`` in a new clone of commit e24e285 with an empty ``build/`` took 88 minutes and exited 0.
+It passed ``md5sum -c runs/release_checksums.md5`` for the DEF and netlist of releases 1.1, 1.2, 1.3 and 2.0, rebuilt release 3.0 with the same DEF (31310846...) and netlist (94d8eddf...) as the main build, and gave SIGNOFF PASS for ``dpd_engine_compact`` with 32 checks passed, the record check comparing 17 of 17 figures with ``runs/signoff.csv`` among them, with the own checks, the port-spread check and the feed-point check passing.
+
 ============================== ================================ =====================
 figure                         limit or goal                    run cmp-record
 ============================== ================================ =====================
