@@ -165,6 +165,7 @@ Excerpts are in ``runs/release30_signoff.json`` (``scripts/signoff_excerpt.py``)
 
 Clean checkout (run release-3.0): ``make signoff`` in a new clone of commit e24e285 with an empty ``build/`` took 88 minutes and exited 0.
 It passed ``md5sum -c runs/release_checksums.md5`` for the DEF and netlist of releases 1.1, 1.2, 1.3 and 2.0, rebuilt release 3.0 with the same DEF (31310846...) and netlist (94d8eddf...) as the main build, and gave SIGNOFF PASS for ``dpd_engine_compact`` with 32 checks passed, the record check comparing 17 of 17 figures with ``runs/signoff.csv`` among them, with the own checks, the port-spread check and the feed-point check passing.
+Release run (run release-3.0-release): ``signoff run signoff/dpd_engine_compact.toml --release`` on that build took 36 minutes and gave SIGNOFF PASS with 32 checks passed, antenna and levels not applicable, and the same figures (``runs/release30_release.json``).
 
 ============================== ================================ =====================
 figure                         limit or goal                    run cmp-record

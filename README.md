@@ -20,7 +20,7 @@ The picture shows the routed release layout: SRAM macros in dark grey, standard 
 | `u_coarse_box` | green | `u_apb_bridge` | navy |
 | `u_coarse_rows` | maroon | flow buffers, top level | grey |
 
-**Release 3.0: the compact derivative.** Release 3.0 is a new layout of the release 1.2 function at 1.45 GHz in the 266.06 x 182.52 um slot of a cost-down application processor: 48,561 um2 against 53,223, the product's height, so the pixel inputs still enter the west edge and the output stream leaves the east one (architecture, section Compact derivative; Chomutov-DPD specification, section Compact derivative; run record Compact derivative; design review, cases 35 to 39). It builds from the grade's sources (`make 1g6-sources`: the RTL, the ECO 1 patch and the grade's patch, which hold the release 1.2 function cycle for cycle) with the product's constraints, its design file `design-compact.json`, its flow settings `flow/config_compact.mk` and its make targets (`mk/compact.mk`); it needed no patch of its own. CD and the output stage move to the north row, so the south row keeps a 30.24 um fine cost area; the pins keep release 1.2's edges, layers and order (west and east pins at its heights, north pins spread over the free part of the shorter north edge); the grid has 46 M7 straps a rail (24.9% of the tracks) fed at both ends from the derivative's own feed points, and 0.792 um core M5 straps at 2.16 um. The first routed and swapped layout (run cmp-1) dropped 2.89% and 2.97% against the 2.87% limit and leaked 0.600 mW against the 0.55 mW goal; the denser M5 straps and LVT leaf buffers on the tree builder's SLVT tree took release 3.0 to 2.32% and 2.39% and 0.347 mW. `make compact-signoff CMP_SIGNOFF_FLAGS=--record` at commit fdf8bc1 (run cmp-record) gave SIGNOFF PASS for `dpd_engine_compact` with 31 checks passed: setup +27.7 ps at SS, hold +10.1 ps at FF, total power 61.94 mW against release 1.3's 63.0 mW (`runs/release30_signoff.json`); the routed netlist is proved equal to its sources (`make compact-equiv`), and the own checks written for this outline pass. In a new clone of commit e24e285 with an empty `build/`, `make signoff` (run release-3.0, 88 minutes) passed the DEF and netlist checksums of releases 1.1, 1.2, 1.3 and 2.0, rebuilt release 3.0 with the same DEF (31310846...) and netlist (94d8eddf...) as the main build, and gave SIGNOFF PASS for `dpd_engine_compact` with 32 checks passed, the record check comparing 17 of 17 figures among them, and the own checks passing.
+**Release 3.0: the compact derivative.** Release 3.0 is a new layout of the release 1.2 function at 1.45 GHz in the 266.06 x 182.52 um slot of a cost-down application processor: 48,561 um2 against 53,223, the product's height, so the pixel inputs still enter the west edge and the output stream leaves the east one (architecture, section Compact derivative; Chomutov-DPD specification, section Compact derivative; run record Compact derivative; design review, cases 35 to 39). It builds from the grade's sources (`make 1g6-sources`: the RTL, the ECO 1 patch and the grade's patch, which hold the release 1.2 function cycle for cycle) with the product's constraints, its design file `design-compact.json`, its flow settings `flow/config_compact.mk` and its make targets (`mk/compact.mk`); it needed no patch of its own. CD and the output stage move to the north row, so the south row keeps a 30.24 um fine cost area; the pins keep release 1.2's edges, layers and order (west and east pins at its heights, north pins spread over the free part of the shorter north edge); the grid has 46 M7 straps a rail (24.9% of the tracks) fed at both ends from the derivative's own feed points, and 0.792 um core M5 straps at 2.16 um. The first routed and swapped layout (run cmp-1) dropped 2.89% and 2.97% against the 2.87% limit and leaked 0.600 mW against the 0.55 mW goal; the denser M5 straps and LVT leaf buffers on the tree builder's SLVT tree took release 3.0 to 2.32% and 2.39% and 0.347 mW. `make compact-signoff CMP_SIGNOFF_FLAGS=--record` at commit fdf8bc1 (run cmp-record) gave SIGNOFF PASS for `dpd_engine_compact` with 31 checks passed: setup +27.7 ps at SS, hold +10.1 ps at FF, total power 61.94 mW against release 1.3's 63.0 mW (`runs/release30_signoff.json`); the routed netlist is proved equal to its sources (`make compact-equiv`), and the own checks written for this outline pass. In a new clone of commit e24e285 with an empty `build/`, `make signoff` (run release-3.0, 88 minutes) passed the DEF and netlist checksums of releases 1.1, 1.2, 1.3 and 2.0, rebuilt release 3.0 with the same DEF (31310846...) and netlist (94d8eddf...) as the main build, and gave SIGNOFF PASS for `dpd_engine_compact` with 32 checks passed, the record check comparing 17 of 17 figures among them, and the own checks passing. The release run `signoff run signoff/dpd_engine_compact.toml --release` on that build (run release-3.0-release, 36 minutes) gave SIGNOFF PASS with 32 checks passed, antenna and levels not applicable (`runs/release30_release.json`). Release 3.0 is signed off.
 
 ![Routed layout of release 3.0](runs/release30_routed.png)
 
@@ -98,7 +98,7 @@ The derivative's locked limits (`signoff/dpd_engine_compact.limits.toml`) and th
 | DRC, LVS | no class of error beyond a stock block's | LVS passes; 0 judged markers on every window drawn: 186 of the die's 513 windows over three draws (default in run cmp-record, seeds 2 and 3 in runs cmp-drc-2 and cmp-drc-3), 170 of the 216 that hold standard cells | 243 windows over four draws | met on the windows drawn |
 | hand-off views | LEF, Liberty at SS, TT and FF and scan chains equal to a fresh build | rebuilt check passes for `views/release-3.0/` | passes | met |
 | scan | 16 chains, full scan | 16 chains shift with no mismatch, longest 1,357 (own) | 16 chains | met |
-| sign-off | SIGNOFF PASS and the release run | SIGNOFF PASS, 31 checks (cmp-record) | SIGNOFF PASS and `--release` | met; release run open |
+| sign-off | SIGNOFF PASS and the release run | SIGNOFF PASS, 31 checks (cmp-record); clean checkout: SIGNOFF PASS, 32 checks (release-3.0, commit e24e285); `--release`: SIGNOFF PASS, 32 checks (release-3.0-release) | SIGNOFF PASS and `--release` | met |
 
 ## Release 2.0 targets and measured results
 
@@ -150,7 +150,7 @@ One was made: `LANES` = 8, which the requirements' architecture allows and the f
 ## Open items
 
 - `make signoff` rebuilds releases 1.1 to 1.3 and 2.0 with their checksums and signs off release 3.0 only; `make 1g6-signoff` signs off release 2.0 (last in runs release-2.0b and release-2.0-release at commit 24fb6c5) and `make signoff-1x` releases 1.1 to 1.3 (last in run release-1x-check at commit 3c5111b, SIGNOFF PASS for all three). The derivative's changes to shared files reach none of those layouts: the leakage stage rerun after its two changes gave release 1.3's and 2.0's DEF and netlist again, and `--only ir` on 1.3 and 2.0 with the feed points in their own configurations gave 2.6744% and 2.69% as before (runs feed-leak and feed-1g6).
-- Release 3.0's release run (`--release`) is not yet recorded here. Its DRC covered 186 of the 513 windows over three draws (`tb/pending`, `drc_window_coverage`).
+- Release 3.0's DRC covered 186 of the 513 windows over three draws (`tb/pending`, `drc_window_coverage`).
 - Release 3.0's cell regions are placed at 0.78 to 0.81 against a placement density of 0.68, because the channels hold no rows (run record Compact derivative); global routing left no edge without a free track but 5,488 over the router's margin, against 554 in release 2.0, and detailed routing ended clean after 30 passes. M7 straps take 1,029 of the 1,035 tracks that 25% allows.
 - Release 3.0's tree is the builder's SLVT tree with its 835 leaf buffers swapped to LVT (`flow/cts_compact.tcl`), not the builder's own choice throughout: at 689.6 ps the builder's SLVT tree leaked 0.292 mW of the first layout's 0.600 mW against the 0.55 mW goal, and an LVT tree from the builder reached 394.8 ps at SS against the 380 ps limit (design review, case 39; run record Compact derivative).
 - The leakage stage now takes an end that stood less than 0.5 ps above its guard and crosses it with no swapped cell on it as a start end, and its rounds of giving back are bounded at 300 for the derivative (60 for releases 1.3 and 2.0), both because the derivative's layouts stopped the stage.
