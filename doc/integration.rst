@@ -95,6 +95,8 @@ shift      100 MHz    both clocks in scan shift, ``scan_en`` and ``scan_mode`` a
 
 ``rst_n`` and ``presetn`` are asynchronous, and each is synchronised inside.
 A core reset alone leaves the APB side working, and an APB reset alone leaves the streams untouched (Chomutov-DPD interface, section Resets and accesses in flight).
+``fr_ready``, ``hr_ready`` and ``out_valid`` fall as soon as ``rst_n`` falls, not at a ``clk`` edge.
+Where the reader and the renderer keep running through a core reset, the chip top drives ``rst_n`` from a flop on ``clk``, so that this path is timed, or the neighbours take these falls as asynchronous.
 
 The stripe reader and the renderer run flop to flop with the engine, so their clock trees must balance to the insertion delay at the block's port registers.
 ``make port-clocks`` measures it on the routed layout, one corner a session, midway between the early and late arrival of the rising edge, derates included, as the port budgets count it.

@@ -113,7 +113,8 @@ Registers
 
 Every register is 32 bits wide at a word address; bits not listed read 0 and are ignored on write.
 An access to an unlisted address, to an address with ``paddr[1:0]`` not zero, or a write to a read-only register, ends with ``apb_pslverr`` and has no effect; a read that ends so returns 0.
-``apb_prdata`` changes only at the ``pclk`` edge that ends an access and on an APB reset, so it holds its value between accesses.
+``apb_prdata`` changes only at the ``pclk`` edge at which ``apb_pready`` rises and on an APB reset, so it holds its value between accesses.
+It reads 0 after a write and after an access that ends with ``apb_pslverr``.
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +246,7 @@ Resets and accesses in flight
 -----------------------------
 
 An APB access is carried into ``clk`` by a four-phase request and acknowledge.
-The bridge raises the request at the first ``pclk`` edge of the access phase, with the address and data held in registers that no reset clears.
+The bridge raises the request at the first ``pclk`` edge at which it samples ``apb_penable`` high, with the address and data held in registers that no reset clears.
 The core samples the request through two flops, executes the access and raises the acknowledge, which the bridge samples through two flops before it ends the access.
 
 ============================================ =========================================================================================================
@@ -254,7 +255,7 @@ event                                        outcome
 ``rst_n`` low, access not yet acknowledged   the access ends with ``apb_pslverr`` once the bridge sees the core reset; a write may have been executed, but the reset restores every register, so it has no lasting effect
 ``rst_n`` low, access already acknowledged   the access ends normally; the reset then restores every register
 access while the core is in reset            ``apb_pslverr``, no effect
-access right after ``rst_n`` rises           ``apb_pslverr`` until the core's reset state has crossed into ``pclk``. The core reports the end of its reset at the 28th ``clk`` edge after ``rst_n`` rises, and an access whose setup phase starts at a later ``pclk`` edge is normal.
+access right after ``rst_n`` rises           ``apb_pslverr`` until the core's reset state has crossed into ``pclk``. The core reports the end of its reset at the 28th ``clk`` edge after ``rst_n`` rises, and an access whose setup phase starts at a ``pclk`` edge more than one ``clk`` period after it is normal; one that starts earlier may end with ``apb_pslverr``.
 core reset while a request is high           after its reset the core takes no request until it has seen the request low, so a stale request never executes
 ``presetn`` low during an access             the access is abandoned; a write takes effect if its request had been high for three ``clk`` cycles before ``presetn`` fell, does not if ``presetn`` fell before the request rose, and may or may not in between
 access right after ``presetn`` rises         normal, with extra wait states until the core's acknowledge of an abandoned request has fallen

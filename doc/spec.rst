@@ -22,7 +22,8 @@ The first beat of a stripe on each stream has its ``sos`` bit set and carries th
 The reader sends half-resolution row ``j`` of a stripe together with full-resolution row ``2j-8`` of the same stripe, so the half-resolution stream leads by eight full-resolution rows.
 The engine needs of this lead only that the coarse rows arrive in time: fine row ``y`` is processed when full-resolution row ``y+3`` enters, and needs coarse row ``floor(y/2)``, which is complete once half-resolution row ``floor(y/2)+4`` and four more pixels have arrived.
 With the reader's lead, half-resolution row ``floor(y/2)+5`` starts with full-resolution row ``2*floor(y/2)+2``, so the coarse row is complete early in that row, one row ahead of need for even ``y`` and two for odd ``y``.
-A reader that lags further only slows the engine down, because a fine slot waits for its coarse row.
+A reader that lags further only slows the engine down if it sends the half-resolution stream without waiting for the full-resolution one.
+With a reader that sends it only as the full-resolution stream moves, a lag of a full-resolution row or more, half-resolution rows lost upstream or a half-resolution stripe lost whole stop both streams until a core reset.
 
 The settings of a stripe (height, path penalties, confidence and filter settings, focus table) are fixed for the whole stripe.
 
