@@ -59,12 +59,19 @@ FUNC_SDC := $(SDC_DIR)/func.sdc
 # place them from the regions of flow/pins.tcl.
 PIN_PLACEMENT ?=
 export PIN_PLACEMENT
+
+# THE SLOT
+# Release 1.2's outline, pins, macros and M7 straps (scripts/def_frame.py on
+# its routed DEF) and its pin placement, the place_pin commands of release
+# 1.1's pin placer. Every later layout takes this slot or keeps its pins.
+SLOT_FRAME := views/release-1.2/dpd_engine_frame.def
+SLOT_PINS := views/release-1.2/dpd_engine_pins.tcl
 FLOW_SDC := constraints/flow.sdc
 export SDC_DIR
 
 .PHONY: stack libs synth cells floorplan place cts groute route stage-report finish final congestion images \
 	routed-image place-check slvt-check insertion-check layout-check scan-sim ir-estimate early signoff-slack \
-	signoff signoff-1x release-checksums own-checks views write-views handoff eco clean-flow closure-reports hold-estimates release-views port-clocks port-clocks-report \
+	signoff own-checks views write-views handoff eco clean-flow closure-reports hold-estimates release-views port-clocks port-clocks-report \
 	trial-place
 
 # KIT VIEWS
@@ -263,30 +270,15 @@ OWN_CHECKS := scan-sim reset-x slvt-check layout-check insertion-check place-che
 SIGNOFF_FLAGS ?=
 ECO1_SIGNOFF_FLAGS ?=
 LEAK_SIGNOFF_FLAGS ?=
-# make signoff rebuilds releases 1.1 to 1.3 and 2.0 and compares their DEF
-# and netlist with the released ones, then signs off release 3.0 with its
-# own checks. make 1g6-signoff signs off release 2.0 and make signoff-1x
-# releases 1.1 to 1.3, as before.
-signoff: leak 1g6-leak
+# make signoff builds releases 1.4, 2.1 and 3.1 and signs off each with its
+# own checks, one sign-off at a time. Releases 1.1 to 3.0 are built at the
+# commit that the README names for them.
+signoff:
 	status=0; \
-	$(MAKE) --no-print-directory release-checksums || status=1; \
+	$(MAKE) --no-print-directory r14-signoff || status=1; \
+	$(MAKE) --no-print-directory 1g6-signoff || status=1; \
 	$(MAKE) --no-print-directory compact-signoff || status=1; \
 	exit $$status
-
-signoff-1x: final views
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/so/full || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; \
-	$(MAKE) --no-print-directory leak-signoff || status=1; \
-	exit $$status
-
-# RELEASE CHECKSUMS
-# runs/release_checksums.md5 holds the MD5 sums of the DEF and netlist of
-# releases 1.1, 1.2, 1.3 and 2.0 as released (written by md5sum from the
-# build of those releases); a rebuild must give the same files.
-release-checksums:
-	md5sum -c runs/release_checksums.md5
 
 own-checks: $(OWN_CHECKS)
 
@@ -348,9 +340,9 @@ clean-flow:
 include mk/ci.mk
 include mk/unit.mk
 include mk/eco1_function.mk
-include mk/eco1_layout.mk
 include mk/leakage.mk
 include mk/grade_1g6.mk
 include mk/compact.mk
+include mk/release14.mk
 include mk/compact_checks.mk
 include mk/feed.mk

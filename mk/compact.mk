@@ -10,9 +10,8 @@ CMP_LOGS := $(WORK_HOME)/logs/asap7/dpd_engine/compact
 CMP_FINAL := build/flow-compact/final
 CMP_HANDOFF := build/handoff-compact
 CMP_CONFIG := signoff/dpd_engine_compact.toml
-# Release 1.2's pins, as the pin placer placed them for release 1.1 (the
-# grade's make rule builds them).
-CMP_RELEASE_PINS := $(WORK_HOME)/results/asap7/dpd_engine/base/3_2_place_iop.tcl
+# Release 1.2's pins, which flow/pins_compact.tcl moves onto the narrower die.
+CMP_RELEASE_PINS := $(CURDIR)/$(SLOT_PINS)
 RELEASE_PINS ?=
 export RELEASE_PINS
 LEAK_REPAIR_ROUNDS ?=
@@ -68,8 +67,8 @@ compact-views: compact-leak $(SLOW_MACRO_LIBS) $(FAST_MACRO_LIBS)
 	$(MAKE) --no-print-directory $(CMP_LEAK_VARS) write-views
 
 compact-release-views: compact-views
-	mkdir -p views/release-3.0
-	cp $(VIEWS:%=$(CMP_LEAK_HANDOFF)/%) views/release-3.0/
+	mkdir -p views/release-3.1
+	cp $(VIEWS:%=$(CMP_LEAK_HANDOFF)/%) views/release-3.1/
 
 # Release 3.0's routed netlist against the grade's sources at the product's
 # constraints, by the checker of CI.

@@ -12,7 +12,7 @@ CMP_CHECK_DEF ?= $(CMP_LEAK_RESULTS)/6_final.def
 CMP_FLOW_CONFIG := flow/config_compact.mk
 CMP_LIMITS := signoff/dpd_engine_compact.limits.toml
 CMP_FEED := signoff/feed/dpd_engine_compact.toml
-CMP_REFERENCE_DEF = $(ECO1_FINAL)/dpd_engine.def
+CMP_REFERENCE_DEF = $(SLOT_FRAME)
 CMP_CHECKS_DIR := build/compact_checks
 
 .PHONY: compact-own-checks compact-place-check compact-grid-check compact-pin-check compact-feed-check \

@@ -9,6 +9,8 @@ ECO1_SRC := $(ECO1_DIR)/src
 ECO1_PATCH := eco/eco1.patch
 ECO1_TREES := rtl tb model tests/cases
 ECO1_UNIT_DIR := $(ECO1_DIR)/unit
+ECO1_SYNTH_SOURCES := $(filter-out rtl/dpd_output.v,$(wildcard rtl/*.v)) $(ECO1_SRC)/rtl/dpd_output.v
+ECO1_CONFIG := signoff/dpd_engine_eco1.toml
 ECO1_RESET_X_DIR := $(ECO1_DIR)/reset_x
 
 # A new checkout gives every file a new date, so the copy is judged by content.

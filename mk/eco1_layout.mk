@@ -1,4 +1,6 @@
 # ECO 1 ON THE ROUTED RELEASE 1.1 LAYOUT
+# Not included by the build since release 1.4, which lays the release 1.2
+# function out anew: the change runs on release 1.1 at commit ecb4ddc.
 # The change runs on the routed database of release 1.1 in a flow variant of
 # its own, then the flow's final report and GDS steps finish it. The release
 # 1.1 database itself is rebuilt from the frozen sources by make final.

@@ -13,11 +13,10 @@ G16_RESULTS := $(WORK_HOME)/results/asap7/dpd_engine/1g6
 G16_FINAL := build/flow-1g6/final
 G16_HANDOFF := build/handoff-1g6
 G16_CONFIG := signoff/dpd_engine_1g6.toml
-# The pins are placed as the pin placer placed them for release 1.1, whose
-# pins release 1.2 keeps.
-G16_PINS := $(WORK_HOME)/results/asap7/dpd_engine/base/3_2_place_iop.tcl
+# The pins are placed as release 1.2 has them.
+G16_PINS := $(SLOT_PINS)
 G16_VARS := VARIANT=1g6 CONFIG=flow/config_1g6.mk SDC_DIR=constraints/1g6 FINAL=$(G16_FINAL) \
-	HANDOFF=$(G16_HANDOFF) SYNTH_SOURCES="$(G16_SYNTH_SOURCES)" PIN_PLACEMENT=$(G16_PINS)
+	HANDOFF=$(G16_HANDOFF) SYNTH_SOURCES="$(G16_SYNTH_SOURCES)" PIN_PLACEMENT=$(CURDIR)/$(G16_PINS)
 G16_SIGNOFF_FLAGS ?=
 # SRAM power at 1.6 GHz (W), as the grade's limits give it, for the drop estimate.
 G16_MACRO_POWER := fakeram_256x128 1.66e-3 fakeram_256x64 1.11e-3 fakeram7_256x32 0.67e-3
@@ -72,18 +71,14 @@ sdc-check:
 1g6: 1g6-synth stack libs $(G16_PINS)
 	$(MAKE) --no-print-directory $(G16_VARS) final
 
-# Release 1.1's pin placement comes with its placement.
-$(G16_PINS):
-	$(MAKE) --no-print-directory place
-
 # Release 2.0 is the grade's routed layout after the leakage stage (below):
 # its views, own checks, equivalence proof and sign-off read that layout.
 1g6-views: 1g6-leak $(SLOW_MACRO_LIBS) $(FAST_MACRO_LIBS)
 	$(MAKE) --no-print-directory $(G16_LEAK_VARS) write-views
 
 1g6-release-views: 1g6-views
-	mkdir -p views/release-2.0
-	cp $(VIEWS:%=$(G16_LEAK_HANDOFF)/%) views/release-2.0/
+	mkdir -p views/release-2.1
+	cp $(VIEWS:%=$(G16_LEAK_HANDOFF)/%) views/release-2.1/
 
 # Placement is that of the routed layout, filler aside.
 1g6-own-checks:
@@ -97,23 +92,23 @@ $(G16_PINS):
 
 # The hand-off LEF's pins equal release 1.2's.
 lef-check:
-	python3 scripts/compare_lef_pins.py views/release-2.0/dpd_engine.lef views/release-1.2/dpd_engine.lef
+	python3 scripts/compare_lef_pins.py views/release-2.1/dpd_engine.lef views/release-1.2/dpd_engine.lef
 
 # The M7 straps, which the chip top feeds, equal those of release 1.2.
 m7-check:
-	python3 scripts/check_m7_straps.py $(G16_LEAK_FINAL)/dpd_engine.def $(ECO1_FINAL)/dpd_engine.def
+	python3 scripts/check_m7_straps.py $(G16_LEAK_FINAL)/dpd_engine.def $(SLOT_FRAME)
 
 # The checks of this file on a bad input: one M7 stripe moved, an input
 # budget changed outside the core clock, and one pin moved. Each must fail.
 checks-fail:
 	mkdir -p $(G16_DIR)
-	sed '0,/NEW M7 544 + SHAPE STRIPE ( \([0-9]*\) /s//NEW M7 544 + SHAPE STRIPE ( 1\1 /' $(ECO1_FINAL)/dpd_engine.def > $(G16_DIR)/m7_bad.def
-	if python3 scripts/check_m7_straps.py $(G16_DIR)/m7_bad.def $(ECO1_FINAL)/dpd_engine.def; then \
+	sed '0,/NEW M7 544 + SHAPE STRIPE ( \([0-9]*\) /s//NEW M7 544 + SHAPE STRIPE ( 1\1 /' $(SLOT_FRAME) > $(G16_DIR)/m7_bad.def
+	if python3 scripts/check_m7_straps.py $(G16_DIR)/m7_bad.def $(SLOT_FRAME); then \
 		echo "checks-fail: the M7 check passed a moved stripe"; exit 1; fi
 	sed 's/-max 280 $$stream_inputs/-max 270 $$stream_inputs/' constraints/1g6/func.sdc > $(G16_DIR)/func_bad.sdc
 	if $(MAKE) --no-print-directory sdc-check SDC_CHECK_FILE=$(G16_DIR)/func_bad.sdc; then \
 		echo "checks-fail: the SDC check passed a changed budget"; exit 1; fi
-	sed '0,/RECT  0 96.864 0.084 96.888/s//RECT  0 96.960 0.084 96.984/' views/release-2.0/dpd_engine.lef > $(G16_DIR)/lef_bad.lef
+	sed '0,/RECT  0 96.864 0.084 96.888/s//RECT  0 96.960 0.084 96.984/' views/release-2.1/dpd_engine.lef > $(G16_DIR)/lef_bad.lef
 	if python3 scripts/compare_lef_pins.py $(G16_DIR)/lef_bad.lef views/release-1.2/dpd_engine.lef; then \
 		echo "checks-fail: the LEF check passed a moved pin"; exit 1; fi
 	echo "checks-fail: the three checks failed on their bad inputs, as they must"
@@ -122,6 +117,7 @@ checks-fail:
 	status=0; \
 	signoff run $(G16_CONFIG) $(G16_SIGNOFF_FLAGS) --out build/so/1g6-full || status=1; \
 	$(MAKE) --no-print-directory -k 1g6-own-checks || status=1; \
+	$(MAKE) --no-print-directory feed-check-dpd_engine_1g6 || status=1; \
 	exit $$status
 
 # Release 2.0's routed netlist against the grade's sources, by the checker of CI.

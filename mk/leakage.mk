@@ -1,4 +1,8 @@
 # RELEASE 1.3: LEAKAGE RECOVERY ON THE ROUTED RELEASE 1.2 LAYOUT
+# The stage's own targets (leak-stage, leak-swap, leak-settle, leak-route)
+# serve releases 1.4, 2.1 and 3.1 through their variables. The targets of
+# release 1.3 itself (leak and those that read its layout) build at commit
+# ecb4ddc, with ECO 1 (mk/eco1_layout.mk).
 # Threshold-voltage swaps in place (flow/leakage_swap.tcl) in a flow variant
 # of its own, then the flow's final report and GDS steps with the RVT views
 # loaded beside L and SL. Releases 1.1 and 1.2 are rebuilt as before: only

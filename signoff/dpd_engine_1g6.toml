@@ -3,11 +3,12 @@ name = "dpd_engine_1g6"
 design = "design-1g6.json"
 patience = 3
 
-# RELEASE 2.0: THE 1.6 GHZ GRADE
-# A new layout of the release 1.2 function at 625 ps (architecture, section
-# 1.6 GHz grade), built from the ECO 1 copy of the RTL with the grade's own
-# patch (make 1g6-sources) in the slot of the 1.45 GHz product, routed and
-# then taken through the leakage stage of release 1.3 (make 1g6-leak).
+# RELEASE 2.1: THE 1.6 GHZ GRADE
+# A new layout of the release 1.2 function, with the mends at the ports
+# that release 2.0 lacks, at 625 ps (architecture, section 1.6 GHz grade),
+# built from the ECO 1 copy of the RTL with the grade's own patch (make
+# 1g6-sources) in the slot of the 1.45 GHz product, routed and then taken
+# through the leakage stage of release 1.3 (make 1g6-leak).
 [files]
 synth = "build/synth/1g6/dpd_engine.v"
 def = "build/flow-1g6leak/final/dpd_engine.def"
@@ -41,9 +42,10 @@ says = "RESET-X FAIL"
 
 # THE SLOT
 # Either grade drops into the same chip-top floorplan: the die, every pin's
-# position, layer and order are those of release 1.2.
+# position, layer and order are those of release 1.2, whose frame
+# (scripts/def_frame.py) stands in views/release-1.2.
 [frozen]
-start = "build/flow-eco1/final/dpd_engine.def"
+start = "views/release-1.2/dpd_engine_frame.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the grade takes the slot of the 1.45 GHz product; placement, tree, the grid below M7 and routing are new"
 
@@ -60,23 +62,23 @@ names = ["out_data[27]", "out_data[28]", "out_data[29]", "out_data[30]", "out_da
 reason = "bits 31 to 27 of the output beat are zero by the specification"
 
 # HAND-OFF VIEWS
-# Release 2.0's views stand beside those of 1.x.
+# Release 2.1's views stand beside those of the earlier releases.
 [[rebuilt]]
-committed = "views/release-2.0/dpd_engine.lef"
+committed = "views/release-2.1/dpd_engine.lef"
 built = "build/handoff-1g6leak/dpd_engine.lef"
 
 [[rebuilt]]
-committed = "views/release-2.0/dpd_engine_ss.lib"
+committed = "views/release-2.1/dpd_engine_ss.lib"
 built = "build/handoff-1g6leak/dpd_engine_ss.lib"
 
 [[rebuilt]]
-committed = "views/release-2.0/dpd_engine_tt.lib"
+committed = "views/release-2.1/dpd_engine_tt.lib"
 built = "build/handoff-1g6leak/dpd_engine_tt.lib"
 
 [[rebuilt]]
-committed = "views/release-2.0/dpd_engine_ff.lib"
+committed = "views/release-2.1/dpd_engine_ff.lib"
 built = "build/handoff-1g6leak/dpd_engine_ff.lib"
 
 [[rebuilt]]
-committed = "views/release-2.0/dpd_engine_scan_chains.txt"
+committed = "views/release-2.1/dpd_engine_scan_chains.txt"
 built = "build/handoff-1g6leak/dpd_engine_scan_chains.txt"

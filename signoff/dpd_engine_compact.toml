@@ -3,12 +3,13 @@ name = "dpd_engine_compact"
 design = "design-compact.json"
 patience = 3
 
-# RELEASE 3.0: THE COMPACT DERIVATIVE
-# A new layout of the release 1.2 function at 1.45 GHz in the 266.06 x
-# 182.52 um slot of the cost-down chip (architecture, section Compact
-# derivative), built from the grade's sources (make 1g6-sources) with the
-# product's constraints, routed and then taken through the leakage stage of
-# release 1.3 (make compact-leak).
+# RELEASE 3.1: THE COMPACT DERIVATIVE
+# A new layout of the release 1.2 function, with the mends at the ports
+# that release 3.0 lacks, at 1.45 GHz in the 266.06 x 182.52 um slot of the
+# cost-down chip (architecture, section Compact derivative), built from the
+# grade's sources (make 1g6-sources) with the product's constraints, routed
+# and then taken through the leakage stage of release 1.3 (make
+# compact-leak).
 [files]
 synth = "build/synth/compact/dpd_engine.v"
 def = "build/flow-compactleak/final/dpd_engine.def"
@@ -42,7 +43,7 @@ says = "RESET-X FAIL"
 # The die is narrower than release 1.2's, so pin shapes and the outline are
 # new; every port stays, on the same edge and in the same order.
 [frozen]
-start = "build/flow-eco1/final/dpd_engine.def"
+start = "views/release-1.2/dpd_engine_frame.def"
 keep = ["ports", "pin_order"]
 reason = "the derivative takes a narrower slot of the same height; west and east pins keep release 1.2's heights and north pins its order, while the outline, placement, tree, grid and routing are new"
 
@@ -54,21 +55,21 @@ reason = "bits 31 to 27 of the output beat are zero by the specification"
 
 # HAND-OFF VIEWS
 [[rebuilt]]
-committed = "views/release-3.0/dpd_engine.lef"
+committed = "views/release-3.1/dpd_engine.lef"
 built = "build/handoff-compactleak/dpd_engine.lef"
 
 [[rebuilt]]
-committed = "views/release-3.0/dpd_engine_ss.lib"
+committed = "views/release-3.1/dpd_engine_ss.lib"
 built = "build/handoff-compactleak/dpd_engine_ss.lib"
 
 [[rebuilt]]
-committed = "views/release-3.0/dpd_engine_tt.lib"
+committed = "views/release-3.1/dpd_engine_tt.lib"
 built = "build/handoff-compactleak/dpd_engine_tt.lib"
 
 [[rebuilt]]
-committed = "views/release-3.0/dpd_engine_ff.lib"
+committed = "views/release-3.1/dpd_engine_ff.lib"
 built = "build/handoff-compactleak/dpd_engine_ff.lib"
 
 [[rebuilt]]
-committed = "views/release-3.0/dpd_engine_scan_chains.txt"
+committed = "views/release-3.1/dpd_engine_scan_chains.txt"
 built = "build/handoff-compactleak/dpd_engine_scan_chains.txt"
