@@ -20,7 +20,6 @@ module dpd_tb;
   localparam int RUN_LIMIT_CYCLES = 100000 * SLOT_CYCLES;
   localparam int APB_TIMEOUT_CYCLES = 400;
   localparam int DRAIN_CYCLES = 750 * SLOT_CYCLES;
-  localparam real PCLK_PERIOD_NS = 5.0;
 
   // REGISTER MAP
   localparam logic [11:0] ADDR_CAPABILITY = 12'h000;
@@ -195,7 +194,10 @@ module dpd_tb;
   bit bench_ready = 1'b0;
 
   // FAILURE
+  bit bench_failed = 1'b0;
+
   task automatic fail(input string message);
+    bench_failed = 1'b1;
     $display("ERROR: %s (cycle %0d, time %0t)", message, cycle, $realtime);
     $display("BENCH FAIL");
     $finish;
@@ -217,6 +219,7 @@ module dpd_tb;
 
   // CLOCKS
   real period_ns;
+  real pclk_ns;
 
   initial begin
     clk = 1'b0;
@@ -235,9 +238,9 @@ module dpd_tb;
     #1.373;
     forever begin
       pclk = 1'b1;
-      #(PCLK_PERIOD_NS / 2.0);
+      #(pclk_ns / 2.0);
       pclk = 1'b0;
-      #(PCLK_PERIOD_NS / 2.0);
+      #(pclk_ns / 2.0);
     end
   end
 
@@ -789,7 +792,7 @@ module dpd_tb;
     fork
       apb_access(1'b1, ADDR_FILT_CONF, 32'h3C, data, error, abandoned);
       begin
-        #(1.5 * PCLK_PERIOD_NS + 6.0);
+        #(1.5 * pclk_ns + 6.0);
         presetn = 1'b0;
       end
     join
@@ -959,7 +962,7 @@ module dpd_tb;
     join
     apb_unlock();
     if (abandoned) fail("write abandoned without presetn");
-    if (phase * period_ns < PCLK_PERIOD_NS / 2.0 && !error)
+    if (phase * period_ns < pclk_ns / 2.0 && !error)
       fail($sformatf("write met by a %0d-cycle core reset before its request ended without apb_pslverr", width));
     while (rst_n !== 1'b1) @(posedge clk);
     wait_core_ready();
@@ -1013,6 +1016,106 @@ module dpd_tb;
     read_expect(ADDR_HEIGHT, STAGED_RESET[0]);
     read_expect(ADDR_FOCUS, 32'h0);
     check_status(32'h0);
+  endtask
+
+  // A core reset that falls after the acknowledge must not change the answer that the bridge still has to
+  // take, so a normal end must carry the register's value and an error answer must end with apb_pslverr.
+  task automatic cut_capability_access(input bit write, input real delay_ns, output bit error, output bit cut);
+    logic [31:0] data;
+    bit abandoned;
+    realtime setup_edge;
+    realtime taken;
+
+    write_ok(ADDR_CTRL, CTRL_ENABLE);
+    apb_lock();
+    @(posedge pclk);
+    setup_edge = $realtime;
+    fork
+      begin
+        @(negedge pclk);
+        apb_access(write, ADDR_CAPABILITY, 32'hFFFF_FFFF, data, error, abandoned);
+        taken = $realtime - 1.5 * pclk_ns;
+      end
+      begin
+        #(delay_ns);
+        rst_n = 1'b0;
+        #(3.0 * period_ns);
+        rst_n = 1'b1;
+      end
+    join
+    apb_unlock();
+
+    if (abandoned) fail("access to CAPABILITY abandoned without presetn");
+    cut = setup_edge + delay_ns < taken;
+    if (write && !error)
+      fail($sformatf("write to CAPABILITY cut %0.1f ns after its setup edge ended without apb_pslverr", delay_ns));
+    if (!write && !error && data !== CAPABILITY_VALUE)
+      fail($sformatf("read of CAPABILITY cut %0.1f ns after its setup edge ended normally with 0x%08h, expected 0x%08h",
+                     delay_ns, data, CAPABILITY_VALUE));
+
+    wait_core_ready();
+    read_expect(ADDR_CAPABILITY, CAPABILITY_VALUE);
+  endtask
+
+  task automatic run_ack_reset_cut();
+    int normal_cut = 0;
+    int error_cut = 0;
+    bit error;
+    bit cut;
+
+    for (int step = 0; step <= 75; step++) begin
+      cut_capability_access(1'b0, 0.4 * step, error, cut);
+      if (cut && !error) normal_cut++;
+      if (cut && error) error_cut++;
+    end
+    for (int step = 0; step <= 75; step++) cut_capability_access(1'b1, 0.4 * step, error, cut);
+
+    $display("ack_reset_cut: %0d cut reads ended normally, %0d with apb_pslverr", normal_cut, error_cut);
+    if (normal_cut == 0) fail("no read ended normally with the core reset falling before its data were taken");
+    if (error_cut == 0) fail("no read ended with apb_pslverr under the core reset");
+  endtask
+
+  // The request rises at the first pclk edge of the access phase and the core acknowledges at its fourth clk
+  // edge after that, so every cut point lies within three clk periods of the request rising.
+  task automatic run_stale_request();
+    real step_ns = 0.025;
+    int points = 0;
+    int landed = 0;
+    int error_cut = 0;
+    logic [31:0] data;
+    bit error;
+    bit abandoned;
+
+    for (real offset = step_ns; offset < 3.0 * period_ns; offset += step_ns) begin
+      apb_lock();
+      fork
+        apb_access(1'b1, ADDR_HEIGHT, 32'd100, data, error, abandoned);
+        begin
+          repeat (2) @(posedge pclk);
+          #(offset);
+          rst_n = 1'b0;
+          #0.2;
+          rst_n = 1'b1;
+        end
+      join
+      apb_unlock();
+      if (abandoned) fail("HEIGHT write abandoned without presetn");
+      points++;
+      if (error) error_cut++;
+
+      wait_core_ready();
+      read_ok(ADDR_HEIGHT, data);
+      if (data !== STAGED_RESET[0]) begin
+        $display("ERROR: HEIGHT write cut %0.2f ns after its request rose reads %0d after the core reset (apb_pslverr %0b)",
+                 offset, data, error);
+        landed++;
+        write_ok(ADDR_HEIGHT, STAGED_RESET[0]);
+      end
+    end
+
+    $display("stale_request: %0d cut points, %0d writes ended with apb_pslverr, %0d landed after the reset",
+             points, error_cut, landed);
+    if (landed != 0) fail($sformatf("%0d of %0d cut HEIGHT writes took effect after the core reset", landed, points));
   endtask
 
   task automatic run_registers();
@@ -1158,6 +1261,9 @@ module dpd_tb;
     period_ns = 0.6896;
     void'($value$plusargs("period_ns=%f", period_ns));
     if (period_ns <= 0.0) fail("period_ns must be positive");
+    pclk_ns = 5.0;
+    void'($value$plusargs("pclk_ns=%f", pclk_ns));
+    if (pclk_ns <= 0.0) fail("pclk_ns must be positive");
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     seed = 1;
@@ -1165,7 +1271,7 @@ module dpd_tb;
     fr_random = xorshift(seed ^ 32'h1F2E_3D4C);
     hr_random = xorshift(seed ^ 32'h5B6A_7988);
     out_random = xorshift(seed ^ 32'h0C1D_2E3F);
-    $display("dpd_tb: test %s seed %0d period %0.4f ns", test_name, seed, period_ns);
+    $display("dpd_tb: test %s seed %0d period %0.4f ns pclk %0.3f ns", test_name, seed, period_ns, pclk_ns);
 
     power_on_reset();
 
@@ -1180,11 +1286,14 @@ module dpd_tb;
       "hr_valid": run_hr_valid();
       "reset_pulses": run_reset_pulses();
       "registers": run_registers();
+      "ack_reset_cut": run_ack_reset_cut();
+      "stale_request": run_stale_request();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
+    // Some simulators run this block on after a fail() called from it, so the verdict is printed only without one.
     $display("dpd_tb: %0d beats checked in %0d cycles", beat_count, cycle);
-    $display("BENCH PASS");
+    if (!bench_failed) $display("BENCH PASS");
     $finish;
   end
 

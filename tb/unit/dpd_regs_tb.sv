@@ -124,6 +124,75 @@ module dpd_regs_tb;
     .LANES (LANES)
   ) u_regs (.*);
 
+  // GUARD INSTANCE
+  // A second copy takes its request from the bench, so that the request can stay high across a core reset.
+  logic        guard_req = 1'b0;
+  logic        guard_write = 1'b0;
+  logic [11:0] guard_addr = '0;
+  logic [31:0] guard_wdata = '0;
+  logic        guard_ack;
+  logic [31:0] guard_rdata;
+  logic        guard_err;
+  logic        guard_active;
+
+  dpd_regs #(
+    .LANES (LANES)
+  ) u_guard (
+    .clk                (clk),
+    .core_rst           (core_rst),
+    .req                (guard_req),
+    .req_write          (guard_write),
+    .req_addr           (guard_addr),
+    .req_wdata          (guard_wdata),
+    .ack                (guard_ack),
+    .ack_rdata          (guard_rdata),
+    .ack_err            (guard_err),
+    .core_active        (guard_active),
+    .enable             (),
+    .push_go            (1'b0),
+    .push_stripe        (2'd0),
+    .push_base          (14'd0),
+    .push_h             (),
+    .q_count            (),
+    .q_stripe           (),
+    .q_base             (),
+    .q_h                (),
+    .pair_go            (1'b0),
+    .pair_ctx           (1'b0),
+    .drop_go            (1'b0),
+    .fine_active        (1'b0),
+    .coarse_active      (1'b0),
+    .err_fr_dropped     (1'b0),
+    .err_hr_dropped     (1'b0),
+    .err_sos_misplaced  (1'b0),
+    .err_parity         (1'b0),
+    .stripe_start       (1'b0),
+    .stripe_start_table (1'b0),
+    .stripe_done        (1'b0),
+    .tab_sel            (1'b0),
+    .tab_index          (6'd0),
+    .tab_lo             (),
+    .tab_hi             (),
+    .ctx0_h             (),
+    .ctx0_p1            (),
+    .ctx0_p2            (),
+    .ctx0_p2_edge       (),
+    .ctx0_edge_thresh   (),
+    .ctx0_conf_gain     (),
+    .ctx0_filt_edge     (),
+    .ctx0_filt_conf     (),
+    .ctx0_table         (),
+    .ctx1_h             (),
+    .ctx1_p1            (),
+    .ctx1_p2            (),
+    .ctx1_p2_edge       (),
+    .ctx1_edge_thresh   (),
+    .ctx1_conf_gain     (),
+    .ctx1_filt_edge     (),
+    .ctx1_filt_conf     (),
+    .ctx1_table         ()
+  );
+
   // FAILURES
   int errors = 0;
 
@@ -273,6 +342,68 @@ module dpd_regs_tb;
     end
   endtask
 
+  // GUARD REQUESTS
+  task automatic guard_raise(input bit write, input logic [11:0] addr, input logic [31:0] data);
+    @(negedge clk);
+    guard_write <= write;
+    guard_addr <= addr;
+    guard_wdata <= data;
+    guard_req <= 1'b1;
+  endtask
+
+  task automatic guard_access(input bit write, input logic [11:0] addr, input logic [31:0] data);
+    int waits = 0;
+    guard_raise(write, addr, data);
+    do begin
+      @(negedge clk);
+      waits++;
+    end while (!guard_ack && waits < 10);
+    if (!guard_ack) begin
+      fail($sformatf("guard request to 0x%03x never acknowledged", addr));
+    end
+  endtask
+
+  task automatic guard_release();
+    int waits = 0;
+    @(negedge clk);
+    guard_req <= 1'b0;
+    do begin
+      @(negedge clk);
+      waits++;
+    end while (guard_ack && waits < 10);
+    if (guard_ack) begin
+      fail("guard acknowledge stays high after the request fell");
+    end
+  endtask
+
+  // While the request from before the reset stays high, the core must neither take it nor report itself active,
+  // and the last answer must stay as it was.
+  task automatic guard_stale_check(input logic [31:0] rdata, input bit err);
+    int after = 0;
+    while (after < 12) begin
+      @(negedge clk);
+      if (!core_rst) begin
+        after++;
+      end
+      if (guard_ack !== 1'b0 || guard_active !== 1'b0) begin
+        fail($sformatf("stale request: ack %b core_active %b %0s core_rst", guard_ack, guard_active, core_rst ? "during" : "after"));
+      end
+      if (guard_rdata !== rdata || guard_err !== err) begin
+        fail($sformatf("stale request: answer 0x%08x err %b, expected 0x%08x err %b", guard_rdata, guard_err, rdata, err));
+      end
+    end
+  endtask
+
+  task automatic guard_wake_check(input logic [31:0] rdata, input bit err);
+    repeat (3) @(negedge clk);
+    if (guard_active !== 1'b1 || guard_ack !== 1'b0) begin
+      fail($sformatf("after the stale request fell: core_active %b ack %b", guard_active, guard_ack));
+    end
+    if (guard_rdata !== rdata || guard_err !== err) begin
+      fail($sformatf("after the stale request fell: answer 0x%08x err %b, expected 0x%08x err %b", guard_rdata, guard_err, rdata, err));
+    end
+  endtask
+
   // RESET VALUES
   localparam int REGS = 13;
   logic [11:0] reg_addr [REGS] = '{12'h000, 12'h004, 12'h008, 12'h00C, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h020, 12'h024, 12'h028, 12'h02C, 12'h030};
@@ -291,6 +422,8 @@ module dpd_regs_tb;
   // TESTS
   logic [31:0] value;
   logic [31:0] shadow [REGS];
+  int          normal_cut = 0;
+  int          error_cut = 0;
 
   initial begin
     repeat (4) @(posedge pclk);
@@ -487,6 +620,92 @@ module dpd_regs_tb;
         fail($sformatf("P1 reads 0x%08x err %0d after a core reset during its write", read_data, read_err));
       end
       write_ok(12'h014, 32'd8);
+    end
+
+    // Core reset after the acknowledge: the bridge still takes the answer
+    begin
+      for (int delay = 0; delay < 20; delay++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          fork
+            apb(kind == 1, 12'h000, 32'hFFFF_FFFF);
+            begin
+              @(posedge ack);
+              repeat (delay) @(posedge clk);
+              @(negedge clk);
+              rst_n <= 1'b0;
+              repeat (3) begin
+                @(negedge clk);
+                if (ack_rdata !== ((kind == 1) ? 32'd0 : CAPABILITY) || ack_err !== (kind == 1)) begin
+                  fail($sformatf("answer 0x%08x err %b changed under the core reset", ack_rdata, ack_err));
+                end
+              end
+              rst_n <= 1'b1;
+            end
+          join
+          if (kind == 1 && !read_err) begin
+            fail($sformatf("write to CAPABILITY cut %0d cycles after its acknowledge ended without pslverr", delay));
+          end
+          if (kind == 0 && !read_err && read_data !== CAPABILITY) begin
+            fail($sformatf("read of CAPABILITY cut %0d cycles after its acknowledge gave 0x%08x", delay, read_data));
+          end
+          if (kind == 0 && !read_err) begin
+            normal_cut++;
+          end
+          if (kind == 0 && read_err) begin
+            error_cut++;
+          end
+          repeat (40) @(posedge clk);
+          repeat (4) @(posedge pclk);
+        end
+      end
+      if (normal_cut == 0 || error_cut == 0) begin
+        fail($sformatf("cut reads: %0d normal, %0d with pslverr, expected some of each", normal_cut, error_cut));
+      end
+    end
+
+    // Stale request across a core reset, acknowledged before it
+    guard_access(1'b0, 12'h000, 32'd0);
+    if (guard_rdata !== CAPABILITY || guard_err !== 1'b0) begin
+      fail($sformatf("guard read of CAPABILITY gave 0x%08x err %b", guard_rdata, guard_err));
+    end
+    @(negedge clk);
+    rst_n <= 1'b0;
+    @(negedge clk);
+    rst_n <= 1'b1;
+    guard_stale_check(CAPABILITY, 1'b0);
+    guard_release();
+    guard_wake_check(CAPABILITY, 1'b0);
+
+    // An error answer is held the same way
+    guard_access(1'b1, 12'h000, 32'd1);
+    if (guard_err !== 1'b1) begin
+      fail("guard write to CAPABILITY answered without an error");
+    end
+    @(negedge clk);
+    rst_n <= 1'b0;
+    @(negedge clk);
+    rst_n <= 1'b1;
+    guard_stale_check(32'd0, 1'b1);
+    guard_release();
+    guard_wake_check(32'd0, 1'b1);
+
+    // Stale request cut before its acknowledge never executes
+    for (int delay = 0; delay < 3; delay++) begin
+      guard_raise(1'b1, 12'h010, 32'd100);
+      repeat (delay) @(negedge clk);
+      rst_n <= 1'b0;
+      @(negedge clk);
+      rst_n <= 1'b1;
+      guard_stale_check(32'd0, 1'b1);
+      guard_release();
+      guard_wake_check(32'd0, 1'b1);
+      guard_access(1'b0, 12'h010, 32'd0);
+      if (guard_rdata !== 32'd64 || guard_err !== 1'b0) begin
+        fail($sformatf("HEIGHT reads 0x%08x err %b after a stale write of 100", guard_rdata, guard_err));
+      end
+      guard_release();
+      guard_access(1'b1, 12'h000, 32'd1);
+      guard_release();
     end
 
     // APB reset during a write
