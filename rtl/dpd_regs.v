@@ -75,11 +75,13 @@ module dpd_regs #(
   localparam ENTRY_W = SET_W + 16; // set, stripe, coarse base
 
   // REQUEST HANDSHAKE
+  // The request synchroniser keeps sampling through core_rst, so that its first value after the reset is the
+  // request itself. A cleared synchroniser would arm the core on a stale request that the bridge has not yet dropped.
   wire req_sync;
 
   dpd_sync u_req_sync (
     .clk      (clk),
-    .rst_n    (!core_rst),
+    .rst_n    (1'b1),
     .async_in (req),
     .sync_out (req_sync)
   );
@@ -99,7 +101,8 @@ module dpd_regs #(
       ack <= 1'b0;
       core_active <= 1'b0;
     end else begin
-      core_active <= 1'b1;
+      // Stay inactive while a request from before the reset is high, so that the bridge ends it with an error.
+      core_active <= armed | !req_sync;
       if (!req_sync) begin
         armed <= 1'b1;
       end
@@ -374,11 +377,10 @@ module dpd_regs #(
     end
   end
 
+  // The answer has no reset, because the bridge can still take it for two pclk edges after a core reset has
+  // cleared ack. It changes only when the next request executes, after the bridge has dropped this one.
   always @(posedge clk) begin
-    if (core_rst) begin
-      ack_rdata <= 32'd0;
-      ack_err <= 1'b0;
-    end else if (op_exec) begin
+    if (op_exec) begin
       ack_rdata <= (op_write | op_error) ? 32'd0 : read_value;
       ack_err <= op_error;
     end
