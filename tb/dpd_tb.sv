@@ -41,6 +41,7 @@ module dpd_tb;
   localparam logic [31:0] STATUS_FINE_ACTIVE = 32'h4;
   localparam logic [31:0] STATUS_COARSE_ACTIVE = 32'h8;
   localparam logic [31:0] ERROR_FR_DROPPED = 32'h01;
+  localparam logic [31:0] ERROR_HR_DROPPED = 32'h02;
   localparam logic [31:0] ERROR_SOS_MISPLACED = 32'h04;
   localparam logic [31:0] ERROR_TABLE_REJECTED = 32'h10;
 
@@ -143,6 +144,8 @@ module dpd_tb;
   bit stripe_hr_free [MAX_STRIPES];       // half-resolution rows not held back by the lead
   int stripe_hr_skip [MAX_STRIPES];       // leading half-resolution beats left out
   int stripe_fr_misplaced [MAX_STRIPES];  // beat sent with fr_sos set in mid-stripe, or -1
+  bit stripe_fr_no_sos [MAX_STRIPES];     // first full-resolution beat sent with fr_sos at 0
+  int stripe_hr_delay [MAX_STRIPES];      // cycles the half-resolution stripe starts late
   bit fr_release [MAX_STRIPES];
   bit hr_release [MAX_STRIPES];
   bit program_release [MAX_STRIPES];
@@ -155,6 +158,8 @@ module dpd_tb;
   int unsigned seed;
   bit fr_gaps;
   bit hr_gaps;
+  bit lead_both;                      // full-resolution rows held back by the lead too
+  bit lockstep;                       // beat-level lead on both streams
   bit out_stalls;
   bit out_long_stall;                 // one long output stall, for the coarse ring's release rule
   longint long_stall_from;
@@ -294,6 +299,8 @@ module dpd_tb;
     stripe_hr_free[s] = 1'b0;
     stripe_hr_skip[s] = 0;
     stripe_fr_misplaced[s] = -1;
+    stripe_fr_no_sos[s] = 1'b0;
+    stripe_hr_delay[s] = 0;
     fr_release[s] = 1'b1;
     hr_release[s] = 1'b1;
     program_release[s] = 1'b1;
@@ -313,7 +320,43 @@ module dpd_tb;
     return stripe_count;
   endfunction
 
+  // LEAD ACROSS STRIPES
+  // Rows are counted on past the end of a stripe into the next one, as the reader sends them back to back.
+  function automatic bit hr_beat_taken(input int s, input int row, input int column);
+    int index = s;
+    int r = row;
+    while (index < stripe_count && r >= scene_height[stripe_scene[index]] / 2) begin
+      r = r - scene_height[stripe_scene[index]] / 2;
+      index++;
+    end
+    if (index >= stripe_count) return 1'b1;
+    if (hr_stripe_index != index) return hr_stripe_index > index;
+    return hr_beats_taken > r * HALF_WIDTH + column;
+  endfunction
+
+  function automatic bit fr_beats_taken_before(input int s, input int row, input int column);
+    int index = s;
+    int r = row;
+    while (r < 0) begin
+      index--;
+      if (index < 0) return 1'b1;
+      r = r + scene_height[stripe_scene[index]];
+    end
+    if (fr_stripe_index != index) return fr_stripe_index > index;
+    return fr_beats_taken >= r * WIDTH + column;
+  endfunction
+
   // FULL-RESOLUTION DRIVER
+  // With lead_both, row r waits for half-resolution row r/2+4. In lockstep, beat (2j-8, 4u) waits for
+  // half-resolution beat (j, u).
+  function automatic bit fr_beat_allowed(input int s, input int p);
+    int row = p / WIDTH;
+    int column = p % WIDTH;
+    if (lockstep && row % 2 == 0 && column % 4 == 0) return hr_beat_taken(s, row / 2 + 4, column / 4);
+    if (lead_both && column == 0) return hr_beat_taken(s, row / 2 + 4, 0);
+    return 1'b1;
+  endfunction
+
   task automatic send_fr_stripes();
     for (int s = 0; s < stripe_count; s++) begin
       int base = stripe_scene[s] * MAX_PIXELS;
@@ -324,6 +367,10 @@ module dpd_tb;
       fr_beats_taken = 0;
 
       for (int p = 0; p < pixels; p++) begin
+        while (!fr_beat_allowed(s, p)) begin
+          fr_valid = 1'b0;
+          @(negedge clk);
+        end
         if (fr_gaps) begin
           fr_random = xorshift(fr_random);
           repeat (gap_length(fr_random)) begin
@@ -332,7 +379,7 @@ module dpd_tb;
           end
         end
         fr_valid = 1'b1;
-        fr_sos = (p == 0) || (p == stripe_fr_misplaced[s]);
+        fr_sos = (p == 0 && !stripe_fr_no_sos[s]) || (p == stripe_fr_misplaced[s]);
         fr_stripe = stripe_number[s][1:0];
         {fr_left, fr_right} = fr_data[base + p];
         while (fr_ready !== 1'b1) @(negedge clk);
@@ -353,6 +400,17 @@ module dpd_tb;
     return fr_stripe_index == s && fr_beats_taken > (2 * row - 8) * WIDTH;
   endfunction
 
+  // With lead_both, row j may run one row ahead and waits for full-resolution row 2j-10. In lockstep, beat
+  // (j, u) waits for the full-resolution beats before (2j-8, 4u).
+  function automatic bit hr_beat_allowed(input int s, input int p);
+    int row = p / HALF_WIDTH;
+    int column = p % HALF_WIDTH;
+    if (lockstep) return fr_beats_taken_before(s, 2 * row - 8, 4 * column);
+    if (column != 0) return 1'b1;
+    if (lead_both) return fr_beats_taken_before(s, 2 * row - 10, 1);
+    return hr_row_allowed(s, row);
+  endfunction
+
   task automatic send_hr_stripes();
     for (int s = 0; s < stripe_count; s++) begin
       int base = stripe_scene[s] * MAX_HALF_PIXELS;
@@ -366,8 +424,12 @@ module dpd_tb;
       hr_beats_taken = 0;
 
       for (int p = stripe_hr_skip[s]; p < pixels; p++) begin
-        if (p % HALF_WIDTH == 0) begin
-          while (!hr_row_allowed(s, p / HALF_WIDTH)) begin
+        while (!hr_beat_allowed(s, p)) begin
+          hr_valid = 1'b0;
+          @(negedge clk);
+        end
+        if (p == stripe_hr_skip[s]) begin
+          repeat (stripe_hr_delay[s]) begin
             hr_valid = 1'b0;
             @(negedge clk);
           end
@@ -940,6 +1002,41 @@ module dpd_tb;
       fail($sformatf("the coarse ring never filled during the long output stall (hr_ready low for %0d cycles)", long_stall_held));
   endtask
 
+  // Stripe 1 repeats the set of stripe 0, because a dropped stripe that switched the table would keep TABLE_BUSY
+  // at 1 and hold back the FOCUS writes of stripe 2. Stripe 2 is programmed only after stripe 1's hr_sos, so that
+  // its commit is not taken by stripe 1's entry.
+  task automatic run_lost_fr_start();
+    load_scene(0, "h16_plane");
+    load_scene(1, "h16_ends");
+    load_scene(2, "h16_flat");
+    load_scene(3, "h16_reset");
+    for (int s = 0; s < 4; s++) plan_stripe(s, s);
+    stripe_output[1] = 1'b0;
+    stripe_program[1] = 1'b0;
+    stripe_fr_no_sos[1] = 1'b1;
+    program_release[2] = 1'b0;
+    lead_both = 1'b1;
+    start_streams();
+
+    while (hr_stripe_index < 1 || hr_beats_taken < 1) @(posedge clk);
+    program_release[2] = 1'b1;
+
+    finish_streams(ERROR_HR_DROPPED);
+  endtask
+
+  // The late stripe lets the coarse flush of stripe 0 run ahead until it waits for room in the ring, while the
+  // full-resolution stream waits at row 8 for stripe 1's half-resolution beats.
+  task automatic run_lockstep_late();
+    load_scene(0, "h16_ends");
+    load_scene(1, "h16_plane");
+    load_scene(2, "h16_flat");
+    for (int s = 0; s < 3; s++) plan_stripe(s, s);
+    stripe_hr_delay[1] = 2000 * SLOT_CYCLES;
+    lockstep = 1'b1;
+    start_streams();
+    finish_streams(32'h0);
+  endtask
+
   // A write that meets a core reset must end, and the reset must leave no trace of it.
   task automatic reset_during_write(input int width, input int phase);
     logic [31:0] data;
@@ -1127,6 +1224,8 @@ module dpd_tb;
     reject_check_stripe = -1;
     fr_gaps = 1'b0;
     hr_gaps = 1'b0;
+    lead_both = 1'b0;
+    lockstep = 1'b0;
     out_stalls = 1'b0;
     fr_stripe_index = 0;
     fr_beats_taken = 0;
@@ -1178,6 +1277,8 @@ module dpd_tb;
       "reset_pairing": run_reset_pairing();
       "missing_sos": run_missing_sos();
       "hr_valid": run_hr_valid();
+      "lost_fr_start": run_lost_fr_start();
+      "lockstep_late": run_lockstep_late();
       "reset_pulses": run_reset_pulses();
       "registers": run_registers();
       default: fail($sformatf("unknown test %s", test_name));

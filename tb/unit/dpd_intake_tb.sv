@@ -114,7 +114,7 @@ module dpd_intake_tb;
   endtask
 
   // STRIPE PLAN
-  localparam int STRIPES = 12;
+  localparam int STRIPES = 15;
 
   int  plan_h [STRIPES];
   bit  plan_lose_fr [STRIPES];
@@ -122,6 +122,8 @@ module dpd_intake_tb;
   int  plan_gap [STRIPES];       // idle cycles before the stripe on both streams
   bit  plan_stall [STRIPES];     // random valid gaps
   bit  plan_disable [STRIPES];   // ENABLE low for a while before the stripe
+  bit  plan_lockstep [STRIPES];  // half-resolution beat (j, u) paired with full-resolution beat (2j-8, 4u)
+  int  plan_hr_late [STRIPES];   // idle cycles before the half-resolution stripe, once its first beat is due
 
   initial begin
     for (int s = 0; s < STRIPES; s++) begin
@@ -131,6 +133,8 @@ module dpd_intake_tb;
       plan_gap[s] = 0;
       plan_stall[s] = 1'b0;
       plan_disable[s] = 1'b0;
+      plan_lockstep[s] = 1'b0;
+      plan_hr_late[s] = 0;
     end
     plan_stall[3] = 1'b1;
     plan_stall[5] = 1'b1;
@@ -139,6 +143,11 @@ module dpd_intake_tb;
     plan_gap[8] = 60000;
     plan_disable[9] = 1'b1;
     plan_stall[10] = 1'b1;
+    for (int s = 12; s < STRIPES; s++) begin
+      plan_h[s] = 16;
+      plan_lockstep[s] = 1'b1;
+    end
+    plan_hr_late[13] = 8000;
   end
 
   function automatic bit paired_stripe(input int s);
@@ -155,6 +164,50 @@ module dpd_intake_tb;
   int fr_wait = 0;
   bit fr_done = 1'b0;
   bit enable_prev = 1'b0;
+  int hr_seq = 0;
+  int hr_sent = 0;
+
+  // LOCKSTEP ACROSS STRIPES
+  // Rows are counted on into the next stripe and back into the previous one, as the reader sends them.
+  function automatic bit hr_beat_taken(input int s, input int row, input int column);
+    int index = s;
+    int r = row;
+    while (index < STRIPES && r >= plan_h[index] / 2) begin
+      r = r - plan_h[index] / 2;
+      index++;
+    end
+    if (index >= STRIPES || hr_seq > index) begin
+      return 1'b1;
+    end
+    return (hr_seq == index) && (hr_sent > r * 256 + column);
+  endfunction
+
+  function automatic bit fr_beats_taken_before(input int s, input int row, input int column);
+    int index = s;
+    int r = row;
+    while (r < 0) begin
+      index--;
+      if (index < 0) begin
+        return 1'b1;
+      end
+      r = r + plan_h[index];
+    end
+    if (fr_seq > index) begin
+      return 1'b1;
+    end
+    return (fr_seq == index) && (fr_sent >= r * 512 + column);
+  endfunction
+
+  function automatic bit fr_allowed();
+    int row;
+    int col;
+    row = fr_sent / 512;
+    col = fr_sent % 512;
+    if (plan_lockstep[fr_seq] && row % 2 == 0 && col % 4 == 0) begin
+      return hr_beat_taken(fr_seq, row / 2 + 4, col / 4);
+    end
+    return 1'b1;
+  endfunction
 
   task automatic fr_present();
     int row;
@@ -191,6 +244,8 @@ module dpd_intake_tb;
         if (fr_wait > 0) begin
           fr_wait = fr_wait - 1;
           fr_valid <= 1'b0;
+        end else if (!fr_allowed()) begin
+          fr_valid <= 1'b0;
         end else if (plan_stall[fr_seq] && ($urandom % 4 == 0)) begin
           fr_valid <= 1'b0;
         end else begin
@@ -202,8 +257,6 @@ module dpd_intake_tb;
 
   // HALF-RESOLUTION DRIVER
   // Row j of a stripe waits until full-resolution row 2j-8 of it has started.
-  int hr_seq = 0;
-  int hr_sent = 0;
   int hr_wait = 0;
   bit hr_done = 1'b0;
 
@@ -212,6 +265,9 @@ module dpd_intake_tb;
     row = hr_sent / 256;
     if (plan_lose_hr[hr_seq]) begin
       return 1'b1;
+    end
+    if (plan_lockstep[hr_seq]) begin
+      return fr_beats_taken_before(hr_seq, 2 * row - 8, 4 * (hr_sent % 256));
     end
     if (hr_seq < fr_seq) begin
       return 1'b1;
@@ -245,6 +301,10 @@ module dpd_intake_tb;
           hr_wait = hr_wait - 1;
           hr_valid <= 1'b0;
         end else if (!hr_allowed()) begin
+          hr_valid <= 1'b0;
+        end else if (hr_sent == 0 && plan_hr_late[hr_seq] > 0) begin
+          hr_wait = plan_hr_late[hr_seq];
+          plan_hr_late[hr_seq] = 0;
           hr_valid <= 1'b0;
         end else if (plan_stall[hr_seq] && ($urandom % 4 == 0)) begin
           hr_valid <= 1'b0;
@@ -304,6 +364,8 @@ module dpd_intake_tb;
   int pushed_at = -100;
   int fr_drops = 0;
   int hr_drops = 0;
+  int orphan_drops = 0;
+  int hr_drop_pulses = 0;
   bit seq_paired [STRIPES];
 
   assign push_h = 13'(plan_h[hr_sos_seq < 0 ? 0 : hr_sos_seq]);
@@ -402,7 +464,17 @@ module dpd_intake_tb;
             pair_count++;
             paired_at = cycle;
           end else begin
-            if (q_num[0] == fr_sos_seq % 4 || q_num[0] == (fr_sos_seq + 1) % 4) begin
+            if (!plan_lose_fr[q_seq[0]]) begin
+              fail($sformatf("queue entry of stripe %0d dropped, but its fr_sos was sent", q_seq[0]));
+            end
+            // An entry is dropped without a newer fr_sos only when the coarse pass waits for the ring rows it
+            // holds, and the fine pass is idle.
+            if (fr_sos_seq < q_seq[0]) begin
+              if (rec_valid[F_CUR] || rec_valid[F_PEND]) begin
+                fail($sformatf("queue entry of stripe %0d dropped while the fine pass runs", q_seq[0]));
+              end
+              orphan_drops++;
+            end else if (q_num[0] == fr_sos_seq % 4 || q_num[0] == (fr_sos_seq + 1) % 4) begin
               fail("queue entry dropped against the pairing rule");
             end
             hr_drops++;
@@ -415,6 +487,9 @@ module dpd_intake_tb;
       end
       if (err_fr_dropped) begin
         fr_drops++;
+      end
+      if (err_hr_dropped) begin
+        hr_drop_pulses++;
       end
     end
   endtask
@@ -528,6 +603,14 @@ module dpd_intake_tb;
     end
   endtask
 
+  // RING READ MARGIN
+  // Cycle of the last fine slot that read each coarse row, and the least distance from it to a coarse slot
+  // whose winner goes to the same field six rows on.
+  localparam int READ_MARGIN = 2 * FINE_SLOT + 3;
+
+  int last_read [int];
+  int least_margin = 1000000;
+
   // FINE SLOT CHECKS
   int last_fs = -100;
   int fine_slots = 0;
@@ -602,6 +685,10 @@ module dpd_intake_tb;
         end
         if ((res_y > 0 ? row_up : row_need) <= max_box_row - 6) begin
           fail($sformatf("fine slot reads coarse row %0d after row %0d has started in its field", row_up, max_box_row));
+        end
+        last_read[row_need] = cycle;
+        if (res_y > 0) begin
+          last_read[row_up] = cycle;
         end
       end
 
@@ -682,6 +769,15 @@ module dpd_intake_tb;
         if (row_global > max_box_row) begin
           max_box_row = row_global;
         end
+        if (last_read.exists(row_global - 6)) begin
+          if (cycle - last_read[row_global - 6] < least_margin) begin
+            least_margin = cycle - last_read[row_global - 6];
+          end
+          if (cycle - last_read[row_global - 6] < READ_MARGIN) begin
+            fail($sformatf("coarse row %0d starts %0d cycles after a fine slot read row %0d", row_global,
+                           cycle - last_read[row_global - 6], row_global - 6));
+          end
+        end
         if (hs_box_x == 8'd255) begin
           if (row_global != rows_started) begin
             fail($sformatf("coarse row %0d completes out of order, expected %0d", row_global, rows_started));
@@ -712,6 +808,23 @@ module dpd_intake_tb;
     end
   end
 
+  // WATCHDOG
+  // The longest planned pause is the 60000-cycle gap before stripe 8.
+  int quiet = 0;
+
+  always @(posedge clk) begin
+    if (core_rst || fs_go || hs_go || (fr_done && hr_done)) begin
+      quiet <= 0;
+    end else begin
+      quiet <= quiet + 1;
+      if (quiet == 100000) begin
+        $display("UNIT FAIL");
+        $fatal(1, "no slot for %0d cycles: fr stripe %0d beat %0d, hr stripe %0d beat %0d", quiet, fr_seq, fr_sent,
+               hr_seq, hr_sent);
+      end
+    end
+  end
+
   // RUN
   initial begin
     repeat (5) @(posedge clk);
@@ -733,6 +846,12 @@ module dpd_intake_tb;
     if (hr_drops != 1) begin
       fail($sformatf("%0d queue drops, expected 1", hr_drops));
     end
+    if (orphan_drops != 1) begin
+      fail($sformatf("%0d queue drops while the fine pass was idle, expected 1", orphan_drops));
+    end
+    if (hr_drop_pulses != hr_drops) begin
+      fail($sformatf("%0d HR_DROPPED pulses for %0d queue drops", hr_drop_pulses, hr_drops));
+    end
     if (misplaced != 0) begin
       fail("unexpected SOS_MISPLACED");
     end
@@ -751,6 +870,8 @@ module dpd_intake_tb;
              fine_least_gaps, FINE_SLOT, fine_pixels, flt_pixels);
     $display("coarse slots %0d (%0d at %0d cycles), coarse pixels %0d, coarse rows %0d, cycles %0d", coarse_slots,
              coarse_least_gaps, COARSE_SLOT, coarse_pixels, rows_done_tb, cycle);
+    $display("least distance from a fine read to a coarse slot of the same field %0d cycles (at least %0d)",
+             least_margin, READ_MARGIN);
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin
