@@ -109,6 +109,7 @@ module dpd_intake #(
   wire        fine_idle;
   wire        fine_pending;
   wire [13:0] fine_pending_base;
+  wire        fine_spaced;
   wire        fine_misplaced;
   wire        fc_valid;
   wire [12:0] fc_row;
@@ -166,6 +167,7 @@ module dpd_intake #(
     .pending       (fine_pending),
     .pending_base  (fine_pending_base),
     .discarding    (),
+    .spaced        (fine_spaced),
     .cur_valid     (fc_valid),
     .cur_row       (fc_row),
     .cur_left      (fc_left),
@@ -246,6 +248,7 @@ module dpd_intake #(
     .pending       (),
     .pending_base  (),
     .discarding    (coarse_discarding),
+    .spaced        (),
     .cur_valid     (hc_valid),
     .cur_row       (hc_row),
     .cur_left      (hc_left),
@@ -519,7 +522,9 @@ module dpd_intake #(
   assign fine_ok = out_space_ok & need_ok;
 
   // RING ROWS STILL READ
-  // A slot's low row is applied one slot late, so a read of the row it releases is no longer in flight.
+  // A slot's low row is applied one slot spacing after the slot starts, as at full rate, so a read of a row that
+  // it releases is no longer in flight. It must not wait for the next slot to start, because a reader in
+  // lockstep may hold that slot back until the coarse pass moves.
   reg  [13:0] slot_low;
   reg  [13:0] slot_low_late;
   reg  [13:0] low_row;
@@ -535,6 +540,8 @@ module dpd_intake #(
     end else begin
       if (fine_go) begin
         slot_low <= next_low_idle ? idle_low : next_low;
+      end
+      if (fine_spaced) begin
         slot_low_late <= slot_low;
       end
       low_row <= fine_idle ? idle_low : slot_low_late;

@@ -41,6 +41,7 @@ module dpd_intake_pass #(
   output wire          pending,
   output wire [13:0]   pending_base,
   output reg           discarding,
+  output wire          spaced,   // one slot spacing since the last slot
 
   // CURRENT STRIPE
   output reg           cur_valid,
@@ -93,6 +94,7 @@ module dpd_intake_pass #(
   wire cur_flush = cur_valid & cur_left[YW];
   wire row_end = (x == LAST_X);
   wire gap_ok = (gap == GAP_LAST);
+  assign spaced = gap_ok;
   wire has_pixel = ibuf_valid & !ibuf_start;
 
   assign go = gap_ok & slot_ok & (cur_valid ? (!cur_input | has_pixel) : pend_valid);
