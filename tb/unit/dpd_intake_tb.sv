@@ -428,6 +428,11 @@ module dpd_intake_tb;
     rec_ctx[dst] = ctx;
   endtask
 
+  // The fine pass is idle from the cycle in which the model takes its last slot, later in this update.
+  function automatic bit fine_last_slot();
+    return fs_go && !rec_valid[F_PREV] && rec_row[F_CUR] == rec_h[F_CUR] + 5 && f_x == 511;
+  endfunction
+
   task automatic queue_events();
     if (!core_rst) begin
       if (push_go) begin
@@ -470,7 +475,7 @@ module dpd_intake_tb;
             // An entry is dropped without a newer fr_sos only when the coarse pass waits for the ring rows it
             // holds, and the fine pass is idle.
             if (fr_sos_seq < q_seq[0]) begin
-              if (rec_valid[F_CUR] || rec_valid[F_PEND]) begin
+              if ((rec_valid[F_CUR] && !fine_last_slot()) || rec_valid[F_PEND]) begin
                 fail($sformatf("queue entry of stripe %0d dropped while the fine pass runs", q_seq[0]));
               end
               orphan_drops++;
