@@ -110,6 +110,7 @@ module dpd_intake #(
   wire        fine_pending;
   wire [13:0] fine_pending_base;
   wire        fine_spaced;
+  wire        fine_discarding;
   wire        fine_misplaced;
   wire        fc_valid;
   wire [12:0] fc_row;
@@ -166,7 +167,7 @@ module dpd_intake #(
     .idle          (fine_idle),
     .pending       (fine_pending),
     .pending_base  (fine_pending_base),
-    .discarding    (),
+    .discarding    (fine_discarding),
     .spaced        (fine_spaced),
     .cur_valid     (fc_valid),
     .cur_row       (fc_row),
@@ -279,9 +280,26 @@ module dpd_intake #(
   // the queue empty while the half-resolution stream drops a stripe body has lost its partner.
   wire pair_lost = fine_start_held & (q_count == 2'd0) & coarse_discarding & !coarse_start_held;
 
+  // The mirror case: with the lead, the coarse pass waits for ring rows of the queue head only once that
+  // stripe's fr_sos is due, so a head that holds them while the full-resolution stream drops a stripe body has
+  // lost its partner. room_ok follows a pop two cycles late, and the test waits for it to avoid a second pop.
+  reg  [1:0]  pop_settle;
+  reg         room_ok;      // ring room for the next coarse winner row
+
+  wire pair_orphan = !room_ok & fine_idle & !fine_pending & !fine_start_held & (q_count != 2'd0) &
+                     fine_discarding & (pop_settle == 2'd0);
+
   assign fine_discard = (pair_look & pair_ahead) | pair_lost;
-  assign drop_go = pair_look & !pair_same & !pair_ahead;
+  assign drop_go = (pair_look & !pair_same & !pair_ahead) | pair_orphan;
   assign pair_ctx = fine_ctx_next;
+
+  always @(posedge clk) begin
+    if (core_rst) begin
+      pop_settle <= 2'd0;
+    end else begin
+      pop_settle <= {pop_settle[0], pair_go | drop_go};
+    end
+  end
 
   always @(posedge clk) begin
     if (core_rst) begin
@@ -528,7 +546,6 @@ module dpd_intake #(
   reg  [13:0] slot_low;
   reg  [13:0] slot_low_late;
   reg  [13:0] low_row;
-  reg         room_ok;
 
   wire [13:0] idle_low = fine_pending ? fine_pending_base : (q_count != 2'd0) ? q_base : coarse_next_base;
 
