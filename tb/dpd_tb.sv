@@ -146,6 +146,7 @@ module dpd_tb;
   bit fr_release [MAX_STRIPES];
   bit hr_release [MAX_STRIPES];
   bit program_release [MAX_STRIPES];
+  bit program_enable [MAX_STRIPES];       // ENABLE set with the commit
   bit committed [MAX_STRIPES];
   int staged_writes [MAX_STRIPES];
   int reject_check_stripe;
@@ -297,6 +298,7 @@ module dpd_tb;
     fr_release[s] = 1'b1;
     hr_release[s] = 1'b1;
     program_release[s] = 1'b1;
+    program_enable[s] = 1'b1;
     committed[s] = 1'b0;
     staged_writes[s] = 0;
     stripe_count = s + 1;
@@ -638,7 +640,7 @@ module dpd_tb;
     if (reject_check_stripe == s) check_table_rejected();
     wait_table_free();
     for (int i = 0; i < 64; i++) write_ok(ADDR_FOCUS + 12'(4 * i), settings_data[base + 8 + i]);
-    write_ok(ADDR_CTRL, CTRL_ENABLE | CTRL_COMMIT);
+    write_ok(ADDR_CTRL, (program_enable[s] ? CTRL_ENABLE : 32'h0) | CTRL_COMMIT);
   endtask
 
   task automatic program_stripes();
@@ -940,6 +942,101 @@ module dpd_tb;
       fail($sformatf("the coarse ring never filled during the long output stall (hr_ready low for %0d cycles)", long_stall_held));
   endtask
 
+  // ENABLE CLEARED BETWEEN STARTS
+  localparam int START_LIMIT_CYCLES = 1000 * SLOT_CYCLES;
+
+  function automatic bit start_taken(input bit full, input int s);
+    if (full) return fr_stripe_index > s || (fr_stripe_index == s && fr_beats_taken > 0);
+    return hr_stripe_index > s || (hr_stripe_index == s && hr_beats_taken > 0);
+  endfunction
+
+  task automatic clear_enable(input logic [31:0] ctrl_expected);
+    write_ok(ADDR_CTRL, 32'h0);
+    read_expect(ADDR_CTRL, ctrl_expected);
+  endtask
+
+  task automatic expect_start_taken(input bit full, input int s);
+    string stream = full ? "fr_sos" : "hr_sos";
+    int waited = 0;
+    while (!start_taken(full, s)) begin
+      @(negedge clk);
+      waited = waited + 1;
+      if (waited > START_LIMIT_CYCLES)
+        fail($sformatf("%s of stripe %0d not taken %0d cycles after it was offered with ENABLE at 0 (fr_ready %b beat %0d, hr_ready %b beat %0d)",
+                       stream, s, waited, fr_ready, fr_beats_taken, hr_ready, hr_beats_taken));
+    end
+    $display("dpd_tb: %s of stripe %0d taken %0d cycles after it was offered with ENABLE at 0", stream, s, waited);
+  endtask
+
+  task automatic wait_stripe_done(input int s);
+    while (check_stripe <= s
+           || (fr_stripe_index == s && fr_beats_taken < stripe_pixels(s)) || fr_stripe_index < s
+           || (hr_stripe_index == s && hr_beats_taken < stripe_pixels(s) / 4) || hr_stripe_index < s)
+      @(posedge clk);
+    repeat (DRAIN_CYCLES) @(posedge clk);
+    check_status(32'h0);
+  endtask
+
+  task automatic expect_no_beat(input int cycles);
+    repeat (cycles) begin
+      @(negedge clk);
+      if (fr_ready !== 1'b0 || hr_ready !== 1'b0)
+        fail($sformatf("fr_ready %b hr_ready %b with ENABLE at 0 and no stripe started on either stream", fr_ready, hr_ready));
+    end
+  endtask
+
+  // Stripe 1 has started on one stream when ENABLE falls: its hr_sos and first rows are taken (full_late), or
+  // its fr_sos is held for a half-resolution stream that lags. It must pair and come out whole with ENABLE at 0.
+  task automatic run_enable_cleared(input bit full_late);
+    for (int s = 0; s < 3; s++) plan_stripe(s, s + 1);
+    if (full_late) begin
+      fr_release[1] = 1'b0;
+      stripe_hr_free[1] = 1'b1;
+    end else begin
+      hr_release[1] = 1'b0;
+    end
+    program_release[2] = 1'b0;
+    program_enable[2] = 1'b0;
+    fr_release[2] = 1'b0;
+    start_streams();
+
+    if (full_late) begin
+      while (fr_beats_taken < stripe_pixels(0) || hr_stripe_index < 1 || hr_beats_taken < 2 * HALF_WIDTH) @(posedge clk);
+      clear_enable(32'h0);
+      fr_release[1] = 1'b1;
+    end else begin
+      while (!committed[1] || !start_taken(1'b1, 1)) @(posedge clk);
+      clear_enable(CTRL_COMMIT);
+      hr_release[1] = 1'b1;
+    end
+    expect_start_taken(full_late, 1);
+    wait_stripe_done(1);
+
+    // both streams offer stripe 2, which neither has started
+    fr_release[2] = 1'b1;
+    program_release[2] = 1'b1;
+    while (!committed[2] || fr_valid !== 1'b1 || hr_valid !== 1'b1) @(posedge clk);
+    expect_no_beat(1000 * SLOT_CYCLES);
+    read_expect(ADDR_STATUS, STATUS_COMMIT_PENDING);
+    write_ok(ADDR_CTRL, CTRL_ENABLE);
+
+    finish_streams(32'h0);
+  endtask
+
+  task automatic run_enable_between_starts();
+    load_scene(0, "h16_plane");
+    load_scene(1, "h32_slant");
+    load_scene(2, "h16_flat");
+    run_enable_cleared(1'b1);
+  endtask
+
+  task automatic run_enable_held_start();
+    load_scene(0, "h16_ends");
+    load_scene(1, "h32_edges");
+    load_scene(2, "h16_reset");
+    run_enable_cleared(1'b0);
+  endtask
+
   // A write that meets a core reset must end, and the reset must leave no trace of it.
   task automatic reset_during_write(input int width, input int phase);
     logic [31:0] data;
@@ -1180,6 +1277,8 @@ module dpd_tb;
       "hr_valid": run_hr_valid();
       "reset_pulses": run_reset_pulses();
       "registers": run_registers();
+      "enable_between_starts": run_enable_between_starts();
+      "enable_held_start": run_enable_held_start();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

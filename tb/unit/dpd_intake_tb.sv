@@ -114,7 +114,13 @@ module dpd_intake_tb;
   endtask
 
   // STRIPE PLAN
-  localparam int STRIPES = 12;
+  localparam int STRIPES = 15;
+
+  // Stripe LATE_FR has its whole half-resolution stripe taken before ENABLE falls, and its fr_sos comes after.
+  // Both streams then offer the next stripe, which neither may take until ENABLE is set again. Stripe LATE_HR
+  // has its fr_sos taken and waiting for its partner when ENABLE falls.
+  localparam int LATE_FR = 12;
+  localparam int LATE_HR = 14;
 
   int  plan_h [STRIPES];
   bit  plan_lose_fr [STRIPES];
@@ -122,6 +128,7 @@ module dpd_intake_tb;
   int  plan_gap [STRIPES];       // idle cycles before the stripe on both streams
   bit  plan_stall [STRIPES];     // random valid gaps
   bit  plan_disable [STRIPES];   // ENABLE low for a while before the stripe
+  bit  plan_hr_free [STRIPES];   // half-resolution rows not held back by the lead
 
   initial begin
     for (int s = 0; s < STRIPES; s++) begin
@@ -131,6 +138,7 @@ module dpd_intake_tb;
       plan_gap[s] = 0;
       plan_stall[s] = 1'b0;
       plan_disable[s] = 1'b0;
+      plan_hr_free[s] = 1'b0;
     end
     plan_stall[3] = 1'b1;
     plan_stall[5] = 1'b1;
@@ -139,6 +147,7 @@ module dpd_intake_tb;
     plan_gap[8] = 60000;
     plan_disable[9] = 1'b1;
     plan_stall[10] = 1'b1;
+    plan_hr_free[LATE_FR] = 1'b1;
   end
 
   function automatic bit paired_stripe(input int s);
@@ -148,6 +157,21 @@ module dpd_intake_tb;
   function automatic [9:0] pixel(input int s, input int row, input int col, input int side);
     return 10'((s * 97 + row * 29 + col * 3 + side * 511) & 1023);
   endfunction
+
+  // ENABLE CLEARED BETWEEN STARTS
+  localparam int START_LIMIT = 1000;
+  localparam int IDLE_WINDOW = 2000;
+  localparam int DISABLED_LIMIT = 200000;
+
+  bit fr_late_hold = 1'b1;
+  bit hr_late_hold = 1'b1;
+  int late_phase = 0;
+  int late_count = 0;
+
+  // Last cycle with a queue entry, and last with an fr_sos waiting on an empty queue (model process).
+  int q_busy_at = -100;
+  int fr_waiting_at = -100;
+  bit fr_start_open = 1'b0;
 
   // FULL-RESOLUTION DRIVER
   int fr_seq = 0;      // stripe being sent
@@ -172,8 +196,8 @@ module dpd_intake_tb;
     enable_prev <= enable;
     if (!core_rst && !fr_done) begin
       if (fr_valid && fr_ready_q) begin
-        if (fr_sos && !enable && !enable_prev) begin
-          fail("fr sos beat taken while ENABLE is 0");
+        if (fr_sos && !enable && !enable_prev && cycle - q_busy_at > 2) begin
+          fail("fr sos beat taken while ENABLE is 0 and the settings queue is empty");
         end
         fr_sent = fr_sent + 1;
         fr_valid <= 1'b0;
@@ -190,6 +214,8 @@ module dpd_intake_tb;
       if (!fr_done && (!fr_valid || (fr_valid && fr_ready_q))) begin
         if (fr_wait > 0) begin
           fr_wait = fr_wait - 1;
+          fr_valid <= 1'b0;
+        end else if (fr_seq == LATE_FR && fr_sent == 0 && fr_late_hold) begin
           fr_valid <= 1'b0;
         end else if (plan_stall[fr_seq] && ($urandom % 4 == 0)) begin
           fr_valid <= 1'b0;
@@ -210,7 +236,13 @@ module dpd_intake_tb;
   function automatic bit hr_allowed();
     int row;
     row = hr_sent / 256;
-    if (plan_lose_hr[hr_seq]) begin
+    if (hr_seq == LATE_HR && hr_sent == 0 && hr_late_hold) begin
+      return 1'b0;
+    end
+    if (hr_seq == LATE_FR + 1 && hr_sent == 0 && late_phase < 2) begin
+      return 1'b0;
+    end
+    if (plan_lose_hr[hr_seq] || plan_hr_free[hr_seq]) begin
       return 1'b1;
     end
     if (hr_seq < fr_seq) begin
@@ -225,8 +257,8 @@ module dpd_intake_tb;
   always @(posedge clk) begin
     if (!core_rst && !hr_done) begin
       if (hr_valid && hr_ready_q) begin
-        if (hr_sos && !enable && !enable_prev) begin
-          fail("hr sos beat taken while ENABLE is 0");
+        if (hr_sos && !enable && !enable_prev && cycle - fr_waiting_at > 2) begin
+          fail("hr sos beat taken while ENABLE is 0 and no full-resolution start waits for a partner");
         end
         hr_sent = hr_sent + 1;
         hr_valid <= 1'b0;
@@ -269,7 +301,13 @@ module dpd_intake_tb;
     end else if (cycle == 40) begin
       enable <= 1'b1;
     end else if (cycle > 40) begin
-      if (disable_left > 0) begin
+      if (late_phase != 0 && late_phase != 9) begin
+        late_step();
+      end else if (late_phase == 0 && fr_seq == LATE_FR && fr_sent == 0 && hr_seq > LATE_FR) begin
+        enable <= 1'b0;
+        late_phase = 1;
+        late_count = 0;
+      end else if (disable_left > 0) begin
         disable_left = disable_left - 1;
         enable <= (disable_left == 0);
       end else if (!fr_done && fr_sent == 0 && plan_disable[fr_seq] && enable) begin
@@ -292,6 +330,75 @@ module dpd_intake_tb;
       hr_sos_seq <= hr_seq;
     end
   end
+
+  // After a failure ENABLE is set again, so that the run goes on to the next case.
+  task automatic late_give_up(input string text);
+    fail(text);
+    enable <= 1'b1;
+    fr_late_hold = 1'b0;
+    if (late_phase < 5) begin
+      late_phase = 5;
+    end else begin
+      hr_late_hold = 1'b0;
+      late_phase = 9;
+    end
+  endtask
+
+  task automatic late_step();
+    late_count = late_count + 1;
+    case (late_phase)
+      1: if (late_count == 20) begin
+        fr_late_hold = 1'b0;
+        late_phase = 2;
+        late_count = 0;
+      end
+      2: if (fr_sos_seq == LATE_FR) begin
+        $display("fr_sos of stripe %0d taken %0d cycles after it was offered with ENABLE at 0", LATE_FR, late_count);
+        late_phase = 3;
+        late_count = 0;
+      end else if (late_count > START_LIMIT) begin
+        late_give_up($sformatf("fr_sos of stripe %0d not taken %0d cycles after it was offered with ENABLE at 0", LATE_FR, START_LIMIT));
+      end
+      3: if (fr_seq > LATE_FR && hr_seq > LATE_FR && !fine_active && !coarse_active) begin
+        late_phase = 4;
+        late_count = 0;
+      end else if (late_count > DISABLED_LIMIT) begin
+        late_give_up($sformatf("stripe %0d not finished %0d cycles into ENABLE at 0", LATE_FR, DISABLED_LIMIT));
+      end
+      4: if (fr_ready_q || hr_ready_q) begin
+        late_give_up($sformatf("fr_ready %0d hr_ready %0d with ENABLE at 0 after stripe %0d, which neither stream has started",
+                               fr_ready_q, hr_ready_q, LATE_FR + 1));
+      end else if (late_count == IDLE_WINDOW) begin
+        enable <= 1'b1;
+        late_phase = 5;
+        late_count = 0;
+      end
+      5: if (fr_sos_seq == LATE_HR) begin
+        enable <= 1'b0;
+        late_phase = 6;
+        late_count = 0;
+      end
+      6: if (late_count == 20) begin
+        hr_late_hold = 1'b0;
+        late_phase = 7;
+        late_count = 0;
+      end
+      7: if (hr_sos_seq == LATE_HR) begin
+        $display("hr_sos of stripe %0d taken %0d cycles after it was offered with ENABLE at 0", LATE_HR, late_count);
+        late_phase = 8;
+        late_count = 0;
+      end else if (late_count > START_LIMIT) begin
+        late_give_up($sformatf("hr_sos of stripe %0d not taken %0d cycles after it was offered with ENABLE at 0", LATE_HR, START_LIMIT));
+      end
+      8: if (fr_done && hr_done && !fine_active && !coarse_active) begin
+        enable <= 1'b1;
+        late_phase = 9;
+      end else if (late_count > DISABLED_LIMIT) begin
+        late_give_up($sformatf("stripe %0d not finished %0d cycles into ENABLE at 0", LATE_HR, DISABLED_LIMIT));
+      end
+      default: ;
+    endcase
+  endtask
 
   // SETTINGS QUEUE STAND-IN
   int q_seq [$];
@@ -415,6 +522,16 @@ module dpd_intake_tb;
       end
       if (err_fr_dropped) begin
         fr_drops++;
+      end
+      if (fr_valid && fr_ready_q && fr_sos) begin
+        fr_start_open = 1'b1;
+      end else if (pair_go || err_fr_dropped) begin
+        fr_start_open = 1'b0;
+      end
+      if (q_seq.size() != 0) begin
+        q_busy_at = cycle;
+      end else if (fr_start_open) begin
+        fr_waiting_at = cycle;
       end
     end
   endtask
@@ -735,6 +852,9 @@ module dpd_intake_tb;
     end
     if (misplaced != 0) begin
       fail("unexpected SOS_MISPLACED");
+    end
+    if (late_phase != 9) begin
+      fail($sformatf("ENABLE cases stopped in phase %0d", late_phase));
     end
     if (rec_valid[F_CUR] || rec_valid[F_PREV] || fine_active || coarse_active) begin
       fail("passes still active at the end");
