@@ -110,7 +110,7 @@ diff -ruN a/rtl/dpd_fine_lines.v b/rtl/dpd_fine_lines.v
 diff -ruN a/rtl/dpd_intake_pass.v b/rtl/dpd_intake_pass.v
 --- a/rtl/dpd_intake_pass.v	2026-12-21 05:55:36.418258107 +0000
 +++ b/rtl/dpd_intake_pass.v	2026-12-21 08:23:56.825663813 +0000
-@@ -80,7 +80,6 @@
+@@ -81,7 +81,6 @@
    reg  [YW-1:0] pend_h;
    reg  [13:0]  pend_base;
    reg  [13:0]  pend_end;
@@ -118,7 +118,7 @@ diff -ruN a/rtl/dpd_intake_pass.v b/rtl/dpd_intake_pass.v
    reg          pend_ctx;
  
    localparam GW = (SLOT > 4) ? 3 : 2;
-@@ -114,7 +113,11 @@
+@@ -115,7 +114,11 @@
    assign pending_base = pend_base;
  
    // STREAM ACCEPTANCE
@@ -131,7 +131,7 @@ diff -ruN a/rtl/dpd_intake_pass.v b/rtl/dpd_intake_pass.v
    wire take_pixel = accept & cur_input;
    wire take_start = accept & !cur_input & in_sos;
    wire ibuf_load = take_pixel | take_start;
-@@ -145,17 +148,24 @@
+@@ -146,17 +149,24 @@
        ibuf_valid <= 1'b0;
        ibuf_start <= 1'b0;
        in_ready_q <= 1'b0;
@@ -141,8 +141,8 @@ diff -ruN a/rtl/dpd_intake_pass.v b/rtl/dpd_intake_pass.v
        if (ibuf_load) begin
          ibuf_start <= take_start;
        end
-       in_ready_q <= !ibuf_valid_next & (expect_pixel_next | enable);
-+      in_ready_int <= !ibuf_valid_next & (expect_pixel_next | enable);
+       in_ready_q <= !ibuf_valid_next & (expect_pixel_next | enable | partner_started);
++      in_ready_int <= !ibuf_valid_next & (expect_pixel_next | enable | partner_started);
      end
    end
  
@@ -157,7 +157,7 @@ diff -ruN a/rtl/dpd_intake_pass.v b/rtl/dpd_intake_pass.v
        ibuf_left <= in_left;
        ibuf_right <= in_right;
        ibuf_stripe <= in_stripe;
-@@ -164,6 +174,9 @@
+@@ -165,6 +175,9 @@
  
    // BASE MODULO 6
    // The digits of base 4 sum to the value modulo 3, and bit 0 picks between r and r+3.
@@ -167,7 +167,7 @@ diff -ruN a/rtl/dpd_intake_pass.v b/rtl/dpd_intake_pass.v
    reg [4:0] digit_sum;
    reg [4:0] base_mod3;
    integer   digit;
-@@ -171,12 +184,12 @@
+@@ -172,12 +185,12 @@
    always @(*) begin
      digit_sum = 5'd0;
      for (digit = 0; digit < 7; digit = digit + 1) begin
@@ -182,7 +182,7 @@ diff -ruN a/rtl/dpd_intake_pass.v b/rtl/dpd_intake_pass.v
  
    // PENDING STRIPE
    always @(posedge clk) begin
-@@ -194,7 +207,6 @@
+@@ -195,7 +208,6 @@
        pend_h <= claim_h;
        pend_base <= claim_base;
        pend_end <= claim_end;

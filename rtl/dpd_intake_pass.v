@@ -17,6 +17,7 @@ module dpd_intake_pass #(
   input  wire          in_sos,
   input  wire [1:0]    in_stripe,
   input  wire          enable,
+  input  wire          partner_started, // other stream has a stripe started that this one has not
   output wire          sos_misplaced,
 
   // STRIPE START
@@ -152,7 +153,7 @@ module dpd_intake_pass #(
       if (ibuf_load) begin
         ibuf_start <= take_start;
       end
-      in_ready_q <= !ibuf_valid_next & (expect_pixel_next | enable);
+      in_ready_q <= !ibuf_valid_next & (expect_pixel_next | enable | partner_started);
     end
   end
 
