@@ -76,7 +76,9 @@
       "+test=missing_sos",
       "+test=hr_valid",
       "+test=reset_pulses",
-      "+test=registers"
+      "+test=registers",
+      "+test=lost_fr_start",
+      "+test=enable_between_starts"
     ]
   },
   "spec": "doc/spec.rst",

@@ -38,10 +38,10 @@ index c601dc6..b5ecb6b 100644
    // STRIPE EVENTS
    always @(posedge clk) begin
 diff --git a/tb/dpd_tb.sv b/tb/dpd_tb.sv
-index ebf8d6e..a2d142a 100644
+index ac39633..1625c78 100644
 --- a/tb/dpd_tb.sv
 +++ b/tb/dpd_tb.sv
-@@ -176,6 +176,7 @@ module dpd_tb;
+@@ -181,6 +181,7 @@ module dpd_tb;
    bit outputs_done;
    int idle_cycles;
    longint beat_count;
@@ -49,7 +49,7 @@ index ebf8d6e..a2d142a 100644
    longint first_beat_cycle;
    longint last_beat_cycle;
    longint stripe_first_cycle [MAX_STRIPES];
-@@ -243,7 +244,7 @@ module dpd_tb;
+@@ -252,7 +253,7 @@ module dpd_tb;
  
    // SCENE LOADING
    task automatic load_scene(input int slot, input string name);
@@ -58,7 +58,7 @@ index ebf8d6e..a2d142a 100644
      int handle;
      int height;
      int pixels;
-@@ -397,8 +398,8 @@ module dpd_tb;
+@@ -464,8 +465,8 @@ module dpd_tb;
    // Drive and sample on the falling edge, because the simulator may run the design's clocked blocks after the
    // bench has updated its signals at the same rising edge. A handshake seen here moves at the next rising edge.
    function automatic string beat_fields(input logic [31:0] beat);
@@ -69,7 +69,7 @@ index ebf8d6e..a2d142a 100644
    endfunction
  
    always @(negedge clk) begin
-@@ -408,6 +409,7 @@ module dpd_tb;
+@@ -475,6 +476,7 @@ module dpd_tb;
    task automatic check_cycle();
      int s;
      logic [31:0] expected;
@@ -77,7 +77,7 @@ index ebf8d6e..a2d142a 100644
  
      cycle = cycle + 1;
      if (cycle > longint'(RUN_LIMIT_CYCLES)) fail("run limit reached");
-@@ -453,6 +455,19 @@ module dpd_tb;
+@@ -520,6 +522,19 @@ module dpd_tb;
      if (out_valid === 1'b1 && out_ready === 1'b1) begin
        s = check_stripe;
        expected = expect_data[stripe_scene[s] * MAX_PIXELS + check_pixel];
@@ -97,7 +97,7 @@ index ebf8d6e..a2d142a 100644
        if (out_data !== expected) begin
          $display("ERROR: stripe %0d (number %0d, scene %s) pixel x %0d y %0d", s, stripe_number[s],
                   scene_name[stripe_scene[s]], check_pixel % WIDTH, check_pixel / WIDTH);
-@@ -1140,6 +1155,7 @@ module dpd_tb;
+@@ -1439,6 +1454,7 @@ module dpd_tb;
      outputs_done = 1'b1;
      idle_cycles = 0;
      beat_count = 0;
@@ -105,13 +105,13 @@ index ebf8d6e..a2d142a 100644
      first_beat_cycle = 0;
      last_beat_cycle = 0;
      out_ready = 1'b1;
-@@ -1183,7 +1199,7 @@ module dpd_tb;
-       default: fail($sformatf("unknown test %s", test_name));
+@@ -1492,7 +1508,7 @@ module dpd_tb;
      endcase
  
+     // Some simulators run this block on after a fail() called from it, so the verdict is printed only without one.
 -    $display("dpd_tb: %0d beats checked in %0d cycles", beat_count, cycle);
 +    $display("dpd_tb: %0d beats checked, %0d of them ending a stripe, in %0d cycles", beat_count, stripe_end_count, cycle);
-     $display("BENCH PASS");
+     if (!bench_failed) $display("BENCH PASS");
      $finish;
    end
 diff --git a/tb/unit/dpd_output_tb.sv b/tb/unit/dpd_output_tb.sv

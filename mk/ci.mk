@@ -25,6 +25,7 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/so/ci-function
 	signoff run $(SIGNOFF_CONFIG) -D variant=-lanes8 --only design,bench --out build/so/ci-function-lanes8
 	$(MAKE) unit
+	$(MAKE) bench-ports
 	$(MAKE) eco1-sources
 	signoff run $(ECO1_CONFIG) --only design,bench --out build/so/ci-function-eco1
 
