@@ -201,9 +201,8 @@ Reads of staged registers return the staged values.
 A FOCUS read returns the copy that writes go to, the one that the active set does not name.
 After a commit that switched the table, that copy holds the older table until software rewrites it.
 
-ENABLE at 0 stops both streams between stripes.
-Outside a stripe ``ready`` stays 0, so no beat is taken, whether it carries ``sos`` or not, and none is dropped.
-A stripe in progress runs to its end, and a start beat that was taken before ENABLE fell still pairs and starts.
+ENABLE at 0 stops both streams between stripes, and a stripe in progress runs to its end.
+Outside a stripe ``ready`` stays 0, so no beat is taken or dropped, except while the other stream has started a stripe that this stream has not: the full-resolution stream takes beats while the settings queue holds an entry, and the half-resolution stream while a full-resolution start is held with the queue empty, so that this stripe pairs and runs to its end on both streams.
 ENABLE resets to 0, so software sets it after every core reset.
 
 FINE_ACTIVE is 1 from the pairing of an ``fr_sos`` until the last flush slot of the last stripe has started, and COARSE_ACTIVE is 1 from the push of an ``hr_sos`` until the last coarse flush slot.
@@ -253,10 +252,10 @@ The core samples the request through two flops, executes the access and raises t
 event                                        outcome
 ============================================ =========================================================================================================
 ``rst_n`` low, access not yet acknowledged   the access ends with ``apb_pslverr`` once the bridge sees the core reset; a write may have been executed, but the reset restores every register, so it has no lasting effect
-``rst_n`` low, access already acknowledged   the access ends normally; the reset then restores every register
+``rst_n`` low, access already acknowledged   the access ends as the core answered it (read data, or ``apb_pslverr`` for an access in error), because the core holds its answer through the reset; the reset then restores every register
 access while the core is in reset            ``apb_pslverr``, no effect
 access right after ``rst_n`` rises           ``apb_pslverr`` until the core's reset state has crossed into ``pclk``. The core reports the end of its reset at the 28th ``clk`` edge after ``rst_n`` rises, and an access whose setup phase starts at a ``pclk`` edge more than one ``clk`` period after it is normal; one that starts earlier may end with ``apb_pslverr``.
-core reset while a request is high           after its reset the core takes no request until it has seen the request low, so a stale request never executes
+core reset while a request is high           after its reset the core reports itself inactive and takes no request until it has seen the request low, so the bridge ends a stale request with ``apb_pslverr`` and it never executes, at any ratio of the two clocks
 ``presetn`` low during an access             the access is abandoned; a write takes effect if its request had been high for three ``clk`` cycles before ``presetn`` fell, does not if ``presetn`` fell before the request rose, and may or may not in between
 access right after ``presetn`` rises         normal, with extra wait states until the core's acknowledge of an abandoned request has fallen
 ============================================ =========================================================================================================

@@ -202,6 +202,8 @@ Fine row ``y`` reads coarse row ``floor(y/2)`` for its own window base, and coar
 Coarse row ``k`` of a stripe therefore stays allocated until fine row ``2k+2`` has made its last read, or until the last fine row of the stripe has, and the coarse pass waits (``hr_ready`` low) while the ring holds six allocated rows.
 The single port serves fine reads (one per two fine slots) and coarse read-modify-writes (one per coarse slot with a valid winner).
 A fine read always takes the port in the cycle after its request, and a coarse access waits.
+A fine slot's lowest row is released one fine slot spacing (64/``LANES`` cycles) after the slot starts, whether or not the next slot has started.
+A read in flight keeps the margin that it has at full rate (at least 2·64/``LANES``\ +3 cycles from the last reader's slot strobe to a coarse slot that writes the same field), and the ring never waits for a fine slot that a reader in lockstep holds back until the coarse pass moves.
 
 Settings and the focus table
 ----------------------------
@@ -230,9 +232,8 @@ Stripe pairing
 
 ``dpd_intake`` pairs the two streams by stripe number.
 Outside a stripe, that is after a reset, after a stripe's last input row, or after a dropped stripe start, each stream drops its beats (``ready`` high) until a beat with ``sos``.
-This needs ``CTRL.ENABLE`` at 1.
-While it is 0, ``ready`` stays 0 outside a stripe, so no beat is taken or dropped, and a stripe in progress runs to its end.
-A start beat that is already in the input register when ENABLE falls still pairs and starts.
+This needs ``CTRL.ENABLE`` at 1, or a stripe that the other stream has started and this one has not.
+With ENABLE at 0 a stream outside a stripe keeps ``ready`` at 0, so no beat is taken or dropped, except that the full-resolution stream takes beats while the settings queue holds an entry and the half-resolution stream while a full-resolution start is held with the queue empty, so that such a stripe pairs and runs to its end on both streams.
 The coarse pass takes a half-resolution stripe and queues it with its number.
 An ``fr_sos`` that finds the queue empty is held, unless the half-resolution stream is dropping the body of a stripe whose start it never saw.
 With the reader's lead a stripe's ``hr_sos`` comes before its ``fr_sos``, so in that case the full-resolution stripe has lost its partner: it is dropped to its next ``sos`` and ``ERROR.FR_DROPPED`` is set.
@@ -242,6 +243,11 @@ Once the queue has an entry, the difference of the queue head's number and the b
 * 0: the stripes pair and the fine pass starts;
 * 1: the half-resolution start of this stripe was lost, so the full-resolution stripe is dropped to its next ``sos``, and ``ERROR.FR_DROPPED`` is set;
 * 2 or 3: the queue entry has no full-resolution partner. It is popped, its coarse rows are released unread, ``ERROR.HR_DROPPED`` is set, and the beat is compared with the next entry.
+
+An entry also loses its partner without a later ``fr_sos`` reaching it when the reader holds the full-resolution stream behind the half-resolution one.
+The coarse pass then waits for ring rows that the entry holds, while the fine pass is outside a stripe with no start held and the full-resolution stream drops a stripe body.
+With the reader's lead this happens only once that stripe's ``fr_sos`` is overdue, so the entry is popped in the same way, its coarse rows are released and ``ERROR.HR_DROPPED`` is set.
+The test waits two cycles after every pop, until the ring's room reflects the new queue head.
 
 A beat with ``sos`` set where the stream expects a pixel of a stripe in progress is taken as that pixel and sets ``ERROR.SOS_MISPLACED``.
 
@@ -255,6 +261,10 @@ A counter then holds the internal reset ``core_rst`` until the 27th edge, 25 cyc
 After the reset CTRL.ENABLE is 0, so neither stream takes a beat until software sets it.
 Output beats in flight are lost.
 While the core is in reset the APB side keeps working and ends every access with ``apb_pslverr``.
+The core holds its answer to an access (read data and error) from its acknowledge until it executes the next request, and no reset clears it, so an access acknowledged before a core reset ends with the answer that the core gave.
+The request synchroniser has no reset, and after its reset the core reports itself active only once it has seen the request low.
+A request still high from before the reset therefore keeps the core inactive until the bridge has ended it with ``apb_pslverr`` and dropped it, so no stale request executes, whatever the ratio of the two clocks.
+With the request low, the core reports the end of its reset at the 28th ``clk`` edge after ``rst_n`` rises, as before.
 
 ``presetn`` resets only the APB bridge.
 The core keeps running, and the streams are not disturbed.
@@ -788,8 +798,8 @@ The RTL of the product stays as it is; the grade is built from a copy with the E
    * - throughput
      - 4.0 cycles per pixel (``bench_cycles_per_pixel``), as for the product
 
-The reset rule restated at 625 ps: the internal reset ``core_rst`` is held until the 27th ``clk`` edge, 25 cycles after the synchroniser's release, which at 625 ps is 15.6 ns against the three ``pclk`` periods (15 ns) that it must outlast, 0.6 ns to spare (24 cycles would be exactly 15 ns).
-The counter is unchanged; from a 600 ps ``clk`` (1.667 GHz) on, 25 cycles would no longer outlast 15 ns.
+At 625 ps the internal reset ``core_rst`` is held until the 27th ``clk`` edge as at 1.45 GHz.
+The guard against a stale request does not rest on that length, because the core stays inactive until it has seen the request low (section Resets).
 
 Compact derivative
 ------------------
