@@ -19,16 +19,16 @@ Tests
 
 Every new run failed on the unmended RTL and passes on the mended one, in Verilator at 16 and 8 lanes.
 
-========================= ============================================================================== ================================
-run                       unmended RTL                                                                   mended RTL (16 / 8 lanes)
-========================= ============================================================================== ================================
-``ack_reset_cut``         read of CAPABILITY cut 14.4 ns after its setup edge ended normally with 0        PASS, 31,540 cycles
+========================= =============================================================================== ======================================================================================================
+run                       un                                                                              mended RTL                                                                   mended RTL (16 / 8 lanes)
+========================= =============================================================================== ======================================================================================================
+``ack_reset_cut``         read of CAPABILITY cut 14.4 ns after its setup edge ended normally with 0       PASS, 31,540 cycles
 ``stale_request``         pclk 7 ns: 74 of 82 cut HEIGHT writes took effect; 625 ps and 5.814 ns: 2 of 75 PASS at all three clock pairs
-``lost_fr_start``         watchdog, fr stripe 1 beat 6,144, hr stripe 2 beat 261                           PASS, 135,207 / 259,055
-``lockstep_late``         watchdog, stripe 0 pixel 1,535, fr beat 4,100, hr stripe 1 beat 1                PASS, 129,765 / 249,287
-``enable_between_starts`` ``fr_sos`` of stripe 1 not taken 4,001 cycles after it was offered               PASS, 171,823 / 335,461
-``enable_held_start``     ``hr_sos`` of stripe 1 not taken 4,001 cycles after it was offered               PASS, 171,823 / 335,461
-========================= ============================================================================== ================================
+``lost_fr_start``         watchdog, fr stripe 1 beat 6,144, hr stripe 2 beat 261                          PASS, 135,207 / 259,055
+``lockstep_late``         watchdog, stripe 0 pixel 1,535, fr beat 4,100, hr stripe 1 beat 1               PASS, 129,765 / 249,287
+``enable_between_starts`` ``fr_sos`` of stripe 1 not taken 4,001 cycles after it was offered              PASS, 171,823 / 335,461
+``enable_held_start``     ``hr_sos`` of stripe 1 not taken 4,001 cycles after it was offered              PASS, 171,823 / 335,461
+========================= =============================================================================== ======================================================================================================
 
 The register and intake unit benches gained cases for each change and failed on the unmended RTL (``dpd_regs_tb`` 373 errors at each lane count, ``dpd_intake_tb`` stopped or failed on each of its three new checks); ``make unit`` passes 14 of 14.
 The ten earlier bench runs give the cycle counts they gave before at both lane counts.
