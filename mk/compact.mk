@@ -60,8 +60,17 @@ compact-leak-stage: compact
 compact-leak-settle:
 	$(MAKE) --no-print-directory $(CMP_LEAK_VARS) leak-settle
 
+# Sign-off found one pin over its slew limit after the leakage stage; its
+# driver takes the SLVT flavour (flow/eco_slew.tcl), which changes no wire.
 compact-leak: compact-leak-stage
+	$(MAKE) --no-print-directory $(CMP_LEAK_VARS) compact-slew-eco
 	$(MAKE) --no-print-directory $(CMP_LEAK_VARS) leak-route
+
+.PHONY: compact-slew-eco
+compact-slew-eco:
+	$(call layout_script,flow/eco_slew.tcl,$(LOGS)/6_eco_slew.log,CELL_VTS="L SL R" SDC_DIR=$(SDC_DIR) \
+		SPEF=$(RESULTS)/leak_start.spef) || (tail -5 $(LOGS)/6_eco_slew.log; false)
+	grep "^eco_slew:" $(LOGS)/6_eco_slew.log
 
 compact-views: compact-leak $(SLOW_MACRO_LIBS) $(FAST_MACRO_LIBS)
 	$(MAKE) --no-print-directory $(CMP_LEAK_VARS) write-views
