@@ -172,7 +172,10 @@ One was made: `LANES` = 8, which the requirements' architecture allows and the f
 
 ## Open items
 
-- `make signoff` rebuilds releases 1.1 to 1.3 and 2.0 with their checksums and signs off release 3.0 only; `make 1g6-signoff` signs off release 2.0 (last in runs release-2.0b and release-2.0-release at commit 24fb6c5) and `make signoff-1x` releases 1.1 to 1.3 (last in run release-1x-check at commit 3c5111b, SIGNOFF PASS for all three). The derivative's changes to shared files reach none of those layouts: the leakage stage rerun after its two changes gave release 1.3's and 2.0's DEF and netlist again, and `--only ir` on 1.3 and 2.0 with the feed points in their own configurations gave 2.6744% and 2.69% as before (runs feed-leak and feed-1g6).
+- Releases 1.1 to 3.0 are no longer built at the current commit: they carry the five faults at the ports, and their layouts, ECO 1 and the release checksums (`runs/release_checksums.md5`) build at commit ecb4ddc, where `make signoff` rebuilt releases 1.1 to 2.0 with their checksums and signed off release 3.0 (run release-3.0).
+- The drop rule for a queued stripe whose `fr_sos` was lost rests on the reader's lead: a reader that sends the half-resolution stream far ahead of its lead, after a core reset in mid-stripe, could see a queued stripe dropped while its `fr_sos` is still coming. That case was not simulated (run record Mends at the ports).
+- Sign-off takes at most twelve bench runs, so six of the new port runs run in `make bench-ports` (CI) and not in sign-off's bench, coverage and mutant checks.
+- Release 3.1 needed a slew ECO after its leakage stage (one driver swapped to SLVT, `flow/eco_slew.tcl`); the leakage stage itself leaves a slew limit over that it finds at its start.
 - Release 3.0's DRC covered 186 of the 513 windows over three draws (`tb/pending`, `drc_window_coverage`).
 - Release 3.0's cell regions are placed at 0.78 to 0.81 against a placement density of 0.68, because the channels hold no rows (run record Compact derivative); global routing left no edge without a free track but 5,488 over the router's margin, against 554 in release 2.0, and detailed routing ended clean after 30 passes. M7 straps take 1,029 of the 1,035 tracks that 25% allows.
 - Release 3.0's tree is the builder's SLVT tree with its 835 leaf buffers swapped to LVT (`flow/cts_compact.tcl`), not the builder's own choice throughout: at 689.6 ps the builder's SLVT tree leaked 0.292 mW of the first layout's 0.600 mW against the 0.55 mW goal, and an LVT tree from the builder reached 394.8 ps at SS against the 380 ps limit (design review, case 39; run record Compact derivative).
@@ -210,25 +213,27 @@ The tools are those of [tools/README.rst](tools/README.rst), the installed ASAP7
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks of `signoff` (lock, design, bench, coverage, mutants), the bench at 8 lanes and the unit testbenches, the four-state reset check, the flow at full size through detailed routing (failing on overflow, router violations or negative slack), the early sign-off on the placed layout, the floorplan check, the equivalence proof of the routed netlist, the scan shift simulation of every chain, for ECO 1 the patched bench, the change on the routed layout and the equivalence proof of its netlist, for release 1.3 the swap stage on the ECO layout and the equivalence proof of the swapped netlist (its final report and GDS merge are left to `make signoff`), and for the 1.6 GHz grade the locked bench on its design file, its unit benches, its constraint, strap and pin checks with their bad inputs, and its synthesis and placement (its tree, routing, leakage stage and sign-off are left to `make signoff`), and for the compact derivative its lock and design checks, its synthesis and placement, and its placement, grid, pin and feed-point checks on the placed layout with the bad inputs of those and of the port-spread check (its tree, routing, leakage stage, views and sign-off are left to `make signoff`) |
+| `make ci` | the test command: function checks of `signoff` (lock, design, bench, coverage, mutants), the bench at 8 lanes, the unit testbenches, the port runs (`make bench-ports`) and the four-state reset check; release 1.4's flow at full size through detailed routing (failing on overflow, router violations or negative slack), the early sign-off on the placed layout, the floorplan check, the equivalence proof of the routed netlist, the scan shift simulation of every chain, and its leakage stage with the equivalence proof of the swapped netlist; the ECO 1 copy's bench; for the 1.6 GHz grade the bench on its design file, its unit benches, its constraint, strap and pin checks with their bad inputs, and its synthesis and placement; for the compact derivative its lock and design checks, its synthesis and placement, and its placement, grid, pin and feed-point checks on the placed layout with the bad inputs of those and of the port-spread check (trees, routing, leakage stages, views and sign-off of releases 2.1 and 3.1 are left to `make signoff`) |
 | `make synth`, `make place`, `make route` | synthesis and the layout flow, each stage restarting from what changed |
 | `make unit` | the unit testbenches at 16 and 8 lanes |
+| `make bench-ports` | the bench runs beyond the twelve that sign-off takes (`lockstep_late`, `ack_reset_cut`, `stale_request` at three clock pairs, `enable_held_start`), at 16 and 8 lanes in Verilator |
 | `make synth cells trial-place LANES=8` | the eight-lane variant's synthesis, cell count by unit and trial placement |
 | `make frozen-equiv` | synthesizes the frozen RTL and proves its netlist equal to the current one |
-| `make signoff` | rebuilds releases 1.1, 1.2, 1.3 and 2.0 from a clean checkout (`make leak`, `make 1g6-leak`) and compares their DEF and netlist with the released ones (`make release-checksums`, `runs/release_checksums.md5`), then builds release 3.0 and signs it off with its own checks (`make compact-signoff`) |
-| `make signoff-1x` | signs off releases 1.1, 1.2 and 1.3 as `make signoff` did up to release 1.3: every level to GDS and the views, `signoff run signoff/dpd_engine.toml` and the own checks, then ECO 1, `signoff/dpd_engine_eco1.toml` and its own checks, then the leakage recovery, `signoff/dpd_engine_leak.toml` and its own checks |
+| `make signoff` | builds releases 1.4, 2.1 and 3.1 from a clean checkout and signs off each with its own checks (`make r14-signoff`, `make 1g6-signoff`, `make compact-signoff`), one sign-off at a time |
+| `make r14`, `make r14-leak`, `make r14-release-views` | release 1.4: the ECO 1 copy laid out in release 1.2's slot, the leakage stage on it, and its views into `views/release-1.4/` |
+| `make r14-signoff`, `make r14-equiv`, `make r14-own-checks` | `signoff run signoff/dpd_engine_r14.toml`, the own checks and the feed-point check on release 1.4; the equivalence proof of its netlist; the own checks alone |
 | `make eco1-sources` | applies `eco/eco1.patch` to a copy of the RTL, benches, model and scenes in `build/eco1/src` |
-| `make eco1`, `make eco1-views` | ECO 1 on the routed release 1.1 database (`flow/eco1.tcl`), and the hand-off views of its layout into `build/handoff-eco1/` |
+| `make eco1`, `make eco1-views` | ECO 1 on the routed release 1.1 database (`flow/eco1.tcl`, `mk/eco1_layout.mk`), at commit ecb4ddc only |
 | `make eco1-unit`, `make eco1-equiv` | the patched unit benches at both lane counts; the equivalence proof of the ECO netlist against the patched RTL |
-| `make leak`, `make leak-views` | release 1.3: the threshold-voltage swaps on the routed release 1.2 database (`flow/leakage_swap.tcl`), the flow's final report and GDS steps, and the hand-off views into `build/handoff-leak/` |
+| `make leak`, `make leak-views` | release 1.3: the threshold-voltage swaps on the routed release 1.2 database, at commit ecb4ddc only; the stage itself (`flow/leakage_swap.tcl`, `leak-stage`) serves releases 1.4, 2.1 and 3.1 |
 | `make 1g6-sources`, `make 1g6-unit`, `make 1g6-reset-x` | the grade's sources (`eco/grade_1g6.patch` on the ECO 1 copy) in `build/1g6/src`; its unit benches and four-state reset check |
 | `make 1g6-place`, `make 1g6-grt`, `make stage-report` | the grade's synthesis and placement with the trial route, through global route, and the timing, leakage and SLVT report of a saved stage |
-| `make 1g6`, `make 1g6-leak`, `make 1g6-release-views` | release 2.0: the grade's flow to GDS, the leakage stage on it, and its views into `views/release-2.0/` |
+| `make 1g6`, `make 1g6-leak`, `make 1g6-release-views` | release 2.1 (release 2.0 at ecb4ddc): the grade's flow to GDS, the leakage stage on it, and its views into `views/release-2.1/` |
 | `make 1g6-signoff`, `make 1g6-equiv`, `make 1g6-own-checks` | `signoff run signoff/dpd_engine_1g6.toml` and the own checks on release 2.0; the equivalence proof of its netlist; the own checks alone |
 | `make sdc-check`, `make m7-check`, `make lef-check`, `make checks-fail` | the grade's constraints against the product's, its M7 stripes and LEF pins against release 1.2's, and the three checks on bad inputs |
 | `make leak-equiv`, `make leak-no-rvt`, `make leak-report` | the equivalence proof of the swapped netlist; the swap with the RVT Liberty left out, which must stop; every cell's leakage and slack at SS, TT and FF before and after, with the record's tables |
 | `make compact-place`, `make compact-grt`, `make compact` | the derivative's synthesis and placement with the trial route, through global route, and to GDS (variant `compact`) |
-| `make compact-leak`, `make compact-release-views` | release 3.0: the leakage stage on the derivative's routed layout (variant `compactleak`) and its views into `views/release-3.0/` |
+| `make compact-leak`, `make compact-release-views` | release 3.1: the leakage stage on the derivative's routed layout (variant `compactleak`), the slew ECO (`make compact-slew-eco`, `flow/eco_slew.tcl`), and its views into `views/release-3.1/` |
 | `make compact-signoff`, `make compact-equiv` | `signoff run signoff/dpd_engine_compact.toml`, the own checks, the port-spread check and the feed-point check on release 3.0; the equivalence proof of its netlist |
 | `make compact-own-checks`, `make compact-checks-fail`, `make compact-port-spread-check`, `make compact-port-spread-fail` | the derivative's own checks (scan shift, SLVT, layout, insertion, placement, grid, pins, feed points), the new ones on bad inputs, and the port registers' spread with its bad input |
 | `make compact-port-clocks`, `make compact-leak-ir-estimate`, `make compact-leak-stage-report` | clock arrival at the port registers at SS, TT and FF; the own drop estimate; timing, leakage by class and SLVT share of release 3.0 |
