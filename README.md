@@ -20,7 +20,7 @@ The picture shows the routed release layout: SRAM macros in dark grey, standard 
 | `u_coarse_box` | green | `u_apb_bridge` | navy |
 | `u_coarse_rows` | maroon | flow buffers, top level | grey |
 
-**Releases 1.4, 2.1 and 3.1: the mends at the ports.** Five faults seen at the ports were in every release up to 3.0: an access acknowledged before a core reset ended with a cleared answer, a stale request could execute after a short core reset, a queued stripe whose `fr_sos` was lost stopped a reader that keeps the lead from both sides, a reader in exact lockstep stopped when a stripe started late, and a stripe whose first start was taken before ENABLE fell never paired (run record Mends at the ports). The RTL mends them, and through it the ECO 1 copy and the grade's sources; each fault has a bench run that failed on the unmended RTL and passes now at 16 and 8 lanes, and the register and intake unit benches have cases of their own. Each product was laid out again from the mended sources: release 1.4 is the release 1.2 function in release 1.2's slot at 1.45 GHz (`mk/release14.mk`, `signoff/dpd_engine_r14.toml`), laid out anew with release 1.2's pins and then taken through the leakage stage, release 2.1 the 1.6 GHz grade and release 3.1 the compact derivative, built as releases 2.0 and 3.0 were. Every layout reads release 1.2's slot from committed files (`views/release-1.2/dpd_engine_frame.def`, written by `scripts/def_frame.py` from the release 1.2 DEF, and `views/release-1.2/dpd_engine_pins.tcl`), so no build depends on releases 1.1 and 1.2 any more. ECO 1's layout stage (`mk/eco1_layout.mk`, `flow/eco1.tcl`) is not needed by the new layout and stays in the tree outside the build and CI; releases 1.1 to 3.0, with ECO 1 and the release checksums, build at commit ecb4ddc. Release 1.4's sign-off (run r14-full, `make r14-signoff` at commit 459cff1) passed 31 checks, with setup +29.3 ps at SS, hold +10.4 ps at FF, standard-cell leakage 0.438 mW and total power 62.13 mW, drop 2.55%, and the frozen table finding release 1.2's ports, pins, pin order and outline unchanged; its record check failed only because `runs/signoff.csv` had no row for it yet, so it is not signed off until the run with `--record`. Releases 2.1 and 3.1 are laid out, their views committed, and their sign-offs are open.
+**Releases 1.4, 2.1 and 3.1: the mends at the ports.** Five faults seen at the ports were in every release up to 3.0: an access acknowledged before a core reset ended with a cleared answer, a stale request could execute after a short core reset, a queued stripe whose `fr_sos` was lost stopped a reader that keeps the lead from both sides, a reader in exact lockstep stopped when a stripe started late, and a stripe whose first start was taken before ENABLE fell never paired (run record Mends at the ports). The RTL mends them, and through it the ECO 1 copy and the grade's sources; each fault has a bench run that failed on the unmended RTL and passes now at 16 and 8 lanes, and the register and intake unit benches have cases of their own. Each product was laid out again from the mended sources: release 1.4 is the release 1.2 function in release 1.2's slot at 1.45 GHz (`mk/release14.mk`, `signoff/dpd_engine_r14.toml`), laid out anew with release 1.2's pins and then taken through the leakage stage, release 2.1 the 1.6 GHz grade and release 3.1 the compact derivative, built as releases 2.0 and 3.0 were. Every layout reads release 1.2's slot from committed files (`views/release-1.2/dpd_engine_frame.def`, written by `scripts/def_frame.py` from the release 1.2 DEF, and `views/release-1.2/dpd_engine_pins.tcl`), so no build depends on releases 1.1 and 1.2 any more. ECO 1's layout stage (`mk/eco1_layout.mk`, `flow/eco1.tcl`) is not needed by the new layout and stays in the tree outside the build and CI; releases 1.1 to 3.0, with ECO 1 and the release checksums, build at commit ecb4ddc. Release 1.4's sign-off (run r14-full, `make r14-signoff` at commit 459cff1) passed 31 checks, with setup +29.3 ps at SS, hold +10.4 ps at FF, standard-cell leakage 0.438 mW and total power 62.13 mW, drop 2.55%, and the frozen table finding release 1.2's ports, pins, pin order and outline unchanged; its record check failed only because `runs/signoff.csv` had no row for it yet, so it is not signed off until the run with `--record`. Release 2.1's sign-off (run r21-record, `make 1g6-signoff G16_SIGNOFF_FLAGS=--record`) gave SIGNOFF PASS with 31 checks passed: setup +5.8 ps at SS, hold +7.3 ps at FF, leakage 0.702 mW, drop 2.76% against 2.85%, and the own checks pass (`runs/release21_signoff.json`). Release 3.1 needed one slew ECO after its leakage stage (`flow/eco_slew.tcl`) and its sign-off is open.
 
 **Release 3.0: the compact derivative.** Release 3.0 is a new layout of the release 1.2 function at 1.45 GHz in the 266.06 x 182.52 um slot of a cost-down application processor: 48,561 um2 against 53,223, the product's height, so the pixel inputs still enter the west edge and the output stream leaves the east one (architecture, section Compact derivative; Chomutov-DPD specification, section Compact derivative; run record Compact derivative; design review, cases 35 to 39). It builds from the grade's sources (`make 1g6-sources`: the RTL, the ECO 1 patch and the grade's patch, which hold the release 1.2 function cycle for cycle) with the product's constraints, its design file `design-compact.json`, its flow settings `flow/config_compact.mk` and its make targets (`mk/compact.mk`); it needed no patch of its own. CD and the output stage move to the north row, so the south row keeps a 30.24 um fine cost area; the pins keep release 1.2's edges, layers and order (west and east pins at its heights, north pins spread over the free part of the shorter north edge); the grid has 46 M7 straps a rail (24.9% of the tracks) fed at both ends from the derivative's own feed points, and 0.792 um core M5 straps at 2.16 um. The first routed and swapped layout (run cmp-1) dropped 2.89% and 2.97% against the 2.87% limit and leaked 0.600 mW against the 0.55 mW goal; the denser M5 straps and LVT leaf buffers on the tree builder's SLVT tree took release 3.0 to 2.32% and 2.39% and 0.347 mW. `make compact-signoff CMP_SIGNOFF_FLAGS=--record` at commit fdf8bc1 (run cmp-record) gave SIGNOFF PASS for `dpd_engine_compact` with 31 checks passed: setup +27.7 ps at SS, hold +10.1 ps at FF, total power 61.94 mW against release 1.3's 63.0 mW (`runs/release30_signoff.json`); the routed netlist is proved equal to its sources (`make compact-equiv`), and the own checks written for this outline pass. In a new clone of commit e24e285 with an empty `build/`, `make signoff` (run release-3.0, 88 minutes) passed the DEF and netlist checksums of releases 1.1, 1.2, 1.3 and 2.0, rebuilt release 3.0 with the same DEF (31310846...) and netlist (94d8eddf...) as the main build, and gave SIGNOFF PASS for `dpd_engine_compact` with 32 checks passed, the record check comparing 17 of 17 figures among them, and the own checks passing. The release run `signoff run signoff/dpd_engine_compact.toml --release` on that build (run release-3.0-release, 36 minutes) gave SIGNOFF PASS with 32 checks passed, antenna and levels not applicable (`runs/release30_release.json`). Release 3.0 is signed off.
 
@@ -81,22 +81,22 @@ Two clock figures count different things. The clock skew of sign-off, 35.3 ps at
 
 The limits are those of each release's line (`signoff/dpd_engine.limits.toml`, `signoff/dpd_engine_1g6.limits.toml`, `signoff/dpd_engine_compact.limits.toml`), with the figures of the sign-off runs named in the header, or a script of this project on the same layout where marked "own". Figures through the SRAMs are estimates.
 
-| target | limit | release 1.4 (r14-full) | release 2.1 | release 3.1 | state |
+| target | limit | release 1.4 (r14-full) | release 2.1 (r21-record) | release 3.1 | state |
 |---|---|---|---|---|---|
-| core clock | 689.6 ps (1.4, 3.1), 625 ps (2.1) at SS | setup +29.3 ps | open | open | 1.4 met (estimate through SRAMs) |
-| hold | SS, TT and FF, 8 ps uncertainty | +10.4 ps (FF) | open | open | 1.4 met |
-| insertion delay | at most 380 ps at SS | 205.6 to 327.1 ps at every `clk` pin (own) | open | open | 1.4 met |
-| port skew | within 5% of the period | 28.0 ps (limit 34.5 ps) | open | open | 1.4 met |
-| leakage | 1.4: at most 0.898 mW (release 1.3's goal) | 0.438 mW | open | open | 1.4 met |
-| power | 1.4: at most 66.07 mW | 62.13 mW at SS | open | open | estimate |
-| static IR drop | 3% (1.4), 2.85% (2.1), 2.87% (3.1) per rail | 2.55% | open | open | 1.4 met (estimate) |
-| SLVT share | at most 28% | 1.1% (own) | open | open | 1.4 met |
-| layers and straps | M7 at most 25%, M6 at most 20% | M7 24.7%, M6 13.0% (own); M7 straps and LEF pins equal release 1.2's (own) | open | open | 1.4 met |
-| slot | release 1.2's ports, pins, pin order, outline (3.1: ports and order) | frozen table: 0 changes | open | open | 1.4 met |
-| function | bench (12 runs), coverage, mutants, gate-level, equivalence; `make bench-ports` | all pass; lines 99.9%, branches 99.6%, mutants 96.7% and 80% in control | open | open | 1.4 met |
-| scan | 16 chains | 16 chains shift with no mismatch, longest 1,355 (own) | open | open | 1.4 met |
-| DRC, LVS | no class of error beyond a stock block's | default draw passes; LVS passes | open | open | 1.4 met on the windows drawn |
-| sign-off | SIGNOFF PASS | 31 checks passed, record missing (r14-full) | open | open | open |
+| core clock | 689.6 ps (1.4, 3.1), 625 ps (2.1) at SS | setup +29.3 ps | setup +5.8 ps | open | 1.4 and 2.1 met (estimate through SRAMs) |
+| hold | SS, TT and FF, 8 ps uncertainty | +10.4 ps (FF) | +7.3 ps (FF) | open | 1.4 and 2.1 met |
+| insertion delay | at most 380 ps at SS | 205.6 to 327.1 ps at every `clk` pin (own) | 193.8 to 283.4 ps (own) | open | 1.4 and 2.1 met |
+| port skew | within 5% of the period | 28.0 ps (limit 34.5 ps) | 21.1 ps (limit 31.25 ps) | open | 1.4 and 2.1 met |
+| leakage | 1.4: at most 0.898 mW (release 1.3's goal); 2.1: at most 1.347 mW | 0.438 mW | 0.702 mW | open | 1.4 and 2.1 met |
+| power | 1.4: at most 66.07 mW; otherwise no limit | 62.13 mW at SS | 70.13 mW | open | estimate |
+| static IR drop | 3% (1.4), 2.85% (2.1), 2.87% (3.1) per rail | 2.55% | 2.76% | open | 1.4 and 2.1 met (estimate) |
+| SLVT share | at most 28% | 1.1% (own) | 2.7% (own) | open | 1.4 and 2.1 met |
+| layers and straps | M7 at most 25%, M6 at most 20% | M7 24.7%, M6 13.0% (own); M7 straps and LEF pins equal release 1.2's (own) | same (own) | open | 1.4 and 2.1 met |
+| slot | release 1.2's ports, pins, pin order, outline (3.1: ports and order) | frozen table: 0 changes | frozen table: 0 changes | open | 1.4 and 2.1 met |
+| function | bench (12 runs), coverage, mutants, gate-level, equivalence; `make bench-ports` | all pass; lines 99.9%, branches 99.6%, mutants 96.7% and 80% in control | all pass; mutants 96.7% and 85% in control | open | 1.4 and 2.1 met |
+| scan | 16 chains | 16 chains shift with no mismatch, longest 1,355 (own) | 16 chains, longest 1,357 (own) | open | 1.4 and 2.1 met |
+| DRC, LVS | no class of error beyond a stock block's | default draw passes; LVS passes | default draw passes; LVS passes | open | met on the windows drawn |
+| sign-off | SIGNOFF PASS | 31 checks passed, record missing (r14-full) | SIGNOFF PASS, 31 checks (r21-record, `runs/release21_signoff.json`) | open | 2.1 signed off |
 
 ## Release 3.0 targets and measured results
 
