@@ -31,25 +31,37 @@ unit:
 
 # PORT RUNS
 # The bench runs beyond the twelve that sign-off takes, at 16 and 8 lanes in
-# Verilator, as the testbench notes build them. Each must print BENCH PASS.
+# Verilator, as the testbench notes build them, on each product's sources:
+# the RTL, the ECO 1 copy (release 1.4) and the grade's sources (releases 2.1
+# and 3.1, at 625 ps unless the run sets its own period), the last two with
+# the ECO 1 copy's bench. Each must print BENCH PASS.
 PORT_RUNS := lockstep_late ack_reset_cut stale_request "stale_request +pclk_ns=7" \
 	"stale_request +period_ns=0.625 +pclk_ns=5.814" enable_held_start
 PORT_DIR := build/tb
+# set name, RTL folder, bench folder, plusargs added where a run sets no period
+PORT_SETS := "rtl rtl tb" "eco1 build/eco1/src/rtl build/eco1/src/tb" \
+	"1g6 build/1g6/src/rtl build/eco1/src/tb +period_ns=0.625"
 .PHONY: bench-ports
-bench-ports:
+bench-ports: eco1-sources 1g6-sources
 	mkdir -p $(PORT_DIR)
 	@failed=0; \
-	for lanes in 16 8; do \
-		verilator --binary --timing -Wno-fatal -j 8 --top-module dpd_tb -DDPD_LANES=$$lanes -Irtl -Itb/models \
-			rtl/*.v tb/models/*.v tb/dpd_tb.sv --Mdir $(PORT_DIR)/ports$$lanes > $(PORT_DIR)/ports$$lanes.log 2>&1 || exit 1; \
-		for run in $(PORT_RUNS); do \
-			set -- $$run; name=$$1; shift; \
-			if $(PORT_DIR)/ports$$lanes/Vdpd_tb +test=$$name "$$@" > $(PORT_DIR)/$${name}_$$lanes.log 2>&1 && \
-				grep -q "^BENCH PASS" $(PORT_DIR)/$${name}_$$lanes.log; then \
-				echo "PASS $$run lanes=$$lanes"; \
-			else \
-				echo "FAIL $$run lanes=$$lanes"; failed=$$((failed + 1)); \
-			fi; \
+	for set in $(PORT_SETS); do \
+		set -- $$set; src=$$1; rtl=$$2; tb=$$3; shift 3; extra="$$*"; \
+		for lanes in 16 8; do \
+			bin=$(PORT_DIR)/ports_$${src}_$$lanes; \
+			verilator --binary --timing -Wno-fatal -j 8 --top-module dpd_tb -DDPD_LANES=$$lanes -I$$rtl -I$$tb/models \
+				$$rtl/*.v $$tb/models/*.v $$tb/dpd_tb.sv --Mdir $$bin > $$bin.log 2>&1 || { echo "bench-ports: build failed, $$bin.log"; exit 1; }; \
+			for run in $(PORT_RUNS); do \
+				set -- $$run; name=$$1; shift; \
+				case "$$*" in *period_ns*) ;; *) set -- "$$@" $$extra ;; esac; \
+				log=$(PORT_DIR)/$${name}_$${src}_$$lanes.log; \
+				if $$bin/Vdpd_tb +test=$$name "$$@" > $$log 2>&1 && grep -q "^BENCH PASS" $$log; then \
+					echo "PASS $$src $$name $$* lanes=$$lanes"; \
+				else \
+					echo "FAIL $$src $$name $$* lanes=$$lanes ($$log)"; failed=$$((failed + 1)); \
+				fi; \
+			done; \
 		done; \
 	done; \
+	echo "bench-ports: $$failed failed"; \
 	test $$failed -eq 0

@@ -217,7 +217,7 @@ The tools are those of [tools/README.rst](tools/README.rst), the installed ASAP7
 | `make ci` | the test command: function checks of `signoff` (lock, design, bench, coverage, mutants), the bench at 8 lanes, the unit testbenches, the port runs (`make bench-ports`) and the four-state reset check; release 1.4's flow at full size through detailed routing (failing on overflow, router violations or negative slack), the early sign-off on the placed layout, the floorplan check, the equivalence proof of the routed netlist, the scan shift simulation of every chain, and its leakage stage with the equivalence proof of the swapped netlist; the ECO 1 copy's bench; for the 1.6 GHz grade the bench on its design file, its unit benches, its constraint, strap and pin checks with their bad inputs, and its synthesis and placement; for the compact derivative its lock and design checks, its synthesis and placement, and its placement, grid, pin and feed-point checks on the placed layout with the bad inputs of those and of the port-spread check (trees, routing, leakage stages, views and sign-off of releases 2.1 and 3.1 are left to `make signoff`) |
 | `make synth`, `make place`, `make route` | synthesis and the layout flow, each stage restarting from what changed |
 | `make unit` | the unit testbenches at 16 and 8 lanes |
-| `make bench-ports` | the bench runs beyond the twelve that sign-off takes (`lockstep_late`, `ack_reset_cut`, `stale_request` at three clock pairs, `enable_held_start`), at 16 and 8 lanes in Verilator |
+| `make bench-ports` | the bench runs beyond the twelve that sign-off takes (`lockstep_late`, `ack_reset_cut`, `stale_request` at three clock pairs, `enable_held_start`), at 16 and 8 lanes in Verilator, on the RTL, the ECO 1 copy and the grade's sources (at 625 ps) |
 | `make synth cells trial-place LANES=8` | the eight-lane variant's synthesis, cell count by unit and trial placement |
 | `make frozen-equiv` | synthesizes the frozen RTL and proves its netlist equal to the current one |
 | `make signoff` | builds releases 1.4, 2.1 and 3.1 from a clean checkout and signs off each with its own checks (`make r14-signoff`, `make 1g6-signoff`, `make compact-signoff`), one sign-off at a time |
