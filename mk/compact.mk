@@ -62,8 +62,15 @@ compact-leak-settle:
 
 # Sign-off found one pin over its slew limit after the leakage stage; its
 # driver takes the SLVT flavour (flow/eco_slew.tcl), which changes no wire.
+# The own insertion check then found 1,512 clk pins of release 3.1 over
+# 380 ps (latest 391.0 ps, on the flow's extraction), because the tree's
+# leaf swap to LVT (flow/cts_compact.tcl) also takes buffers named as leaves
+# that drive other buffers. Clock buffers on the late pins' paths take the
+# SLVT flavour until every pin is 4 ps under the limit (flow/eco_clock_vt.tcl),
+# which changes no wire either.
 compact-leak: compact-leak-stage
 	$(MAKE) --no-print-directory $(CMP_LEAK_VARS) compact-slew-eco
+	$(MAKE) --no-print-directory $(CMP_LEAK_VARS) compact-clock-eco
 	$(MAKE) --no-print-directory $(CMP_LEAK_VARS) leak-route
 
 .PHONY: compact-slew-eco
@@ -71,6 +78,13 @@ compact-slew-eco:
 	$(call layout_script,flow/eco_slew.tcl,$(LOGS)/6_eco_slew.log,CELL_VTS="L SL R" SDC_DIR=$(SDC_DIR) \
 		SPEF=$(RESULTS)/leak_start.spef) || (tail -5 $(LOGS)/6_eco_slew.log; false)
 	grep "^eco_slew:" $(LOGS)/6_eco_slew.log
+
+.PHONY: compact-clock-eco
+compact-clock-eco:
+	$(call layout_script,flow/eco_clock_vt.tcl,$(LOGS)/6_eco_clock_vt.log,CELL_VTS="L SL R" SDC_DIR=$(SDC_DIR) \
+		FLOW_CONFIG=$(CONFIG) ECO_MARGIN=4 SPEF=$(RESULTS)/leak_start.spef CLOCK_SPEF=$(CMP_RESULTS)/6_final.spef \
+		OUT_DB=$(RESULTS)/6_1_fill.odb) || (tail -5 $(LOGS)/6_eco_clock_vt.log; false)
+	grep "^eco_clock_vt:" $(LOGS)/6_eco_clock_vt.log | grep -v " -> "
 
 compact-views: compact-leak $(SLOW_MACRO_LIBS) $(FAST_MACRO_LIBS)
 	$(MAKE) --no-print-directory $(CMP_LEAK_VARS) write-views
