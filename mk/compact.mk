@@ -1,10 +1,10 @@
-# THE COMPACT DERIVATIVE (RELEASE 3.0)
+# THE COMPACT DERIVATIVE (RELEASE 3.1)
 # A new layout of the release 1.2 function at 1.45 GHz in the 266.06 x
 # 182.52 um slot of the cost-down chip. It builds from the grade's sources
 # (build/1g6/src, made by make 1g6-sources) with the product's constraints,
 # its own flow settings (flow/config_compact.mk) and the variant compact.
 # The leakage stage of release 1.3 follows on the routed layout (variant
-# compactleak), and release 3.0 is that stage's layout.
+# compactleak), and release 3.1 is that stage's layout after its two ECOs.
 CMP_RESULTS := $(WORK_HOME)/results/asap7/dpd_engine/compact
 CMP_LOGS := $(WORK_HOME)/logs/asap7/dpd_engine/compact
 CMP_FINAL := build/flow-compact/final
@@ -93,7 +93,7 @@ compact-release-views: compact-views
 	mkdir -p views/release-3.1
 	cp $(VIEWS:%=$(CMP_LEAK_HANDOFF)/%) views/release-3.1/
 
-# Release 3.0's routed netlist against the grade's sources at the product's
+# Release 3.1's routed netlist against the grade's sources at the product's
 # constraints, by the checker of CI.
 compact-equiv: compact-synth
 	$(MAKE) --no-print-directory $(CMP_VARS) EQUIV_NETLIST=$(CMP_LEAK_RESULTS)/6_final.v EQUIV_VTS="L SL R" equiv
@@ -118,8 +118,8 @@ compact-leak-stage-report:
 	$(MAKE) --no-print-directory $(CMP_LEAK_VARS) STAGE_REPORT=6_final \
 		STAGE_PARASITICS=$(CMP_LEAK_RESULTS)/leak_start.spef stage-report
 
-# SIGN-OFF OF RELEASE 3.0
-# Views, the sign-off configuration and the own checks on release 3.0's
+# SIGN-OFF OF RELEASE 3.1
+# Views, the sign-off configuration and the own checks on release 3.1's
 # layout. CMP_SIGNOFF_FLAGS=--record renews its row of runs/signoff.csv.
 CMP_SIGNOFF_FLAGS ?=
 .PHONY: compact-signoff
@@ -132,7 +132,7 @@ compact-signoff: compact-synth compact-views
 	exit $$status
 
 # Clock insertion at the port registers of each interface, one corner a
-# session, on release 3.0 (integration notes).
+# session, on release 3.1 (integration notes).
 .PHONY: compact-port-clocks compact-port-spread-check compact-port-spread-fail
 compact-port-clocks:
 	$(MAKE) --no-print-directory $(CMP_LEAK_VARS) HANDOFF=build/reports/compactleak/port_clocks port-clocks-report
@@ -150,7 +150,7 @@ compact-port-spread-fail:
 	echo "compact-port-spread-fail: the check failed on its bad input, as it must"
 
 # Hold buffers by class, SRAM paths, clock arrivals and the worst paths of
-# release 3.0 on the parasitics of its last sign-off run.
+# release 3.1 on the parasitics of its last sign-off run.
 .PHONY: compact-closure-reports
 compact-closure-reports:
 	$(MAKE) --no-print-directory $(CMP_LEAK_VARS) SIGNOFF_SPEF=build/so/compact-full/parasitics closure-reports

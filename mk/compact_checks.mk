@@ -1,6 +1,6 @@
 # OWN CHECKS OF THE COMPACT DERIVATIVE
 # The grade's placement, M7 and LEF pin checks hold release 1.2's outline, so
-# release 3.0 has its own (design review, case 38). The flow's scan, SLVT,
+# the derivative has its own (design review, case 38). The flow's scan, SLVT,
 # layout and insertion checks read their limits from the flow settings and
 # serve as they are. Sign-off's clock check holds the port register spread.
 # A trial points the new checks at the placed layout of the variant compact

@@ -8,8 +8,8 @@ patience = 3
 # that release 3.0 lacks, at 1.45 GHz in the 266.06 x 182.52 um slot of the
 # cost-down chip (architecture, section Compact derivative), built from the
 # grade's sources (make 1g6-sources) with the product's constraints, routed
-# and then taken through the leakage stage of release 1.3 (make
-# compact-leak).
+# and then taken through the leakage stage of release 1.3 and two flavour
+# ECOs, for a slew limit and for the insertion limit (make compact-leak).
 [files]
 synth = "build/synth/compact/dpd_engine.v"
 def = "build/flow-compactleak/final/dpd_engine.def"

@@ -20,7 +20,7 @@ The picture shows the routed release layout: SRAM macros in dark grey, standard 
 | `u_coarse_box` | green | `u_apb_bridge` | navy |
 | `u_coarse_rows` | maroon | flow buffers, top level | grey |
 
-**Releases 1.4, 2.1 and 3.1: the mends at the ports.** Five faults seen at the ports were in every release up to 3.0: an access acknowledged before a core reset ended with a cleared answer, a stale request could execute after a short core reset, a queued stripe whose `fr_sos` was lost stopped a reader that keeps the lead from both sides, a reader in exact lockstep stopped when a stripe started late, and a stripe whose first start was taken before ENABLE fell never paired (run record Mends at the ports). The RTL mends them, and through it the ECO 1 copy and the grade's sources; each fault has a bench run that failed on the unmended RTL and passes now at 16 and 8 lanes, and the register and intake unit benches have cases of their own. Each product was laid out again from the mended sources: release 1.4 is the release 1.2 function in release 1.2's slot at 1.45 GHz (`mk/release14.mk`, `signoff/dpd_engine_r14.toml`), laid out anew with release 1.2's pins and then taken through the leakage stage, release 2.1 the 1.6 GHz grade and release 3.1 the compact derivative, built as releases 2.0 and 3.0 were. Every layout reads release 1.2's slot from committed files (`views/release-1.2/dpd_engine_frame.def`, written by `scripts/def_frame.py` from the release 1.2 DEF, and `views/release-1.2/dpd_engine_pins.tcl`), so no build depends on releases 1.1 and 1.2 any more. ECO 1's layout stage (`mk/eco1_layout.mk`, `flow/eco1.tcl`) is not needed by the new layout and stays in the tree outside the build and CI; releases 1.1 to 3.0, with ECO 1 and the release checksums, build at commit ecb4ddc. Release 1.4's sign-off (run r14-full, `make r14-signoff` at commit 459cff1) passed 31 checks, with setup +29.3 ps at SS, hold +10.4 ps at FF, standard-cell leakage 0.438 mW and total power 62.13 mW, drop 2.55%, and the frozen table finding release 1.2's ports, pins, pin order and outline unchanged; its record check failed only because `runs/signoff.csv` had no row for it yet, so it is not signed off until the run with `--record`. Release 2.1's sign-off (run r21-record, `make 1g6-signoff G16_SIGNOFF_FLAGS=--record`) gave SIGNOFF PASS with 31 checks passed: setup +5.8 ps at SS, hold +7.3 ps at FF, leakage 0.702 mW, drop 2.76% against 2.85%, and the own checks pass (`runs/release21_signoff.json`). Release 3.1 needed one slew ECO after its leakage stage (`flow/eco_slew.tcl`) and its sign-off is open.
+**Releases 1.4, 2.1 and 3.1: the mends at the ports.** Five faults seen at the ports were in every release up to 3.0: an access acknowledged before a core reset ended with a cleared answer, a stale request could execute after a short core reset, a queued stripe whose `fr_sos` was lost stopped a reader that keeps the lead from both sides, a reader in exact lockstep stopped when a stripe started late, and a stripe whose first start was taken before ENABLE fell never paired (run record Mends at the ports). The RTL mends them, and through it the ECO 1 copy and the grade's sources; each fault has a bench run that failed on the unmended RTL and passes now at 16 and 8 lanes, and the register and intake unit benches have cases of their own. Each product was laid out again from the mended sources: release 1.4 is the release 1.2 function in release 1.2's slot at 1.45 GHz (`mk/release14.mk`, `signoff/dpd_engine_r14.toml`), laid out anew with release 1.2's pins and then taken through the leakage stage, release 2.1 the 1.6 GHz grade and release 3.1 the compact derivative, built as releases 2.0 and 3.0 were. Every layout reads release 1.2's slot from committed files (`views/release-1.2/dpd_engine_frame.def`, written by `scripts/def_frame.py` from the release 1.2 DEF, and `views/release-1.2/dpd_engine_pins.tcl`), so no build depends on releases 1.1 and 1.2 any more. ECO 1's layout stage (`mk/eco1_layout.mk`, `flow/eco1.tcl`) is not needed by the new layout and stays in the tree outside the build and CI; releases 1.1 to 3.0, with ECO 1 and the release checksums, build at commit ecb4ddc. All three are signed off: `make r14-signoff`, `make 1g6-signoff` and `make compact-signoff`, each with `--record`, gave SIGNOFF PASS with 31 checks passed (runs r14-record, r21-record and r31-record), and each release's own checks pass; the table below gives their figures. Release 3.1 needed two scripted ECOs after its leakage stage, both flavour swaps that move no cell and change no wire: one driver to SLVT for a pin over its slew limit at SS (`flow/eco_slew.tcl`), and 38 clock buffers to SLVT for 1,512 `clk` pins that the own insertion check found over 380 ps (latest 391.0 ps; `flow/eco_clock_vt.tcl`), which took worst setup at SS from +21.0 ps (run r31-insertion, the sign-off before it) to +17.7 ps and left hold at FF at +10.8 ps.
 
 **Release 3.0: the compact derivative.** Release 3.0 is a new layout of the release 1.2 function at 1.45 GHz in the 266.06 x 182.52 um slot of a cost-down application processor: 48,561 um2 against 53,223, the product's height, so the pixel inputs still enter the west edge and the output stream leaves the east one (architecture, section Compact derivative; Chomutov-DPD specification, section Compact derivative; run record Compact derivative; design review, cases 35 to 39). It builds from the grade's sources (`make 1g6-sources`: the RTL, the ECO 1 patch and the grade's patch, which hold the release 1.2 function cycle for cycle) with the product's constraints, its design file `design-compact.json`, its flow settings `flow/config_compact.mk` and its make targets (`mk/compact.mk`); it needed no patch of its own. CD and the output stage move to the north row, so the south row keeps a 30.24 um fine cost area; the pins keep release 1.2's edges, layers and order (west and east pins at its heights, north pins spread over the free part of the shorter north edge); the grid has 46 M7 straps a rail (24.9% of the tracks) fed at both ends from the derivative's own feed points, and 0.792 um core M5 straps at 2.16 um. The first routed and swapped layout (run cmp-1) dropped 2.89% and 2.97% against the 2.87% limit and leaked 0.600 mW against the 0.55 mW goal; the denser M5 straps and LVT leaf buffers on the tree builder's SLVT tree took release 3.0 to 2.32% and 2.39% and 0.347 mW. `make compact-signoff CMP_SIGNOFF_FLAGS=--record` at commit fdf8bc1 (run cmp-record) gave SIGNOFF PASS for `dpd_engine_compact` with 31 checks passed: setup +27.7 ps at SS, hold +10.1 ps at FF, total power 61.94 mW against release 1.3's 63.0 mW (`runs/release30_signoff.json`); the routed netlist is proved equal to its sources (`make compact-equiv`), and the own checks written for this outline pass. In a new clone of commit e24e285 with an empty `build/`, `make signoff` (run release-3.0, 88 minutes) passed the DEF and netlist checksums of releases 1.1, 1.2, 1.3 and 2.0, rebuilt release 3.0 with the same DEF (31310846...) and netlist (94d8eddf...) as the main build, and gave SIGNOFF PASS for `dpd_engine_compact` with 32 checks passed, the record check comparing 17 of 17 figures among them, and the own checks passing. The release run `signoff run signoff/dpd_engine_compact.toml --release` on that build (run release-3.0-release, 36 minutes) gave SIGNOFF PASS with 32 checks passed, antenna and levels not applicable (`runs/release30_release.json`). Release 3.0 is signed off.
 
@@ -44,8 +44,8 @@ The picture shows release 1.3 by flavour: RVT green, LVT blue, SLVT red, SRAMs d
 
 **Release 1.1.** Release 1.1 is the 16-lane block built from the RTL in which `LANES` also works at 8. That RTL at 16 lanes synthesizes to a netlist byte-identical to the frozen RTL's (484dadc), proved equal by the equivalence checker (run record Sixteen lanes against the frozen RTL), so the layout flow rebuilt the layout of release 1.0: identical DEF and routed netlist, and a GDS that differs only in its date stamps. The figures below come from run release-1.1: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit bdf070c with an empty `build/` ended in SIGNOFF PASS (30 checks passed) with the project's own checks passing, and wrote a `runs/signoff.csv` equal to the committed one. The release run of the same checkout (`signoff run signoff/dpd_engine.toml --release`) passed with 31 checks, the record check among them, and nothing open in either pending list at that commit. Two rows of the project's own were added to `tb/pending` later, for the two items below that fall short of a goal without failing a check: the DRC window coverage and the eight-lane saving. CI (`.ci/run` in a clean clone with an empty HOME) passed at commit 281341a in 24 minutes. A second clean checkout, of commit 281341a with the testbench at both lane counts, ran `make signoff` from an empty `build/`: SIGNOFF PASS with 31 checks passed, the record check among them, the project's own checks passing, and the same DEF and netlist again. Timing and power through the SRAMs rest on slow and fast views scaled from the kit's typical-only models and are estimates.
 
-Release 3.0 is built by `make compact-leak` (the derivative's flow to GDS, then the leakage stage) and signed off by `make compact-signoff` (views, `signoff run signoff/dpd_engine_compact.toml`, the own checks and the feed-point check). Release 2.0 is built by `make 1g6-leak` (the grade's flow through routing, then the leakage stage, the flow's final report and GDS) and signed off by `make 1g6-signoff` (views, `signoff run signoff/dpd_engine_1g6.toml` and the own checks on its layout); its pins come from release 1.1's placement, so `make place` of release 1.1 runs first where it has not.
-Release 1.0 stays buildable from its own commit: clone the repository beside the locked limits, `git checkout 3366a66` and run `make signoff` with an empty `build/`. Release 1.1 is built the same way from commit bdf070c. At the current commit `make final` still rebuilds the release 1.1 layout from the frozen sources, `make eco1` the release 1.2 layout on it and `make leak` the release 1.3 layout on that, each with the DEF and netlist of its release, `make 1g6-leak` rebuilds release 2.0 with its DEF and netlist, `make signoff` compares those four with their released checksums and signs off release 3.0 (`signoff/dpd_engine_compact.toml`) with its own checks, `make 1g6-signoff` signs off release 2.0 (`signoff/dpd_engine_1g6.toml`) with its own checks, and `make signoff-1x` signs off releases 1.1 to 1.3 (`signoff/dpd_engine.toml`, `signoff/dpd_engine_eco1.toml`, `signoff/dpd_engine_leak.toml`) with the own checks on each layout, as `make signoff` did up to release 1.3 (run release-1.3: SIGNOFF PASS for all three in a clean checkout of 00f5ad1; run release-1x-check: `make signoff-1x` at commit 3c5111b, on the build of run release-2.0b, SIGNOFF PASS for all three again with 31, 32 and 32 checks, the record check comparing 17 of 17 figures for each, and the own checks passing on the three layouts, 95 minutes). Their layouts have not changed since: the rebuilt DEF and netlist equal the released ones.
+Release 1.4 is built by `make r14-leak` (the ECO 1 copy laid out in release 1.2's slot, then the leakage stage) and signed off by `make r14-signoff` (views, `signoff run signoff/dpd_engine_r14.toml`, the own checks, the M7 strap, LEF pin and feed-point checks). Release 2.1 is built by `make 1g6-leak` (the grade's flow through routing, the leakage stage, the flow's final report and GDS) and signed off by `make 1g6-signoff`. Release 3.1 is built by `make compact-leak` (the derivative's flow to GDS, the leakage stage, the slew ECO and the clock-buffer ECO) and signed off by `make compact-signoff` (views, `signoff run signoff/dpd_engine_compact.toml`, the own checks, the port-spread check and the feed-point check). `make signoff` runs the three, one sign-off at a time.
+The earlier releases build at their own commits: clone the repository beside the locked limits, check out the commit and run the target with an empty `build/`. Release 1.0 is `make signoff` at 3366a66 and release 1.1 the same at bdf070c. At ecb4ddc, `make final` rebuilds the release 1.1 layout from the frozen sources, `make eco1` the release 1.2 layout on it, `make leak` the release 1.3 layout on that and `make 1g6-leak` release 2.0, each with the DEF and netlist of its release, and `make signoff` compares those four with their released checksums (`runs/release_checksums.md5`) and signs off release 3.0 (run release-3.0); `make signoff-1x` there signs off releases 1.1 to 1.3 (run release-1x-check at 3c5111b: SIGNOFF PASS for all three, the record check comparing 17 of 17 figures for each).
 
 ## Targets and measured results
 
@@ -79,24 +79,24 @@ Two clock figures count different things. The clock skew of sign-off, 35.3 ps at
 
 ## Releases 1.4, 2.1 and 3.1 targets and measured results
 
-The limits are those of each release's line (`signoff/dpd_engine.limits.toml`, `signoff/dpd_engine_1g6.limits.toml`, `signoff/dpd_engine_compact.limits.toml`), with the figures of the sign-off runs named in the header, or a script of this project on the same layout where marked "own". Figures through the SRAMs are estimates.
+The limits are those of each release's line (`signoff/dpd_engine.limits.toml`, `signoff/dpd_engine_1g6.limits.toml`, `signoff/dpd_engine_compact.limits.toml`), with the figures of the sign-off runs named in the header (`runs/release14_signoff.json`, `runs/release21_signoff.json`, `runs/release31_signoff.json`, `runs/signoff.csv`), or a script of this project on the same layout where marked "own"; the own checks ran in the same `make` runs. Runs r14-record (commit 9af0ffd's build) and r31-record (commit 489c317) ran on layouts rebuilt from committed files in a new build folder, whose views equal the committed ones; r21-record ran on the layout whose views were committed at 8b42c91. Figures through the SRAMs are estimates.
 
-| target | limit | release 1.4 (r14-full) | release 2.1 (r21-record) | release 3.1 | state |
+| target | limit | release 1.4 (r14-record) | release 2.1 (r21-record) | release 3.1 (r31-record) | state |
 |---|---|---|---|---|---|
-| core clock | 689.6 ps (1.4, 3.1), 625 ps (2.1) at SS | setup +29.3 ps | setup +5.8 ps | open | 1.4 and 2.1 met (estimate through SRAMs) |
-| hold | SS, TT and FF, 8 ps uncertainty | +10.4 ps (FF) | +7.3 ps (FF) | open | 1.4 and 2.1 met |
-| insertion delay | at most 380 ps at SS | 205.6 to 327.1 ps at every `clk` pin (own) | 193.8 to 283.4 ps (own) | open | 1.4 and 2.1 met |
-| port skew | within 5% of the period | 28.0 ps (limit 34.5 ps) | 21.1 ps (limit 31.25 ps) | open | 1.4 and 2.1 met |
-| leakage | 1.4: at most 0.898 mW (release 1.3's goal); 2.1: at most 1.347 mW | 0.438 mW | 0.702 mW | open | 1.4 and 2.1 met |
-| power | 1.4: at most 66.07 mW; otherwise no limit | 62.13 mW at SS | 70.13 mW | open | estimate |
-| static IR drop | 3% (1.4), 2.85% (2.1), 2.87% (3.1) per rail | 2.55% | 2.76% | open | 1.4 and 2.1 met (estimate) |
-| SLVT share | at most 28% | 1.1% (own) | 2.7% (own) | open | 1.4 and 2.1 met |
-| layers and straps | M7 at most 25%, M6 at most 20% | M7 24.7%, M6 13.0% (own); M7 straps and LEF pins equal release 1.2's (own) | same (own) | open | 1.4 and 2.1 met |
-| slot | release 1.2's ports, pins, pin order, outline (3.1: ports and order) | frozen table: 0 changes | frozen table: 0 changes | open | 1.4 and 2.1 met |
-| function | bench (12 runs), coverage, mutants, gate-level, equivalence; `make bench-ports` | all pass; lines 99.9%, branches 99.6%, mutants 96.7% and 80% in control | all pass; mutants 96.7% and 85% in control | open | 1.4 and 2.1 met |
-| scan | 16 chains | 16 chains shift with no mismatch, longest 1,355 (own) | 16 chains, longest 1,357 (own) | open | 1.4 and 2.1 met |
-| DRC, LVS | no class of error beyond a stock block's | default draw passes; LVS passes | default draw passes; LVS passes | open | met on the windows drawn |
-| sign-off | SIGNOFF PASS | 31 checks passed, record missing (r14-full) | SIGNOFF PASS, 31 checks (r21-record, `runs/release21_signoff.json`) | open | 2.1 signed off |
+| core clock | 689.6 ps (1.4, 3.1), 625 ps (2.1) at SS | setup +29.3 ps | setup +5.8 ps | setup +17.7 ps | met (estimate through SRAMs) |
+| hold | SS, TT and FF, 8 ps uncertainty | +10.4 ps (FF) | +7.3 ps (FF) | +10.8 ps (FF) | met |
+| insertion delay | at most 380 ps at SS | 205.6 to 327.1 ps at every `clk` pin (own) | 193.8 to 283.4 ps (own) | 273.2 to 375.0 ps (own), after the clock-buffer ECO; 391.0 ps before it | met |
+| port skew | within 5% of the period | 28.0 ps (limit 34.5 ps) | 21.1 ps (limit 31.25 ps) | 21.4 ps (limit 34.5 ps); port registers within 20.2 ps of the budgets' mean at SS (own) | met |
+| leakage | 1.4: at most 0.898 mW (release 1.3's goal); 2.1: at most 1.347 mW; 3.1: at most 0.55 mW (the plan's goals) | 0.438 mW | 0.702 mW | 0.367 mW | met |
+| power | 1.4: at most 66.07 mW; otherwise no limit | 62.13 mW at SS | 70.13 mW | 62.02 mW (27.86 mW SRAMs, 8.69 mW clock) | 1.4 met; estimate |
+| static IR drop | 3% (1.4), 2.85% (2.1), 2.87% (3.1) per rail | 2.55% | 2.76% | 2.31% (14.5 mV) | met (estimate) |
+| SLVT share | at most 28% | 1.1% (own) | 2.7% (own) | 1.0% (own) | met |
+| layers and straps | M7 at most 25%, M6 at most 20% | M7 24.7%, M6 13.0% (own); M7 straps and LEF pins equal release 1.2's (own) | same (own) | M7 24.9%, M6 13.0% (own); every feed point on its own strap (own) | met |
+| slot | release 1.2's ports, pins, pin order, outline (3.1: ports and order, release 3.0's outline) | frozen table: 0 changes | frozen table: 0 changes | frozen table: 0 changes; pin and placement checks pass (own) | met |
+| function | bench (12 runs), coverage, mutants, gate-level, equivalence; `make bench-ports` | all pass; lines 99.9%, branches 99.6%, mutants 96.7% and 80% in control | all pass; mutants 96.7% and 85% in control | all pass; lines 99.9%, branches 99.6%, mutants 96.7% and 85% in control | met |
+| scan | 16 chains | 16 chains shift with no mismatch, longest 1,355 (own) | 16 chains, longest 1,357 (own) | 16 chains shift with no mismatch, longest 1,357 (own) | met |
+| DRC, LVS | no class of error beyond a stock block's | default draw passes; LVS passes | default draw passes; LVS passes | default draw passes; LVS passes | met on the windows drawn |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (r14-record) | SIGNOFF PASS, 31 checks (r21-record) | SIGNOFF PASS, 31 checks (r31-record) | signed off |
 
 ## Release 3.0 targets and measured results
 
@@ -176,7 +176,9 @@ One was made: `LANES` = 8, which the requirements' architecture allows and the f
 - The drop rule for a queued stripe whose `fr_sos` was lost rests on the reader's lead: a reader that sends the half-resolution stream far ahead of its lead, after a core reset in mid-stripe, could see a queued stripe dropped while its `fr_sos` is still coming. That case was not simulated (run record Mends at the ports).
 - Release 2.1 holds setup at SS by 5.8 ps and hold at FF by 7.3 ps (release 2.0: 8.2 and 9.0 ps); a new placement and tree of the grade move its worst slack by tens of picoseconds, as the run record 1.6 GHz grade describes.
 - Sign-off takes at most twelve bench runs, so six of the new port runs run in `make bench-ports` (CI) and not in sign-off's bench, coverage and mutant checks.
-- Release 3.1 needed a slew ECO after its leakage stage (one driver swapped to SLVT, `flow/eco_slew.tcl`); the leakage stage itself leaves a slew limit over that it finds at its start.
+- Release 3.1 needed two flavour ECOs after its leakage stage: a slew ECO (one driver swapped to SLVT, `flow/eco_slew.tcl`), since the leakage stage leaves a slew limit over that it finds at its start, and a clock-buffer ECO (38 buffers swapped to SLVT, `flow/eco_clock_vt.tcl`) for the insertion limit.
+- The derivative's tree step (`flow/cts_compact.tcl`) swaps every buffer that the tree builder names as a leaf to LVT, and some of those drive other buffers: on release 3.1 the path to the latest `clk` pin ran through three LVT stages, and the tree reached 391.0 ps before the clock-buffer ECO. Swapping only the buffers that drive no buffer would change the tree of every later layout of the derivative, so it was left for its next layout.
+- The own insertion check reads the flow's extraction, which gives more delay than sign-off's parasitics: 391.0 against 379.4 ps at the latest `clk` pin of release 3.1 before its ECO, 375.0 against 368.3 ps after it. The check keeps the flow's extraction, the more pessimistic of the two.
 - Release 3.0's DRC covered 186 of the 513 windows over three draws (`tb/pending`, `drc_window_coverage`).
 - Release 3.0's cell regions are placed at 0.78 to 0.81 against a placement density of 0.68, because the channels hold no rows (run record Compact derivative); global routing left no edge without a free track but 5,488 over the router's margin, against 554 in release 2.0, and detailed routing ended clean after 30 passes. M7 straps take 1,029 of the 1,035 tracks that 25% allows.
 - Release 3.0's tree is the builder's SLVT tree with its 835 leaf buffers swapped to LVT (`flow/cts_compact.tcl`), not the builder's own choice throughout: at 689.6 ps the builder's SLVT tree leaked 0.292 mW of the first layout's 0.600 mW against the 0.55 mW goal, and an LVT tree from the builder reached 394.8 ps at SS against the 380 ps limit (design review, case 39; run record Compact derivative).
@@ -230,14 +232,14 @@ The tools are those of [tools/README.rst](tools/README.rst), the installed ASAP7
 | `make 1g6-sources`, `make 1g6-unit`, `make 1g6-reset-x` | the grade's sources (`eco/grade_1g6.patch` on the ECO 1 copy) in `build/1g6/src`; its unit benches and four-state reset check |
 | `make 1g6-place`, `make 1g6-grt`, `make stage-report` | the grade's synthesis and placement with the trial route, through global route, and the timing, leakage and SLVT report of a saved stage |
 | `make 1g6`, `make 1g6-leak`, `make 1g6-release-views` | release 2.1 (release 2.0 at ecb4ddc): the grade's flow to GDS, the leakage stage on it, and its views into `views/release-2.1/` |
-| `make 1g6-signoff`, `make 1g6-equiv`, `make 1g6-own-checks` | `signoff run signoff/dpd_engine_1g6.toml` and the own checks on release 2.0; the equivalence proof of its netlist; the own checks alone |
+| `make 1g6-signoff`, `make 1g6-equiv`, `make 1g6-own-checks` | `signoff run signoff/dpd_engine_1g6.toml` and the own checks on release 2.1; the equivalence proof of its netlist; the own checks alone |
 | `make sdc-check`, `make m7-check`, `make lef-check`, `make checks-fail` | the grade's constraints against the product's, its M7 stripes and LEF pins against release 1.2's, and the three checks on bad inputs |
 | `make leak-equiv`, `make leak-no-rvt`, `make leak-report` | the equivalence proof of the swapped netlist; the swap with the RVT Liberty left out, which must stop; every cell's leakage and slack at SS, TT and FF before and after, with the record's tables |
 | `make compact-place`, `make compact-grt`, `make compact` | the derivative's synthesis and placement with the trial route, through global route, and to GDS (variant `compact`) |
-| `make compact-leak`, `make compact-release-views` | release 3.1: the leakage stage on the derivative's routed layout (variant `compactleak`), the slew ECO (`make compact-slew-eco`, `flow/eco_slew.tcl`), and its views into `views/release-3.1/` |
-| `make compact-signoff`, `make compact-equiv` | `signoff run signoff/dpd_engine_compact.toml`, the own checks, the port-spread check and the feed-point check on release 3.0; the equivalence proof of its netlist |
+| `make compact-leak`, `make compact-release-views` | release 3.1: the leakage stage on the derivative's routed layout (variant `compactleak`), the slew ECO (`make compact-slew-eco`, `flow/eco_slew.tcl`), the clock-buffer ECO (`make compact-clock-eco`, `flow/eco_clock_vt.tcl`), and its views into `views/release-3.1/` |
+| `make compact-signoff`, `make compact-equiv` | `signoff run signoff/dpd_engine_compact.toml`, the own checks, the port-spread check and the feed-point check on release 3.1; the equivalence proof of its netlist |
 | `make compact-own-checks`, `make compact-checks-fail`, `make compact-port-spread-check`, `make compact-port-spread-fail` | the derivative's own checks (scan shift, SLVT, layout, insertion, placement, grid, pins, feed points), the new ones on bad inputs, and the port registers' spread with its bad input |
-| `make compact-port-clocks`, `make compact-leak-ir-estimate`, `make compact-leak-stage-report` | clock arrival at the port registers at SS, TT and FF; the own drop estimate; timing, leakage by class and SLVT share of release 3.0 |
+| `make compact-port-clocks`, `make compact-leak-ir-estimate`, `make compact-leak-stage-report` | clock arrival at the port registers at SS, TT and FF; the own drop estimate; timing, leakage by class and SLVT share of release 3.1 |
 | `make feed-points`, `make feed-check`, `make feed-checks-fail` | each configuration's drop feed points (`signoff/feed/`) from its own layout's M7 straps, their comparison with the committed lists and the check that each lies on its own strap, and both on bad inputs |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, stand-alone SDC and the scan chain file into `build/handoff/` |
 | `make closure-reports` | hold buffers by class, SRAM paths, clock arrivals and the worst paths on the last sign-off's parasitics |
