@@ -99,6 +99,7 @@ Records
 * ``grade_1g6.rst``: the 1.6 GHz grade (release 2.0): its sources and constraints, the starting point at 625 ps, the RTL timing changes with their reasons, the grid against the 2.85% drop, the tree, the pins of release 1.2, the leakage stage with guards from its start, the closure steps with leakage and SLVT share, and its sign-off (runs g16-grt1 to g16-grt6, release-2.0, release-2.0b and the release run release-2.0-release), with excerpts of the sign-off reports in ``release20_signoff.json`` (run g16-record) and ``release20_release.json`` (run release-2.0-release).
 * ``compact_3_0.rst``: the compact derivative (release 3.0): its sources, floorplan and regions, pins, the starting point (run cmp-1), the grid and tree changes with their gains (trials cmp-m5a, cmp-m5b and cmp-lvt, run cmp-2), the drop and its calibrated estimate, the leakage by closure step and its sign-off (run cmp-record), with excerpts of the sign-off reports in ``release30_signoff.json`` (run cmp-record) and ``release30_release.json`` (run release-3.0-release).
 * ``port_mends.rst``: the five faults at the ports and their mends, the runs that failed before and pass after, the slot from committed files, the layouts of releases 1.4, 2.1 and 3.1, release 3.1's slew and clock-buffer ECOs, and the sign-offs r14-record, r21-record and r31-record, with excerpts of their reports in ``release14_signoff.json``, ``release21_signoff.json`` and ``release31_signoff.json``.
+* ``release14_routed.png``, ``release31_routed.png`` and ``release31_flavour.png``: the routed layouts of releases 1.4 and 3.1 by unit, and release 3.1 by flavour (``scripts/layout_picture.py``).
 * ``release30_placed.png``, ``release30_routed.png``, ``release30_flavour.png`` and ``release30_congestion.png``: release 3.0 placed and routed by unit, by flavour, and its global-route usage of M6 and M7.
 * ``release20_routed.png``, ``release20_flavour.png`` and ``release20_congestion.png``: the layout of release 2.0 by unit and by flavour, and its global-route usage of M6 and M7.
 * ``release12_flavour.png`` and ``release13_flavour.png``: the layouts of releases 1.2 and 1.3 with cells coloured by threshold flavour (``scripts/layout_picture.py --by-flavour``).

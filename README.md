@@ -22,6 +22,10 @@ The picture shows the routed release layout: SRAM macros in dark grey, standard 
 
 **Releases 1.4, 2.1 and 3.1: the mends at the ports.** Five faults seen at the ports were in every release up to 3.0: an access acknowledged before a core reset ended with a cleared answer, a stale request could execute after a short core reset, a queued stripe whose `fr_sos` was lost stopped a reader that keeps the lead from both sides, a reader in exact lockstep stopped when a stripe started late, and a stripe whose first start was taken before ENABLE fell never paired (run record Mends at the ports). The RTL mends them, and through it the ECO 1 copy and the grade's sources; each fault has a bench run that failed on the unmended RTL and passes now at 16 and 8 lanes, and the register and intake unit benches have cases of their own. Each product was laid out again from the mended sources: release 1.4 is the release 1.2 function in release 1.2's slot at 1.45 GHz (`mk/release14.mk`, `signoff/dpd_engine_r14.toml`), laid out anew with release 1.2's pins and then taken through the leakage stage, release 2.1 the 1.6 GHz grade and release 3.1 the compact derivative, built as releases 2.0 and 3.0 were. Every layout reads release 1.2's slot from committed files (`views/release-1.2/dpd_engine_frame.def`, written by `scripts/def_frame.py` from the release 1.2 DEF, and `views/release-1.2/dpd_engine_pins.tcl`), so no build depends on releases 1.1 and 1.2 any more. ECO 1's layout stage (`mk/eco1_layout.mk`, `flow/eco1.tcl`) is not needed by the new layout and stays in the tree outside the build and CI; releases 1.1 to 3.0, with ECO 1 and the release checksums, build at commit ecb4ddc. All three are signed off: `make r14-signoff`, `make 1g6-signoff` and `make compact-signoff`, each with `--record`, gave SIGNOFF PASS with 31 checks passed (runs r14-record, r21-record and r31-record), and each release's own checks pass; the table below gives their figures. Release 3.1 needed two scripted ECOs after its leakage stage, both flavour swaps that move no cell and change no wire: one driver to SLVT for a pin over its slew limit at SS (`flow/eco_slew.tcl`), and 38 clock buffers to SLVT for 1,512 `clk` pins that the own insertion check found over 380 ps (latest 391.0 ps; `flow/eco_clock_vt.tcl`), which took worst setup at SS from +21.0 ps (run r31-insertion, the sign-off before it) to +17.7 ps and left hold at FF at +10.8 ps.
 
+![Routed layout of release 1.4](runs/release14_routed.png)
+
+Release 1.4 by unit, in the colours of the first picture: release 1.2's macros, pins and straps, the logic placed anew; release 3.1 in the same colours ([by unit](runs/release31_routed.png), [by flavour](runs/release31_flavour.png)).
+
 **Release 3.0: the compact derivative.** Release 3.0 is a new layout of the release 1.2 function at 1.45 GHz in the 266.06 x 182.52 um slot of a cost-down application processor: 48,561 um2 against 53,223, the product's height, so the pixel inputs still enter the west edge and the output stream leaves the east one (architecture, section Compact derivative; Chomutov-DPD specification, section Compact derivative; run record Compact derivative; design review, cases 35 to 39). It builds from the grade's sources (`make 1g6-sources`: the RTL, the ECO 1 patch and the grade's patch, which hold the release 1.2 function cycle for cycle) with the product's constraints, its design file `design-compact.json`, its flow settings `flow/config_compact.mk` and its make targets (`mk/compact.mk`); it needed no patch of its own. CD and the output stage move to the north row, so the south row keeps a 30.24 um fine cost area; the pins keep release 1.2's edges, layers and order (west and east pins at its heights, north pins spread over the free part of the shorter north edge); the grid has 46 M7 straps a rail (24.9% of the tracks) fed at both ends from the derivative's own feed points, and 0.792 um core M5 straps at 2.16 um. The first routed and swapped layout (run cmp-1) dropped 2.89% and 2.97% against the 2.87% limit and leaked 0.600 mW against the 0.55 mW goal; the denser M5 straps and LVT leaf buffers on the tree builder's SLVT tree took release 3.0 to 2.32% and 2.39% and 0.347 mW. `make compact-signoff CMP_SIGNOFF_FLAGS=--record` at commit fdf8bc1 (run cmp-record) gave SIGNOFF PASS for `dpd_engine_compact` with 31 checks passed: setup +27.7 ps at SS, hold +10.1 ps at FF, total power 61.94 mW against release 1.3's 63.0 mW (`runs/release30_signoff.json`); the routed netlist is proved equal to its sources (`make compact-equiv`), and the own checks written for this outline pass. In a new clone of commit e24e285 with an empty `build/`, `make signoff` (run release-3.0, 88 minutes) passed the DEF and netlist checksums of releases 1.1, 1.2, 1.3 and 2.0, rebuilt release 3.0 with the same DEF (31310846...) and netlist (94d8eddf...) as the main build, and gave SIGNOFF PASS for `dpd_engine_compact` with 32 checks passed, the record check comparing 17 of 17 figures among them, and the own checks passing. The release run `signoff run signoff/dpd_engine_compact.toml --release` on that build (run release-3.0-release, 36 minutes) gave SIGNOFF PASS with 32 checks passed, antenna and levels not applicable (`runs/release30_release.json`). Release 3.0 is signed off.
 
 ![Routed layout of release 3.0](runs/release30_routed.png)
