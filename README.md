@@ -2,7 +2,7 @@
 
 Chomutov-DPD is the dual-pixel depth and bokeh-mask engine of the camera ISP.
 It takes one stereo stripe (left and right 10-bit luma, 512 pixels wide) at full and half resolution, matches census codes over 32 coarse and 16 fine disparities, aggregates the fine costs semi-globally along four paths, smooths the disparity with an edge-aware filter and maps it through a focus-plane table to a blur radius, one pixel every 64/`LANES` cycles.
-It is one flat hardened block, `dpd_engine`, in ASAP7 on a seven-layer stack (M1 to M7) at 1.45 GHz, with 23 SRAM macros; release 2.0 is its 1.6 GHz grade, a new layout of the same function in the same slot, and release 3.0 its compact derivative, a new layout of the same function at 1.45 GHz in a slot 8.8% smaller.
+It is one flat hardened block, `dpd_engine`, in ASAP7 on a seven-layer stack (M1 to M7) at 1.45 GHz, with 23 SRAM macros. The current releases, with the mends at the ports, are 1.4 (the 1.45 GHz product in release 1.2's slot), 2.1 (its 1.6 GHz grade, a new layout of the same function in the same slot) and 3.1 (its compact derivative, a new layout of the same function at 1.45 GHz in a slot 8.8% smaller); releases 1.0 to 3.0 came before them.
 The released block has 16 disparity lanes (a pixel every four cycles); `LANES` = 8 is a variant built and checked at function and logic level (a pixel every eight cycles).
 
 ![Routed layout of release 1.1](runs/dpd_engine_routed.png)
