@@ -248,10 +248,46 @@ Its ports, protocols, clocks and port budgets are the product's, so only the slo
 * Setup inside the block is +27.7 ps at SS and hold +10.1 ps at FF on sign-off's parasitics (run c2-slack); the block was timed alone, as for 1.x.
 * The views are committed under ``views/release-3.0/``; ``make compact-release-views`` builds them into ``build/handoff-compactleak/``.
 
+Releases 1.4, 2.1 and 3.1
+-------------------------
+
+Releases 1.4, 2.1 and 3.1 are new layouts of releases 1.2, 2.0 and 3.0 with the mends at the ports (run record Mends at the ports).
+Their ports, pins, outlines, supply straps, clocks and port budgets are those of the release each replaces, so the chip top changes only its views and its clock balance.
+At the ports, a read or write acknowledged before a core reset now ends normally with its real answer, a request from before a core reset never executes after it, and with ENABLE at 0 a stripe whose first start was taken still pairs and runs to its end (interface, sections Registers and Resets and accesses in flight).
+
+* Views: ``views/release-1.4/``, ``views/release-2.1/`` and ``views/release-3.1/``, built by ``make r14-release-views``, ``make 1g6-release-views`` and ``make compact-release-views``. The LEF pins of 1.4 and 2.1 equal release 1.2's, and those of 3.1 release 3.0's.
+* Insertion delay at the port registers (``make r14-port-clocks``, ``make 1g6-port-clocks``, ``make compact-port-clocks``), against the budgets' reference (the mean over all registers of the clock). The top balances its trees to the reference of the release it takes:
+
+  ======= =========== ======== ======= ========== ========== ========== =============
+  release interface   clock    corner  registers  least (ps) most (ps)  reference (ps)
+  ======= =========== ======== ======= ========== ========== ========== =============
+  1.4     pixel       ``clk``  SS      55         248.6      283.9      255.7
+  1.4     output      ``clk``  SS      56         246.9      258.7      255.7
+  1.4     APB         ``pclk`` SS      61         55.9       57.2       56.5
+  1.4     pixel       ``clk``  FF      55         170.2      187.1      172.1
+  1.4     output      ``clk``  FF      56         168.8      173.5      172.1
+  1.4     APB         ``pclk`` FF      61         36.3       37.8       37.1
+  2.1     pixel       ``clk``  SS      57         236.0      263.6      241.7
+  2.1     output      ``clk``  SS      56         233.8      237.7      241.7
+  2.1     APB         ``pclk`` SS      61         51.0       51.8       51.5
+  2.1     pixel       ``clk``  FF      57         158.4      173.1      160.3
+  2.1     output      ``clk``  FF      56         157.5      160.3      160.3
+  2.1     APB         ``pclk`` FF      61         33.5       34.4       34.0
+  3.1     pixel       ``clk``  SS      57         319.8      350.0      329.8
+  3.1     output      ``clk``  SS      56         322.3      338.6      329.8
+  3.1     APB         ``pclk`` SS      61         71.4       72.2       71.7
+  3.1     pixel       ``clk``  FF      57         203.2      223.6      209.2
+  3.1     output      ``clk``  FF      56         203.0      215.1      209.2
+  3.1     APB         ``pclk`` FF      61         43.5       46.1       45.3
+  ======= =========== ======== ======= ========== ========== ========== =============
+
+* Release 3.1's clock arrives about 32 ps later at SS than release 3.0's at the budgets' reference, and all its ``clk`` pins lie between 273.2 and 375.0 ps at SS, after a flavour ECO on 38 clock buffers (run record Mends at the ports); a top that balanced to release 3.0 must balance again.
+* Figures on sign-off's parasitics (runs r14-record, r21-record, r31-record): setup inside the block +29.3, +5.8 and +17.7 ps at SS; hold +10.4, +7.3 and +10.8 ps at FF; standard-cell leakage 0.438, 0.702 and 0.367 mW and total power 62.1, 70.1 and 62.0 mW at SS; static drop 2.55%, 2.76% and 2.31% on the worse rail, against 3%, 2.85% and 2.87%. Each block was timed alone, as before.
+
 What was not checked
 --------------------
 
-* DRC runs the kit's deck on a sample of the die's windows, as the sign-off command draws them, not on the whole die. Eleven draws for release 1.1 covered 310 of the 570 windows, and only 60 of the 297 windows over the SRAMs (run record Release 1.1). Four draws for release 1.3 covered 243 windows, 222 of the 273 that hold standard cells (run record Leakage recovery).
+* DRC runs the kit's deck on a sample of the die's windows, as the sign-off command draws them, not on the whole die. Releases 1.4, 2.1 and 3.1 were checked on the default draw only. Eleven draws for release 1.1 covered 310 of the 570 windows, and only 60 of the 297 windows over the SRAMs (run record Release 1.1). Four draws for release 1.3 covered 243 windows, 222 of the 273 that hold standard cells (run record Leakage recovery).
 * LVS compares each pin of each instance with the database, with the kit's cells and the SRAMs taken as black boxes. Nothing inside a cell or a macro is traced.
 * The SRAM models are the kit's fakeram views, typical only, with slow and fast views scaled from them by this project. Every timing and power figure through the SRAMs is an estimate.
 * The block was timed alone, not flat in a chip top. Its worst hold at FF is 8.7 ps (release 1.3: 12.1 ps).
