@@ -9,7 +9,7 @@ Area is the standard-cell area without the 22,823 um2 of macros.
 Up to frozen-4 the SRAMs were timed with their typical model and a 10% derate, and from closure-1 with slow and fast views scaled from it; every figure that crosses a macro is an estimate either way.
 The closure runs give the flow's routed slack check, and release-1, release-1.1, eco1, release-1.2, leak-record and release-1.3 give sign-off's figures; release-2.0-release is the release run (``--release``) of release 2.0. Run release-1x-check is ``make signoff-1x`` (releases 1.1 to 1.3) at commit 3c5111b; its row gives release 1.3's figures from that run, area as sign-off's cell area (the release-1.3 row above gives the flow's), and the record check found its figures equal to run leak-record's.
 The g16 runs are the 1.6 GHz grade at 625 ps (run record 1.6 GHz grade): their global-route figures are ``flow/stage_report.tcl`` at SS on the flow's own estimate, and their sign-off figures come from runs of the sign-off command on its timing, power and drop groups; the DRC column of g16-x2 counts the router's violations left. The leak run's figures are its own sessions on sign-off's parasitics, one corner a session. The cmp runs are the compact derivative, release 3.0 (run record Compact derivative): cmp-1 and cmp-2 give sign-off's figures from its timing group on the swapped layout (cmp-1's hold is the ``shift`` miss at FF), cmp-m5a the flow's own global-route report (the run was stopped after detailed routing ended clean), cmp-lvt ``flow/stage_report.tcl`` after the tree, cmp-record the sign-off of release 3.0, release-3.0 its clean-checkout ``make signoff`` at commit e24e285, and release-3.0-release the release run on that build.
-The r14, r21 and r31 runs are releases 1.4, 2.1 and 3.1 from the mended sources (run record Mends at the ports), with sign-off's figures: r14-full is release 1.4's first sign-off at commit 459cff1 (every check but the record passed), r31-slew release 3.1's first sign-off, which failed one slew limit (its figures were not kept), r31-insertion its sign-off after the slew ECO (SIGNOFF PASS, but the own insertion check failed), and r14-record, r21-record and r31-record the sign-offs with ``--record`` (r31-record after the clock-buffer ECO); area is sign-off's cell area.
+The r14, r21 and r31 runs are releases 1.4, 2.1 and 3.1 from the mended sources (run record Mends at the ports), with sign-off's figures: r14-full is release 1.4's first sign-off at commit 459cff1 (every check but the record passed), r31-slew release 3.1's first sign-off, which failed one slew limit (its figures were not kept), r31-insertion its sign-off after the slew ECO (SIGNOFF PASS, but the own insertion check failed), r14-record, r21-record and r31-record the sign-offs with ``--record`` (r31-record after the clock-buffer ECO), and clean-mends ``make signoff`` in a clean checkout of commit 4322204, which gave SIGNOFF PASS for all three with their recorded figures (its row gives release 3.1's); area is sign-off's cell area.
 
 =================== ================ ========== ========== ========= ========== ====== ===========
 run                 stage reached    WNS (ps)   TNS (ps)   hold (ps) overflow   DRC    area (um2)
@@ -77,6 +77,7 @@ r21-record          swap, sign-off   +5.8       0          +7.3      0          
 r14-record          swap, sign-off   +29.3      0          +10.4     0          0      12,773
 r31-insertion       swap, sign-off   +21.0      0          +10.8     0          0      12,740
 r31-record          ECO, sign-off    +17.7      0          +10.8     0          0      12,740
+clean-mends         ECO, sign-off    +17.7      0          +10.8     0          0      12,740
 =================== ================ ========== ========== ========= ========== ====== ===========
 
 Records

@@ -75,6 +75,8 @@ SLVT share (own)                 1.1%           2.7%           1.0%
 router violations                0              0              0
 ================================ ============== ============== ==============
 
+Run clean-mends, ``make signoff`` in a clean checkout of commit 4322204 with an empty build folder, rebuilt the three layouts from committed files and gave SIGNOFF PASS for each with 32 checks, the record check finding every recorded figure again; every own check passed (98 minutes).
+CI (``.ci/run`` in a clean clone with an empty HOME) passed at the same commit in 24.5 minutes beside it.
 Release 1.4's first sign-off, run r14-full at commit 459cff1, passed its 31 other checks with the same figures and failed only its record check, because ``runs/signoff.csv`` had no row for it yet.
 The figures through the SRAMs are estimates, since the SRAM views are scaled from a typical-only model.
 DRC ran on sign-off's default draw of windows only for these layouts.

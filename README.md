@@ -20,7 +20,7 @@ The picture shows the routed release layout: SRAM macros in dark grey, standard 
 | `u_coarse_box` | green | `u_apb_bridge` | navy |
 | `u_coarse_rows` | maroon | flow buffers, top level | grey |
 
-**Releases 1.4, 2.1 and 3.1: the mends at the ports.** Five faults seen at the ports were in every release up to 3.0: an access acknowledged before a core reset ended with a cleared answer, a stale request could execute after a short core reset, a queued stripe whose `fr_sos` was lost stopped a reader that keeps the lead from both sides, a reader in exact lockstep stopped when a stripe started late, and a stripe whose first start was taken before ENABLE fell never paired (run record Mends at the ports). The RTL mends them, and through it the ECO 1 copy and the grade's sources; each fault has a bench run that failed on the unmended RTL and passes now at 16 and 8 lanes, and the register and intake unit benches have cases of their own. Each product was laid out again from the mended sources: release 1.4 is the release 1.2 function in release 1.2's slot at 1.45 GHz (`mk/release14.mk`, `signoff/dpd_engine_r14.toml`), laid out anew with release 1.2's pins and then taken through the leakage stage, release 2.1 the 1.6 GHz grade and release 3.1 the compact derivative, built as releases 2.0 and 3.0 were. Every layout reads release 1.2's slot from committed files (`views/release-1.2/dpd_engine_frame.def`, written by `scripts/def_frame.py` from the release 1.2 DEF, and `views/release-1.2/dpd_engine_pins.tcl`), so no build depends on releases 1.1 and 1.2 any more. ECO 1's layout stage (`mk/eco1_layout.mk`, `flow/eco1.tcl`) is not needed by the new layout and stays in the tree outside the build and CI; releases 1.1 to 3.0, with ECO 1 and the release checksums, build at commit ecb4ddc. All three are signed off: `make r14-signoff`, `make 1g6-signoff` and `make compact-signoff`, each with `--record`, gave SIGNOFF PASS with 31 checks passed (runs r14-record, r21-record and r31-record), and each release's own checks pass; the table below gives their figures. Release 3.1 needed two scripted ECOs after its leakage stage, both flavour swaps that move no cell and change no wire: one driver to SLVT for a pin over its slew limit at SS (`flow/eco_slew.tcl`), and 38 clock buffers to SLVT for 1,512 `clk` pins that the own insertion check found over 380 ps (latest 391.0 ps; `flow/eco_clock_vt.tcl`), which took worst setup at SS from +21.0 ps (run r31-insertion, the sign-off before it) to +17.7 ps and left hold at FF at +10.8 ps.
+**Releases 1.4, 2.1 and 3.1: the mends at the ports.** Five faults seen at the ports were in every release up to 3.0: an access acknowledged before a core reset ended with a cleared answer, a stale request could execute after a short core reset, a queued stripe whose `fr_sos` was lost stopped a reader that keeps the lead from both sides, a reader in exact lockstep stopped when a stripe started late, and a stripe whose first start was taken before ENABLE fell never paired (run record Mends at the ports). The RTL mends them, and through it the ECO 1 copy and the grade's sources; each fault has a bench run that failed on the unmended RTL and passes now at 16 and 8 lanes, and the register and intake unit benches have cases of their own. Each product was laid out again from the mended sources: release 1.4 is the release 1.2 function in release 1.2's slot at 1.45 GHz (`mk/release14.mk`, `signoff/dpd_engine_r14.toml`), laid out anew with release 1.2's pins and then taken through the leakage stage, release 2.1 the 1.6 GHz grade and release 3.1 the compact derivative, built as releases 2.0 and 3.0 were. Every layout reads release 1.2's slot from committed files (`views/release-1.2/dpd_engine_frame.def`, written by `scripts/def_frame.py` from the release 1.2 DEF, and `views/release-1.2/dpd_engine_pins.tcl`), so no build depends on releases 1.1 and 1.2 any more. ECO 1's layout stage (`mk/eco1_layout.mk`, `flow/eco1.tcl`) is not needed by the new layout and stays in the tree outside the build and CI; releases 1.1 to 3.0, with ECO 1 and the release checksums, build at commit ecb4ddc. All three are signed off: `make r14-signoff`, `make 1g6-signoff` and `make compact-signoff`, each with `--record`, gave SIGNOFF PASS with 31 checks passed (runs r14-record, r21-record and r31-record), and each release's own checks pass; the table below gives their figures. Run clean-mends, `make signoff` in a clean checkout of commit 4322204 with an empty `build/`, rebuilt all three layouts from committed files and gave SIGNOFF PASS for each with 32 checks, its record check finding the recorded figures again, and every own check passing (98 minutes). Release 3.1 needed two scripted ECOs after its leakage stage, both flavour swaps that move no cell and change no wire: one driver to SLVT for a pin over its slew limit at SS (`flow/eco_slew.tcl`), and 38 clock buffers to SLVT for 1,512 `clk` pins that the own insertion check found over 380 ps (latest 391.0 ps; `flow/eco_clock_vt.tcl`), which took worst setup at SS from +21.0 ps (run r31-insertion, the sign-off before it) to +17.7 ps and left hold at FF at +10.8 ps.
 
 ![Routed layout of release 1.4](runs/release14_routed.png)
 
@@ -100,7 +100,7 @@ The limits are those of each release's line (`signoff/dpd_engine.limits.toml`, `
 | function | bench (12 runs), coverage, mutants, gate-level, equivalence; `make bench-ports` | all pass; lines 99.9%, branches 99.6%, mutants 96.7% and 80% in control | all pass; mutants 96.7% and 85% in control | all pass; lines 99.9%, branches 99.6%, mutants 96.7% and 85% in control | met |
 | scan | 16 chains | 16 chains shift with no mismatch, longest 1,355 (own) | 16 chains, longest 1,357 (own) | 16 chains shift with no mismatch, longest 1,357 (own) | met |
 | DRC, LVS | no class of error beyond a stock block's | default draw passes; LVS passes | default draw passes; LVS passes | default draw passes; LVS passes | met on the windows drawn |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (r14-record) | SIGNOFF PASS, 31 checks (r21-record) | SIGNOFF PASS, 31 checks (r31-record) | signed off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (r14-record); clean checkout: 32 checks (run clean-mends) | SIGNOFF PASS, 31 checks (r21-record); clean checkout: 32 checks (clean-mends) | SIGNOFF PASS, 31 checks (r31-record); clean checkout: 32 checks (clean-mends) | signed off |
 
 ## Release 3.0 targets and measured results
 
