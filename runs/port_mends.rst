@@ -79,4 +79,4 @@ Run clean-mends, ``make signoff`` in a clean checkout of commit 4322204 with an 
 CI (``.ci/run`` in a clean clone with an empty HOME) passed at the same commit in 24.5 minutes beside it.
 Release 1.4's first sign-off, run r14-full at commit 459cff1, passed its 31 other checks with the same figures and failed only its record check, because ``runs/signoff.csv`` had no row for it yet.
 The figures through the SRAMs are estimates, since the SRAM views are scaled from a typical-only model.
-DRC ran on sign-off's default draw of windows only for these layouts.
+DRC ran on sign-off's default draw of windows only for these layouts: 114 of the 570 windows of releases 1.4 and 2.1 and 103 of the 513 of release 3.1 (``scripts/drc_windows.py`` on run clean-mends), all passing.

@@ -99,7 +99,7 @@ The limits are those of each release's line (`signoff/dpd_engine.limits.toml`, `
 | slot | release 1.2's ports, pins, pin order, outline (3.1: ports and order, release 3.0's outline) | frozen table: 0 changes | frozen table: 0 changes | frozen table: 0 changes; pin and placement checks pass (own) | met |
 | function | bench (12 runs), coverage, mutants, gate-level, equivalence; `make bench-ports` | all pass; lines 99.9%, branches 99.6%, mutants 96.7% and 80% in control | all pass; mutants 96.7% and 85% in control | all pass; lines 99.9%, branches 99.6%, mutants 96.7% and 85% in control | met |
 | scan | 16 chains | 16 chains shift with no mismatch, longest 1,355 (own) | 16 chains, longest 1,357 (own) | 16 chains shift with no mismatch, longest 1,357 (own) | met |
-| DRC, LVS | no class of error beyond a stock block's | default draw passes; LVS passes | default draw passes; LVS passes | default draw passes; LVS passes | met on the windows drawn |
+| DRC, LVS | no class of error beyond a stock block's | default draw passes, 114 of 570 windows (20.0%, run clean-mends); LVS passes | default draw passes, 114 of 570 windows (20.0%, clean-mends); LVS passes | default draw passes, 103 of 513 windows (20.1%, clean-mends); LVS passes | met on the windows drawn; coverage open (`tb/pending`) |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (r14-record); clean checkout: 32 checks (run clean-mends) | SIGNOFF PASS, 31 checks (r21-record); clean checkout: 32 checks (clean-mends) | SIGNOFF PASS, 31 checks (r31-record); clean checkout: 32 checks (clean-mends) | signed off |
 
 ## Release 3.0 targets and measured results
