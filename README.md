@@ -83,7 +83,7 @@ Two clock figures count different things. The clock skew of sign-off, 35.3 ps at
 
 ## Releases 1.4, 2.1 and 3.1 targets and measured results
 
-The limits are those of each release's line (`signoff/dpd_engine.limits.toml`, `signoff/dpd_engine_1g6.limits.toml`, `signoff/dpd_engine_compact.limits.toml`), with the figures of the sign-off runs named in the header (`runs/release14_signoff.json`, `runs/release21_signoff.json`, `runs/release31_signoff.json`, `runs/signoff.csv`), or a script of this project on the same layout where marked "own"; the own checks ran in the same `make` runs. Runs r14-record (commit 9af0ffd's build) and r31-record (commit 489c317) ran on layouts rebuilt from committed files in a new build folder, whose views equal the committed ones; r21-record ran on the layout whose views were committed at 8b42c91. Figures through the SRAMs are estimates.
+The limits are those of each release's line (`signoff/dpd_engine.limits.toml`, `signoff/dpd_engine_1g6.limits.toml`, `signoff/dpd_engine_compact.limits.toml`), with the figures of the sign-off runs named in the header (`runs/release14_signoff.json`, `runs/release21_signoff.json`, `runs/release31_signoff.json`, `runs/signoff.csv`), or a script of this project on the same layout where marked "own"; the own checks ran in the same `make` runs. Runs r14-record (at commit 533823c) and r31-record (at commit 489c317) ran on layouts rebuilt from committed files in a new build folder, whose views equal the committed ones; r21-record ran on the layout whose views were committed at 8b42c91; run clean-mends (`make signoff` in a clean checkout of commit 4322204) gave every figure of the three again. All three releases are closed; the open items below list what they leave. Figures through the SRAMs are estimates.
 
 | target | limit | release 1.4 (r14-record) | release 2.1 (r21-record) | release 3.1 (r31-record) | state |
 |---|---|---|---|---|---|
