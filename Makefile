@@ -346,3 +346,4 @@ include mk/compact.mk
 include mk/release14.mk
 include mk/compact_checks.mk
 include mk/feed.mk
+include mk/slot.mk

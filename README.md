@@ -244,6 +244,7 @@ The tools are those of [tools/README.rst](tools/README.rst), the installed ASAP7
 | `make compact-signoff`, `make compact-equiv` | `signoff run signoff/dpd_engine_compact.toml`, the own checks, the port-spread check and the feed-point check on release 3.1; the equivalence proof of its netlist |
 | `make compact-own-checks`, `make compact-checks-fail`, `make compact-port-spread-check`, `make compact-port-spread-fail` | the derivative's own checks (scan shift, SLVT, layout, insertion, placement, grid, pins, feed points), the new ones on bad inputs, and the port registers' spread with its bad input |
 | `make compact-port-clocks`, `make compact-leak-ir-estimate`, `make compact-leak-stage-report` | clock arrival at the port registers at SS, TT and FF; the own drop estimate; timing, leakage by class and SLVT share of release 3.1 |
+| `make slot-files-check SLOT_BUILD=FOLDER`, `make slot-files` | release 1.2's slot files (`views/release-1.2/dpd_engine_frame.def`, `dpd_engine_pins.tcl`) written again from a build folder of commit ecb4ddc and compared with the committed ones; or written in place |
 | `make feed-points`, `make feed-check`, `make feed-checks-fail` | each configuration's drop feed points (`signoff/feed/`) from its own layout's M7 straps, their comparison with the committed lists and the check that each lies on its own strap, and both on bad inputs |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, stand-alone SDC and the scan chain file into `build/handoff/` |
 | `make closure-reports` | hold buffers by class, SRAM paths, clock arrivals and the worst paths on the last sign-off's parasitics |
