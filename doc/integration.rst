@@ -139,7 +139,8 @@ The pixel pins enter the west edge inside the centre band, where no macro lies b
 Stream contract
 ---------------
 
-The reader must keep the half-resolution stream eight full-resolution rows ahead and mark each stripe's first beat on both streams with ``sos`` and the stripe number modulo 4.
+The reader must keep the half-resolution stream eight full-resolution rows ahead, and never more than 16.
+It must mark each stripe's first beat on both streams with ``sos`` and the stripe number modulo 4.
 Sustained throughput is one pixel every four ``clk`` cycles with back-to-back stripes.
 The full contract is in the Chomutov-DPD interface, section Streams, and the Chomutov-DPD specification, section Stripes and streams.
 

@@ -96,7 +96,7 @@ Streams
 ~~~~~~~
 
 Each stream carries whole stripes in raster order, the full-resolution one 512 by ``H`` and the half-resolution one 256 by ``H``/2.
-The reader keeps the half-resolution stream eight full-resolution rows ahead (specification, section Stripes and streams).
+The reader keeps the half-resolution stream eight full-resolution rows ahead, and never more than 16 (specification, section Stripes and streams).
 Stripes may follow each other without a gap, or after any gap.
 
 Output

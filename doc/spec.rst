@@ -20,10 +20,11 @@ How the reader forms the half-resolution copy is its own business; the engine ta
 
 The first beat of a stripe on each stream has its ``sos`` bit set and carries the stripe number modulo 4 (``fr_stripe``, ``hr_stripe``).
 The reader sends half-resolution row ``j`` of a stripe together with full-resolution row ``2j-8`` of the same stripe, so the half-resolution stream leads by eight full-resolution rows.
-The engine needs of this lead only that the coarse rows arrive in time: fine row ``y`` is processed when full-resolution row ``y+3`` enters, and needs coarse row ``floor(y/2)``, which is complete once half-resolution row ``floor(y/2)+4`` and four more pixels have arrived.
+The engine needs of this lead that the coarse rows arrive in time: fine row ``y`` is processed when full-resolution row ``y+3`` enters, and needs coarse row ``floor(y/2)``, which is complete once half-resolution row ``floor(y/2)+4`` and four more pixels have arrived.
 With the reader's lead, half-resolution row ``floor(y/2)+5`` starts with full-resolution row ``2*floor(y/2)+2``, so the coarse row is complete early in that row, one row ahead of need for even ``y`` and two for odd ``y``.
 A reader that lags further only slows the engine down if it sends the half-resolution stream without waiting for the full-resolution one.
 With a reader that sends it only as the full-resolution stream moves, a lag of a full-resolution row or more, half-resolution rows lost upstream or a half-resolution stripe lost whole stop both streams until a core reset.
+A lead of more than 16 full-resolution rows is not allowed: after a stripe body dropped on the full-resolution stream, the next stripe's coarse rows can fill the ring before its ``fr_sos``, and the engine then drops that stripe and can drop the ones after it (section Stripe pairing).
 
 The settings of a stripe (height, path penalties, confidence and filter settings, focus table) are fixed for the whole stripe.
 

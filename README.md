@@ -177,7 +177,7 @@ One was made: `LANES` = 8, which the requirements' architecture allows and the f
 ## Open items
 
 - Releases 1.1 to 3.0 are no longer built at the current commit: they carry the five faults at the ports, and their layouts, ECO 1 and the release checksums (`runs/release_checksums.md5`) build at commit ecb4ddc, where `make signoff` rebuilt releases 1.1 to 2.0 with their checksums and signed off release 3.0 (run release-3.0).
-- The drop rule for a queued stripe whose `fr_sos` was lost rests on the reader's lead: a reader that sends the half-resolution stream far ahead of its lead, after a core reset in mid-stripe, could see a queued stripe dropped while its `fr_sos` is still coming. That case was not simulated (run record Mends at the ports).
+- The drop of a queued stripe whose `fr_sos` was lost rests on the reader's lead: a lead of more than 16 full-resolution rows, which the stream contract excludes, can drop every later stripe (specification, section Stripes and streams).
 - Release 2.1 holds setup at SS by 5.8 ps and hold at FF by 7.3 ps (release 2.0: 8.2 and 9.0 ps); a new placement and tree of the grade move its worst slack by tens of picoseconds, as the run record 1.6 GHz grade describes.
 - Sign-off takes at most twelve bench runs, so six of the new port runs run in `make bench-ports` (CI) and not in sign-off's bench, coverage and mutant checks.
 - Release 3.1 needed two flavour ECOs after its leakage stage: a slew ECO (one driver swapped to SLVT, `flow/eco_slew.tcl`), since the leakage stage leaves a slew limit over that it finds at its start, and a clock-buffer ECO (38 buffers swapped to SLVT, `flow/eco_clock_vt.tcl`) for the insertion limit.
