@@ -9,7 +9,7 @@ Area is the standard-cell area without the 22,823 um2 of macros.
 Up to frozen-4 the SRAMs were timed with their typical model and a 10% derate, and from closure-1 with slow and fast views scaled from it; every figure that crosses a macro is an estimate either way.
 The closure runs give the flow's routed slack check, and release-1, release-1.1, eco1, release-1.2, leak-record and release-1.3 give sign-off's figures; release-2.0-release is the release run (``--release``) of release 2.0. Run release-1x-check is ``make signoff-1x`` (releases 1.1 to 1.3) at commit 3c5111b; its row gives release 1.3's figures from that run, area as sign-off's cell area (the release-1.3 row above gives the flow's), and the record check found its figures equal to run leak-record's.
 The g16 runs are the 1.6 GHz grade at 625 ps (run record 1.6 GHz grade): their global-route figures are ``flow/stage_report.tcl`` at SS on the flow's own estimate, and their sign-off figures come from runs of the sign-off command on its timing, power and drop groups; the DRC column of g16-x2 counts the router's violations left. The leak run's figures are its own sessions on sign-off's parasitics, one corner a session. The cmp runs are the compact derivative, release 3.0 (run record Compact derivative): cmp-1 and cmp-2 give sign-off's figures from its timing group on the swapped layout (cmp-1's hold is the ``shift`` miss at FF), cmp-m5a the flow's own global-route report (the run was stopped after detailed routing ended clean), cmp-lvt ``flow/stage_report.tcl`` after the tree, cmp-record the sign-off of release 3.0, release-3.0 its clean-checkout ``make signoff`` at commit e24e285, and release-3.0-release the release run on that build.
-The r14, r21 and r31 runs are releases 1.4, 2.1 and 3.1 from the mended sources (run record Mends at the ports), with sign-off's figures: r14-full is release 1.4's first sign-off at commit 459cff1 (every check but the record passed), r31-slew release 3.1's first sign-off, which failed one slew limit (its figures were not kept), r31-insertion its sign-off after the slew ECO (SIGNOFF PASS, but the own insertion check failed), r14-record, r21-record and r31-record the sign-offs with ``--record`` (r31-record after the clock-buffer ECO), and clean-mends ``make signoff`` in a clean checkout of commit 4322204, which gave SIGNOFF PASS for all three with their recorded figures (its row gives release 3.1's); area is sign-off's cell area.
+The r14, r21 and r31 runs are releases 1.4, 2.1 and 3.1 from the mended sources (run record Mends at the ports), with sign-off's figures: r14-full is release 1.4's first sign-off at commit 459cff1 (every check but the record passed), r31-slew release 3.1's first sign-off, which failed one slew limit (its figures were not kept), r31-insertion its sign-off after the slew ECO (SIGNOFF PASS, but the own insertion check failed), r14-record, r21-record and r31-record the sign-offs with ``--record`` (r31-record after the clock-buffer ECO), and clean-mends ``make signoff`` in a clean checkout of commit 4322204, which gave SIGNOFF PASS for all three with their recorded figures (its row gives release 3.1's), and r14-frame ``make r14-signoff`` at commit 31edea1, after release 1.2's frame DEF got its generator's comment line: the layout rebuilt in the standing build folder with views equal to the committed ones, SIGNOFF PASS with 32 checks and the recorded figures; area is sign-off's cell area.
 
 =================== ================ ========== ========== ========= ========== ====== ===========
 run                 stage reached    WNS (ps)   TNS (ps)   hold (ps) overflow   DRC    area (um2)
@@ -78,6 +78,7 @@ r14-record          swap, sign-off   +29.3      0          +10.4     0          
 r31-insertion       swap, sign-off   +21.0      0          +10.8     0          0      12,740
 r31-record          ECO, sign-off    +17.7      0          +10.8     0          0      12,740
 clean-mends         ECO, sign-off    +17.7      0          +10.8     0          0      12,740
+r14-frame           swap, sign-off   +29.3      0          +10.4     0          0      12,773
 =================== ================ ========== ========== ========= ========== ====== ===========
 
 Records
@@ -100,6 +101,7 @@ Records
 * ``grade_1g6.rst``: the 1.6 GHz grade (release 2.0): its sources and constraints, the starting point at 625 ps, the RTL timing changes with their reasons, the grid against the 2.85% drop, the tree, the pins of release 1.2, the leakage stage with guards from its start, the closure steps with leakage and SLVT share, and its sign-off (runs g16-grt1 to g16-grt6, release-2.0, release-2.0b and the release run release-2.0-release), with excerpts of the sign-off reports in ``release20_signoff.json`` (run g16-record) and ``release20_release.json`` (run release-2.0-release).
 * ``compact_3_0.rst``: the compact derivative (release 3.0): its sources, floorplan and regions, pins, the starting point (run cmp-1), the grid and tree changes with their gains (trials cmp-m5a, cmp-m5b and cmp-lvt, run cmp-2), the drop and its calibrated estimate, the leakage by closure step and its sign-off (run cmp-record), with excerpts of the sign-off reports in ``release30_signoff.json`` (run cmp-record) and ``release30_release.json`` (run release-3.0-release).
 * ``port_mends.rst``: the five faults at the ports and their mends, the runs that failed before and pass after, the slot from committed files, the layouts of releases 1.4, 2.1 and 3.1, release 3.1's slew and clock-buffer ECOs, and the sign-offs r14-record, r21-record and r31-record, with excerpts of their reports in ``release14_signoff.json``, ``release21_signoff.json`` and ``release31_signoff.json``.
+* ``r14_frame_signoff.txt``: the check lines and verdict of run r14-frame, cut from its make log by the command in its header.
 * ``release14_routed.png``, ``release31_routed.png`` and ``release31_flavour.png``: the routed layouts of releases 1.4 and 3.1 by unit, and release 3.1 by flavour (``scripts/layout_picture.py``).
 * ``release30_placed.png``, ``release30_routed.png``, ``release30_flavour.png`` and ``release30_congestion.png``: release 3.0 placed and routed by unit, by flavour, and its global-route usage of M6 and M7.
 * ``release20_routed.png``, ``release20_flavour.png`` and ``release20_congestion.png``: the layout of release 2.0 by unit and by flavour, and its global-route usage of M6 and M7.
