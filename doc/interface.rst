@@ -237,7 +237,7 @@ a write in the ``clk`` cycle that takes a commit the commit takes the set as it 
 an ERROR clear and an event on the same bit      the bit stays set
 fine reads and coarse writes of the CD ring      the fine read goes first; the coarse write waits; results do not change
 both streams at once                             independent; they meet only by stripe number, and through the coarse rows that a fine slot waits for
-``hr_valid`` held at 1                           ``hr_ready`` paces the stream at the coarse pass's rate
+``hr_valid`` held at 1                           ``hr_ready`` paces the stream at the coarse pass's rate; the reader still keeps the lead within 16 rows (section Streams)
 the next stripe arriving during a flush          it joins at column 0 of the next flush row (specification, section End of a stripe and back-to-back stripes)
 ================================================ ==============================================================================
 

@@ -24,6 +24,7 @@ The engine needs of this lead that the coarse rows arrive in time: fine row ``y`
 With the reader's lead, half-resolution row ``floor(y/2)+5`` starts with full-resolution row ``2*floor(y/2)+2``, so the coarse row is complete early in that row, one row ahead of need for even ``y`` and two for odd ``y``.
 A reader that lags further only slows the engine down if it sends the half-resolution stream without waiting for the full-resolution one.
 With a reader that sends it only as the full-resolution stream moves, a lag of a full-resolution row or more, half-resolution rows lost upstream or a half-resolution stripe lost whole stop both streams until a core reset.
+With a reader that sends the full-resolution stream only as the half-resolution one moves, a full-resolution stripe lost whole, or an ``sos`` inside a dropped full-resolution body, can stop both streams until a core reset.
 A lead of more than 16 full-resolution rows is not allowed: after a stripe body dropped on the full-resolution stream, the next stripe's coarse rows can fill the ring before its ``fr_sos``, and the engine then drops that stripe and can drop the ones after it (section Stripe pairing).
 
 The settings of a stripe (height, path penalties, confidence and filter settings, focus table) are fixed for the whole stripe.
