@@ -249,7 +249,7 @@ Once the queue has an entry, the difference of the queue head's number and the b
 An entry also loses its partner without a later ``fr_sos`` reaching it when the reader holds the full-resolution stream behind the half-resolution one.
 The coarse pass then waits for ring rows that the entry holds, while the fine pass is outside a stripe with no start held and the full-resolution stream drops a stripe body.
 With the reader's lead this happens only once that stripe's ``fr_sos`` is overdue, so the entry is popped in the same way, its coarse rows are released and ``ERROR.HR_DROPPED`` is set.
-The test waits two cycles after every pop, until the ring's room reflects the new queue head.
+The test takes the ring's room only once it has been computed from the current queue head with the fine pass idle: the fine pass must have been idle, with no stripe pending and the head in the queue, on the two cycles before, and no pop or pairing may have happened in them.
 
 A beat with ``sos`` set where the stream expects a pixel of a stripe in progress is taken as that pixel and sets ``ERROR.SOS_MISPLACED``.
 

@@ -38,10 +38,10 @@ index c601dc6..b5ecb6b 100644
    // STRIPE EVENTS
    always @(posedge clk) begin
 diff --git a/tb/dpd_tb.sv b/tb/dpd_tb.sv
-index ac39633..1625c78 100644
+index 95d3501..2e0990c 100644
 --- a/tb/dpd_tb.sv
 +++ b/tb/dpd_tb.sv
-@@ -181,6 +181,7 @@ module dpd_tb;
+@@ -183,6 +183,7 @@ module dpd_tb;
    bit outputs_done;
    int idle_cycles;
    longint beat_count;
@@ -49,7 +49,7 @@ index ac39633..1625c78 100644
    longint first_beat_cycle;
    longint last_beat_cycle;
    longint stripe_first_cycle [MAX_STRIPES];
-@@ -252,7 +253,7 @@ module dpd_tb;
+@@ -254,7 +255,7 @@ module dpd_tb;
  
    // SCENE LOADING
    task automatic load_scene(input int slot, input string name);
@@ -58,7 +58,7 @@ index ac39633..1625c78 100644
      int handle;
      int height;
      int pixels;
-@@ -464,8 +465,8 @@ module dpd_tb;
+@@ -468,8 +469,8 @@ module dpd_tb;
    // Drive and sample on the falling edge, because the simulator may run the design's clocked blocks after the
    // bench has updated its signals at the same rising edge. A handshake seen here moves at the next rising edge.
    function automatic string beat_fields(input logic [31:0] beat);
@@ -69,7 +69,7 @@ index ac39633..1625c78 100644
    endfunction
  
    always @(negedge clk) begin
-@@ -475,6 +476,7 @@ module dpd_tb;
+@@ -479,6 +480,7 @@ module dpd_tb;
    task automatic check_cycle();
      int s;
      logic [31:0] expected;
@@ -77,7 +77,7 @@ index ac39633..1625c78 100644
  
      cycle = cycle + 1;
      if (cycle > longint'(RUN_LIMIT_CYCLES)) fail("run limit reached");
-@@ -520,6 +522,19 @@ module dpd_tb;
+@@ -524,6 +526,19 @@ module dpd_tb;
      if (out_valid === 1'b1 && out_ready === 1'b1) begin
        s = check_stripe;
        expected = expect_data[stripe_scene[s] * MAX_PIXELS + check_pixel];
@@ -97,7 +97,7 @@ index ac39633..1625c78 100644
        if (out_data !== expected) begin
          $display("ERROR: stripe %0d (number %0d, scene %s) pixel x %0d y %0d", s, stripe_number[s],
                   scene_name[stripe_scene[s]], check_pixel % WIDTH, check_pixel / WIDTH);
-@@ -1439,6 +1454,7 @@ module dpd_tb;
+@@ -1469,6 +1484,7 @@ module dpd_tb;
      outputs_done = 1'b1;
      idle_cycles = 0;
      beat_count = 0;
@@ -105,7 +105,7 @@ index ac39633..1625c78 100644
      first_beat_cycle = 0;
      last_beat_cycle = 0;
      out_ready = 1'b1;
-@@ -1492,7 +1508,7 @@ module dpd_tb;
+@@ -1524,7 +1540,7 @@ module dpd_tb;
      endcase
  
      // Some simulators run this block on after a fail() called from it, so the verdict is printed only without one.
@@ -167,6 +167,16 @@ index 422c122..094b517 100644
  00503000
 -025c3000
 +065c3000
+diff --git a/tests/cases/h16_reset_tail/expect.hex b/tests/cases/h16_reset_tail/expect.hex
+index 5fc0820..3b1bd68 100644
+--- a/tests/cases/h16_reset_tail/expect.hex
++++ b/tests/cases/h16_reset_tail/expect.hex
+@@ -8189,4 +8189,4 @@
+ 004c3000
+ 00443000
+ 002b3000
+-02583000
++06583000
 diff --git a/tests/cases/h32_edges/expect.hex b/tests/cases/h32_edges/expect.hex
 index 9046c8f..8613146 100644
 --- a/tests/cases/h32_edges/expect.hex

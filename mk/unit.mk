@@ -36,7 +36,7 @@ unit:
 # and 3.1, at 625 ps unless the run sets its own period), the last two with
 # the ECO 1 copy's bench. Each must print BENCH PASS.
 PORT_RUNS := lockstep_late ack_reset_cut stale_request "stale_request +pclk_ns=7" \
-	"stale_request +period_ns=0.625 +pclk_ns=5.814" enable_held_start
+	"stale_request +period_ns=0.625 +pclk_ns=5.814" enable_held_start lost_starts lost_starts_both
 PORT_DIR := build/tb
 # set name, RTL folder, bench folder, plusargs added where a run sets no period
 PORT_SETS := "rtl rtl tb" "eco1 build/eco1/src/rtl build/eco1/src/tb" \

@@ -68,6 +68,22 @@ def scene_h16_reset(rng):
     return left, right, make_settings(16)
 
 
+TAIL_BEATS = 100
+
+
+# h16_reset as a stripe 100 full-resolution beats short takes it: its last 100 full-resolution beats are the
+# first 100 of the next h16_reset stripe, and its half-resolution stream is that of h16_reset.
+def scene_h16_reset_tail(rng):
+    left, right, settings = scene_h16_reset(rng)
+    half_left = half_resolution(left)
+    half_right = half_resolution(right)
+    left = left.copy()
+    right = right.copy()
+    left.ravel()[-TAIL_BEATS:] = left.ravel()[:TAIL_BEATS]
+    right.ravel()[-TAIL_BEATS:] = right.ravel()[:TAIL_BEATS]
+    return left, right, settings, half_left, half_right
+
+
 def scene_h16_plane(rng):
     left = random_dots(rng, 16)
     right = right_from_left(left, np.full(left.shape, 23))
@@ -144,6 +160,7 @@ SCENES = {
     "h16_plane": (scene_h16_plane, 1602),
     "h16_ends": (scene_h16_ends, 1603),
     "h16_flat": (scene_h16_flat, 1604),
+    "h16_reset_tail": (scene_h16_reset_tail, 1601),
     "h32_slant": (scene_h32_slant, 3201),
     "h32_edges": (scene_h32_edges, 3202),
     "h32_texture": (scene_h32_texture, 3203),
@@ -153,11 +170,16 @@ SCENES = {
 
 def build(name):
     generator, seed = SCENES[name]
-    left, right, settings = generator(np.random.default_rng(seed))
-    left = np.asarray(left, dtype=np.int64)
-    right = np.asarray(right, dtype=np.int64)
-    half_left = half_resolution(left)
-    half_right = half_resolution(right)
+    scene = generator(np.random.default_rng(seed))
+    left = np.asarray(scene[0], dtype=np.int64)
+    right = np.asarray(scene[1], dtype=np.int64)
+    settings = scene[2]
+    if len(scene) == 5:
+        half_left = np.asarray(scene[3], dtype=np.int64)
+        half_right = np.asarray(scene[4], dtype=np.int64)
+    else:
+        half_left = half_resolution(left)
+        half_right = half_resolution(right)
     result = model.run_stripe(left, right, half_left, half_right, settings)
     return left, right, half_left, half_right, settings, result
 

@@ -284,12 +284,16 @@ module dpd_intake #(
 
   // The mirror case: with the lead, the coarse pass waits for ring rows of the queue head only once that
   // stripe's fr_sos is due, so a head that holds them while the full-resolution stream drops a stripe body has
-  // lost its partner. room_ok follows a pop two cycles late, and the test waits for it to avoid a second pop.
+  // lost its partner. room_ok is computed two registers after low_row's inputs, so the test takes it only when
+  // the fine pass was idle with no stripe pending and the queue held an entry on the two cycles before, and no
+  // pop or pairing changed the head in them: room_ok then comes from the current head's base.
   reg  [1:0]  pop_settle;
+  reg  [1:0]  orphan_ready; // the fine pass idle with the head as low row, one and two cycles ago
   reg         room_ok;      // ring room for the next coarse winner row
 
-  wire pair_orphan = !room_ok & fine_idle & !fine_pending & !fine_start_held & (q_count != 2'd0) &
-                     fine_discarding & (pop_settle == 2'd0);
+  wire orphan_state = fine_idle & !fine_pending & (q_count != 2'd0);
+  wire pair_orphan = !room_ok & orphan_state & !fine_start_held & fine_discarding &
+                     (orphan_ready == 2'b11) & (pop_settle == 2'd0);
 
   assign fine_discard = (pair_look & pair_ahead) | pair_lost;
   assign drop_go = (pair_look & !pair_same & !pair_ahead) | pair_orphan;
@@ -298,8 +302,10 @@ module dpd_intake #(
   always @(posedge clk) begin
     if (core_rst) begin
       pop_settle <= 2'd0;
+      orphan_ready <= 2'd0;
     end else begin
       pop_settle <= {pop_settle[0], pair_go | drop_go};
+      orphan_ready <= {orphan_ready[0], orphan_state};
     end
   end
 

@@ -11,7 +11,7 @@ module dpd_tb;
   localparam int MAX_PIXELS = WIDTH * 32;
   localparam int MAX_HALF_PIXELS = MAX_PIXELS / 4;
   localparam int MAX_SCENES = 4;
-  localparam int MAX_STRIPES = 4;
+  localparam int MAX_STRIPES = 8;
   localparam int SETTING_WORDS = 72;
   localparam int LANES = `DPD_LANES;
   localparam int SLOT_CYCLES = 64 / LANES;
@@ -144,6 +144,8 @@ module dpd_tb;
   int stripe_hr_skip [MAX_STRIPES];       // leading half-resolution beats left out
   int stripe_fr_misplaced [MAX_STRIPES];  // beat sent with fr_sos set in mid-stripe, or -1
   bit stripe_fr_no_sos [MAX_STRIPES];     // first full-resolution beat sent with fr_sos at 0
+  int stripe_fr_short [MAX_STRIPES];      // full-resolution beats left off the end
+  bit stripe_hr_no_sos [MAX_STRIPES];     // first half-resolution beat sent with hr_sos at 0
   int stripe_hr_delay [MAX_STRIPES];      // cycles the half-resolution stripe starts late
   bit fr_release [MAX_STRIPES];
   bit hr_release [MAX_STRIPES];
@@ -304,6 +306,8 @@ module dpd_tb;
     stripe_hr_skip[s] = 0;
     stripe_fr_misplaced[s] = -1;
     stripe_fr_no_sos[s] = 1'b0;
+    stripe_fr_short[s] = 0;
+    stripe_hr_no_sos[s] = 1'b0;
     stripe_hr_delay[s] = 0;
     fr_release[s] = 1'b1;
     hr_release[s] = 1'b1;
@@ -365,7 +369,7 @@ module dpd_tb;
   task automatic send_fr_stripes();
     for (int s = 0; s < stripe_count; s++) begin
       int base = stripe_scene[s] * MAX_PIXELS;
-      int pixels = stripe_pixels(s);
+      int pixels = stripe_pixels(s) - stripe_fr_short[s];
 
       while (!fr_release[s]) @(negedge clk);
       fr_stripe_index = s;
@@ -447,7 +451,7 @@ module dpd_tb;
           end
         end
         hr_valid = 1'b1;
-        hr_sos = (p == 0);
+        hr_sos = (p == 0) && !stripe_hr_no_sos[s];
         hr_stripe = stripe_number[s][1:0];
         {hr_left, hr_right} = hr_data[base + p];
         while (hr_ready !== 1'b1) @(negedge clk);
@@ -1042,6 +1046,32 @@ module dpd_tb;
     finish_streams(32'h0);
   endtask
 
+  // A full-resolution start lost, then a half-resolution start lost, in seven stripes numbered 0, 1, 2, 3, 0, 1, 2.
+  // In lost_starts, stripe 2 is 100 full-resolution beats short, so stripe 3's fr_sos is taken as its pixel
+  // (SOS_MISPLACED) and the full-resolution stream drops stripe 3's body; h16_reset_tail holds stripe 2 as the
+  // engine takes it. The half-resolution stream waits for the full-resolution one. In lost_starts_both, stripe 3's
+  // first full-resolution beat has no fr_sos, and the reader keeps the lead from both sides. Stripe 4's first
+  // half-resolution beat has no hr_sos. Stripe 4's fr_sos meets stripe 3's entry (HR_DROPPED) and, with the queue
+  // empty while the half-resolution stream drops stripe 4's body, is dropped (FR_DROPPED). Stripe 5's entry must
+  // then wait for its own fr_sos, which comes only after stripe 4's dropped body.
+  task automatic run_lost_starts(input bit both);
+    load_scene(0, "h16_reset");
+    load_scene(1, "h16_reset_tail");
+    for (int s = 0; s < 7; s++) plan_stripe((s == 2 && !both) ? 1 : 0, s);
+    for (int s = 1; s < 7; s++) stripe_program[s] = 1'b0;
+    if (both) begin
+      stripe_fr_no_sos[3] = 1'b1;
+      lead_both = 1'b1;
+    end else begin
+      stripe_fr_short[2] = 100;
+    end
+    stripe_output[3] = 1'b0;
+    stripe_output[4] = 1'b0;
+    stripe_hr_no_sos[4] = 1'b1;
+    start_streams();
+    finish_streams(ERROR_FR_DROPPED | ERROR_HR_DROPPED | (both ? 32'h0 : ERROR_SOS_MISPLACED));
+  endtask
+
   // ENABLE CLEARED BETWEEN STARTS
   localparam int START_LIMIT_CYCLES = 1000 * SLOT_CYCLES;
 
@@ -1488,6 +1518,8 @@ module dpd_tb;
       "stale_request": run_stale_request();
       "enable_between_starts": run_enable_between_starts();
       "enable_held_start": run_enable_held_start();
+      "lost_starts": run_lost_starts(1'b0);
+      "lost_starts_both": run_lost_starts(1'b1);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

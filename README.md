@@ -179,7 +179,7 @@ One was made: `LANES` = 8, which the requirements' architecture allows and the f
 - Releases 1.1 to 3.0 are no longer built at the current commit: they carry the five faults at the ports, and their layouts, ECO 1 and the release checksums (`runs/release_checksums.md5`) build at commit ecb4ddc, where `make signoff` rebuilt releases 1.1 to 2.0 with their checksums and signed off release 3.0 (run release-3.0).
 - The drop of a queued stripe whose `fr_sos` was lost rests on the reader's lead: a lead of more than 16 full-resolution rows, which the stream contract excludes, can drop every later stripe (specification, section Stripes and streams).
 - Release 2.1 holds setup at SS by 5.8 ps and hold at FF by 7.3 ps (release 2.0: 8.2 and 9.0 ps); a new placement and tree of the grade move its worst slack by tens of picoseconds, as the run record 1.6 GHz grade describes.
-- Sign-off takes at most twelve bench runs, so six of the new port runs run in `make bench-ports` (CI) and not in sign-off's bench, coverage and mutant checks.
+- Sign-off takes at most twelve bench runs, so eight of the port runs run in `make bench-ports` (CI) and not in sign-off's bench, coverage and mutant checks.
 - Release 3.1 needed two flavour ECOs after its leakage stage: a slew ECO (one driver swapped to SLVT, `flow/eco_slew.tcl`), since the leakage stage leaves a slew limit over that it finds at its start, and a clock-buffer ECO (38 buffers swapped to SLVT, `flow/eco_clock_vt.tcl`) for the insertion limit.
 - The derivative's tree step (`flow/cts_compact.tcl`) swaps every buffer that the tree builder names as a leaf to LVT, and some of those drive other buffers: on release 3.1 the path to the latest `clk` pin ran through three LVT stages, and the tree reached 391.0 ps before the clock-buffer ECO. Swapping only the buffers that drive no buffer would change the tree of every later layout of the derivative, so it was left for its next layout.
 - The own insertion check reads the flow's extraction, which gives more delay than sign-off's parasitics: 391.0 against 379.4 ps at the latest `clk` pin of release 3.1 before its ECO, 375.0 against 368.3 ps after it. The check keeps the flow's extraction, the more pessimistic of the two.
@@ -223,7 +223,7 @@ The tools are those of [tools/README.rst](tools/README.rst), the installed ASAP7
 | `make ci` | the test command: function checks of `signoff` (lock, design, bench, coverage, mutants), the bench at 8 lanes, the unit testbenches, the port runs (`make bench-ports`) and the four-state reset check; release 1.4's flow at full size through detailed routing (failing on overflow, router violations or negative slack), the early sign-off on the placed layout, the floorplan check, the equivalence proof of the routed netlist, the scan shift simulation of every chain, and its leakage stage with the equivalence proof of the swapped netlist; the ECO 1 copy's bench; for the 1.6 GHz grade the bench on its design file, its unit benches, its constraint, strap and pin checks with their bad inputs, and its synthesis and placement; for the compact derivative its lock and design checks, its synthesis and placement, and its placement, grid, pin and feed-point checks on the placed layout with the bad inputs of those and of the port-spread check (trees, routing, leakage stages, views and sign-off of releases 2.1 and 3.1 are left to `make signoff`) |
 | `make synth`, `make place`, `make route` | synthesis and the layout flow, each stage restarting from what changed |
 | `make unit` | the unit testbenches at 16 and 8 lanes |
-| `make bench-ports` | the bench runs beyond the twelve that sign-off takes (`lockstep_late`, `ack_reset_cut`, `stale_request` at three clock pairs, `enable_held_start`), at 16 and 8 lanes in Verilator, on the RTL, the ECO 1 copy and the grade's sources (at 625 ps) |
+| `make bench-ports` | the bench runs beyond the twelve that sign-off takes (`lockstep_late`, `ack_reset_cut`, `stale_request` at three clock pairs, `enable_held_start`, `lost_starts`, `lost_starts_both`), at 16 and 8 lanes in Verilator, on the RTL, the ECO 1 copy and the grade's sources (at 625 ps) |
 | `make synth cells trial-place LANES=8` | the eight-lane variant's synthesis, cell count by unit and trial placement |
 | `make frozen-equiv` | synthesizes the frozen RTL and proves its netlist equal to the current one |
 | `make signoff` | builds releases 1.4, 2.1 and 3.1 from a clean checkout and signs off each with its own checks (`make r14-signoff`, `make 1g6-signoff`, `make compact-signoff`), one sign-off at a time |
