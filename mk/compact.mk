@@ -60,19 +60,19 @@ compact-leak-stage: compact
 compact-leak-settle:
 	$(MAKE) --no-print-directory $(CMP_LEAK_VARS) leak-settle
 
-# Sign-off found one pin over its slew limit after the leakage stage; its
-# driver takes the SLVT flavour (flow/eco_slew.tcl), which changes no wire.
-# The own insertion check then found 1,512 clk pins of release 3.1 over
-# 380 ps (latest 391.0 ps, on the flow's extraction), because the tree's
-# leaf swap to LVT (flow/cts_compact.tcl) also takes buffers named as leaves
-# that drive other buffers. Clock buffers on the late pins' paths take the
-# SLVT flavour until every pin is 4 ps under the limit (flow/eco_clock_vt.tcl),
-# which changes no wire either.
+# The tree's leaf swap to LVT (flow/cts_compact.tcl) also takes buffers
+# named as leaves that drive other buffers, so clk pins can arrive over the
+# 380 ps insertion limit. Clock buffers on the late pins' paths take the SLVT
+# flavour until every pin is 4 ps under the limit on the flow's extraction
+# (flow/eco_clock_vt.tcl), which changes no wire.
 compact-leak: compact-leak-stage
-	$(MAKE) --no-print-directory $(CMP_LEAK_VARS) compact-slew-eco
 	$(MAKE) --no-print-directory $(CMP_LEAK_VARS) compact-clock-eco
 	$(MAKE) --no-print-directory $(CMP_LEAK_VARS) leak-route
 
+# The slew ECO of release 3.1's layout before the queue-drop mend: the
+# driver of a pin over its slew limit at SS takes the SLVT flavour. The
+# current layout has no such pin, so the build does not run it; it serves
+# that layout at commit 9962fd9.
 .PHONY: compact-slew-eco
 compact-slew-eco:
 	$(call layout_script,flow/eco_slew.tcl,$(LOGS)/6_eco_slew.log,CELL_VTS="L SL R" SDC_DIR=$(SDC_DIR) \

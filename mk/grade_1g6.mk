@@ -161,7 +161,7 @@ G16_LEAK_VARS := VARIANT=1g6leak CONFIG=flow/config_1g6.mk SDC_DIR=constraints/1
 	FINAL=$(G16_LEAK_FINAL) HANDOFF=$(G16_LEAK_HANDOFF) LEAK_START=$(G16_RESULTS) LEAK_ROUNDS=8 \
 	LEAK_START_DEF=$(G16_FINAL)/dpd_engine.def \
 	LEAK_INPUTS="$(G16_FINAL)/dpd_engine.def flow/leakage_swap.tcl flow/extract_routed.tcl flow/extract.tcl \
-		flow/cell_libs.tcl flow/cell_classes.tcl constraints/1g6/func.sdc constraints/shift.sdc"
+		flow/cell_libs.tcl flow/cell_classes.tcl constraints/1g6/func.sdc constraints/shift.sdc flow/eco_setup_vt.tcl"
 
 .PHONY: 1g6-leak-stage 1g6-leak 1g6-leak-settle
 
@@ -172,8 +172,41 @@ G16_LEAK_VARS := VARIANT=1g6leak CONFIG=flow/config_1g6.mk SDC_DIR=constraints/1
 1g6-leak-settle:
 	$(MAKE) --no-print-directory $(G16_LEAK_VARS) leak-settle
 
+# The routed layout from the mended sources started 8.84 ps under setup at
+# SS (out_ready into the output FIFO, whose registers take the clock 51 ps
+# before the port budgets' reference register), and the leakage stage leaves
+# such a path at its figure. Cells on the path ends under 1 ps at SS then
+# take faster flavours (flow/eco_setup_vt.tcl), which changes no wire, and
+# the paths through them are checked for hold at FF and TT in both modes.
 1g6-leak: 1g6-leak-stage
+	$(MAKE) --no-print-directory $(G16_LEAK_VARS) 1g6-setup-eco
 	$(MAKE) --no-print-directory $(G16_LEAK_VARS) leak-route
+
+# The stamp holds the checksum of the database that the ECO wrote, so a new
+# swapped database from the leakage stage runs it again and its own output
+# does not; the script is an input of the leakage stage, so a change to it
+# runs both again. The target of 1 ps and the hold floor of 9.7 ps are the leakage
+# stage's timer margin and hold floor.
+G16_ECO_SESSION = CELL_VTS="L SL R" SDC_DIR=$(SDC_DIR) SPEF=$(RESULTS)/leak_start.spef \
+	DB=$(RESULTS)/6_1_fill.odb SWAPS=$(RESULTS)/eco_setup_swaps.tsv
+.PHONY: 1g6-setup-eco
+1g6-setup-eco:
+	stamp=$$(sha256sum $(RESULTS)/6_1_fill.odb | cut -c1-64); \
+	if [ "$$stamp" = "$$(cat $(RESULTS)/eco_setup.stamp 2>/dev/null)" ]; then \
+		echo "1g6-setup-eco: $(RESULTS)/6_1_fill.odb is the ECO's own output"; exit 0; \
+	fi; \
+	rm -f $(RESULTS)/eco_setup.stamp $(RESULTS)/eco_setup_swaps.tsv; \
+	$(call layout_script,flow/eco_setup_vt.tcl,$(LOGS)/6_eco_setup_vt.log,$(G16_ECO_SESSION) PHASE=swap CORNER=SS \
+		MODE=func ECO_TARGET=1 OUT_DB=$(RESULTS)/eco_setup.odb) || (tail -5 $(LOGS)/6_eco_setup_vt.log; exit 1); \
+	grep "^eco_setup_vt:" $(LOGS)/6_eco_setup_vt.log; \
+	for step in func:FF shift:FF func:TT shift:TT; do \
+		mode=$${step%:*}; corner=$${step#*:}; log=$(LOGS)/6_eco_setup_check_$${mode}_$$corner.log; \
+		$(call layout_script,flow/eco_setup_vt.tcl,$$log,$(G16_ECO_SESSION) DB=$(RESULTS)/eco_setup.odb PHASE=check \
+			CORNER=$$corner MODE=$$mode HOLD_FLOOR=9.7) || (tail -5 $$log; exit 1); \
+		grep "^eco_setup_vt:" $$log; \
+	done; \
+	mv $(RESULTS)/eco_setup.odb $(RESULTS)/6_1_fill.odb; \
+	sha256sum $(RESULTS)/6_1_fill.odb | cut -c1-64 > $(RESULTS)/eco_setup.stamp
 
 # FOUR-STATE RESET CHECK
 # The four-state reset bench on the grade's RTL.
