@@ -75,17 +75,17 @@ dpd_engine_leak,synth_cells,66856
 dpd_engine_leak,timed_endpoints,86053
 dpd_engine_leak,wire_length_um,716207
 dpd_engine_r14,bench_cycles_per_pixel,4
-dpd_engine_r14,cell_area_um2,12773.5
+dpd_engine_r14,cell_area_um2,12831.2
 dpd_engine_r14,core_area_um2,52711.9
 dpd_engine_r14,die_area_um2,53222.8
 dpd_engine_r14,die_aspect,1.59763
 dpd_engine_r14,excepted_endpoints,284
 dpd_engine_r14,exceptions,14
-dpd_engine_r14,hold_slack_ns,0.010415
+dpd_engine_r14,hold_slack_ns,0.009517
 dpd_engine_r14,max_delays_ns,10.6896
 dpd_engine_r14,period_ns,0.6896
-dpd_engine_r14,power_mw,62.1281
-dpd_engine_r14,setup_slack_ns,0.029278
-dpd_engine_r14,synth_cells,66806
-dpd_engine_r14,timed_endpoints,86065
-dpd_engine_r14,wire_length_um,685574
+dpd_engine_r14,power_mw,63.1364
+dpd_engine_r14,setup_slack_ns,0.027911
+dpd_engine_r14,synth_cells,66776
+dpd_engine_r14,timed_endpoints,86073
+dpd_engine_r14,wire_length_um,708266
