@@ -30,20 +30,20 @@ dpd_engine_1g6,synth_cells,67018
 dpd_engine_1g6,timed_endpoints,86209
 dpd_engine_1g6,wire_length_um,711166
 dpd_engine_compact,bench_cycles_per_pixel,4
-dpd_engine_compact,cell_area_um2,12739.7
+dpd_engine_compact,cell_area_um2,12904.3
 dpd_engine_compact,core_area_um2,48077.6
 dpd_engine_compact,die_area_um2,48561.3
 dpd_engine_compact,die_aspect,1.4577
 dpd_engine_compact,excepted_endpoints,284
 dpd_engine_compact,exceptions,14
-dpd_engine_compact,hold_slack_ns,0.010773
+dpd_engine_compact,hold_slack_ns,0.00933
 dpd_engine_compact,max_delays_ns,10.6896
 dpd_engine_compact,period_ns,0.6896
-dpd_engine_compact,power_mw,62.0188
-dpd_engine_compact,setup_slack_ns,0.017703
-dpd_engine_compact,synth_cells,66977
-dpd_engine_compact,timed_endpoints,86209
-dpd_engine_compact,wire_length_um,690061
+dpd_engine_compact,power_mw,62.8732
+dpd_engine_compact,setup_slack_ns,0.009298
+dpd_engine_compact,synth_cells,67049
+dpd_engine_compact,timed_endpoints,86217
+dpd_engine_compact,wire_length_um,728733
 dpd_engine_eco1,bench_cycles_per_pixel,4
 dpd_engine_eco1,cell_area_um2,12709.5
 dpd_engine_eco1,core_area_um2,52711.9
