@@ -173,9 +173,9 @@ G16_LEAK_VARS := VARIANT=1g6leak CONFIG=flow/config_1g6.mk SDC_DIR=constraints/1
 	$(MAKE) --no-print-directory $(G16_LEAK_VARS) leak-settle
 
 # The routed layout from the mended sources started 8.84 ps under setup at
-# SS (out_ready into the output FIFO, whose registers take the clock 51 ps
-# before the port budgets' reference register), and the leakage stage leaves
-# such a path at its figure. Cells on the path ends under 1 ps at SS then
+# SS (out_ready into the output FIFO, timed from the budgets' reference
+# register's late clock to the FIFO register's early one), and the leakage
+# stage leaves such a path at its figure. Cells on the path ends under 1 ps at SS then
 # take faster flavours (flow/eco_setup_vt.tcl), which changes no wire, and
 # the paths through them are checked for hold at FF and TT in both modes.
 1g6-leak: 1g6-leak-stage
