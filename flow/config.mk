@@ -69,6 +69,7 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
 export CORE_M5_WIDTH = 0.6
 export CORE_M5_PITCH = 2.7
 export MACRO_M5_WIDTH = 0.792
+export CORE_M6_PITCH = 6.48
 export CORE_M7_PITCH = 5.8
 export POST_PDN_TCL = $(PROJECT_ROOT)/flow/floorplan_report.tcl
 

@@ -80,6 +80,14 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
 export CORE_M5_WIDTH = 0.792
 export CORE_M5_PITCH = 2.7
 export MACRO_M5_WIDTH = 0.792
+# The layout from the sources with the queue-drop mend read 2.92% on VSS at
+# sign-off (18.4 mV at the east end of the centre band, beside the output
+# stage and the SGM; clock power 11.4 mW against 10.4 mW in the layout
+# before). With sign-off's power of each cell on that routed layout and its
+# grid built again, the core M6 straps at a 5.4 um pitch in place of 6.48 um
+# took the worst VSS drop from 21.5 to 19.9 mV (7.4% less) on the own
+# analysis, M6 at 0.416 um in place of 0.288 um to 20.8 mV.
+export CORE_M6_PITCH = 5.4
 export CORE_M7_PITCH = 5.8
 export POST_PDN_TCL = $(PROJECT_ROOT)/flow/floorplan_report.tcl
 

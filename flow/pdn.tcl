@@ -13,7 +13,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $::env(CORE_M5_WIDTH) -spacing 0.072 -pitch $::env(CORE_M5_PITCH) -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 6.48 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(CORE_M6_PITCH) -offset 0.513
 set m7_spacing [expr {$::env(CORE_M7_PITCH) / 2.0 - 0.544}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing $m7_spacing -pitch $::env(CORE_M7_PITCH) -offset 1.6 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
