@@ -197,15 +197,15 @@ G16_ECO_SESSION = CELL_VTS="L SL R" SDC_DIR=$(SDC_DIR) SPEF=$(RESULTS)/leak_star
 	fi; \
 	rm -f $(RESULTS)/eco_setup.stamp $(RESULTS)/eco_setup_swaps.tsv; \
 	$(call layout_script,flow/eco_setup_vt.tcl,$(LOGS)/6_eco_setup_vt.log,$(G16_ECO_SESSION) PHASE=swap CORNER=SS \
-		MODE=func ECO_TARGET=1 OUT_DB=$(RESULTS)/eco_setup.odb) || (tail -5 $(LOGS)/6_eco_setup_vt.log; exit 1); \
+		MODE=func ECO_TARGET=1 OUT_DB=$(RESULTS)/eco_setup.odb) || { tail -5 $(LOGS)/6_eco_setup_vt.log; exit 1; }; \
 	grep "^eco_setup_vt:" $(LOGS)/6_eco_setup_vt.log; \
 	for step in func:FF shift:FF func:TT shift:TT; do \
 		mode=$${step%:*}; corner=$${step#*:}; log=$(LOGS)/6_eco_setup_check_$${mode}_$$corner.log; \
 		$(call layout_script,flow/eco_setup_vt.tcl,$$log,$(G16_ECO_SESSION) DB=$(RESULTS)/eco_setup.odb PHASE=check \
-			CORNER=$$corner MODE=$$mode HOLD_FLOOR=9.7) || (tail -5 $$log; exit 1); \
+			CORNER=$$corner MODE=$$mode HOLD_FLOOR=9.7) || { tail -5 $$log; exit 1; }; \
 		grep "^eco_setup_vt:" $$log; \
 	done; \
-	mv $(RESULTS)/eco_setup.odb $(RESULTS)/6_1_fill.odb; \
+	mv $(RESULTS)/eco_setup.odb $(RESULTS)/6_1_fill.odb && \
 	sha256sum $(RESULTS)/6_1_fill.odb | cut -c1-64 > $(RESULTS)/eco_setup.stamp
 
 # FOUR-STATE RESET CHECK
