@@ -123,6 +123,7 @@ $(RESULTS)/1_synth.odb: $(SYNTH_DIR)/dpd_engine.v $(FLOW_SDC) $(FUNC_SDC) $(STAC
 MACRO_SCRIPTS ?=
 GRID_SCRIPTS ?=
 CTS_SCRIPTS ?=
+ROUTE_SCRIPTS ?=
 floorplan: $(RESULTS)/1_synth.odb
 	$(call restart,2_1_floorplan.odb,$(CONFIG):DESIGN "$(CONFIG):STACK AND LIBRARIES" $(CONFIG):FLOORPLAN \
 		flow/scan_swap.tcl flow/tracks.tcl flow/set_rc.tcl $(FLOW_SDC) $(FUNC_SDC))
@@ -144,14 +145,14 @@ cts: place
 
 # Global route alone, to judge a layout before detailed routing.
 groute: cts
-	$(call restart,5_1_grt.odb,$(CONFIG):ROUTING)
+	$(call restart,5_1_grt.odb,$(CONFIG):ROUTING $(ROUTE_SCRIPTS))
 	$(ORFS) grt
 	$(call route_ready,$(LOGS)/5_1_grt.log)
 	grep "^worst slack\|^tns" $(LOGS)/5_1_grt.log | tail -3
 
 # Detailed routing starts only from a global route without overflow.
 route: cts
-	$(call restart,5_1_grt.odb,$(CONFIG):ROUTING)
+	$(call restart,5_1_grt.odb,$(CONFIG):ROUTING $(ROUTE_SCRIPTS))
 	$(call restart,5_2_route.odb,$(CONFIG):ROUTING)
 	$(ORFS) grt
 	$(call route_ready,$(LOGS)/5_1_grt.log)
