@@ -117,18 +117,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 9
 
 # ROUTING
-# The layout from the sources with the queue-drop mend read 2.92% on VSS at
-# sign-off (18.4 mV at the east end of the centre band, beside the output
-# stage and the SGM; clock power 11.4 mW against 10.4 mW in the layout
-# before). With sign-off's power of each cell on that routed layout and its
-# grid built again, the core M6 straps at a 5.4 um pitch in place of 6.48 um
-# took the worst VSS drop from 21.5 to 19.9 mV (7.4% less) on the own
-# analysis, M6 at 0.416 um in place of 0.288 um to 20.8 mV. With that pitch
-# from the floorplan on, placement and tree came out 37 ps under setup at SS
-# (pixel input registers behind chains of hold buffers), so the grid takes
-# the denser M6 just before global route (flow/pdn_late_m6.tcl).
-export LATE_M6_PITCH = 5.4
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pdn_late_m6.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export DETAILED_ROUTE_END_ITERATION = 30

@@ -15,7 +15,7 @@ G16_HANDOFF := build/handoff-1g6
 G16_CONFIG := signoff/dpd_engine_1g6.toml
 # The pins are placed as release 1.2 has them.
 G16_PINS := $(SLOT_PINS)
-G16_VARS := VARIANT=1g6 CONFIG=flow/config_1g6.mk SDC_DIR=constraints/1g6 FINAL=$(G16_FINAL) ROUTE_SCRIPTS=flow/pdn_late_m6.tcl \
+G16_VARS := VARIANT=1g6 CONFIG=flow/config_1g6.mk SDC_DIR=constraints/1g6 FINAL=$(G16_FINAL) \
 	HANDOFF=$(G16_HANDOFF) SYNTH_SOURCES="$(G16_SYNTH_SOURCES)" PIN_PLACEMENT=$(CURDIR)/$(G16_PINS)
 G16_SIGNOFF_FLAGS ?=
 # SRAM power at 1.6 GHz (W), as the grade's limits give it, for the drop estimate.
