@@ -26,6 +26,7 @@ for {set round 1} {$round <= 5} {incr round} {
     puts "eco_slew: round $round, [llength $pins] pins over their slew limit"
     if {[llength $pins] == 0} break
     set changed 0
+    set drivers [dict create]
     foreach pin $pins {
         set iterm [$block findITerm $pin]
         if {$iterm eq "NULL"} { error "eco_slew: $pin is not an instance pin" }
@@ -34,6 +35,9 @@ for {set round 1} {$round <= 5} {incr round} {
             if {[$term isOutputSignal]} { set driver [$term getInst] }
         }
         if {$driver eq ""} { error "eco_slew: $pin has no driving cell" }
+        # Pins of one net share their driver, which is swapped once a round.
+        if {[dict exists $drivers [$driver getName]]} continue
+        dict set drivers [$driver getName] 1
         set master [[$driver getMaster] getName]
         if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
             error "eco_slew: the driver [$driver getName] of $pin is $master, which has no faster flavour"
