@@ -510,7 +510,22 @@ proc path_cells {kind end} {
     }
     lsort -unique $names
 }
-proc pin_cells {pin} { lsort -unique [swapped_on [pin_net $pin]] }
+# The swaps that can have broken a limit at a pin: those on its net, and
+# where there are none, those on the nets into the net's driver, whose input
+# slew they change and which the driver passes on.
+proc pin_cells {pin} {
+    set net [pin_net $pin]
+    set names [swapped_on $net]
+    if {![llength $names] && $net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            foreach input [[$iterm getInst] getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend names {*}[swapped_on [$input getNet]] }
+            }
+        }
+    }
+    lsort -unique $names
+}
 
 proc repair {} {
     set given 0
@@ -557,7 +572,7 @@ proc repair {} {
         }
         foreach pin [electrical] {
             set names [pin_cells $pin]
-            if {![llength $names]} { error "leakage: limit broken at [get_full_name $pin] with no swapped cell on its net" }
+            if {![llength $names]} { error "leakage: limit broken at [get_full_name $pin] with no swapped cell on its net or on the nets into its driver" }
             lappend groups $names
         }
         if {![llength $groups] && ![dict size $whole]} { return $given }
