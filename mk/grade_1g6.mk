@@ -15,7 +15,7 @@ G16_HANDOFF := build/handoff-1g6
 G16_CONFIG := signoff/dpd_engine_1g6.toml
 # The pins are placed as release 1.2 has them.
 G16_PINS := $(SLOT_PINS)
-G16_VARS := VARIANT=1g6 CONFIG=flow/config_1g6.mk SDC_DIR=constraints/1g6 FINAL=$(G16_FINAL) ROUTE_SCRIPTS=flow/pdn_east_m6.tcl \
+G16_VARS := VARIANT=1g6 CONFIG=flow/config_1g6.mk SDC_DIR=constraints/1g6 FINAL=$(G16_FINAL) \
 	HANDOFF=$(G16_HANDOFF) SYNTH_SOURCES="$(G16_SYNTH_SOURCES)" PIN_PLACEMENT=$(CURDIR)/$(G16_PINS)
 G16_SIGNOFF_FLAGS ?=
 # SRAM power at 1.6 GHz (W), as the grade's limits give it, for the drop estimate.
@@ -172,22 +172,13 @@ G16_LEAK_VARS := VARIANT=1g6leak CONFIG=flow/config_1g6.mk SDC_DIR=constraints/1
 1g6-leak-settle:
 	$(MAKE) --no-print-directory $(G16_LEAK_VARS) leak-settle
 
-# The leakage stage leaves a path end under its guard, or a pin over its
-# slew limit, that it finds at its start at its figure. A pin over its slew
-# limit at SS then has its driver take the SLVT flavour (flow/eco_slew.tcl),
-# and the cells on the path ends under 1 ps at SS faster flavours
-# (flow/eco_setup_vt.tcl), whose hold paths are checked at FF and TT in both
-# modes; neither changes a wire.
+# The leakage stage leaves a path end under its guard that it finds at its
+# start at its figure. The cells on the path ends under 1 ps at SS then take
+# faster flavours (flow/eco_setup_vt.tcl), which changes no wire, and the
+# hold paths through them are checked at FF and TT in both modes.
 1g6-leak: 1g6-leak-stage
-	$(MAKE) --no-print-directory $(G16_LEAK_VARS) 1g6-slew-eco
 	$(MAKE) --no-print-directory $(G16_LEAK_VARS) 1g6-setup-eco
 	$(MAKE) --no-print-directory $(G16_LEAK_VARS) leak-route
-
-.PHONY: 1g6-slew-eco
-1g6-slew-eco:
-	$(call layout_script,flow/eco_slew.tcl,$(LOGS)/6_eco_slew.log,CELL_VTS="L SL R" SDC_DIR=$(SDC_DIR) \
-		SPEF=$(RESULTS)/leak_start.spef) || (tail -5 $(LOGS)/6_eco_slew.log; false)
-	grep "^eco_slew:" $(LOGS)/6_eco_slew.log
 
 # The stamp holds the checksum of the database that the ECO wrote, so a new
 # swapped database from the leakage stage runs it again and its own output
