@@ -2,7 +2,7 @@
 
 Chomutov-DPD is the dual-pixel depth and bokeh-mask engine of the camera ISP.
 It takes one stereo stripe (left and right 10-bit luma, 512 pixels wide) at full and half resolution, matches census codes over 32 coarse and 16 fine disparities, aggregates the fine costs semi-globally along four paths, smooths the disparity with an edge-aware filter and maps it through a focus-plane table to a blur radius, one pixel every 64/`LANES` cycles.
-It is one flat hardened block, `dpd_engine`, in ASAP7 on a seven-layer stack (M1 to M7) at 1.45 GHz, with 23 SRAM macros. The current releases, with the mends at the ports, are 1.4 (the 1.45 GHz product in release 1.2's slot), 2.1 (its 1.6 GHz grade, a new layout of the same function in the same slot) and 3.1 (its compact derivative, a new layout of the same function at 1.45 GHz in a slot 8.8% smaller); releases 1.0 to 3.0 came before them.
+It is one flat hardened block, `dpd_engine`, in ASAP7 on a seven-layer stack (M1 to M7) at 1.45 GHz, with 23 SRAM macros. The current releases, with the mends at the ports and of the queue drop, are 1.4 (the 1.45 GHz product in release 1.2's slot), 2.1 (its 1.6 GHz grade, a new layout of the same function in the same slot) and 3.1 (its compact derivative, a new layout of the same function at 1.45 GHz in a slot 8.8% smaller); releases 1.0 to 3.0 came before them.
 The released block has 16 disparity lanes (a pixel every four cycles); `LANES` = 8 is a variant built and checked at function and logic level (a pixel every eight cycles).
 
 ![Routed layout of release 1.1](runs/dpd_engine_routed.png)
@@ -20,7 +20,7 @@ The picture shows the routed release layout: SRAM macros in dark grey, standard 
 | `u_coarse_box` | green | `u_apb_bridge` | navy |
 | `u_coarse_rows` | maroon | flow buffers, top level | grey |
 
-**Releases 1.4, 2.1 and 3.1: the mends at the ports.** Five faults seen at the ports were in every release up to 3.0: an access acknowledged before a core reset ended with a cleared answer, a stale request could execute after a short core reset, a queued stripe whose `fr_sos` was lost stopped a reader that keeps the lead from both sides, a reader in exact lockstep stopped when a stripe started late, and a stripe whose first start was taken before ENABLE fell never paired (run record Mends at the ports). The RTL mends them, and through it the ECO 1 copy and the grade's sources; each fault has a bench run that failed on the unmended RTL and passes now at 16 and 8 lanes, and the register and intake unit benches have cases of their own. Each product was laid out again from the mended sources: release 1.4 is the release 1.2 function in release 1.2's slot at 1.45 GHz (`mk/release14.mk`, `signoff/dpd_engine_r14.toml`), laid out anew with release 1.2's pins and then taken through the leakage stage, release 2.1 the 1.6 GHz grade and release 3.1 the compact derivative, built as releases 2.0 and 3.0 were. Every layout reads release 1.2's slot from committed files (`views/release-1.2/dpd_engine_frame.def`, written by `scripts/def_frame.py` from the release 1.2 DEF, and `views/release-1.2/dpd_engine_pins.tcl`), so no build depends on releases 1.1 and 1.2 any more. ECO 1's layout stage (`mk/eco1_layout.mk`, `flow/eco1.tcl`) is not needed by the new layout and stays in the tree outside the build and CI; releases 1.1 to 3.0, with ECO 1 and the release checksums, build at commit ecb4ddc. All three are signed off: `make r14-signoff`, `make 1g6-signoff` and `make compact-signoff`, each with `--record`, gave SIGNOFF PASS with 31 checks passed (runs r14-record, r21-record and r31-record), and each release's own checks pass; the table below gives their figures. Run clean-mends, `make signoff` in a clean checkout of commit 4322204 with an empty `build/`, rebuilt all three layouts from committed files and gave SIGNOFF PASS for each with 32 checks, its record check finding the recorded figures again, and every own check passing (98 minutes). Release 3.1 needed two scripted ECOs after its leakage stage, both flavour swaps that move no cell and change no wire: one driver to SLVT for a pin over its slew limit at SS (`flow/eco_slew.tcl`), and 38 clock buffers to SLVT for 1,512 `clk` pins that the own insertion check found over 380 ps (latest 391.0 ps; `flow/eco_clock_vt.tcl`), which took worst setup at SS from +21.0 ps (run r31-insertion, the sign-off before it) to +17.7 ps and left hold at FF at +10.8 ps.
+**Releases 1.4, 2.1 and 3.1: the mends at the ports.** Five faults seen at the ports were in every release up to 3.0: an access acknowledged before a core reset ended with a cleared answer, a stale request could execute after a short core reset, a queued stripe whose `fr_sos` was lost stopped a reader that keeps the lead from both sides, a reader in exact lockstep stopped when a stripe started late, and a stripe whose first start was taken before ENABLE fell never paired (run record Mends at the ports). A sixth came with the mend of the third and was in releases 1.4, 2.1 and 3.1 as first signed off: in the cycle in which the fine pass went idle, the drop of a queued stripe whose `fr_sos` was lost read ring room computed for the last flush slot, so after lost starts in two neighbouring stripes it dropped the next stripe before its `fr_sos`, and a reader that sends the half-resolution stream only as the full-resolution one moves then stopped both streams (run record Queue drop at fine idle). The RTL mends all six, and through it the ECO 1 copy and the grade's sources; each fault has a bench run that failed on the unmended RTL and passes now (the sixth's `lost_starts` failed at 16 lanes and `lost_starts_both` at 16 and 8), and the register and intake unit benches have cases of their own for the first five. Each product was laid out again from the mended sources: release 1.4 is the release 1.2 function in release 1.2's slot at 1.45 GHz (`mk/release14.mk`, `signoff/dpd_engine_r14.toml`), laid out anew with release 1.2's pins and then taken through the leakage stage, release 2.1 the 1.6 GHz grade and release 3.1 the compact derivative, built as releases 2.0 and 3.0 were. Every layout reads release 1.2's slot from committed files (`views/release-1.2/dpd_engine_frame.def`, written by `scripts/def_frame.py` from the release 1.2 DEF, and `views/release-1.2/dpd_engine_pins.tcl`), so no build depends on releases 1.1 and 1.2 any more. ECO 1's layout stage (`mk/eco1_layout.mk`, `flow/eco1.tcl`) is not needed by the new layouts and stays in the tree outside the build and CI; releases 1.1 to 3.0, with ECO 1 and the release checksums, build at commit ecb4ddc, and the layouts of 1.4, 2.1 and 3.1 before the sixth mend (runs r14-record, r21-record, r31-record, clean-mends and r14-frame) at commit 9962fd9. Release 2.1 needed a scripted setup ECO after its leakage stage (`flow/eco_setup_vt.tcl`): one hold buffer on the `out_ready` path into the output FIFO to SLVT, which took worst setup at SS from -3.71 to +1.56 ps in its session, every hold path through it keeping 9.7 ps at FF and TT. Release 3.1 needed the clock-buffer ECO (`flow/eco_clock_vt.tcl`) on 6 buffers for the insertion limit; both ECOs are flavour swaps that move no cell and change no wire. Release 3.1's slew ECO (`flow/eco_slew.tcl`) is not needed by its new layout, which has no pin over its slew limit, and stays in the tree outside the build and CI; it runs at commit 9962fd9. Releases 1.4 and 3.1 are signed off: `make r14-signoff` and `make compact-signoff`, each with `--record`, gave SIGNOFF PASS with 31 checks passed (runs r14-drop and r31-drop), and each release's own checks pass. Release 2.1 is not signed off: `make 1g6-signoff` with `--record` (run r21-drop) passed 30 checks and the own checks, and failed the drop check alone, 2.92% on VSS against the grade's 2.85% (2.76% on its layout before the mend); three grid changes that lowered the drop on the own analysis routed to layouts that missed setup at SS or left a slew limit broken (run record Queue drop at fine idle, `tb/pending`). The table below gives their figures. No clean checkout ran `make signoff` at the final commit; the layouts were built from committed files in a build folder that was empty at the start.
 
 ![Routed layout of release 1.4](runs/release14_routed.png)
 
@@ -48,7 +48,7 @@ The picture shows release 1.3 by flavour: RVT green, LVT blue, SLVT red, SRAMs d
 
 **Release 1.1.** Release 1.1 is the 16-lane block built from the RTL in which `LANES` also works at 8. That RTL at 16 lanes synthesizes to a netlist byte-identical to the frozen RTL's (484dadc), proved equal by the equivalence checker (run record Sixteen lanes against the frozen RTL), so the layout flow rebuilt the layout of release 1.0: identical DEF and routed netlist, and a GDS that differs only in its date stamps. The figures below come from run release-1.1: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit bdf070c with an empty `build/` ended in SIGNOFF PASS (30 checks passed) with the project's own checks passing, and wrote a `runs/signoff.csv` equal to the committed one. The release run of the same checkout (`signoff run signoff/dpd_engine.toml --release`) passed with 31 checks, the record check among them, and nothing open in either pending list at that commit. Two rows of the project's own were added to `tb/pending` later, for the two items below that fall short of a goal without failing a check: the DRC window coverage and the eight-lane saving. CI (`.ci/run` in a clean clone with an empty HOME) passed at commit 281341a in 24 minutes. A second clean checkout, of commit 281341a with the testbench at both lane counts, ran `make signoff` from an empty `build/`: SIGNOFF PASS with 31 checks passed, the record check among them, the project's own checks passing, and the same DEF and netlist again. Timing and power through the SRAMs rest on slow and fast views scaled from the kit's typical-only models and are estimates.
 
-Release 1.4 is built by `make r14-leak` (the ECO 1 copy laid out in release 1.2's slot, then the leakage stage) and signed off by `make r14-signoff` (views, `signoff run signoff/dpd_engine_r14.toml`, the own checks, the M7 strap, LEF pin and feed-point checks). Release 2.1 is built by `make 1g6-leak` (the grade's flow through routing, the leakage stage, the flow's final report and GDS) and signed off by `make 1g6-signoff`. Release 3.1 is built by `make compact-leak` (the derivative's flow to GDS, the leakage stage, the slew ECO and the clock-buffer ECO) and signed off by `make compact-signoff` (views, `signoff run signoff/dpd_engine_compact.toml`, the own checks, the port-spread check and the feed-point check). `make signoff` runs the three, one sign-off at a time.
+Release 1.4 is built by `make r14-leak` (the ECO 1 copy laid out in release 1.2's slot, then the leakage stage) and signed off by `make r14-signoff` (views, `signoff run signoff/dpd_engine_r14.toml`, the own checks, the M7 strap, LEF pin and feed-point checks). Release 2.1 is built by `make 1g6-leak` (the grade's flow through routing, the leakage stage, the setup ECO, the flow's final report and GDS) and signed off by `make 1g6-signoff`. Release 3.1 is built by `make compact-leak` (the derivative's flow to GDS, the leakage stage and the clock-buffer ECO) and signed off by `make compact-signoff` (views, `signoff run signoff/dpd_engine_compact.toml`, the own checks, the port-spread check and the feed-point check). `make signoff` runs the three, one sign-off at a time.
 The earlier releases build at their own commits: clone the repository beside the locked limits, check out the commit and run the target with an empty `build/`. Release 1.0 is `make signoff` at 3366a66 and release 1.1 the same at bdf070c. At ecb4ddc, `make final` rebuilds the release 1.1 layout from the frozen sources, `make eco1` the release 1.2 layout on it, `make leak` the release 1.3 layout on that and `make 1g6-leak` release 2.0, each with the DEF and netlist of its release, and `make signoff` compares those four with their released checksums (`runs/release_checksums.md5`) and signs off release 3.0 (run release-3.0); `make signoff-1x` there signs off releases 1.1 to 1.3 (run release-1x-check at 3c5111b: SIGNOFF PASS for all three, the record check comparing 17 of 17 figures for each).
 
 ## Targets and measured results
@@ -83,24 +83,24 @@ Two clock figures count different things. The clock skew of sign-off, 35.3 ps at
 
 ## Releases 1.4, 2.1 and 3.1 targets and measured results
 
-The limits are those of each release's line (`signoff/dpd_engine.limits.toml`, `signoff/dpd_engine_1g6.limits.toml`, `signoff/dpd_engine_compact.limits.toml`), with the figures of the sign-off runs named in the header (`runs/release14_signoff.json`, `runs/release21_signoff.json`, `runs/release31_signoff.json`, `runs/signoff.csv`), or a script of this project on the same layout where marked "own"; the own checks ran in the same `make` runs. Runs r14-record (at commit 533823c) and r31-record (at commit 489c317) ran on layouts rebuilt from committed files in a new build folder, whose views equal the committed ones; r21-record ran on the layout whose views were committed at 8b42c91; run clean-mends (`make signoff` in a clean checkout of commit 4322204) gave every figure of the three again. All three releases are closed; the open items below list what they leave. Figures through the SRAMs are estimates.
+The limits are those of each release's line (`signoff/dpd_engine.limits.toml`, `signoff/dpd_engine_1g6.limits.toml`, `signoff/dpd_engine_compact.limits.toml`), with the figures of the sign-off runs named in the header (`runs/release14_drop_signoff.json`, `runs/release21_drop_signoff.json`, `runs/release31_drop_signoff.json`, `runs/signoff.csv`), or a script of this project on the same layout where marked "own"; the own checks ran in the same `make` runs. The three runs judged the layouts with the queue-drop mend, built from committed files in a build folder that was empty at the start (run record Queue drop at fine idle): r14-drop at commit 2939d51, r31-drop at 9690ec9 and r21-drop at 5a35067; their views are the committed ones. Releases 1.4 and 3.1 are closed; release 2.1 misses its drop limit, and the open items below list what the three leave. Figures through the SRAMs are estimates.
 
-| target | limit | release 1.4 (r14-record) | release 2.1 (r21-record) | release 3.1 (r31-record) | state |
+| target | limit | release 1.4 (r14-drop) | release 2.1 (r21-drop) | release 3.1 (r31-drop) | state |
 |---|---|---|---|---|---|
-| core clock | 689.6 ps (1.4, 3.1), 625 ps (2.1) at SS | setup +29.3 ps | setup +5.8 ps | setup +17.7 ps | met (estimate through SRAMs) |
-| hold | SS, TT and FF, 8 ps uncertainty | +10.4 ps (FF) | +7.3 ps (FF) | +10.8 ps (FF) | met |
-| insertion delay | at most 380 ps at SS | 205.6 to 327.1 ps at every `clk` pin (own) | 193.8 to 283.4 ps (own) | 273.2 to 375.0 ps (own), after the clock-buffer ECO; 391.0 ps before it | met |
-| port skew | within 5% of the period | 28.0 ps (limit 34.5 ps) | 21.1 ps (limit 31.25 ps) | 21.4 ps (limit 34.5 ps); port registers within 20.2 ps of the budgets' mean at SS (own) | met |
-| leakage | 1.4: at most 0.898 mW (release 1.3's goal); 2.1: at most 1.347 mW; 3.1: at most 0.55 mW (the plan's goals) | 0.438 mW | 0.702 mW | 0.367 mW | met |
-| power | 1.4: at most 66.07 mW; otherwise no limit | 62.13 mW at SS | 70.13 mW | 62.02 mW (27.86 mW SRAMs, 8.69 mW clock) | 1.4 met; estimate |
-| static IR drop | 3% (1.4), 2.85% (2.1), 2.87% (3.1) per rail | 2.55% | 2.76% | 2.31% (14.5 mV) | met (estimate) |
-| SLVT share | at most 28% | 1.1% (own) | 2.7% (own) | 1.0% (own) | met |
-| layers and straps | M7 at most 25%, M6 at most 20% | M7 24.7%, M6 13.0% (own); M7 straps and LEF pins equal release 1.2's (own) | same (own) | M7 24.9%, M6 13.0% (own); every feed point on its own strap (own) | met |
+| core clock | 689.6 ps (1.4, 3.1), 625 ps (2.1) at SS | setup +27.9 ps | setup +8.1 ps, after the setup ECO (-3.71 ps before it in the ECO's session) | setup +9.3 ps | met (estimate through SRAMs) |
+| hold | SS, TT and FF, 8 ps uncertainty | +9.5 ps (FF) | +9.5 ps (FF) | +9.3 ps (FF) | met |
+| insertion delay | at most 380 ps at SS | 223.2 to 341.2 ps at every `clk` pin (own) | 216.8 to 315.1 ps (own) | 233.8 to 374.9 ps (own), after the clock-buffer ECO; 384.1 ps before it | met |
+| port skew | within 5% of the period | 34.1 ps (limit 34.5 ps) | 20.7 ps (limit 31.25 ps) | 23.2 ps (limit 34.5 ps); port registers within 25.3 ps of the budgets' mean at SS (own) | met |
+| leakage | 1.4: at most 0.898 mW (release 1.3's goal); 2.1: at most 1.347 mW; 3.1: at most 0.55 mW (the plan's goals) | 0.529 mW | 0.782 mW | 0.448 mW | met |
+| power | 1.4: at most 66.07 mW; otherwise no limit | 63.14 mW at SS | 71.18 mW | 62.87 mW (27.93 mW SRAMs, 8.98 mW clock) | 1.4 met; estimate |
+| static IR drop | 3% (1.4), 2.85% (2.1), 2.87% (3.1) per rail | 2.44% VDD, 2.61% VSS | 2.78% VDD, 2.92% VSS (18.4 mV): over the limit | 2.35% VDD, 2.36% VSS (14.9 mV) | 1.4 and 3.1 met; 2.1 missed, pending (`tb/pending`); estimates |
+| SLVT share | at most 28% | 1.9% (own) | 3.4% (own) | 1.4% (own) | met |
+| layers and straps | M7 at most 25%, M6 at most 20% | M7 24.7%, M6 13.0% (own); M7 straps and LEF pins equal release 1.2's (own) | M7 24.7%, M6 13.0%; M7 straps and LEF pins equal release 1.2's (own) | M7 24.9%, M6 13.0% (own); every feed point on its own strap (own) | met |
 | slot | release 1.2's ports, pins, pin order, outline (3.1: ports and order, release 3.0's outline) | frozen table: 0 changes | frozen table: 0 changes | frozen table: 0 changes; pin and placement checks pass (own) | met |
-| function | bench (12 runs), coverage, mutants, gate-level, equivalence; `make bench-ports` | all pass; lines 99.9%, branches 99.6%, mutants 96.7% and 80% in control | all pass; mutants 96.7% and 85% in control | all pass; lines 99.9%, branches 99.6%, mutants 96.7% and 85% in control | met |
-| scan | 16 chains | 16 chains shift with no mismatch, longest 1,355 (own) | 16 chains, longest 1,357 (own) | 16 chains shift with no mismatch, longest 1,357 (own) | met |
-| DRC, LVS | no class of error beyond a stock block's | default draw passes, 114 of 570 windows (20.0%, run clean-mends); LVS passes | default draw passes, 114 of 570 windows (20.0%, clean-mends); LVS passes | default draw passes, 103 of 513 windows (20.1%, clean-mends); LVS passes | met on the windows drawn; coverage open (`tb/pending`) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (r14-record); clean checkout: 32 checks (run clean-mends); at commit 31edea1: 32 checks (r14-frame) | SIGNOFF PASS, 31 checks (r21-record); clean checkout: 32 checks (clean-mends) | SIGNOFF PASS, 31 checks (r31-record); clean checkout: 32 checks (clean-mends) | signed off |
+| function | bench (12 runs), coverage, mutants, gate-level, equivalence; `make bench-ports` | all pass; lines 99.9%, branches 99.6%, mutants 96.7% and 80% in control | all pass; lines 99.9%, branches 99.6%, mutants 96.7% and 85% in control | all pass; lines 99.9%, branches 99.6%, mutants 96.7% and 85% in control | met |
+| scan | 16 chains | 16 chains shift with no mismatch, longest 1,355 (own) | 16 chains shift with no mismatch, longest 1,357 (own) | 16 chains shift with no mismatch, longest 1,357 (own) | met |
+| DRC, LVS | no class of error beyond a stock block's | default draw passes, 114 of 570 windows (20.0%); LVS passes | default draw passes, 114 of 570 windows (20.0%); LVS passes | default draw passes, 103 of 513 windows (20.1%); LVS passes | met on the windows drawn; coverage open (`tb/pending`) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (r14-drop) | SIGNOFF FAIL: 30 checks passed, the drop check failed (r21-drop) | SIGNOFF PASS, 31 checks (r31-drop) | 1.4 and 3.1 signed off; 2.1 not signed off |
 
 ## Release 3.0 targets and measured results
 
@@ -176,13 +176,16 @@ One was made: `LANES` = 8, which the requirements' architecture allows and the f
 
 ## Open items
 
+- Release 2.1 misses its drop limit: 2.92% on VSS against 2.85% (run r21-drop, 18.4 mV at the east end of the centre band, where the SGM, the selection and the output stage stand; 2.78% on VDD), so it is not signed off and the item stands in `tb/pending`. Three grid changes lowered the drop on the own analysis with sign-off's instance power (core M6 at a 5.4 um pitch from the floorplan, 7.4% less; the same from global route on; extra M6 pairs in the east half, 4% less), but the first drew a placement and tree 37.3 ps under setup at SS, the second routed 18.9 ps under it and stopped the leakage stage, and the third routed a BUFx2 to 383 ps of slew against 320 ps, which only a routing ECO with a larger driver would mend (run record Queue drop at fine idle; commits 496152a, 3a0b4d1 and 6ba7465). The layout before the mend read 2.76% (run r21-record).
 - Releases 1.1 to 3.0 are no longer built at the current commit: they carry the five faults at the ports, and their layouts, ECO 1 and the release checksums (`runs/release_checksums.md5`) build at commit ecb4ddc, where `make signoff` rebuilt releases 1.1 to 2.0 with their checksums and signed off release 3.0 (run release-3.0).
 - The drop of a queued stripe whose `fr_sos` was lost rests on the reader's lead: a lead of more than 16 full-resolution rows, which the stream contract excludes, can drop every later stripe (specification, section Stripes and streams).
-- Release 2.1 holds setup at SS by 5.8 ps and hold at FF by 7.3 ps (release 2.0: 8.2 and 9.0 ps); a new placement and tree of the grade move its worst slack by tens of picoseconds, as the run record 1.6 GHz grade describes.
+- Release 2.1 holds setup at SS by 8.1 ps and hold at FF by 9.5 ps (release 2.0: 8.2 and 9.0 ps). Its layout from the sources with the queue-drop mend started 8.84 ps under setup at SS, and the leakage stage left it at -3.71 ps; the setup ECO swapped one hold buffer on the `out_ready` path, and that path, launched from the budgets' reference register, stays the worst. A 5 ps target stops on that path, which has no cell left to swap but registers and port buffers. A new placement and tree of the grade move its worst slack by tens of picoseconds, as the run record 1.6 GHz grade describes.
 - Sign-off takes at most twelve bench runs, so eight of the port runs run in `make bench-ports` (CI) and not in sign-off's bench, coverage and mutant checks.
-- Release 3.1 needed two flavour ECOs after its leakage stage: a slew ECO (one driver swapped to SLVT, `flow/eco_slew.tcl`), since the leakage stage leaves a slew limit over that it finds at its start, and a clock-buffer ECO (38 buffers swapped to SLVT, `flow/eco_clock_vt.tcl`) for the insertion limit.
-- The derivative's tree step (`flow/cts_compact.tcl`) swaps every buffer that the tree builder names as a leaf to LVT, and some of those drive other buffers: on release 3.1 the path to the latest `clk` pin ran through three LVT stages, and the tree reached 391.0 ps before the clock-buffer ECO. Swapping only the buffers that drive no buffer would change the tree of every later layout of the derivative, so it was left for its next layout.
-- The own insertion check reads the flow's extraction, which gives more delay than sign-off's parasitics: 391.0 against 379.4 ps at the latest `clk` pin of release 3.1 before its ECO, 375.0 against 368.3 ps after it. The check keeps the flow's extraction, the more pessimistic of the two.
+- Release 1.4's port skew is 34.1 ps against its 34.5 ps limit (28.0 ps on its layout before the queue-drop mend): at SS the pixel interface's registers take the clock 2.6 ps before to 34.3 ps after the budgets' reference (`make r14-port-clocks`).
+- Three hand-made mutants of the queue drop's idle test survive `lost_starts`, `lost_starts_both` and `lost_fr_start`; the testbench notes argue each equivalent, without a proof.
+- Release 3.1 needed a clock-buffer ECO after its leakage stage (6 buffers swapped to SLVT, `flow/eco_clock_vt.tcl`) for the insertion limit. The leakage stage leaves a slew limit over that it finds at its start, which its layout before the queue-drop mend had on one pin (the slew ECO at commit 9962fd9); the current layout has none.
+- The derivative's tree step (`flow/cts_compact.tcl`) swaps every buffer that the tree builder names as a leaf to LVT, and some of those drive other buffers: release 3.1's tree reached 384.1 ps on the flow's extraction before the clock-buffer ECO (391.0 ps on its layout before the queue-drop mend). Swapping only the buffers that drive no buffer would change the tree of every later layout of the derivative; the layout for the queue-drop mend changed nothing but the mend, so it is still open.
+- The own insertion check reads the flow's extraction, which gives more delay than sign-off's parasitics: 374.9 against 363.8 ps at the latest `clk` pin of release 3.1 after its ECO. The check keeps the flow's extraction, the more pessimistic of the two.
 - Release 3.0's DRC covered 186 of the 513 windows over three draws (`tb/pending`, `drc_window_coverage`).
 - Release 3.0's cell regions are placed at 0.78 to 0.81 against a placement density of 0.68, because the channels hold no rows (run record Compact derivative); global routing left no edge without a free track but 5,488 over the router's margin, against 554 in release 2.0, and detailed routing ended clean after 30 passes. M7 straps take 1,029 of the 1,035 tracks that 25% allows.
 - Release 3.0's tree is the builder's SLVT tree with its 835 leaf buffers swapped to LVT (`flow/cts_compact.tcl`), not the builder's own choice throughout: at 689.6 ps the builder's SLVT tree leaked 0.292 mW of the first layout's 0.600 mW against the 0.55 mW goal, and an LVT tree from the builder reached 394.8 ps at SS against the 380 ps limit (design review, case 39; run record Compact derivative).
@@ -235,12 +238,12 @@ The tools are those of [tools/README.rst](tools/README.rst), the installed ASAP7
 | `make leak`, `make leak-views` | release 1.3: the threshold-voltage swaps on the routed release 1.2 database, at commit ecb4ddc only; the stage itself (`flow/leakage_swap.tcl`, `leak-stage`) serves releases 1.4, 2.1 and 3.1 |
 | `make 1g6-sources`, `make 1g6-unit`, `make 1g6-reset-x` | the grade's sources (`eco/grade_1g6.patch` on the ECO 1 copy) in `build/1g6/src`; its unit benches and four-state reset check |
 | `make 1g6-place`, `make 1g6-grt`, `make stage-report` | the grade's synthesis and placement with the trial route, through global route, and the timing, leakage and SLVT report of a saved stage |
-| `make 1g6`, `make 1g6-leak`, `make 1g6-release-views` | release 2.1 (release 2.0 at ecb4ddc): the grade's flow to GDS, the leakage stage on it, and its views into `views/release-2.1/` |
+| `make 1g6`, `make 1g6-leak`, `make 1g6-release-views` | release 2.1 (release 2.0 at ecb4ddc): the grade's flow to GDS, the leakage stage on it with the setup ECO (`make 1g6-setup-eco`, `flow/eco_setup_vt.tcl`), and its views into `views/release-2.1/` |
 | `make 1g6-signoff`, `make 1g6-equiv`, `make 1g6-own-checks` | `signoff run signoff/dpd_engine_1g6.toml` and the own checks on release 2.1; the equivalence proof of its netlist; the own checks alone |
 | `make sdc-check`, `make m7-check`, `make lef-check`, `make checks-fail` | the grade's constraints against the product's, its M7 stripes and LEF pins against release 1.2's, and the three checks on bad inputs |
 | `make leak-equiv`, `make leak-no-rvt`, `make leak-report` | the equivalence proof of the swapped netlist; the swap with the RVT Liberty left out, which must stop; every cell's leakage and slack at SS, TT and FF before and after, with the record's tables |
 | `make compact-place`, `make compact-grt`, `make compact` | the derivative's synthesis and placement with the trial route, through global route, and to GDS (variant `compact`) |
-| `make compact-leak`, `make compact-release-views` | release 3.1: the leakage stage on the derivative's routed layout (variant `compactleak`), the slew ECO (`make compact-slew-eco`, `flow/eco_slew.tcl`), the clock-buffer ECO (`make compact-clock-eco`, `flow/eco_clock_vt.tcl`), and its views into `views/release-3.1/` |
+| `make compact-leak`, `make compact-release-views` | release 3.1: the leakage stage on the derivative's routed layout (variant `compactleak`), the clock-buffer ECO (`make compact-clock-eco`, `flow/eco_clock_vt.tcl`), and its views into `views/release-3.1/`; the slew ECO (`make compact-slew-eco`, `flow/eco_slew.tcl`) serves the earlier layout at 9962fd9 only |
 | `make compact-signoff`, `make compact-equiv` | `signoff run signoff/dpd_engine_compact.toml`, the own checks, the port-spread check and the feed-point check on release 3.1; the equivalence proof of its netlist |
 | `make compact-own-checks`, `make compact-checks-fail`, `make compact-port-spread-check`, `make compact-port-spread-fail` | the derivative's own checks (scan shift, SLVT, layout, insertion, placement, grid, pins, feed points), the new ones on bad inputs, and the port registers' spread with its bad input |
 | `make compact-port-clocks`, `make compact-leak-ir-estimate`, `make compact-leak-stage-report` | clock arrival at the port registers at SS, TT and FF; the own drop estimate; timing, leakage by class and SLVT share of release 3.1 |
