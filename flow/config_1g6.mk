@@ -117,6 +117,19 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 9
 
 # ROUTING
+# Run r21-drop read 2.92% on VSS at sign-off, against 2.85%: 18.4 mV at the
+# east end of the centre band, where the SGM, the selection and the output
+# stage stand. With sign-off's power of each cell on that layout, a strap
+# pair of each rail halfway between the core M6 pairs over x 150 um to the
+# east edge and y 45 to 178 um (flow/pdn_east_m6.tcl) took the own analysis
+# of the worst VSS drop from 21.4 to 20.6 mV; pairs from x 100 um or 120 um
+# gave no more. They go in just before global route, so that placement and
+# tree stay those of r21-drop (the M6 pitch of 5.4 um from the floorplan on,
+# commit 496152a, drew a placement and tree 37 ps under setup).
+export EAST_M6_X0 = 150
+export EAST_M6_Y0 = 45
+export EAST_M6_Y1 = 178
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pdn_east_m6.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export DETAILED_ROUTE_END_ITERATION = 30

@@ -15,7 +15,7 @@ G16_HANDOFF := build/handoff-1g6
 G16_CONFIG := signoff/dpd_engine_1g6.toml
 # The pins are placed as release 1.2 has them.
 G16_PINS := $(SLOT_PINS)
-G16_VARS := VARIANT=1g6 CONFIG=flow/config_1g6.mk SDC_DIR=constraints/1g6 FINAL=$(G16_FINAL) \
+G16_VARS := VARIANT=1g6 CONFIG=flow/config_1g6.mk SDC_DIR=constraints/1g6 FINAL=$(G16_FINAL) ROUTE_SCRIPTS=flow/pdn_east_m6.tcl \
 	HANDOFF=$(G16_HANDOFF) SYNTH_SOURCES="$(G16_SYNTH_SOURCES)" PIN_PLACEMENT=$(CURDIR)/$(G16_PINS)
 G16_SIGNOFF_FLAGS ?=
 # SRAM power at 1.6 GHz (W), as the grade's limits give it, for the drop estimate.
@@ -70,6 +70,32 @@ sdc-check:
 
 1g6: 1g6-synth stack libs $(G16_PINS)
 	$(MAKE) --no-print-directory $(G16_VARS) final
+	$(MAKE) --no-print-directory $(G16_VARS) 1g6-route-eco
+
+# A buffer that drives a pin over its slew limit at SS on the parasitics
+# that sign-off extracts takes a larger size, and its nets are routed again
+# (flow/eco_slew_route.tcl); the flow's final report and GDS then follow.
+# The stamp holds the checksum of the final DEF that the ECO left, so its own
+# output does not run it again.
+.PHONY: 1g6-route-eco
+1g6-route-eco:
+	stamp=$$(sha256sum $(FINAL)/dpd_engine.def | cut -c1-64); \
+	if [ "$$stamp" = "$$(cat $(RESULTS)/eco_route.stamp 2>/dev/null)" ]; then \
+		echo "1g6-route-eco: $(FINAL)/dpd_engine.def is the ECO's own output"; exit 0; \
+	fi; \
+	rm -f $(RESULTS)/eco_route.stamp; \
+	$(call extract_script,flow/extract_routed.tcl,$(LOGS)/6_eco_extract.log,DEF=$(CURDIR)/$(FINAL)/dpd_engine.def \
+		SPEF=$(RESULTS)/eco_start.spef) || { tail -5 $(LOGS)/6_eco_extract.log; exit 1; }; \
+	$(call layout_script,flow/eco_slew_route.tcl,$(LOGS)/6_eco_slew_route.log,SDC_DIR=$(SDC_DIR) \
+		SPEF=$(RESULTS)/eco_start.spef) || { tail -5 $(LOGS)/6_eco_slew_route.log; exit 1; }; \
+	grep "^eco_slew_route:" $(LOGS)/6_eco_slew_route.log; \
+	if ! grep -q "^eco_slew_route: nothing to change" $(LOGS)/6_eco_slew_route.log; then \
+		$(ORFS) do-6_report do-gds && \
+		cp $(RESULTS)/6_final.def $(FINAL)/dpd_engine.def && \
+		cp $(RESULTS)/6_final.gds $(FINAL)/dpd_engine.gds && \
+		cp $(RESULTS)/6_final.v $(FINAL)/dpd_engine.v || exit 1; \
+	fi; \
+	sha256sum $(FINAL)/dpd_engine.def | cut -c1-64 > $(RESULTS)/eco_route.stamp
 
 # Release 2.0 is the grade's routed layout after the leakage stage (below):
 # its views, own checks, equivalence proof and sign-off read that layout.
