@@ -89,41 +89,47 @@ Two layouts with the 5.4 um pitch were built:
 * From the floorplan on (commit 496152a): placement and tree drew anew, and the routed layout started 37.3 ps under setup at SS on sign-off's parasitics. The worst paths run from the pixel inputs into the intake's input registers through chains of up to ten hold buffers, their clock 39 ps after the reference's in the timer's path; the setup ECO stopped on a path end with no cell left to swap (``u_intake.err_sos_misplaced``, -3.37 ps). A fault of the ECO's make target let the build go on to the views of the unswapped layout; it has been mended so that a failing session stops the target.
 * With the grid built again just before global route (commit 3a0b4d1), so that placement and tree were those of r21-drop (the same -30.6 ps after the tree): global route took 30 iterations to clear 1,116 overflowing tracks, the routed layout read -10.78 ps on the flow's extraction and -18.86 ps at SS on sign-off's parasitics (r21-drop: -8.84 ps), and the leakage stage stopped on a limit broken at ``u_filter.sum_left1/D`` with no swapped cell on its net.
 
-* With extra M6 pairs of each rail halfway between the core pairs over x 150 um to the east edge and y 45 to 178 um, added just before global route (``flow/pdn_east_m6.tcl``, commit 6ba7465): global route cleared 1,366 overflowing tracks, and the routed layout read +8.24 ps on the flow's extraction and -1.92 ps at SS on sign-off's parasitics at the start of the leakage stage (+12.45 ps after it, hold +9.86 ps at FF). The leakage stage first stopped on the same limit as the layout before; it now gives back the swaps on the nets into the driver of such a pin, since they change the driver's input slew. The layout kept six pins of one net at 383 ps against the 320 ps slew limit at SS: ``rebuffer10274``, a BUFx2 inserted after global route, drives seven loads 53 um away (23.4 fF of wire). Its SLVT flavour left them over the limit, so the slew ECO stopped; a larger driver needs a routing ECO, which was not made, and this layout was not signed off.
+* With extra M6 pairs of each rail halfway between the core pairs over x 150 um to the east edge and y 45 to 178 um, added just before global route (``flow/pdn_east_m6.tcl``, commit 6ba7465): global route cleared 1,366 overflowing tracks, and the routed layout read +8.24 ps on the flow's extraction and -1.92 ps at SS on sign-off's parasitics at the start of the leakage stage (+12.45 ps after it, hold +9.86 ps at FF). The leakage stage first stopped on the same limit as the layout before; it now gives back the swaps on the nets into the driver of such a pin, since they change the driver's input slew. The layout kept six pins of one net at 383 ps against the 320 ps slew limit at SS: ``rebuffer10274``, a BUFx2 inserted after global route, drives seven loads 53 um away (23.4 fF of wire). Its SLVT flavour left them over the limit, so the slew ECO stopped.
 
-Release 2.1 therefore keeps the layout of r21-drop and misses its drop limit; ``tb/pending`` lists the item; by the sign-off command's rules a run whose only failure is on that list ends SIGNOFF OPEN, which is not a sign-off (no such run was made).
 Commit 64ba4a3 took the grade back to the grid of r21-drop; its rebuild in the standing build folder gave the same figures in the leakage stage and the same setup ECO (one swap, -3.71 to +1.56 ps); r21-drop's own views had been written over by the first 5.4 um layout, so the two sets of views were not compared.
+
+The fourth layout, release 2.1 as signed off (commit c5cc636), is the third with a routing ECO after the flow's final stage (``flow/eco_slew_route.tcl``, ``make 1g6-route-eco``): a buffer that drives a pin over its slew limit at SS on sign-off's parasitics takes the next size of at least twice its drive and the same flavour, every other cell is locked while it is legalised, the nets on a changed or moved cell are routed again, the fill goes back in, and the flow's final report and GDS follow.
+It changed ``rebuffer10274`` from BUFx2 to BUFx4 (LVT) and rerouted two nets, with no router violation left.
+The leakage stage then started at -1.92 ps and ended at +12.45 ps at SS with no limit broken, and the setup ECO found no path end under 1 ps.
+A first sign-off of it (at c624543) found nothing failing under the ``tb/pending`` row of release 2.1's drop and failed on the row itself, so the row went (commit 22dee35), and run r21-eco signed it off: 2.67% on VSS (16.8 mV) and 2.61% on VDD against 2.85%.
 
 Release 1.4 was built again in the standing build folder after the M6 pitch became a setting (``CORE_M6_PITCH``, 6.48 um for the product) and after the leakage stage's change: its routed and swapped DEF and netlist kept their MD5 sums (d7828ee8 and b24c7a3a for the swapped layout).
 
 Sign-off
 --------
 
-Each by ``make`` with ``--record`` (``runs/release14_drop_signoff.json``, ``runs/release21_drop_signoff.json``, ``runs/release31_drop_signoff.json``; check lines in ``runs/r14_drop_signoff.txt``, ``runs/r21_drop_signoff.txt``, ``runs/r31_drop_signoff.txt``), with the own checks in the same run:
+Each by ``make`` with ``--record`` (``runs/release14_drop_signoff.json``, ``runs/release21_eco_signoff.json``, ``runs/release31_drop_signoff.json``; check lines in ``runs/r14_drop_signoff.txt``, ``runs/r21_eco_signoff.txt``, ``runs/r31_drop_signoff.txt``; run r21-drop in ``runs/release21_drop_signoff.json`` and ``runs/r21_drop_signoff.txt``), with the own checks in the same run:
 
 ================================ ============== ============== ==============
 figure                           1.4            2.1            3.1
 ================================ ============== ============== ==============
-run                              r14-drop       r21-drop       r31-drop
-commit                           2939d51        5a35067        9690ec9
-verdict                          PASS, 31       FAIL (drop)    PASS, 31
-setup at SS                      +27.9 ps       +8.1 ps        +9.3 ps
-hold at FF                       +9.5 ps        +9.5 ps        +9.3 ps
-port skew                        34.1 ps        20.7 ps        23.2 ps
-insertion at SS (own)            223.2–341.2    216.8–315.1    233.8–374.9
-leakage at SS                    0.529 mW       0.782 mW       0.448 mW
-power at SS                      63.14 mW       71.18 mW       62.87 mW
-static drop, worse rail          2.61%          2.92%          2.36%
+run                              r14-drop       r21-eco        r31-drop
+commit                           2939d51        22dee35        9690ec9
+verdict                          PASS, 31       PASS, 31       PASS, 31
+setup at SS                      +27.9 ps       +9.8 ps        +9.3 ps
+hold at FF                       +9.5 ps        +9.8 ps        +9.3 ps
+port skew                        34.1 ps        20.0 ps        23.2 ps
+insertion at SS (own)            223.2–341.2    218.7–317.0    233.8–374.9
+leakage at SS                    0.529 mW       0.732 mW       0.448 mW
+power at SS                      63.14 mW       71.04 mW       62.87 mW
+static drop, worse rail          2.61%          2.67%          2.36%
 drop limit                       3%             2.85%          2.87%
-cells placed                     76,884         78,328         77,934
+cells placed                     76,884         78,343         77,934
 SLVT share (own)                 1.9%           3.4%           1.4%
 router violations                0              0              0
 ================================ ============== ============== ==============
 
 Every own check passed on each layout: scan shift of the 16 chains, SLVT share, layout (M7 and M6 shares), insertion, placement, the M7 straps and LEF pins of 1.4 and 2.1 against release 1.2's, the derivative's placement, grid, pin and port-spread checks, and the feed points.
-The record check wrote its figures and compared none (``--record``); the rows of 1.4, 2.1 (r21-drop) and 3.1 are in ``runs/signoff.csv``.
+The record check wrote its figures and compared none (``--record``); the rows of 1.4, 2.1 (r21-eco) and 3.1 are in ``runs/signoff.csv``.
 DRC ran on sign-off's default draw only: 114 of the 570 windows of 1.4 and 2.1 and 103 of the 513 of 3.1 (``scripts/drc_windows.py``), all passing.
 Release 1.4's port skew stands 0.4 ps under its 34.5 ps limit: at SS its pixel interface's registers take the clock from 2.6 ps before to 34.3 ps after the budgets' reference (``make r14-port-clocks``).
 The figures through the SRAMs are estimates, since the SRAM views are scaled from a typical-only model.
 No clean checkout ran ``make signoff`` at the final commit, and no sign-off ran without ``--record`` on these layouts, so the record check has not compared their figures.
 CI (``.ci/run`` in a clean clone with an empty HOME) passed at commit 5a35067 in 55 minutes, beside the sign-off of r21-drop and the layout runs.
+
+Release 2.1's own layout check fails on r21-eco: the M6 straps take 636 of 2,852 tracks (22.3%) against the plan's 20%, because the extra pairs count on every track that they cross; every other own check passes. The item is in ``tb/pending``, and release 2.1 stays open although sign-off passes.

@@ -20,7 +20,7 @@ The picture shows the routed release layout: SRAM macros in dark grey, standard 
 | `u_coarse_box` | green | `u_apb_bridge` | navy |
 | `u_coarse_rows` | maroon | flow buffers, top level | grey |
 
-**Releases 1.4, 2.1 and 3.1: the mends at the ports.** Five faults seen at the ports were in every release up to 3.0: an access acknowledged before a core reset ended with a cleared answer, a stale request could execute after a short core reset, a queued stripe whose `fr_sos` was lost stopped a reader that keeps the lead from both sides, a reader in exact lockstep stopped when a stripe started late, and a stripe whose first start was taken before ENABLE fell never paired (run record Mends at the ports). A sixth came with the mend of the third and was in releases 1.4, 2.1 and 3.1 as first signed off: in the cycle in which the fine pass went idle, the drop of a queued stripe whose `fr_sos` was lost read ring room computed for the last flush slot, so after lost starts in two neighbouring stripes it dropped the next stripe before its `fr_sos`, and a reader that sends the half-resolution stream only as the full-resolution one moves then stopped both streams (run record Queue drop at fine idle). The RTL mends all six, and through it the ECO 1 copy and the grade's sources; each fault has a bench run that failed on the unmended RTL and passes now (the sixth's `lost_starts` failed at 16 lanes and `lost_starts_both` at 16 and 8), and the register and intake unit benches have cases of their own for the first five. Each product was laid out again from the mended sources: release 1.4 is the release 1.2 function in release 1.2's slot at 1.45 GHz (`mk/release14.mk`, `signoff/dpd_engine_r14.toml`), laid out anew with release 1.2's pins and then taken through the leakage stage, release 2.1 the 1.6 GHz grade and release 3.1 the compact derivative, built as releases 2.0 and 3.0 were. Every layout reads release 1.2's slot from committed files (`views/release-1.2/dpd_engine_frame.def`, written by `scripts/def_frame.py` from the release 1.2 DEF, and `views/release-1.2/dpd_engine_pins.tcl`), so no build depends on releases 1.1 and 1.2 any more. ECO 1's layout stage (`mk/eco1_layout.mk`, `flow/eco1.tcl`) is not needed by the new layouts and stays in the tree outside the build and CI; releases 1.1 to 3.0, with ECO 1 and the release checksums, build at commit ecb4ddc, and the layouts of 1.4, 2.1 and 3.1 before the sixth mend (runs r14-record, r21-record, r31-record, clean-mends and r14-frame) at commit 9962fd9. Release 2.1 needed a scripted setup ECO after its leakage stage (`flow/eco_setup_vt.tcl`): one hold buffer on the `out_ready` path into the output FIFO to SLVT, which took worst setup at SS from -3.71 to +1.56 ps in its session, every hold path through it keeping 9.7 ps at FF and TT. Release 3.1 needed the clock-buffer ECO (`flow/eco_clock_vt.tcl`) on 6 buffers for the insertion limit; both ECOs are flavour swaps that move no cell and change no wire. Release 3.1's slew ECO (`flow/eco_slew.tcl`) is not needed by its new layout, which has no pin over its slew limit, and stays in the tree outside the build and CI; it runs at commit 9962fd9. Releases 1.4 and 3.1 are signed off: `make r14-signoff` and `make compact-signoff`, each with `--record`, gave SIGNOFF PASS with 31 checks passed (runs r14-drop and r31-drop), and each release's own checks pass. Release 2.1 is not signed off: `make 1g6-signoff` with `--record` (run r21-drop) passed 30 checks and the own checks, and failed the drop check alone, 2.92% on VSS against the grade's 2.85% (2.76% on its layout before the mend); three grid changes that lowered the drop on the own analysis routed to layouts that missed setup at SS or left a slew limit broken (run record Queue drop at fine idle, `tb/pending`). The table below gives their figures. No clean checkout ran `make signoff` at the final commit; the layouts were built from committed files in a build folder that was empty at the start.
+**Releases 1.4, 2.1 and 3.1: the mends at the ports.** Five faults seen at the ports were in every release up to 3.0: an access acknowledged before a core reset ended with a cleared answer, a stale request could execute after a short core reset, a queued stripe whose `fr_sos` was lost stopped a reader that keeps the lead from both sides, a reader in exact lockstep stopped when a stripe started late, and a stripe whose first start was taken before ENABLE fell never paired (run record Mends at the ports). A sixth came with the mend of the third and was in releases 1.4, 2.1 and 3.1 as first signed off: in the cycle in which the fine pass went idle, the drop of a queued stripe whose `fr_sos` was lost read ring room computed for the last flush slot, so after lost starts in two neighbouring stripes it dropped the next stripe before its `fr_sos`, and a reader that sends the half-resolution stream only as the full-resolution one moves then stopped both streams (run record Queue drop at fine idle). The RTL mends all six, and through it the ECO 1 copy and the grade's sources; each fault has a bench run that failed on the unmended RTL and passes now (the sixth's `lost_starts` failed at 16 lanes and `lost_starts_both` at 16 and 8), and the register and intake unit benches have cases of their own for the first five. Each product was laid out again from the mended sources: release 1.4 is the release 1.2 function in release 1.2's slot at 1.45 GHz (`mk/release14.mk`, `signoff/dpd_engine_r14.toml`), laid out anew with release 1.2's pins and then taken through the leakage stage, release 2.1 the 1.6 GHz grade and release 3.1 the compact derivative, built as releases 2.0 and 3.0 were. Every layout reads release 1.2's slot from committed files (`views/release-1.2/dpd_engine_frame.def`, written by `scripts/def_frame.py` from the release 1.2 DEF, and `views/release-1.2/dpd_engine_pins.tcl`), so no build depends on releases 1.1 and 1.2 any more. ECO 1's layout stage (`mk/eco1_layout.mk`, `flow/eco1.tcl`) is not needed by the new layouts and stays in the tree outside the build and CI; releases 1.1 to 3.0, with ECO 1 and the release checksums, build at commit ecb4ddc, and the layouts of 1.4, 2.1 and 3.1 before the sixth mend (runs r14-record, r21-record, r31-record, clean-mends and r14-frame) at commit 9962fd9. Release 2.1's first layout from the mended sources (run r21-drop) read 2.92% of static drop on VSS against the grade's 2.85%; its layout now adds a strap pair of each rail halfway between the core M6 pairs over the east of the centre band just before global route (`flow/pdn_east_m6.tcl`), so that placement and tree stay as they were, and a scripted routing ECO gives the one buffer that then drove pins over the slew limit twice its size and routes its nets again (`flow/eco_slew_route.tcl`). Its leakage stage is followed by the setup ECO (`flow/eco_setup_vt.tcl`), which swaps the cells of path ends under 1 ps at SS to faster flavours and found none on this layout. Release 3.1 needed the clock-buffer ECO (`flow/eco_clock_vt.tcl`) on 6 buffers for the insertion limit, a flavour swap that moves no cell and changes no wire. Release 3.1's slew ECO (`flow/eco_slew.tcl`) is not needed by its new layout, which has no pin over its slew limit, and stays in the tree outside the build and CI; it runs at commit 9962fd9. `make r14-signoff`, `make 1g6-signoff` and `make compact-signoff`, each with `--record`, gave SIGNOFF PASS with 31 checks passed (runs r14-drop, r21-eco and r31-drop); the own checks pass on 1.4 and 3.1, and on 2.1 all but the layout check, whose M6 strap share is 22.3% against the plan's 20% with the extra M6 straps, so release 2.1 stays open (`tb/pending`); release 2.1's drop is 2.67% on VSS (run record Queue drop at fine idle). The table below gives their figures. No clean checkout ran `make signoff` at the final commit; the layouts were built from committed files in a build folder that was empty at the start.
 
 ![Routed layout of release 1.4](runs/release14_routed.png)
 
@@ -48,7 +48,7 @@ The picture shows release 1.3 by flavour: RVT green, LVT blue, SLVT red, SRAMs d
 
 **Release 1.1.** Release 1.1 is the 16-lane block built from the RTL in which `LANES` also works at 8. That RTL at 16 lanes synthesizes to a netlist byte-identical to the frozen RTL's (484dadc), proved equal by the equivalence checker (run record Sixteen lanes against the frozen RTL), so the layout flow rebuilt the layout of release 1.0: identical DEF and routed netlist, and a GDS that differs only in its date stamps. The figures below come from run release-1.1: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit bdf070c with an empty `build/` ended in SIGNOFF PASS (30 checks passed) with the project's own checks passing, and wrote a `runs/signoff.csv` equal to the committed one. The release run of the same checkout (`signoff run signoff/dpd_engine.toml --release`) passed with 31 checks, the record check among them, and nothing open in either pending list at that commit. Two rows of the project's own were added to `tb/pending` later, for the two items below that fall short of a goal without failing a check: the DRC window coverage and the eight-lane saving. CI (`.ci/run` in a clean clone with an empty HOME) passed at commit 281341a in 24 minutes. A second clean checkout, of commit 281341a with the testbench at both lane counts, ran `make signoff` from an empty `build/`: SIGNOFF PASS with 31 checks passed, the record check among them, the project's own checks passing, and the same DEF and netlist again. Timing and power through the SRAMs rest on slow and fast views scaled from the kit's typical-only models and are estimates.
 
-Release 1.4 is built by `make r14-leak` (the ECO 1 copy laid out in release 1.2's slot, then the leakage stage) and signed off by `make r14-signoff` (views, `signoff run signoff/dpd_engine_r14.toml`, the own checks, the M7 strap, LEF pin and feed-point checks). Release 2.1 is built by `make 1g6-leak` (the grade's flow through routing, the leakage stage, the setup ECO, the flow's final report and GDS) and signed off by `make 1g6-signoff`. Release 3.1 is built by `make compact-leak` (the derivative's flow to GDS, the leakage stage and the clock-buffer ECO) and signed off by `make compact-signoff` (views, `signoff run signoff/dpd_engine_compact.toml`, the own checks, the port-spread check and the feed-point check). `make signoff` runs the three, one sign-off at a time.
+Release 1.4 is built by `make r14-leak` (the ECO 1 copy laid out in release 1.2's slot, then the leakage stage) and signed off by `make r14-signoff` (views, `signoff run signoff/dpd_engine_r14.toml`, the own checks, the M7 strap, LEF pin and feed-point checks). Release 2.1 is built by `make 1g6-leak` (the grade's flow through routing with the extra M6 straps, the routing ECO for the slew limit, the leakage stage, the setup ECO, the flow's final report and GDS) and signed off by `make 1g6-signoff`. Release 3.1 is built by `make compact-leak` (the derivative's flow to GDS, the leakage stage and the clock-buffer ECO) and signed off by `make compact-signoff` (views, `signoff run signoff/dpd_engine_compact.toml`, the own checks, the port-spread check and the feed-point check). `make signoff` runs the three, one sign-off at a time.
 The earlier releases build at their own commits: clone the repository beside the locked limits, check out the commit and run the target with an empty `build/`. Release 1.0 is `make signoff` at 3366a66 and release 1.1 the same at bdf070c. At ecb4ddc, `make final` rebuilds the release 1.1 layout from the frozen sources, `make eco1` the release 1.2 layout on it, `make leak` the release 1.3 layout on that and `make 1g6-leak` release 2.0, each with the DEF and netlist of its release, and `make signoff` compares those four with their released checksums (`runs/release_checksums.md5`) and signs off release 3.0 (run release-3.0); `make signoff-1x` there signs off releases 1.1 to 1.3 (run release-1x-check at 3c5111b: SIGNOFF PASS for all three, the record check comparing 17 of 17 figures for each).
 
 ## Targets and measured results
@@ -83,24 +83,24 @@ Two clock figures count different things. The clock skew of sign-off, 35.3 ps at
 
 ## Releases 1.4, 2.1 and 3.1 targets and measured results
 
-The limits are those of each release's line (`signoff/dpd_engine.limits.toml`, `signoff/dpd_engine_1g6.limits.toml`, `signoff/dpd_engine_compact.limits.toml`), with the figures of the sign-off runs named in the header (`runs/release14_drop_signoff.json`, `runs/release21_drop_signoff.json`, `runs/release31_drop_signoff.json`, `runs/signoff.csv`), or a script of this project on the same layout where marked "own"; the own checks ran in the same `make` runs. The three runs judged the layouts with the queue-drop mend, built from committed files in a build folder that was empty at the start (run record Queue drop at fine idle): r14-drop at commit 2939d51, r31-drop at 9690ec9 and r21-drop at 5a35067; their views are the committed ones. Releases 1.4 and 3.1 are closed; release 2.1 misses its drop limit, and the open items below list what the three leave. Figures through the SRAMs are estimates.
+The limits are those of each release's line (`signoff/dpd_engine.limits.toml`, `signoff/dpd_engine_1g6.limits.toml`, `signoff/dpd_engine_compact.limits.toml`), with the figures of the sign-off runs named in the header (`runs/release14_drop_signoff.json`, `runs/release21_eco_signoff.json`, `runs/release31_drop_signoff.json`, `runs/signoff.csv`), or a script of this project on the same layout where marked "own"; the own checks ran in the same `make` runs. The three runs judged the layouts with the queue-drop mend, built from committed files in a build folder that was empty at the start (run record Queue drop at fine idle): r14-drop at commit 2939d51, r31-drop at 9690ec9 and r21-eco at 22dee35; their views are the committed ones. Releases 1.4 and 3.1 are closed; release 2.1 passes sign-off but its M6 strap share (own) is over the plan's 20%, and the open items below list what the three leave. Figures through the SRAMs are estimates.
 
-| target | limit | release 1.4 (r14-drop) | release 2.1 (r21-drop) | release 3.1 (r31-drop) | state |
+| target | limit | release 1.4 (r14-drop) | release 2.1 (r21-eco) | release 3.1 (r31-drop) | state |
 |---|---|---|---|---|---|
-| core clock | 689.6 ps (1.4, 3.1), 625 ps (2.1) at SS | setup +27.9 ps | setup +8.1 ps, after the setup ECO (-3.71 ps before it in the ECO's session) | setup +9.3 ps | met (estimate through SRAMs) |
-| hold | SS, TT and FF, 8 ps uncertainty | +9.5 ps (FF) | +9.5 ps (FF) | +9.3 ps (FF) | met |
-| insertion delay | at most 380 ps at SS | 223.2 to 341.2 ps at every `clk` pin (own) | 216.8 to 315.1 ps (own) | 233.8 to 374.9 ps (own), after the clock-buffer ECO; 384.1 ps before it | met |
-| port skew | within 5% of the period | 34.1 ps (limit 34.5 ps) | 20.7 ps (limit 31.25 ps) | 23.2 ps (limit 34.5 ps); port registers within 25.3 ps of the budgets' mean at SS (own) | met |
-| leakage | 1.4: at most 0.898 mW (release 1.3's goal); 2.1: at most 1.347 mW; 3.1: at most 0.55 mW (the plan's goals) | 0.529 mW | 0.782 mW | 0.448 mW | met |
-| power | 1.4: at most 66.07 mW; otherwise no limit | 63.14 mW at SS | 71.18 mW | 62.87 mW (27.93 mW SRAMs, 8.98 mW clock) | 1.4 met; estimate |
-| static IR drop | 3% (1.4), 2.85% (2.1), 2.87% (3.1) per rail | 2.44% VDD, 2.61% VSS | 2.78% VDD, 2.92% VSS (18.4 mV): over the limit | 2.35% VDD, 2.36% VSS (14.9 mV) | 1.4 and 3.1 met; 2.1 missed, pending (`tb/pending`); estimates |
+| core clock | 689.6 ps (1.4, 3.1), 625 ps (2.1) at SS | setup +27.9 ps | setup +9.8 ps | setup +9.3 ps | met (estimate through SRAMs) |
+| hold | SS, TT and FF, 8 ps uncertainty | +9.5 ps (FF) | +9.8 ps (FF) | +9.3 ps (FF) | met |
+| insertion delay | at most 380 ps at SS | 223.2 to 341.2 ps at every `clk` pin (own) | 218.7 to 317.0 ps (own) | 233.8 to 374.9 ps (own), after the clock-buffer ECO; 384.1 ps before it | met |
+| port skew | within 5% of the period | 34.1 ps (limit 34.5 ps) | 20.0 ps (limit 31.25 ps) | 23.2 ps (limit 34.5 ps); port registers within 25.3 ps of the budgets' mean at SS (own) | met |
+| leakage | 1.4: at most 0.898 mW (release 1.3's goal); 2.1: at most 1.347 mW; 3.1: at most 0.55 mW (the plan's goals) | 0.529 mW | 0.732 mW | 0.448 mW | met |
+| power | 1.4: at most 66.07 mW; otherwise no limit | 63.14 mW at SS | 71.04 mW | 62.87 mW (27.93 mW SRAMs, 8.98 mW clock) | 1.4 met; estimate |
+| static IR drop | 3% (1.4), 2.85% (2.1), 2.87% (3.1) per rail | 2.44% VDD, 2.61% VSS | 2.61% VDD, 2.67% VSS (16.8 mV); 2.92% on VSS in r21-drop, before the extra M6 straps | 2.35% VDD, 2.36% VSS (14.9 mV) | met (estimate) |
 | SLVT share | at most 28% | 1.9% (own) | 3.4% (own) | 1.4% (own) | met |
-| layers and straps | M7 at most 25%, M6 at most 20% | M7 24.7%, M6 13.0% (own); M7 straps and LEF pins equal release 1.2's (own) | M7 24.7%, M6 13.0%; M7 straps and LEF pins equal release 1.2's (own) | M7 24.9%, M6 13.0% (own); every feed point on its own strap (own) | met |
+| layers and straps | M7 at most 25%, M6 at most 20% | M7 24.7%, M6 13.0% (own); M7 straps and LEF pins equal release 1.2's (own) | M7 24.7%, M6 22.3% over its 20% (own check fails); M7 straps and LEF pins equal release 1.2's (own) | M7 24.9%, M6 13.0% (own); every feed point on its own strap (own) | met |
 | slot | release 1.2's ports, pins, pin order, outline (3.1: ports and order, release 3.0's outline) | frozen table: 0 changes | frozen table: 0 changes | frozen table: 0 changes; pin and placement checks pass (own) | met |
 | function | bench (12 runs), coverage, mutants, gate-level, equivalence; `make bench-ports` | all pass; lines 99.9%, branches 99.6%, mutants 96.7% and 80% in control | all pass; lines 99.9%, branches 99.6%, mutants 96.7% and 85% in control | all pass; lines 99.9%, branches 99.6%, mutants 96.7% and 85% in control | met |
 | scan | 16 chains | 16 chains shift with no mismatch, longest 1,355 (own) | 16 chains shift with no mismatch, longest 1,357 (own) | 16 chains shift with no mismatch, longest 1,357 (own) | met |
 | DRC, LVS | no class of error beyond a stock block's | default draw passes, 114 of 570 windows (20.0%); LVS passes | default draw passes, 114 of 570 windows (20.0%); LVS passes | default draw passes, 103 of 513 windows (20.1%); LVS passes | met on the windows drawn; coverage open (`tb/pending`) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (r14-drop) | SIGNOFF FAIL: 30 checks passed, the drop check failed (r21-drop) | SIGNOFF PASS, 31 checks (r31-drop) | 1.4 and 3.1 signed off; 2.1 not signed off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (r14-drop) | SIGNOFF PASS, 31 checks (r21-eco); r21-drop: SIGNOFF FAIL on the drop alone | SIGNOFF PASS, 31 checks (r31-drop) | 1.4 and 3.1 signed off; 2.1 passes sign-off, M6 share open |
 
 ## Release 3.0 targets and measured results
 
@@ -176,10 +176,10 @@ One was made: `LANES` = 8, which the requirements' architecture allows and the f
 
 ## Open items
 
-- Release 2.1 misses its drop limit: 2.92% on VSS against 2.85% (run r21-drop, 18.4 mV at the east end of the centre band, where the SGM, the selection and the output stage stand; 2.78% on VDD), so it is not signed off and the item stands in `tb/pending`. Three grid changes lowered the drop on the own analysis with sign-off's instance power (core M6 at a 5.4 um pitch from the floorplan, 7.4% less; the same from global route on; extra M6 pairs in the east half, 4% less), but the first drew a placement and tree 37.3 ps under setup at SS, the second routed 18.9 ps under it and stopped the leakage stage, and the third routed a BUFx2 to 383 ps of slew against 320 ps, which only a routing ECO with a larger driver would mend (run record Queue drop at fine idle; commits 496152a, 3a0b4d1 and 6ba7465). The layout before the mend read 2.76% (run r21-record).
+- Release 2.1's M6 straps take 636 of 2,852 tracks (22.3%) against the plan's 20% (own layout check, run r21-eco), because of the extra M6 pairs that bring its drop under the limit; `tb/pending` lists it. Release 2.1's drop (2.67% on VSS against 2.85%) rests on extra M6 straps in the east of the centre band, added after placement and tree, and on a routing ECO that upsized one buffer; its first layout from the mended sources read 2.92% (run r21-drop). The core M6 pitch of 5.4 um, from the floorplan or from global route on, lowered the own analysis more but routed to layouts 37.3 and 18.9 ps under setup at SS (commits 496152a and 3a0b4d1; run record Queue drop at fine idle).
 - Releases 1.1 to 3.0 are no longer built at the current commit: they carry the five faults at the ports, and their layouts, ECO 1 and the release checksums (`runs/release_checksums.md5`) build at commit ecb4ddc, where `make signoff` rebuilt releases 1.1 to 2.0 with their checksums and signed off release 3.0 (run release-3.0).
 - The drop of a queued stripe whose `fr_sos` was lost rests on the reader's lead: a lead of more than 16 full-resolution rows, which the stream contract excludes, can drop every later stripe (specification, section Stripes and streams).
-- Release 2.1 holds setup at SS by 8.1 ps and hold at FF by 9.5 ps (release 2.0: 8.2 and 9.0 ps). Its layout from the sources with the queue-drop mend started 8.84 ps under setup at SS, and the leakage stage left it at -3.71 ps; the setup ECO swapped one hold buffer on the `out_ready` path, and that path, launched from the budgets' reference register, stays the worst. A 5 ps target stops on that path, which has no cell left to swap but registers and port buffers. A new placement and tree of the grade move its worst slack by tens of picoseconds, as the run record 1.6 GHz grade describes.
+- Release 2.1 holds setup at SS by 9.8 ps and hold at FF by 9.8 ps (release 2.0: 8.2 and 9.0 ps). The setup ECO (`flow/eco_setup_vt.tcl`) swapped one hold buffer on the `out_ready` path of run r21-drop and none on the current layout; with a 5 ps target it stops on r21-drop's `out_ready` path, which has no cell left to swap but registers and port buffers. A new placement and tree of the grade move its worst slack by tens of picoseconds, as the run record 1.6 GHz grade describes.
 - Sign-off takes at most twelve bench runs, so eight of the port runs run in `make bench-ports` (CI) and not in sign-off's bench, coverage and mutant checks.
 - Release 1.4's port skew is 34.1 ps against its 34.5 ps limit (28.0 ps on its layout before the queue-drop mend): at SS the pixel interface's registers take the clock 2.6 ps before to 34.3 ps after the budgets' reference (`make r14-port-clocks`).
 - Three hand-made mutants of the queue drop's idle test survive `lost_starts`, `lost_starts_both` and `lost_fr_start`; the testbench notes argue each equivalent, without a proof.
@@ -238,7 +238,7 @@ The tools are those of [tools/README.rst](tools/README.rst), the installed ASAP7
 | `make leak`, `make leak-views` | release 1.3: the threshold-voltage swaps on the routed release 1.2 database, at commit ecb4ddc only; the stage itself (`flow/leakage_swap.tcl`, `leak-stage`) serves releases 1.4, 2.1 and 3.1 |
 | `make 1g6-sources`, `make 1g6-unit`, `make 1g6-reset-x` | the grade's sources (`eco/grade_1g6.patch` on the ECO 1 copy) in `build/1g6/src`; its unit benches and four-state reset check |
 | `make 1g6-place`, `make 1g6-grt`, `make stage-report` | the grade's synthesis and placement with the trial route, through global route, and the timing, leakage and SLVT report of a saved stage |
-| `make 1g6`, `make 1g6-leak`, `make 1g6-release-views` | release 2.1 (release 2.0 at ecb4ddc): the grade's flow to GDS, the leakage stage on it with the setup ECO (`make 1g6-setup-eco`, `flow/eco_setup_vt.tcl`), and its views into `views/release-2.1/` |
+| `make 1g6`, `make 1g6-leak`, `make 1g6-release-views` | release 2.1 (release 2.0 at ecb4ddc): the grade's flow to GDS with the extra M6 straps (`flow/pdn_east_m6.tcl`) and the routing ECO for the slew limit (`make 1g6-route-eco`, `flow/eco_slew_route.tcl`), the leakage stage on it with the setup ECO (`make 1g6-setup-eco`, `flow/eco_setup_vt.tcl`), and its views into `views/release-2.1/` |
 | `make 1g6-signoff`, `make 1g6-equiv`, `make 1g6-own-checks` | `signoff run signoff/dpd_engine_1g6.toml` and the own checks on release 2.1; the equivalence proof of its netlist; the own checks alone |
 | `make sdc-check`, `make m7-check`, `make lef-check`, `make checks-fail` | the grade's constraints against the product's, its M7 stripes and LEF pins against release 1.2's, and the three checks on bad inputs |
 | `make leak-equiv`, `make leak-no-rvt`, `make leak-report` | the equivalence proof of the swapped netlist; the swap with the RVT Liberty left out, which must stop; every cell's leakage and slack at SS, TT and FF before and after, with the record's tables |
