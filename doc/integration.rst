@@ -252,7 +252,7 @@ Its ports, protocols, clocks and port budgets are the product's, so only the slo
 Releases 1.4, 2.1 and 3.1
 -------------------------
 
-Releases 1.4, 2.1 and 3.1 are new layouts of releases 1.2, 2.0 and 3.0 with the mends at the ports and of the queue drop (run records Mends at the ports and Queue drop at fine idle). Releases 1.4 and 3.1 are signed off; release 2.1 is not, since its static drop is 2.92% on VSS against the grade's 2.85% (run r21-drop).
+Releases 1.4, 2.1 and 3.1 are new layouts of releases 1.2, 2.0 and 3.0 with the mends at the ports and of the queue drop (run records Mends at the ports and Queue drop at fine idle). Releases 1.4 and 3.1 are signed off; release 2.1 passes sign-off (run r21-eco) but its M6 straps take 22.3% of the M6 tracks against the plan's 20%, so it stays open.
 Their ports, pins, outlines, supply straps, clocks and port budgets are those of the release each replaces, so the chip top changes only its views and its clock balance.
 At the ports, a read or write acknowledged before a core reset now ends normally with its real answer, a request from before a core reset never executes after it, with ENABLE at 0 a stripe whose first start was taken still pairs and runs to its end (interface, sections Registers and Resets and accesses in flight), and a stripe after lost starts in the two before it is no longer dropped before its ``fr_sos`` (specification, section Stripe pairing).
 
@@ -268,11 +268,11 @@ At the ports, a read or write acknowledged before a core reset now ends normally
   1.4     pixel       ``clk``  FF      55         186.0      201.8      185.0
   1.4     output      ``clk``  FF      56         183.0      189.2      185.0
   1.4     APB         ``pclk`` FF      61         32.9       33.9       33.3
-  2.1     pixel       ``clk``  SS      57         265.9      287.5      267.4
-  2.1     output      ``clk``  SS      56         260.2      266.4      267.4
-  2.1     APB         ``pclk`` SS      61         50.2       51.1       50.6
-  2.1     pixel       ``clk``  FF      57         181.7      190.5      180.2
-  2.1     output      ``clk``  FF      56         177.9      182.7      180.2
+  2.1     pixel       ``clk``  SS      57         266.0      288.5      269.1
+  2.1     output      ``clk``  SS      56         263.1      266.6      269.1
+  2.1     APB         ``pclk`` SS      61         50.1       51.0       50.4
+  2.1     pixel       ``clk``  FF      57         181.9      191.5      181.8
+  2.1     output      ``clk``  FF      56         180.3      182.9      181.8
   2.1     APB         ``pclk`` FF      61         32.7       33.7       33.1
   3.1     pixel       ``clk``  SS      57         280.9      318.9      293.7
   3.1     output      ``clk``  SS      56         280.5      287.0      293.7
@@ -282,85 +282,9 @@ At the ports, a read or write acknowledged before a core reset now ends normally
   3.1     APB         ``pclk`` FF      61         43.9       45.6       44.9
   ======= =========== ======== ======= ========== ========== ========== =============
 
-* The references moved with the new layouts: at SS 283.7 ps for 1.4, 267.4 ps for 2.1 and 293.7 ps for 3.1 (255.7, 241.7 and 329.8 ps in the views of commit 9962fd9), so a top that balanced to those views must balance again. All ``clk`` pins of 3.1 lie between 233.8 and 374.9 ps at SS after a flavour ECO on 6 clock buffers (run record Queue drop at fine idle).
+* The references moved with the new layouts: at SS 283.7 ps for 1.4, 269.1 ps for 2.1 and 293.7 ps for 3.1 (255.7, 241.7 and 329.8 ps in the views of commit 9962fd9), so a top that balanced to those views must balance again. All ``clk`` pins of 3.1 lie between 233.8 and 374.9 ps at SS after a flavour ECO on 6 clock buffers (run record Queue drop at fine idle).
 * Release 1.4's pixel interface registers take the clock from 2.6 ps before to 34.3 ps after the reference at SS; the block's port skew is 34.1 ps against its 34.5 ps limit.
-* Figures on sign-off's parasitics (runs r14-drop, r21-drop, r31-drop): setup inside the block +27.9, +8.1 and +9.3 ps at SS; hold +9.5, +9.5 and +9.3 ps at FF; standard-cell leakage 0.529, 0.782 and 0.448 mW and total power 63.1, 71.2 and 62.9 mW at SS; static drop 2.61%, 2.92% and 2.36% on the worse rail, against 3%, 2.85% and 2.87%, so release 2.1 leaves the top 0.08% of 3% on VSS where the grade's budget leaves it 0.15%. Each block was timed alone, as before.
-
-What was not checked).
-* The views are committed under ``views/release-2.0/``; ``make 1g6-release-views`` builds them into ``build/handoff-1g6leak/``. The LEF's pins equal release 1.2's.
-
-Release 3.0: the compact derivative
------------------------------------
-
-Release 3.0 runs the release 1.2 function at 1.45 GHz in the cost-down chip's slot, 266.06 um wide and 182.52 um high (Chomutov-DPD specification, section Compact derivative; run record Compact derivative).
-Its ports, protocols, clocks and port budgets are the product's, so only the slot, the pin positions and the supply straps change for the chip top.
-
-* Slot: die 266.06 x 182.52 um (48,561 um2), core 0.54 um inside it on every side. The height is the product's, so the stripe reader meets the west edge and the renderer the east edge as before.
-* Pins: every signal pin keeps release 1.2's edge, layer and order. West pins (pixel inputs and their handshakes, M4) are at release 1.2's positions. East pins (output stream, M4) keep their heights on the east edge at 266.06 um. North pins (APB, ``clk``, ``pclk``, resets and scan, M5) lie from 170.304 to 265.164 um in release 1.2's order, ``clk`` at 173.724 um. The LEF is ``views/release-3.0/dpd_engine.lef``.
-* Supply straps: M7, 0.544 um wide, from the south to the north die edge, 46 a rail. VSS straps are centred at x = 2.140 + 5.784 k um and VDD straps at x = 3.640 + 5.784 k um (k = 0 to 45), so the last VDD strap is at 263.920 um. The top must feed both ends of every strap, as sign-off does (``signoff/feed/dpd_engine_compact.toml``, 92 points a rail, half a micron inside the die).
-* Clocks:
-
-  ======== ========== ====================================================================
-  clock    frequency  notes
-  ======== ========== ====================================================================
-  ``clk``  1.45 GHz   689.6 ps; setup uncertainty 20.7 ps, hold 8 ps; 5% derates
-  ``pclk`` 200 MHz    asynchronous to ``clk``, as for 1.x
-  shift    100 MHz    both clocks in scan shift, as for 1.x
-  ======== ========== ====================================================================
-
-* Insertion delay at the port registers (``make compact-port-clocks``), against the budgets' reference (the mean over all registers of the clock):
-
-  =========== ======== ======= ========== ========== ========== =============
-  interface   clock    corner  registers  least (ps) most (ps)  reference (ps)
-  =========== ======== ======= ========== ========== ========== =============
-  pixel       ``clk``  SS      56         289.9      322.3      297.8
-  output      ``clk``  SS      56         292.0      296.6      297.8
-  APB         ``pclk`` SS      61         54.9       55.9       55.4
-  pixel       ``clk``  FF      56         182.4      200.0      188.1
-  output      ``clk``  FF      56         185.3      187.2      188.1
-  APB         ``pclk`` FF      61         34.6       36.1       35.3
-  =========== ======== ======= ========== ========== ========== =============
-
-* Drop: the block's own static drop is 2.32% on VDD and 2.39% on VSS (15.1 mV) at 61.9 mW at SS (run c2-ir), against its limit of 2.87%. The limit leaves the top at least 0.13% of the 3%, which the product's integration notes give it at 66.1 mW (about 0.12% at 63 mW); at the measured drop the top has 0.61% on VSS. The SRAMs are taken at 1.5, 1.0 and 0.6 mW, 27.9 mW in all.
-* Standard-cell leakage is 0.347 mW at SS (run c2-ir), and the GDS holds cells of all three flavours, as release 1.3's does.
-* Setup inside the block is +27.7 ps at SS and hold +10.1 ps at FF on sign-off's parasitics (run c2-slack); the block was timed alone, as for 1.x.
-* The views are committed under ``views/release-3.0/``; ``make compact-release-views`` builds them into ``build/handoff-compactleak/``.
-
-Releases 1.4, 2.1 and 3.1
--------------------------
-
-Releases 1.4, 2.1 and 3.1 are new layouts of releases 1.2, 2.0 and 3.0 with the mends at the ports and of the queue drop (run records Mends at the ports and Queue drop at fine idle). Releases 1.4 and 3.1 are signed off; release 2.1 is not, since its static drop is 2.92% on VSS against the grade's 2.85% (run r21-drop).
-Their ports, pins, outlines, supply straps, clocks and port budgets are those of the release each replaces, so the chip top changes only its views and its clock balance.
-At the ports, a read or write acknowledged before a core reset now ends normally with its real answer, a request from before a core reset never executes after it, with ENABLE at 0 a stripe whose first start was taken still pairs and runs to its end (interface, sections Registers and Resets and accesses in flight), and a stripe after lost starts in the two before it is no longer dropped before its ``fr_sos`` (specification, section Stripe pairing).
-
-* Views: ``views/release-1.4/``, ``views/release-2.1/`` and ``views/release-3.1/``, built by ``make r14-release-views``, ``make 1g6-release-views`` and ``make compact-release-views``. The LEF pins of 1.4 and 2.1 equal release 1.2's, and those of 3.1 release 3.0's.
-* Insertion delay at the port registers (``make r14-port-clocks``, ``make 1g6-port-clocks``, ``make compact-port-clocks``), against the budgets' reference (the mean over all registers of the clock). The top balances its trees to the reference of the release it takes:
-
-  ======= =========== ======== ======= ========== ========== ========== =============
-  release interface   clock    corner  registers  least (ps) most (ps)  reference (ps)
-  ======= =========== ======== ======= ========== ========== ========== =============
-  1.4     pixel       ``clk``  SS      55         281.1      318.0      283.7
-  1.4     output      ``clk``  SS      56         278.2      284.3      283.7
-  1.4     APB         ``pclk`` SS      61         50.6       51.3       50.9
-  1.4     pixel       ``clk``  FF      55         186.0      201.8      185.0
-  1.4     output      ``clk``  FF      56         183.0      189.2      185.0
-  1.4     APB         ``pclk`` FF      61         32.9       33.9       33.3
-  2.1     pixel       ``clk``  SS      57         265.9      287.5      267.4
-  2.1     output      ``clk``  SS      56         260.2      266.4      267.4
-  2.1     APB         ``pclk`` SS      61         50.2       51.1       50.6
-  2.1     pixel       ``clk``  FF      57         181.7      190.5      180.2
-  2.1     output      ``clk``  FF      56         177.9      182.7      180.2
-  2.1     APB         ``pclk`` FF      61         32.7       33.7       33.1
-  3.1     pixel       ``clk``  SS      57         280.9      318.9      293.7
-  3.1     output      ``clk``  SS      56         280.5      287.0      293.7
-  3.1     APB         ``pclk`` SS      61         71.4       72.6       72.1
-  3.1     pixel       ``clk``  FF      57         183.2      203.5      188.3
-  3.1     output      ``clk``  FF      56         182.0      186.8      188.3
-  3.1     APB         ``pclk`` FF      61         43.9       45.6       44.9
-  ======= =========== ======== ======= ========== ========== ========== =============
-
-* Release 3.1's clock arrives about 32 ps later at SS than release 3.0's at the budgets' reference, and all its ``clk`` pins lie between 273.2 and 375.0 ps at SS, after a flavour ECO on 38 clock buffers (run record Mends at the ports); a top that balanced to release 3.0 must balance again.
-* Figures on sign-off's parasitics (runs r14-record, r21-record, r31-record): setup inside the block +29.3, +5.8 and +17.7 ps at SS; hold +10.4, +7.3 and +10.8 ps at FF; standard-cell leakage 0.438, 0.702 and 0.367 mW and total power 62.1, 70.1 and 62.0 mW at SS; static drop 2.55%, 2.76% and 2.31% on the worse rail, against 3%, 2.85% and 2.87%. Each block was timed alone, as before.
+* Figures on sign-off's parasitics (runs r14-drop, r21-eco, r31-drop): setup inside the block +27.9, +9.8 and +9.3 ps at SS; hold +9.5, +9.8 and +9.3 ps at FF; standard-cell leakage 0.529, 0.732 and 0.448 mW and total power 63.1, 71.0 and 62.9 mW at SS; static drop 2.61%, 2.67% and 2.36% on the worse rail, against 3%, 2.85% and 2.87%. Release 2.1 has extra M6 straps in the east of its centre band, inside the block; its pins, M7 straps and feed points are release 1.2's. Each block was timed alone, as before.
 
 What was not checked
 --------------------

@@ -95,7 +95,7 @@ The limits are those of each release's line (`signoff/dpd_engine.limits.toml`, `
 | power | 1.4: at most 66.07 mW; otherwise no limit | 63.14 mW at SS | 71.04 mW | 62.87 mW (27.93 mW SRAMs, 8.98 mW clock) | 1.4 met; estimate |
 | static IR drop | 3% (1.4), 2.85% (2.1), 2.87% (3.1) per rail | 2.44% VDD, 2.61% VSS | 2.61% VDD, 2.67% VSS (16.8 mV); 2.92% on VSS in r21-drop, before the extra M6 straps | 2.35% VDD, 2.36% VSS (14.9 mV) | met (estimate) |
 | SLVT share | at most 28% | 1.9% (own) | 3.4% (own) | 1.4% (own) | met |
-| layers and straps | M7 at most 25%, M6 at most 20% | M7 24.7%, M6 13.0% (own); M7 straps and LEF pins equal release 1.2's (own) | M7 24.7%, M6 22.3% over its 20% (own check fails); M7 straps and LEF pins equal release 1.2's (own) | M7 24.9%, M6 13.0% (own); every feed point on its own strap (own) | met |
+| layers and straps | M7 at most 25%, M6 at most 20% | M7 24.7%, M6 13.0% (own); M7 straps and LEF pins equal release 1.2's (own) | M7 24.7%, M6 22.3% over its 20% (own check fails); M7 straps and LEF pins equal release 1.2's (own) | M7 24.9%, M6 13.0% (own); every feed point on its own strap (own) | 1.4 and 3.1 met; 2.1 M6 missed (`tb/pending`) |
 | slot | release 1.2's ports, pins, pin order, outline (3.1: ports and order, release 3.0's outline) | frozen table: 0 changes | frozen table: 0 changes | frozen table: 0 changes; pin and placement checks pass (own) | met |
 | function | bench (12 runs), coverage, mutants, gate-level, equivalence; `make bench-ports` | all pass; lines 99.9%, branches 99.6%, mutants 96.7% and 80% in control | all pass; lines 99.9%, branches 99.6%, mutants 96.7% and 85% in control | all pass; lines 99.9%, branches 99.6%, mutants 96.7% and 85% in control | met |
 | scan | 16 chains | 16 chains shift with no mismatch, longest 1,355 (own) | 16 chains shift with no mismatch, longest 1,357 (own) | 16 chains shift with no mismatch, longest 1,357 (own) | met |
