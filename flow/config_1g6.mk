@@ -117,18 +117,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 9
 
 # ROUTING
-# Run r21-drop read 2.92% on VSS at sign-off, against 2.85%: 18.4 mV at the
-# east end of the centre band, where the SGM, the selection and the output
-# stage stand. With sign-off's power of each cell on that layout, a strap
-# pair of each rail halfway between the core M6 pairs over x 150 um to the
-# east edge and y 45 to 178 um (flow/pdn_east_m6.tcl) took the own analysis
-# of the worst VSS drop from 21.4 to 20.6 mV; pairs from x 100 um or 120 um
-# gave no more. They go in just before global route, so that placement and
-# tree stay those of r21-drop (the M6 pitch of 5.4 um from the floorplan on,
-# commit 496152a, drew a placement and tree 37 ps under setup).
+# The grade's worst drop lies at the east end of the centre band, where the
+# SGM, the selection and the output stage stand. Extra M6 straps go in there
+# just before global route (flow/pdn_east_m6.tcl), so that placement and tree
+# keep the floorplan's grid: on VSS, the worse rail, over y 45 to 178 um, and
+# on VDD over y 80 to 125 um around its worst point, each from x 150 um to
+# the east edge. With the core's M6 pairs they take 558 of the 2,852 M6
+# tracks (19.6%, at most STRAP_SHARE_M6_MAX).
 export EAST_M6_X0 = 150
-export EAST_M6_Y0 = 45
-export EAST_M6_Y1 = 178
+export EAST_M6_VDD_Y = 80 125
+export EAST_M6_VSS_Y = 45 178
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pdn_east_m6.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -1,9 +1,10 @@
-# Buffers that drive a pin over its slew limit at SS, on the parasitics that
-# sign-off extracts (SPEF), take a larger size of the same flavour, at least
-# twice the drive. Every other cell is locked while the new sizes are
-# legalised, the nets on a changed or moved cell lose their wires and are
-# routed again, and the fill goes back in. The result replaces the routed
-# and filled database, so the flow's final report and GDS follow.
+# Buffers and inverters that drive a pin over its slew limit at SS, on the
+# parasitics that sign-off extracts (SPEF), take a larger size of the same
+# kind and flavour, at least twice the drive. Every other cell is locked
+# while the new sizes are legalised, the nets on a changed or moved cell
+# lose their wires and are routed again, and the fill goes back in. The
+# result replaces the routed and filled database, so the flow's final
+# report and GDS follow.
 source $::env(PROJECT_ROOT)/flow/cell_libs.tcl
 
 # LIBRARIES, LAYOUT AND PARASITICS
@@ -46,21 +47,21 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-set sizes {2 3 4 5 6f 8 10 12 16f 24}
+set sizes {BUF {2 3 4 5 6f 8 10 12 16f 24} INV {2 3 4 5 6 8 11 13}}
 dict for {name inst} $drivers {
     set master [[$inst getMaster] getName]
-    if {![regexp {^BUFx(\d+)(f?)_ASAP7_75t_(L|SL|R)$} $master -> drive f vt]} {
-        error "eco_slew_route: the driver $name is $master, not a buffer"
+    if {![regexp {^(BUF|INV)x(\d+)(f?)_ASAP7_75t_(L|SL|R)$} $master -> kind drive f vt]} {
+        error "eco_slew_route: the driver $name is $master, not a buffer or an inverter"
     }
     set new ""
-    foreach size $sizes {
+    foreach size [dict get $sizes $kind] {
         regexp {^(\d+)} $size -> number
-        if {$number >= 2 * $drive && [$db findMaster BUFx${size}_ASAP7_75t_$vt] ne "NULL"} {
-            set new BUFx${size}_ASAP7_75t_$vt
+        if {$number >= 2 * $drive && [$db findMaster ${kind}x${size}_ASAP7_75t_$vt] ne "NULL"} {
+            set new ${kind}x${size}_ASAP7_75t_$vt
             break
         }
     }
-    if {$new eq ""} { error "eco_slew_route: no buffer of twice the drive of $master" }
+    if {$new eq ""} { error "eco_slew_route: no cell of twice the drive of $master" }
     $inst swapMaster [$db findMaster $new]
     puts "eco_slew_route: $name $master -> $new"
 }

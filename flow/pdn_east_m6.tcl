@@ -1,17 +1,16 @@
 # EXTRA M6 STRAPS IN THE EAST OF THE CENTRE BAND
-# A strap pair of each rail halfway between the core M6 pairs, from
-# EAST_M6_X0 to the core's east edge, for every pair whose centre lies from
-# EAST_M6_Y0 to EAST_M6_Y1 (um), with the grid's own vias to the M5 and M7
-# straps of its rail that it crosses. It runs after placement and the clock
-# tree, just before global route, so those keep what the floorplan's grid
-# gave them. M6 lies above every cell pin, so no cell needs to move.
+# A strap of a rail halfway between the core M6 pairs, from EAST_M6_X0 to
+# the core's east edge, wherever its centre lies in that rail's range
+# (EAST_M6_VDD_Y and EAST_M6_VSS_Y: low and high y in um; empty for none),
+# with the grid's own vias to the M5 and M7 straps of its rail that it
+# crosses. It runs after placement and the clock tree, just before global
+# route, so those keep what the floorplan's grid gave them. M6 lies above
+# every cell pin, so no cell needs to move.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set x0 [expr {round($::env(EAST_M6_X0) * $dbu)}]
 set x1 [$core xMax]
-set y0 [expr {round($::env(EAST_M6_Y0) * $dbu)}]
-set y1 [expr {round($::env(EAST_M6_Y1) * $dbu)}]
 set shift [expr {round($::env(CORE_M6_PITCH) * $dbu / 2.0)}]
 
 proc shapes {net layer} {
@@ -34,8 +33,15 @@ proc via_between {net lower} {
     error "pdn_east_m6: no via${lower}_[expr {$lower + 1}] on [$net getName]"
 }
 
-set added 0
+set report {}
 foreach name {VDD VSS} {
+    set range $::env(EAST_M6_${name}_Y)
+    if {[llength $range] == 0} continue
+    if {[llength $range] != 2} { error "pdn_east_m6: EAST_M6_${name}_Y is not a low and a high y: $range" }
+    lassign $range low high
+    set y0 [expr {round($low * $dbu)}]
+    set y1 [expr {round($high * $dbu)}]
+    set added 0
     set net [$block findNet $name]
     set swire [lindex [$net getSWires] 0]
     set m6 [[[ord::get_db] getTech] findLayer M6]
@@ -58,5 +64,7 @@ foreach name {VDD VSS} {
             }
         }
     }
+    if {$added == 0} { error "pdn_east_m6: no $name strap has its centre from $low to $high um" }
+    lappend report "$added on $name (y $low to $high um)"
 }
-puts "pdn_east_m6: $added M6 straps added from x [format %.2f [expr {$x0 / double($dbu)}]] um, y [format %.1f $::env(EAST_M6_Y0)] to [format %.1f $::env(EAST_M6_Y1)] um"
+puts "pdn_east_m6: M6 straps added from x [format %.2f [expr {$x0 / double($dbu)}]] um: [join $report {, }]"
