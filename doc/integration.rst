@@ -252,7 +252,7 @@ Its ports, protocols, clocks and port budgets are the product's, so only the slo
 Releases 1.4, 2.1 and 3.1
 -------------------------
 
-Releases 1.4, 2.1 and 3.1 are new layouts of releases 1.2, 2.0 and 3.0 with the mends at the ports and of the queue drop (run records Mends at the ports and Queue drop at fine idle). Releases 1.4 and 3.1 are signed off; release 2.1 passes sign-off (run r21-eco) but its M6 straps take 22.3% of the M6 tracks against the plan's 20%, so it stays open.
+Releases 1.4, 2.1 and 3.1 are new layouts of releases 1.2, 2.0 and 3.0 with the mends at the ports and of the queue drop (run records Mends at the ports and Queue drop at fine idle). All three are signed off (runs r14-drop, r21-rails and r31-drop).
 Their ports, pins, outlines, supply straps, clocks and port budgets are those of the release each replaces, so the chip top changes only its views and its clock balance.
 At the ports, a read or write acknowledged before a core reset now ends normally with its real answer, a request from before a core reset never executes after it, with ENABLE at 0 a stripe whose first start was taken still pairs and runs to its end (interface, sections Registers and Resets and accesses in flight), and a stripe after lost starts in the two before it is no longer dropped before its ``fr_sos`` (specification, section Stripe pairing).
 
@@ -268,12 +268,12 @@ At the ports, a read or write acknowledged before a core reset now ends normally
   1.4     pixel       ``clk``  FF      55         186.0      201.8      185.0
   1.4     output      ``clk``  FF      56         183.0      189.2      185.0
   1.4     APB         ``pclk`` FF      61         32.9       33.9       33.3
-  2.1     pixel       ``clk``  SS      57         266.0      288.5      269.1
-  2.1     output      ``clk``  SS      56         263.1      266.6      269.1
-  2.1     APB         ``pclk`` SS      61         50.1       51.0       50.4
-  2.1     pixel       ``clk``  FF      57         181.9      191.5      181.8
-  2.1     output      ``clk``  FF      56         180.3      182.9      181.8
-  2.1     APB         ``pclk`` FF      61         32.7       33.7       33.1
+  2.1     pixel       ``clk``  SS      57         265.3      287.7      268.6
+  2.1     output      ``clk``  SS      56         261.8      266.2      268.6
+  2.1     APB         ``pclk`` SS      61         49.9       50.6       50.2
+  2.1     pixel       ``clk``  FF      57         181.6      190.7      181.4
+  2.1     output      ``clk``  FF      56         179.4      182.7      181.4
+  2.1     APB         ``pclk`` FF      61         32.6       33.4       33.0
   3.1     pixel       ``clk``  SS      57         280.9      318.9      293.7
   3.1     output      ``clk``  SS      56         280.5      287.0      293.7
   3.1     APB         ``pclk`` SS      61         71.4       72.6       72.1
@@ -282,9 +282,9 @@ At the ports, a read or write acknowledged before a core reset now ends normally
   3.1     APB         ``pclk`` FF      61         43.9       45.6       44.9
   ======= =========== ======== ======= ========== ========== ========== =============
 
-* The references moved with the new layouts: at SS 283.7 ps for 1.4, 269.1 ps for 2.1 and 293.7 ps for 3.1 (255.7, 241.7 and 329.8 ps in the views of commit 9962fd9), so a top that balanced to those views must balance again. All ``clk`` pins of 3.1 lie between 233.8 and 374.9 ps at SS after a flavour ECO on 6 clock buffers (run record Queue drop at fine idle).
+* The references moved with the new layouts: at SS 283.7 ps for 1.4, 268.6 ps for 2.1 and 293.7 ps for 3.1 (255.7, 241.7 and 329.8 ps in the views of commit 9962fd9), so a top that balanced to those views must balance again. All ``clk`` pins of 3.1 lie between 233.8 and 374.9 ps at SS after a flavour ECO on 6 clock buffers (run record Queue drop at fine idle).
 * Release 1.4's pixel interface registers take the clock from 2.6 ps before to 34.3 ps after the reference at SS; the block's port skew is 34.1 ps against its 34.5 ps limit.
-* Figures on sign-off's parasitics (runs r14-drop, r21-eco, r31-drop): setup inside the block +27.9, +9.8 and +9.3 ps at SS; hold +9.5, +9.8 and +9.3 ps at FF; standard-cell leakage 0.529, 0.732 and 0.448 mW and total power 63.1, 71.0 and 62.9 mW at SS; static drop 2.61%, 2.67% and 2.36% on the worse rail, against 3%, 2.85% and 2.87%. Release 2.1 has extra M6 straps in the east of its centre band, inside the block; its pins, M7 straps and feed points are release 1.2's. Each block was timed alone, as before.
+* Figures on sign-off's parasitics (runs r14-drop, r21-rails, r31-drop): setup inside the block +27.9, +4.7 and +9.3 ps at SS; hold +9.5, +9.2 and +9.3 ps at FF; standard-cell leakage 0.529, 0.784 and 0.448 mW and total power 63.1, 71.2 and 62.9 mW at SS; static drop 2.61%, 2.68% and 2.36% on the worse rail, against 3%, 2.85% and 2.87%. Release 2.1 has extra M6 straps in the east of its centre band, inside the block, within 20% of the M6 tracks; its pins, M7 straps and feed points are release 1.2's. Each block was timed alone, as before.
 
 What was not checked
 --------------------

@@ -98,38 +98,50 @@ It changed ``rebuffer10274`` from BUFx2 to BUFx4 (LVT) and rerouted two nets, wi
 The leakage stage then started at -1.92 ps and ended at +12.45 ps at SS with no limit broken, and the setup ECO found no path end under 1 ps.
 A first sign-off of it (at c624543) found nothing failing under the ``tb/pending`` row of release 2.1's drop and failed on the row itself, so the row went (commit 22dee35), and run r21-eco signed it off: 2.67% on VSS (16.8 mV) and 2.61% on VDD against 2.85%.
 
+Run r21-eco failed release 2.1's own layout check: its M6 straps took 636 of 2,852 tracks (22.3%) against the plan's 20%, since a strap takes every track that it crosses, however short, and each extra pair added about 13 tracks.
+The two straps of an extra pair stand 0.384 um apart, so their bands of taken tracks overlap, and one strap alone takes about 7 tracks.
+The track counts of trimmed copies of r21-eco's DEF (``scripts/check_layout.tcl``), with VSS's 20 extra straps kept and VDD's kept over a y range: none 516 (18.1%), y 85 to 115 um 546 (19.1%), y 80 to 125 um 558 (19.6%), y 75 to 130 um 570 (20.0%), y 70 to 135 um 576 (20.2%).
+Sign-off's power and drop checks alone (``--only power,ir``, a scratch configuration naming the trimmed DEF) on r21-eco's routing with VDD's extra straps kept over y 80 to 125 um, their vias removed with them, read 2.69% on VDD (16.9 mV at ``clkbuf_leaf_39_u_sgm__03901_``) and 2.67% on VSS, against 2.85%.
+The fifth layout (commit edc4816) therefore takes a range for each rail (``EAST_M6_VDD_Y`` and ``EAST_M6_VSS_Y`` in ``flow/config_1g6.mk``): 7 VDD straps over y 80 to 125 um and 20 VSS straps over y 45 to 178 um, from x 150 um to the east edge, from global route on (placement and tree unchanged).
+Global route cleared its overflow with every edge keeping a free track, and detailed routing ended with no violation.
+The routing ECO then found 8 pins over the slew limit behind two drivers, one of them an inverter (``u_filter._6910_``, INVx2), which the ECO refused, since it sized buffers only; it now sizes inverters in the same way, and took ``u_filter._6910_`` to INVx4 and ``rebuffer10274`` to BUFx4 (LVT), with 4 nets routed again and no router violation.
+After the leakage stage the flow's timer read +6.37 ps of setup at SS and +9.20 ps of hold at FF, and the setup ECO found no path end under 1 ps.
+Run r21-rails signed it off; the own layout check reads 558 of 2,852 M6 tracks (19.6%).
+A build of commit edc4816 in a new clone with an empty build folder gave the same routed and swapped DEF and netlist (MD5 6ca6c973 and 8ada4bc2).
+
 Release 1.4 was built again in the standing build folder after the M6 pitch became a setting (``CORE_M6_PITCH``, 6.48 um for the product) and after the leakage stage's change: its routed and swapped DEF and netlist kept their MD5 sums (d7828ee8 and b24c7a3a for the swapped layout).
 
 Sign-off
 --------
 
-Each by ``make`` with ``--record`` (``runs/release14_drop_signoff.json``, ``runs/release21_eco_signoff.json``, ``runs/release31_drop_signoff.json``; check lines in ``runs/r14_drop_signoff.txt``, ``runs/r21_eco_signoff.txt``, ``runs/r31_drop_signoff.txt``; run r21-drop in ``runs/release21_drop_signoff.json`` and ``runs/r21_drop_signoff.txt``), with the own checks in the same run:
+Each by ``make`` with ``--record`` (``runs/release14_drop_signoff.json``, ``runs/release21_rails_signoff.json``, ``runs/release31_drop_signoff.json``; check lines in ``runs/r14_drop_signoff.txt``, ``runs/r21_rails_signoff.txt``, ``runs/r31_drop_signoff.txt``; runs r21-drop and r21-eco in ``runs/release21_drop_signoff.json``, ``runs/r21_drop_signoff.txt``, ``runs/release21_eco_signoff.json`` and ``runs/r21_eco_signoff.txt``), with the own checks in the same run:
 
 ================================ ============== ============== ==============
 figure                           1.4            2.1            3.1
 ================================ ============== ============== ==============
-run                              r14-drop       r21-eco        r31-drop
-commit                           2939d51        22dee35        9690ec9
+run                              r14-drop       r21-rails         r31-drop
+commit                           2939d51        edc4816        9690ec9
 verdict                          PASS, 31       PASS, 31       PASS, 31
-setup at SS                      +27.9 ps       +9.8 ps        +9.3 ps
-hold at FF                       +9.5 ps        +9.8 ps        +9.3 ps
-port skew                        34.1 ps        20.0 ps        23.2 ps
-insertion at SS (own)            223.2–341.2    218.7–317.0    233.8–374.9
-leakage at SS                    0.529 mW       0.732 mW       0.448 mW
-power at SS                      63.14 mW       71.04 mW       62.87 mW
-static drop, worse rail          2.61%          2.67%          2.36%
+setup at SS                      +27.9 ps       +4.7 ps        +9.3 ps
+hold at FF                       +9.5 ps        +9.2 ps        +9.3 ps
+port skew                        34.1 ps        19.8 ps        23.2 ps
+insertion at SS (own)            223.2–341.2    218.1–317.4    233.8–374.9
+leakage at SS                    0.529 mW       0.784 mW       0.448 mW
+power at SS                      63.14 mW       71.23 mW       62.87 mW
+static drop, worse rail          2.61%          2.68%          2.36%
 drop limit                       3%             2.85%          2.87%
-cells placed                     76,884         78,343         77,934
-SLVT share (own)                 1.9%           3.4%           1.4%
+cells placed                     76,884         77,577         77,934
+SLVT share (own)                 1.9%           3.5%           1.4%
 router violations                0              0              0
 ================================ ============== ============== ==============
 
 Every own check passed on each layout: scan shift of the 16 chains, SLVT share, layout (M7 and M6 shares), insertion, placement, the M7 straps and LEF pins of 1.4 and 2.1 against release 1.2's, the derivative's placement, grid, pin and port-spread checks, and the feed points.
-The record check wrote its figures and compared none (``--record``); the rows of 1.4, 2.1 (r21-eco) and 3.1 are in ``runs/signoff.csv``.
+The record check wrote its figures and compared none (``--record``); the rows of 1.4, 2.1 (r21-rails) and 3.1 are in ``runs/signoff.csv``.
 DRC ran on sign-off's default draw only: 114 of the 570 windows of 1.4 and 2.1 and 103 of the 513 of 3.1 (``scripts/drc_windows.py``), all passing.
 Release 1.4's port skew stands 0.4 ps under its 34.5 ps limit: at SS its pixel interface's registers take the clock from 2.6 ps before to 34.3 ps after the budgets' reference (``make r14-port-clocks``).
 The figures through the SRAMs are estimates, since the SRAM views are scaled from a typical-only model.
 No clean checkout ran ``make signoff`` at the final commit, and no sign-off ran without ``--record`` on these layouts, so the record check has not compared their figures.
 CI (``.ci/run`` in a clean clone with an empty HOME) passed at commit 5a35067 in 55 minutes, beside the sign-off of r21-drop and the layout runs.
 
-Release 2.1's own layout check fails on r21-eco: the M6 straps take 636 of 2,852 tracks (22.3%) against the plan's 20%, because the extra pairs count on every track that they cross; every other own check passes. The item is in ``tb/pending``, and release 2.1 stays open although sign-off passes.
+Release 2.1 as signed off by r21-rails holds setup at SS by 4.7 ps, against 9.8 ps in r21-eco, with the same placement and tree: the routing differs from global route on.
+Its drop is 2.68% on both rails (VDD 16.9 mV at ``clkbuf_6_22__f_clk``, VSS 16.9 mV at ``clkbuf_leaf_176_clk``).

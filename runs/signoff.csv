@@ -15,20 +15,20 @@ dpd_engine,synth_cells,66863
 dpd_engine,timed_endpoints,86051
 dpd_engine,wire_length_um,716147
 dpd_engine_1g6,bench_cycles_per_pixel,4
-dpd_engine_1g6,cell_area_um2,12965.1
+dpd_engine_1g6,cell_area_um2,12879.1
 dpd_engine_1g6,core_area_um2,52711.9
 dpd_engine_1g6,die_area_um2,53222.8
 dpd_engine_1g6,die_aspect,1.59763
 dpd_engine_1g6,excepted_endpoints,284
 dpd_engine_1g6,exceptions,14
-dpd_engine_1g6,hold_slack_ns,0.009849
+dpd_engine_1g6,hold_slack_ns,0.009174
 dpd_engine_1g6,max_delays_ns,10.625
 dpd_engine_1g6,period_ns,0.625
-dpd_engine_1g6,power_mw,71.0421
-dpd_engine_1g6,setup_slack_ns,0.00976
+dpd_engine_1g6,power_mw,71.2294
+dpd_engine_1g6,setup_slack_ns,0.004734
 dpd_engine_1g6,synth_cells,67224
 dpd_engine_1g6,timed_endpoints,86217
-dpd_engine_1g6,wire_length_um,735156
+dpd_engine_1g6,wire_length_um,730763
 dpd_engine_compact,bench_cycles_per_pixel,4
 dpd_engine_compact,cell_area_um2,12904.3
 dpd_engine_compact,core_area_um2,48077.6

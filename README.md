@@ -20,7 +20,7 @@ The picture shows the routed release layout: SRAM macros in dark grey, standard 
 | `u_coarse_box` | green | `u_apb_bridge` | navy |
 | `u_coarse_rows` | maroon | flow buffers, top level | grey |
 
-**Releases 1.4, 2.1 and 3.1: the mends at the ports.** Five faults seen at the ports were in every release up to 3.0: an access acknowledged before a core reset ended with a cleared answer, a stale request could execute after a short core reset, a queued stripe whose `fr_sos` was lost stopped a reader that keeps the lead from both sides, a reader in exact lockstep stopped when a stripe started late, and a stripe whose first start was taken before ENABLE fell never paired (run record Mends at the ports). A sixth came with the mend of the third and was in releases 1.4, 2.1 and 3.1 as first signed off: in the cycle in which the fine pass went idle, the drop of a queued stripe whose `fr_sos` was lost read ring room computed for the last flush slot, so after lost starts in two neighbouring stripes it dropped the next stripe before its `fr_sos`, and a reader that sends the half-resolution stream only as the full-resolution one moves then stopped both streams (run record Queue drop at fine idle). The RTL mends all six, and through it the ECO 1 copy and the grade's sources; each fault has a bench run that failed on the unmended RTL and passes now (the sixth's `lost_starts` failed at 16 lanes and `lost_starts_both` at 16 and 8), and the register and intake unit benches have cases of their own for the first five. Each product was laid out again from the mended sources: release 1.4 is the release 1.2 function in release 1.2's slot at 1.45 GHz (`mk/release14.mk`, `signoff/dpd_engine_r14.toml`), laid out anew with release 1.2's pins and then taken through the leakage stage, release 2.1 the 1.6 GHz grade and release 3.1 the compact derivative, built as releases 2.0 and 3.0 were. Every layout reads release 1.2's slot from committed files (`views/release-1.2/dpd_engine_frame.def`, written by `scripts/def_frame.py` from the release 1.2 DEF, and `views/release-1.2/dpd_engine_pins.tcl`), so no build depends on releases 1.1 and 1.2 any more. ECO 1's layout stage (`mk/eco1_layout.mk`, `flow/eco1.tcl`) is not needed by the new layouts and stays in the tree outside the build and CI; releases 1.1 to 3.0, with ECO 1 and the release checksums, build at commit ecb4ddc, and the layouts of 1.4, 2.1 and 3.1 before the sixth mend (runs r14-record, r21-record, r31-record, clean-mends and r14-frame) at commit 9962fd9. Release 2.1's first layout from the mended sources (run r21-drop) read 2.92% of static drop on VSS against the grade's 2.85%; its layout now adds a strap pair of each rail halfway between the core M6 pairs over the east of the centre band just before global route (`flow/pdn_east_m6.tcl`), so that placement and tree stay as they were, and a scripted routing ECO gives the one buffer that then drove pins over the slew limit twice its size and routes its nets again (`flow/eco_slew_route.tcl`). Its leakage stage is followed by the setup ECO (`flow/eco_setup_vt.tcl`), which swaps the cells of path ends under 1 ps at SS to faster flavours and found none on this layout. Release 3.1 needed the clock-buffer ECO (`flow/eco_clock_vt.tcl`) on 6 buffers for the insertion limit, a flavour swap that moves no cell and changes no wire. Release 3.1's slew ECO (`flow/eco_slew.tcl`) is not needed by its new layout, which has no pin over its slew limit, and stays in the tree outside the build and CI; it runs at commit 9962fd9. `make r14-signoff`, `make 1g6-signoff` and `make compact-signoff`, each with `--record`, gave SIGNOFF PASS with 31 checks passed (runs r14-drop, r21-eco and r31-drop); the own checks pass on 1.4 and 3.1, and on 2.1 all but the layout check, whose M6 strap share is 22.3% against the plan's 20% with the extra M6 straps, so release 2.1 stays open (`tb/pending`); release 2.1's drop is 2.67% on VSS (run record Queue drop at fine idle). The table below gives their figures. No clean checkout ran `make signoff` at the final commit; the layouts were built from committed files in a build folder that was empty at the start.
+**Releases 1.4, 2.1 and 3.1: the mends at the ports.** Five faults seen at the ports were in every release up to 3.0: an access acknowledged before a core reset ended with a cleared answer, a stale request could execute after a short core reset, a queued stripe whose `fr_sos` was lost stopped a reader that keeps the lead from both sides, a reader in exact lockstep stopped when a stripe started late, and a stripe whose first start was taken before ENABLE fell never paired (run record Mends at the ports). A sixth came with the mend of the third and was in releases 1.4, 2.1 and 3.1 as first signed off: in the cycle in which the fine pass went idle, the drop of a queued stripe whose `fr_sos` was lost read ring room computed for the last flush slot, so after lost starts in two neighbouring stripes it dropped the next stripe before its `fr_sos`, and a reader that sends the half-resolution stream only as the full-resolution one moves then stopped both streams (run record Queue drop at fine idle). The RTL mends all six, and through it the ECO 1 copy and the grade's sources; each fault has a bench run that failed on the unmended RTL and passes now (the sixth's `lost_starts` failed at 16 lanes and `lost_starts_both` at 16 and 8), and the register and intake unit benches have cases of their own for the first five. Each product was laid out again from the mended sources: release 1.4 is the release 1.2 function in release 1.2's slot at 1.45 GHz (`mk/release14.mk`, `signoff/dpd_engine_r14.toml`), laid out anew with release 1.2's pins and then taken through the leakage stage, release 2.1 the 1.6 GHz grade and release 3.1 the compact derivative, built as releases 2.0 and 3.0 were. Every layout reads release 1.2's slot from committed files (`views/release-1.2/dpd_engine_frame.def`, written by `scripts/def_frame.py` from the release 1.2 DEF, and `views/release-1.2/dpd_engine_pins.tcl`), so no build depends on releases 1.1 and 1.2 any more. ECO 1's layout stage (`mk/eco1_layout.mk`, `flow/eco1.tcl`) is not needed by the new layouts and stays in the tree outside the build and CI; releases 1.1 to 3.0, with ECO 1 and the release checksums, build at commit ecb4ddc, and the layouts of 1.4, 2.1 and 3.1 before the sixth mend (runs r14-record, r21-record, r31-record, clean-mends and r14-frame) at commit 9962fd9. Release 2.1's first layout from the mended sources (run r21-drop) read 2.92% of static drop on VSS against the grade's 2.85%; its layout now adds extra M6 straps halfway between the core M6 pairs over the east of the centre band just before global route (`flow/pdn_east_m6.tcl`), so that placement and tree stay as they were: 20 on VSS, the worse rail, and 7 on VDD around its worst point, within the plan's 20% of M6 tracks. A scripted routing ECO then gives the buffer and the inverter that drove pins over the slew limit twice their size and routes their nets again (`flow/eco_slew_route.tcl`). Its leakage stage is followed by the setup ECO (`flow/eco_setup_vt.tcl`), which swaps the cells of path ends under 1 ps at SS to faster flavours and found none on this layout. Release 3.1 needed the clock-buffer ECO (`flow/eco_clock_vt.tcl`) on 6 buffers for the insertion limit, a flavour swap that moves no cell and changes no wire. Release 3.1's slew ECO (`flow/eco_slew.tcl`) is not needed by its new layout, which has no pin over its slew limit, and stays in the tree outside the build and CI; it runs at commit 9962fd9. `make r14-signoff`, `make 1g6-signoff` and `make compact-signoff`, each with `--record`, gave SIGNOFF PASS with 31 checks passed (runs r14-drop, r21-rails and r31-drop), and the own checks pass on all three; release 2.1's drop is 2.68% on both rails and its M6 straps take 19.6% of the M6 tracks (run record Queue drop at fine idle). The table below gives their figures. No clean checkout ran `make signoff` at the final commit; the layouts were built from committed files in a build folder that was empty at the start.
 
 ![Routed layout of release 1.4](runs/release14_routed.png)
 
@@ -83,24 +83,24 @@ Two clock figures count different things. The clock skew of sign-off, 35.3 ps at
 
 ## Releases 1.4, 2.1 and 3.1 targets and measured results
 
-The limits are those of each release's line (`signoff/dpd_engine.limits.toml`, `signoff/dpd_engine_1g6.limits.toml`, `signoff/dpd_engine_compact.limits.toml`), with the figures of the sign-off runs named in the header (`runs/release14_drop_signoff.json`, `runs/release21_eco_signoff.json`, `runs/release31_drop_signoff.json`, `runs/signoff.csv`), or a script of this project on the same layout where marked "own"; the own checks ran in the same `make` runs. The three runs judged the layouts with the queue-drop mend, built from committed files in a build folder that was empty at the start (run record Queue drop at fine idle): r14-drop at commit 2939d51, r31-drop at 9690ec9 and r21-eco at 22dee35; their views are the committed ones. Releases 1.4 and 3.1 are closed; release 2.1 passes sign-off but its M6 strap share (own) is over the plan's 20%, and the open items below list what the three leave. Figures through the SRAMs are estimates.
+The limits are those of each release's line (`signoff/dpd_engine.limits.toml`, `signoff/dpd_engine_1g6.limits.toml`, `signoff/dpd_engine_compact.limits.toml`), with the figures of the sign-off runs named in the header (`runs/release14_drop_signoff.json`, `runs/release21_rails_signoff.json`, `runs/release31_drop_signoff.json`, `runs/signoff.csv`), or a script of this project on the same layout where marked "own"; the own checks ran in the same `make` runs. The three runs judged the layouts with the queue-drop mend, built from committed files in a build folder that was empty at the start (run record Queue drop at fine idle): r14-drop at commit 2939d51, r31-drop at 9690ec9 and r21-rails at edc4816; their views are the committed ones. Releases 1.4, 2.1 and 3.1 are closed; the open items below list what the three leave. Figures through the SRAMs are estimates.
 
-| target | limit | release 1.4 (r14-drop) | release 2.1 (r21-eco) | release 3.1 (r31-drop) | state |
+| target | limit | release 1.4 (r14-drop) | release 2.1 (r21-rails) | release 3.1 (r31-drop) | state |
 |---|---|---|---|---|---|
-| core clock | 689.6 ps (1.4, 3.1), 625 ps (2.1) at SS | setup +27.9 ps | setup +9.8 ps | setup +9.3 ps | met (estimate through SRAMs) |
-| hold | SS, TT and FF, 8 ps uncertainty | +9.5 ps (FF) | +9.8 ps (FF) | +9.3 ps (FF) | met |
-| insertion delay | at most 380 ps at SS | 223.2 to 341.2 ps at every `clk` pin (own) | 218.7 to 317.0 ps (own) | 233.8 to 374.9 ps (own), after the clock-buffer ECO; 384.1 ps before it | met |
-| port skew | within 5% of the period | 34.1 ps (limit 34.5 ps) | 20.0 ps (limit 31.25 ps) | 23.2 ps (limit 34.5 ps); port registers within 25.3 ps of the budgets' mean at SS (own) | met |
-| leakage | 1.4: at most 0.898 mW (release 1.3's goal); 2.1: at most 1.347 mW; 3.1: at most 0.55 mW (the plan's goals) | 0.529 mW | 0.732 mW | 0.448 mW | met |
-| power | 1.4: at most 66.07 mW; otherwise no limit | 63.14 mW at SS | 71.04 mW | 62.87 mW (27.93 mW SRAMs, 8.98 mW clock) | 1.4 met; estimate |
-| static IR drop | 3% (1.4), 2.85% (2.1), 2.87% (3.1) per rail | 2.44% VDD, 2.61% VSS | 2.61% VDD, 2.67% VSS (16.8 mV); 2.92% on VSS in r21-drop, before the extra M6 straps | 2.35% VDD, 2.36% VSS (14.9 mV) | met (estimate) |
-| SLVT share | at most 28% | 1.9% (own) | 3.4% (own) | 1.4% (own) | met |
-| layers and straps | M7 at most 25%, M6 at most 20% | M7 24.7%, M6 13.0% (own); M7 straps and LEF pins equal release 1.2's (own) | M7 24.7%, M6 22.3% over its 20% (own check fails); M7 straps and LEF pins equal release 1.2's (own) | M7 24.9%, M6 13.0% (own); every feed point on its own strap (own) | 1.4 and 3.1 met; 2.1 M6 missed (`tb/pending`) |
+| core clock | 689.6 ps (1.4, 3.1), 625 ps (2.1) at SS | setup +27.9 ps | setup +4.7 ps | setup +9.3 ps | met (estimate through SRAMs) |
+| hold | SS, TT and FF, 8 ps uncertainty | +9.5 ps (FF) | +9.2 ps (FF) | +9.3 ps (FF) | met |
+| insertion delay | at most 380 ps at SS | 223.2 to 341.2 ps at every `clk` pin (own) | 218.1 to 317.4 ps (own) | 233.8 to 374.9 ps (own), after the clock-buffer ECO; 384.1 ps before it | met |
+| port skew | within 5% of the period | 34.1 ps (limit 34.5 ps) | 19.8 ps (limit 31.25 ps) | 23.2 ps (limit 34.5 ps); port registers within 25.3 ps of the budgets' mean at SS (own) | met |
+| leakage | 1.4: at most 0.898 mW (release 1.3's goal); 2.1: at most 1.347 mW; 3.1: at most 0.55 mW (the plan's goals) | 0.529 mW | 0.784 mW | 0.448 mW | met |
+| power | 1.4: at most 66.07 mW; otherwise no limit | 63.14 mW at SS | 71.23 mW | 62.87 mW (27.93 mW SRAMs, 8.98 mW clock) | 1.4 met; estimate |
+| static IR drop | 3% (1.4), 2.85% (2.1), 2.87% (3.1) per rail | 2.44% VDD, 2.61% VSS | 2.68% VDD, 2.68% VSS (16.9 mV each); 2.92% on VSS in r21-drop, before the extra M6 straps | 2.35% VDD, 2.36% VSS (14.9 mV) | met (estimate) |
+| SLVT share | at most 28% | 1.9% (own) | 3.5% (own) | 1.4% (own) | met |
+| layers and straps | M7 at most 25%, M6 at most 20% | M7 24.7%, M6 13.0% (own); M7 straps and LEF pins equal release 1.2's (own) | M7 24.7%, M6 19.6% (own); M7 straps and LEF pins equal release 1.2's (own) | M7 24.9%, M6 13.0% (own); every feed point on its own strap (own) | met |
 | slot | release 1.2's ports, pins, pin order, outline (3.1: ports and order, release 3.0's outline) | frozen table: 0 changes | frozen table: 0 changes | frozen table: 0 changes; pin and placement checks pass (own) | met |
 | function | bench (12 runs), coverage, mutants, gate-level, equivalence; `make bench-ports` | all pass; lines 99.9%, branches 99.6%, mutants 96.7% and 80% in control | all pass; lines 99.9%, branches 99.6%, mutants 96.7% and 85% in control | all pass; lines 99.9%, branches 99.6%, mutants 96.7% and 85% in control | met |
 | scan | 16 chains | 16 chains shift with no mismatch, longest 1,355 (own) | 16 chains shift with no mismatch, longest 1,357 (own) | 16 chains shift with no mismatch, longest 1,357 (own) | met |
 | DRC, LVS | no class of error beyond a stock block's | default draw passes, 114 of 570 windows (20.0%); LVS passes | default draw passes, 114 of 570 windows (20.0%); LVS passes | default draw passes, 103 of 513 windows (20.1%); LVS passes | met on the windows drawn; coverage open (`tb/pending`) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (r14-drop) | SIGNOFF PASS, 31 checks (r21-eco); r21-drop: SIGNOFF FAIL on the drop alone | SIGNOFF PASS, 31 checks (r31-drop) | 1.4 and 3.1 signed off; 2.1 passes sign-off, M6 share open |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (r14-drop) | SIGNOFF PASS, 31 checks (r21-rails); r21-drop: SIGNOFF FAIL on the drop alone | SIGNOFF PASS, 31 checks (r31-drop) | signed off |
 
 ## Release 3.0 targets and measured results
 
@@ -176,10 +176,10 @@ One was made: `LANES` = 8, which the requirements' architecture allows and the f
 
 ## Open items
 
-- Release 2.1's M6 straps take 636 of 2,852 tracks (22.3%) against the plan's 20% (own layout check, run r21-eco), because of the extra M6 pairs that bring its drop under the limit; `tb/pending` lists it. Release 2.1's drop (2.67% on VSS against 2.85%) rests on extra M6 straps in the east of the centre band, added after placement and tree, and on a routing ECO that upsized one buffer; its first layout from the mended sources read 2.92% (run r21-drop). The core M6 pitch of 5.4 um, from the floorplan or from global route on, lowered the own analysis more but routed to layouts 37.3 and 18.9 ps under setup at SS (commits 496152a and 3a0b4d1; run record Queue drop at fine idle).
+- Release 2.1's drop (2.68% on both rails against 2.85%) rests on extra M6 straps in the east of the centre band (20 on VSS, 7 on VDD), added after placement and tree, which with the core's pairs take 558 of 2,852 M6 tracks (19.6%, own) against the plan's 20%; its first layout from the mended sources read 2.92% (run r21-drop). A pair of each rail over the same area (run r21-eco) read 2.67% but took 22.3% of the M6 tracks. The core M6 pitch of 5.4 um, from the floorplan or from global route on, lowered the own analysis more but routed to layouts 37.3 and 18.9 ps under setup at SS (commits 496152a and 3a0b4d1; run record Queue drop at fine idle).
 - Releases 1.1 to 3.0 are no longer built at the current commit: they carry the five faults at the ports, and their layouts, ECO 1 and the release checksums (`runs/release_checksums.md5`) build at commit ecb4ddc, where `make signoff` rebuilt releases 1.1 to 2.0 with their checksums and signed off release 3.0 (run release-3.0).
 - The drop of a queued stripe whose `fr_sos` was lost rests on the reader's lead: a lead of more than 16 full-resolution rows, which the stream contract excludes, can drop every later stripe (specification, section Stripes and streams).
-- Release 2.1 holds setup at SS by 9.8 ps and hold at FF by 9.8 ps (release 2.0: 8.2 and 9.0 ps). The setup ECO (`flow/eco_setup_vt.tcl`) swapped one hold buffer on the `out_ready` path of run r21-drop and none on the current layout; with a 5 ps target it stops on r21-drop's `out_ready` path, which has no cell left to swap but registers and port buffers. A new placement and tree of the grade move its worst slack by tens of picoseconds, as the run record 1.6 GHz grade describes.
+- Release 2.1 holds setup at SS by 4.7 ps and hold at FF by 9.2 ps (release 2.0: 8.2 and 9.0 ps; r21-eco, with the same placement and tree and other routing: 9.8 and 9.8 ps). The setup ECO (`flow/eco_setup_vt.tcl`) swapped one hold buffer on the `out_ready` path of run r21-drop and none on the current layout, where the flow's timer reads no path end under 1 ps; with a 5 ps target it stops on r21-drop's `out_ready` path, which has no cell left to swap but registers and port buffers. A new placement and tree of the grade move its worst slack by tens of picoseconds, as the run record 1.6 GHz grade describes.
 - Sign-off takes at most twelve bench runs, so eight of the port runs run in `make bench-ports` (CI) and not in sign-off's bench, coverage and mutant checks.
 - Release 1.4's port skew is 34.1 ps against its 34.5 ps limit (28.0 ps on its layout before the queue-drop mend): at SS the pixel interface's registers take the clock 2.6 ps before to 34.3 ps after the budgets' reference (`make r14-port-clocks`).
 - Three hand-made mutants of the queue drop's idle test survive `lost_starts`, `lost_starts_both` and `lost_fr_start`; the testbench notes argue each equivalent, without a proof.
