@@ -140,8 +140,10 @@ The record check wrote its figures and compared none (``--record``); the rows of
 DRC ran on sign-off's default draw only: 114 of the 570 windows of 1.4 and 2.1 and 103 of the 513 of 3.1 (``scripts/drc_windows.py``), all passing.
 Release 1.4's port skew stands 0.4 ps under its 34.5 ps limit: at SS its pixel interface's registers take the clock from 2.6 ps before to 34.3 ps after the budgets' reference (``make r14-port-clocks``).
 The figures through the SRAMs are estimates, since the SRAM views are scaled from a typical-only model.
-No clean checkout ran ``make signoff`` at the final commit, and no sign-off ran without ``--record`` on these layouts, so the record check has not compared their figures.
-CI (``.ci/run`` in a clean clone with an empty HOME) passed at commit 5a35067 in 55 minutes, beside the sign-off of r21-drop and the layout runs.
+In a new clone of commit b0bb247 with an empty build folder (run clean-rails), the three layouts were built by ``make r14-views 1g6-views compact-views`` at commit edc4816, whose code b0bb247 keeps, in 61 minutes beside the sign-off of r21-rails and CI: their routed and swapped DEF and netlist equal the main build's (1.4 d7828ee8 and b24c7a3a, 2.1 6ca6c973 and 8ada4bc2, 3.1 3cd9a934 and 57836d10), and so do all fifteen committed views.
+``make signoff`` in that clone, without ``--record``, then gave SIGNOFF PASS for ``dpd_engine_r14``, ``dpd_engine_1g6`` and ``dpd_engine_compact``, 31 checks each, the record check comparing 17 of 17 figures with ``runs/signoff.csv`` in each, and every own check passing (102 minutes; check lines in ``runs/clean_rails_signoff.txt``).
+The lock check had nothing to compare in that clone, which has no locked copy of the specification's limits beside it (N/A); it passed in each sign-off of the main checkout.
+CI (``.ci/run`` in a clean clone with an empty HOME) passed at commit 5a35067 in 55 minutes, beside the sign-off of r21-drop and the layout runs, at commit edc4816 in 56 minutes, beside the sign-off of r21-rails and the clean-checkout builds, and at commit b0bb247 in 53 minutes, beside the clean-checkout sign-off.
 
 Release 2.1 as signed off by r21-rails holds setup at SS by 4.7 ps, against 9.8 ps in r21-eco, with the same placement and tree: the routing differs from global route on.
 Its drop is 2.68% on both rails (VDD 16.9 mV at ``clkbuf_6_22__f_clk``, VSS 16.9 mV at ``clkbuf_leaf_176_clk``).

@@ -20,7 +20,7 @@ The picture shows the routed release layout: SRAM macros in dark grey, standard 
 | `u_coarse_box` | green | `u_apb_bridge` | navy |
 | `u_coarse_rows` | maroon | flow buffers, top level | grey |
 
-**Releases 1.4, 2.1 and 3.1: the mends at the ports.** Five faults seen at the ports were in every release up to 3.0: an access acknowledged before a core reset ended with a cleared answer, a stale request could execute after a short core reset, a queued stripe whose `fr_sos` was lost stopped a reader that keeps the lead from both sides, a reader in exact lockstep stopped when a stripe started late, and a stripe whose first start was taken before ENABLE fell never paired (run record Mends at the ports). A sixth came with the mend of the third and was in releases 1.4, 2.1 and 3.1 as first signed off: in the cycle in which the fine pass went idle, the drop of a queued stripe whose `fr_sos` was lost read ring room computed for the last flush slot, so after lost starts in two neighbouring stripes it dropped the next stripe before its `fr_sos`, and a reader that sends the half-resolution stream only as the full-resolution one moves then stopped both streams (run record Queue drop at fine idle). The RTL mends all six, and through it the ECO 1 copy and the grade's sources; each fault has a bench run that failed on the unmended RTL and passes now (the sixth's `lost_starts` failed at 16 lanes and `lost_starts_both` at 16 and 8), and the register and intake unit benches have cases of their own for the first five. Each product was laid out again from the mended sources: release 1.4 is the release 1.2 function in release 1.2's slot at 1.45 GHz (`mk/release14.mk`, `signoff/dpd_engine_r14.toml`), laid out anew with release 1.2's pins and then taken through the leakage stage, release 2.1 the 1.6 GHz grade and release 3.1 the compact derivative, built as releases 2.0 and 3.0 were. Every layout reads release 1.2's slot from committed files (`views/release-1.2/dpd_engine_frame.def`, written by `scripts/def_frame.py` from the release 1.2 DEF, and `views/release-1.2/dpd_engine_pins.tcl`), so no build depends on releases 1.1 and 1.2 any more. ECO 1's layout stage (`mk/eco1_layout.mk`, `flow/eco1.tcl`) is not needed by the new layouts and stays in the tree outside the build and CI; releases 1.1 to 3.0, with ECO 1 and the release checksums, build at commit ecb4ddc, and the layouts of 1.4, 2.1 and 3.1 before the sixth mend (runs r14-record, r21-record, r31-record, clean-mends and r14-frame) at commit 9962fd9. Release 2.1's first layout from the mended sources (run r21-drop) read 2.92% of static drop on VSS against the grade's 2.85%; its layout now adds extra M6 straps halfway between the core M6 pairs over the east of the centre band just before global route (`flow/pdn_east_m6.tcl`), so that placement and tree stay as they were: 20 on VSS, the worse rail, and 7 on VDD around its worst point, within the plan's 20% of M6 tracks. A scripted routing ECO then gives the buffer and the inverter that drove pins over the slew limit twice their size and routes their nets again (`flow/eco_slew_route.tcl`). Its leakage stage is followed by the setup ECO (`flow/eco_setup_vt.tcl`), which swaps the cells of path ends under 1 ps at SS to faster flavours and found none on this layout. Release 3.1 needed the clock-buffer ECO (`flow/eco_clock_vt.tcl`) on 6 buffers for the insertion limit, a flavour swap that moves no cell and changes no wire. Release 3.1's slew ECO (`flow/eco_slew.tcl`) is not needed by its new layout, which has no pin over its slew limit, and stays in the tree outside the build and CI; it runs at commit 9962fd9. `make r14-signoff`, `make 1g6-signoff` and `make compact-signoff`, each with `--record`, gave SIGNOFF PASS with 31 checks passed (runs r14-drop, r21-rails and r31-drop), and the own checks pass on all three; release 2.1's drop is 2.68% on both rails and its M6 straps take 19.6% of the M6 tracks (run record Queue drop at fine idle). The table below gives their figures. No clean checkout ran `make signoff` at the final commit; the layouts were built from committed files in a build folder that was empty at the start.
+**Releases 1.4, 2.1 and 3.1: the mends at the ports.** Five faults seen at the ports were in every release up to 3.0: an access acknowledged before a core reset ended with a cleared answer, a stale request could execute after a short core reset, a queued stripe whose `fr_sos` was lost stopped a reader that keeps the lead from both sides, a reader in exact lockstep stopped when a stripe started late, and a stripe whose first start was taken before ENABLE fell never paired (run record Mends at the ports). A sixth came with the mend of the third and was in releases 1.4, 2.1 and 3.1 as first signed off: in the cycle in which the fine pass went idle, the drop of a queued stripe whose `fr_sos` was lost read ring room computed for the last flush slot, so after lost starts in two neighbouring stripes it dropped the next stripe before its `fr_sos`, and a reader that sends the half-resolution stream only as the full-resolution one moves then stopped both streams (run record Queue drop at fine idle). The RTL mends all six, and through it the ECO 1 copy and the grade's sources; each fault has a bench run that failed on the unmended RTL and passes now (the sixth's `lost_starts` failed at 16 lanes and `lost_starts_both` at 16 and 8), and the register and intake unit benches have cases of their own for the first five. Each product was laid out again from the mended sources: release 1.4 is the release 1.2 function in release 1.2's slot at 1.45 GHz (`mk/release14.mk`, `signoff/dpd_engine_r14.toml`), laid out anew with release 1.2's pins and then taken through the leakage stage, release 2.1 the 1.6 GHz grade and release 3.1 the compact derivative, built as releases 2.0 and 3.0 were. Every layout reads release 1.2's slot from committed files (`views/release-1.2/dpd_engine_frame.def`, written by `scripts/def_frame.py` from the release 1.2 DEF, and `views/release-1.2/dpd_engine_pins.tcl`), so no build depends on releases 1.1 and 1.2 any more. ECO 1's layout stage (`mk/eco1_layout.mk`, `flow/eco1.tcl`) is not needed by the new layouts and stays in the tree outside the build and CI; releases 1.1 to 3.0, with ECO 1 and the release checksums, build at commit ecb4ddc, and the layouts of 1.4, 2.1 and 3.1 before the sixth mend (runs r14-record, r21-record, r31-record, clean-mends and r14-frame) at commit 9962fd9. Release 2.1's first layout from the mended sources (run r21-drop) read 2.92% of static drop on VSS against the grade's 2.85%; its layout now adds extra M6 straps halfway between the core M6 pairs over the east of the centre band just before global route (`flow/pdn_east_m6.tcl`), so that placement and tree stay as they were: 20 on VSS, the worse rail, and 7 on VDD around its worst point, within the plan's 20% of M6 tracks. A scripted routing ECO then gives the buffer and the inverter that drove pins over the slew limit twice their size and routes their nets again (`flow/eco_slew_route.tcl`). Its leakage stage is followed by the setup ECO (`flow/eco_setup_vt.tcl`), which swaps the cells of path ends under 1 ps at SS to faster flavours and found none on this layout. Release 3.1 needed the clock-buffer ECO (`flow/eco_clock_vt.tcl`) on 6 buffers for the insertion limit, a flavour swap that moves no cell and changes no wire. Release 3.1's slew ECO (`flow/eco_slew.tcl`) is not needed by its new layout, which has no pin over its slew limit, and stays in the tree outside the build and CI; it runs at commit 9962fd9. `make r14-signoff`, `make 1g6-signoff` and `make compact-signoff`, each with `--record`, gave SIGNOFF PASS with 31 checks passed (runs r14-drop, r21-rails and r31-drop), and the own checks pass on all three; release 2.1's drop is 2.68% on both rails and its M6 straps take 19.6% of the M6 tracks (run record Queue drop at fine idle). The table below gives their figures. In a new clone of commit b0bb247 with an empty `build/` (run clean-rails), the three layouts came out with the main build's DEF, netlists and views, and `make signoff` without `--record` gave SIGNOFF PASS for all three (31 checks each, the record check comparing 17 of 17 figures in each; the lock check N/A, since that clone has no locked limits beside it), with every own check passing (`runs/clean_rails_signoff.txt`).
 
 ![Routed layout of release 1.4](runs/release14_routed.png)
 
@@ -195,7 +195,7 @@ One was made: `LANES` = 8, which the requirements' architecture allows and the f
 - The leakage stage leaves a path that started under its guard at its new figure where it moved by up to 0.5 ps with no swapped cell on or beside it; on release 2.0, 218 such moves of at most 0.159 ps were logged.
 - Release 2.0's clock tree is SLVT (x8 and up), the largest part of its leakage left, as in 1.x.
 - Release 2.0's coarse-band SRAM reads keep +60.0 ps at SS, less than the 90 ps that the leakage recovery holds on SRAM paths (design review, case 25) and close to the SRAM slow view's own spread; every figure through the SRAMs is an estimate (run record 1.6 GHz grade, worst paths after).
-- CI (`.ci/run` in a clean clone with an empty HOME) passed at commit 34fa1de in 28.9 minutes on an idle machine, with the derivative's checks (about three minutes), and at commit ddae0c3 in 39.8 minutes beside the clean-checkout run of release 3.0; it passed at commit 6471ce2 in 26.4 minutes on an idle machine and at commit 24fb6c5 in 28.5 minutes beside the first hour of run release-2.0b, both within its 30-minute aim; it passed at commit d286b9e in 41.3 minutes beside a whole sign-off run and at commit 46f8655 in 42.4 minutes beside the clean-checkout run and two DRC draws, so on a loaded machine it can run over the aim; the grade adds its function checks and placement (about five minutes alone). A first CI run at 8d05573 stopped when the disk filled (no space left on device) and was run again. With release 1.4's flow in place of release 1.1's, it passed at commit 4322204 in 24.5 minutes beside the clean-checkout `make signoff` of releases 1.4, 2.1 and 3.1, the six port runs on all three sources included. It passed again at commit f6f9c08 in 20.0 minutes on an otherwise idle machine. It passed at commit 3328656 (documents only) in 18.9 minutes on an otherwise idle machine, and at commit 31edea1 (release 1.2's frame DEF with its generator's comment line) in 20.8 minutes. With the queue-drop mend it passed at commit 5a35067 in 55 minutes and at commit 6d40418 in 45 minutes, each beside layout runs and a sign-off. A run at de74a0d, the last commit that changes code (a61bc6c after it changes documents only), had passed its function checks, unit benches and port runs and was in release 1.4's leakage stage when the session ended; its result was not seen, so CI is not shown to pass at the final commit.
+- CI (`.ci/run` in a clean clone with an empty HOME) passed at commit 34fa1de in 28.9 minutes on an idle machine, with the derivative's checks (about three minutes), and at commit ddae0c3 in 39.8 minutes beside the clean-checkout run of release 3.0; it passed at commit 6471ce2 in 26.4 minutes on an idle machine and at commit 24fb6c5 in 28.5 minutes beside the first hour of run release-2.0b, both within its 30-minute aim; it passed at commit d286b9e in 41.3 minutes beside a whole sign-off run and at commit 46f8655 in 42.4 minutes beside the clean-checkout run and two DRC draws, so on a loaded machine it can run over the aim; the grade adds its function checks and placement (about five minutes alone). A first CI run at 8d05573 stopped when the disk filled (no space left on device) and was run again. With release 1.4's flow in place of release 1.1's, it passed at commit 4322204 in 24.5 minutes beside the clean-checkout `make signoff` of releases 1.4, 2.1 and 3.1, the six port runs on all three sources included. It passed again at commit f6f9c08 in 20.0 minutes on an otherwise idle machine. It passed at commit 3328656 (documents only) in 18.9 minutes on an otherwise idle machine, and at commit 31edea1 (release 1.2's frame DEF with its generator's comment line) in 20.8 minutes. With the queue-drop mend it passed at commit 5a35067 in 55 minutes and at commit 6d40418 in 45 minutes, each beside layout runs and a sign-off. It passed at commit edc4816, the last commit that changes code, in 56 minutes beside a sign-off and the clean-checkout builds, and at commit b0bb247 in 53 minutes beside the clean-checkout sign-off; the commits after b0bb247 change documents only.
 
 - DRC coverage (`tb/pending`, `drc_window_coverage`): eleven draws of the sign-off command (seeds 2 to 11 and the default) checked 310 of the die's 570 windows of release 1.1 (54.4%), four draws (seeds 2 to 4 and the default) 243 windows of release 1.3 (42.6%), and five draws (seeds 2 to 5 and the default) 258 windows of release 2.0 (45.3%), short of 95%, all passing. The draw favours windows with standard cells (250 of 273 covered); the windows over the SRAMs are the least sampled (60 of 297), and the last seeds added 5 to 17 windows each (run record Release 1.1).
 - The eight-lane variant (`tb/pending`, `lanes8_logic_saving`) saves 4.4% of the cells against the requirements' "about a third"; only the lanes scale (run record Eight-lane variant).
