@@ -9,7 +9,7 @@ Area is the standard-cell area without the 22,823 um2 of macros.
 Up to frozen-4 the SRAMs were timed with their typical model and a 10% derate, and from closure-1 with slow and fast views scaled from it; every figure that crosses a macro is an estimate either way.
 The closure runs give the flow's routed slack check, and release-1, release-1.1, eco1, release-1.2, leak-record and release-1.3 give sign-off's figures; release-2.0-release is the release run (``--release``) of release 2.0. Run release-1x-check is ``make signoff-1x`` (releases 1.1 to 1.3) at commit 3c5111b; its row gives release 1.3's figures from that run, area as sign-off's cell area (the release-1.3 row above gives the flow's), and the record check found its figures equal to run leak-record's.
 The g16 runs are the 1.6 GHz grade at 625 ps (run record 1.6 GHz grade): their global-route figures are ``flow/stage_report.tcl`` at SS on the flow's own estimate, and their sign-off figures come from runs of the sign-off command on its timing, power and drop groups; the DRC column of g16-x2 counts the router's violations left. The leak run's figures are its own sessions on sign-off's parasitics, one corner a session. The cmp runs are the compact derivative, release 3.0 (run record Compact derivative): cmp-1 and cmp-2 give sign-off's figures from its timing group on the swapped layout (cmp-1's hold is the ``shift`` miss at FF), cmp-m5a the flow's own global-route report (the run was stopped after detailed routing ended clean), cmp-lvt ``flow/stage_report.tcl`` after the tree, cmp-record the sign-off of release 3.0, release-3.0 its clean-checkout ``make signoff`` at commit e24e285, and release-3.0-release the release run on that build.
-The r14, r21 and r31 runs are releases 1.4, 2.1 and 3.1 from the mended sources (run record Mends at the ports), with sign-off's figures: r14-full is release 1.4's first sign-off at commit 459cff1 (every check but the record passed), r31-slew release 3.1's first sign-off, which failed one slew limit (its figures were not kept), r31-insertion its sign-off after the slew ECO (SIGNOFF PASS, but the own insertion check failed), r14-record, r21-record and r31-record the sign-offs with ``--record`` (r31-record after the clock-buffer ECO), and clean-mends ``make signoff`` in a clean checkout of commit 4322204, which gave SIGNOFF PASS for all three with their recorded figures (its row gives release 3.1's), and r14-frame ``make r14-signoff`` at commit 31edea1, after release 1.2's frame DEF got its generator's comment line: the layout rebuilt in the standing build folder with views equal to the committed ones, SIGNOFF PASS with 32 checks and the recorded figures; area is sign-off's cell area. The -drop runs are the three releases laid out again from the sources with the queue-drop mend, from a build folder that was empty at the start, and signed off with ``--record`` (run record Queue drop at fine idle): r14-drop at commit 2939d51 and r31-drop at 9690ec9 gave SIGNOFF PASS, r21-drop at 5a35067 failed the drop check alone (2.92% on VSS against 2.85%), and r21-m6a, r21-m6b and r21-east are the grid changes for its drop, judged at SS on sign-off's parasitics by the leakage stage's sessions and not signed off: the M6 pitch of 5.4 um from the floorplan on (commit 496152a, the setup ECO stopped), the same pitch from global route on (3a0b4d1, the leakage stage stopped on a limit), and extra M6 pairs in the east half (6ba7465, after the leakage stage, with a slew limit broken that the slew ECO stopped on), r21-eco the sign-off of the last with the routing ECO for that limit (commit 22dee35, SIGNOFF PASS, own M6 strap share 22.3%), r21-rails the sign-off of the extra straps taken to 20 on VSS and 7 on VDD, with the routing ECO for a buffer and an inverter (commit edc4816, SIGNOFF PASS, M6 share 19.6%), and clean-rails ``make signoff`` in a new clone of commit b0bb247 with an empty build folder, which rebuilt the three layouts with the main build's DEF and netlists and gave SIGNOFF PASS for all three with the record check comparing their recorded figures (its row gives release 2.1's); the DRC column counts the router's violations left and area is sign-off's cell area.
+The r14, r21 and r31 runs are releases 1.4, 2.1 and 3.1 from the mended sources (run record Mends at the ports), with sign-off's figures: r14-full is release 1.4's first sign-off at commit 459cff1 (every check but the record passed), r31-slew release 3.1's first sign-off, which failed one slew limit (its figures were not kept), r31-insertion its sign-off after the slew ECO (SIGNOFF PASS, but the own insertion check failed), r14-record, r21-record and r31-record the sign-offs with ``--record`` (r31-record after the clock-buffer ECO), and clean-mends ``make signoff`` in a clean checkout of commit 4322204, which gave SIGNOFF PASS for all three with their recorded figures (its row gives release 3.1's), and r14-frame ``make r14-signoff`` at commit 31edea1, after release 1.2's frame DEF got its generator's comment line: the layout rebuilt in the standing build folder with views equal to the committed ones, SIGNOFF PASS with 32 checks and the recorded figures; area is sign-off's cell area. The -drop runs are the three releases laid out again from the sources with the queue-drop mend, from a build folder that was empty at the start, and signed off with ``--record`` (run record Queue drop at fine idle): r14-drop at commit 2939d51 and r31-drop at 9690ec9 gave SIGNOFF PASS, r21-drop at 5a35067 failed the drop check alone (2.92% on VSS against 2.85%), and r21-m6a, r21-m6b and r21-east are the grid changes for its drop, judged at SS on sign-off's parasitics by the leakage stage's sessions and not signed off: the M6 pitch of 5.4 um from the floorplan on (commit 496152a, the setup ECO stopped), the same pitch from global route on (3a0b4d1, the leakage stage stopped on a limit), and extra M6 pairs in the east half (6ba7465, after the leakage stage, with a slew limit broken that the slew ECO stopped on), r21-eco the sign-off of the last with the routing ECO for that limit (commit 22dee35, SIGNOFF PASS, own M6 strap share 22.3%), r21-rails the sign-off of the extra straps taken to 20 on VSS and 7 on VDD, with the routing ECO for a buffer and an inverter (commit edc4816, SIGNOFF PASS, M6 share 19.6%), and clean-rails ``make signoff`` in a new clone of commit b0bb247 with an empty build folder, which rebuilt the three layouts with the main build's DEF and netlists and gave SIGNOFF PASS for all three with the record check comparing their recorded figures (its row gives release 2.1's), and rel-14, rel-21 and rel-31 the release runs (``--release``) on the main build at commit 2c8d67c, SIGNOFF PASS with 32 checks each; the DRC column counts the router's violations left and area is sign-off's cell area.
 
 =================== ================ ========== ========== ========= ========== ====== ===========
 run                 stage reached    WNS (ps)   TNS (ps)   hold (ps) overflow   DRC    area (um2)
@@ -88,6 +88,9 @@ r21-east            slew ECO         +12.5      n/a        +9.9      0          
 r21-eco             ECO, sign-off    +9.8       0          +9.8      0          0      12,965
 r21-rails           ECO, sign-off    +4.7       0          +9.2      0          0      12,879
 clean-rails         ECO, sign-off    +4.7       0          +9.2      0          0      12,879
+rel-14              release run      +27.9      0          +9.5      0          0      12,831
+rel-21              release run      +4.7       0          +9.2      0          0      12,879
+rel-31              release run      +9.3       0          +9.3      0          0      12,904
 =================== ================ ========== ========== ========= ========== ====== ===========
 
 Records

@@ -143,6 +143,7 @@ The figures through the SRAMs are estimates, since the SRAM views are scaled fro
 In a new clone of commit b0bb247 with an empty build folder (run clean-rails), the three layouts were built by ``make r14-views 1g6-views compact-views`` at commit edc4816, whose code b0bb247 keeps, in 61 minutes beside the sign-off of r21-rails and CI: their routed and swapped DEF and netlist equal the main build's (1.4 d7828ee8 and b24c7a3a, 2.1 6ca6c973 and 8ada4bc2, 3.1 3cd9a934 and 57836d10), and so do all fifteen committed views.
 ``make signoff`` in that clone, without ``--record``, then gave SIGNOFF PASS for ``dpd_engine_r14``, ``dpd_engine_1g6`` and ``dpd_engine_compact``, 31 checks each, the record check comparing 17 of 17 figures with ``runs/signoff.csv`` in each, and every own check passing (102 minutes; check lines in ``runs/clean_rails_signoff.txt``).
 The lock check had nothing to compare in that clone, which has no locked copy of the specification's limits beside it (N/A); it passed in each sign-off of the main checkout.
+The release runs (``--release``) of the three configurations on the main build at commit 2c8d67c, one at a time (runs rel-14, rel-21 and rel-31, ``runs/release14_release.json``, ``runs/release21_release.json``, ``runs/release31_release.json``), gave SIGNOFF PASS with 32 checks each, the lock check and the record check (17 of 17 figures) among them, antenna and levels not applicable.
 CI (``.ci/run`` in a clean clone with an empty HOME) passed at commit 5a35067 in 55 minutes, beside the sign-off of r21-drop and the layout runs, at commit edc4816 in 56 minutes, beside the sign-off of r21-rails and the clean-checkout builds, and at commit b0bb247 in 53 minutes, beside the clean-checkout sign-off.
 
 Release 2.1 as signed off by r21-rails holds setup at SS by 4.7 ps, against 9.8 ps in r21-eco, with the same placement and tree: the routing differs from global route on.

@@ -20,7 +20,7 @@ The picture shows the routed release layout: SRAM macros in dark grey, standard 
 | `u_coarse_box` | green | `u_apb_bridge` | navy |
 | `u_coarse_rows` | maroon | flow buffers, top level | grey |
 
-**Releases 1.4, 2.1 and 3.1: the mends at the ports.** Five faults seen at the ports were in every release up to 3.0: an access acknowledged before a core reset ended with a cleared answer, a stale request could execute after a short core reset, a queued stripe whose `fr_sos` was lost stopped a reader that keeps the lead from both sides, a reader in exact lockstep stopped when a stripe started late, and a stripe whose first start was taken before ENABLE fell never paired (run record Mends at the ports). A sixth came with the mend of the third and was in releases 1.4, 2.1 and 3.1 as first signed off: in the cycle in which the fine pass went idle, the drop of a queued stripe whose `fr_sos` was lost read ring room computed for the last flush slot, so after lost starts in two neighbouring stripes it dropped the next stripe before its `fr_sos`, and a reader that sends the half-resolution stream only as the full-resolution one moves then stopped both streams (run record Queue drop at fine idle). The RTL mends all six, and through it the ECO 1 copy and the grade's sources; each fault has a bench run that failed on the unmended RTL and passes now (the sixth's `lost_starts` failed at 16 lanes and `lost_starts_both` at 16 and 8), and the register and intake unit benches have cases of their own for the first five. Each product was laid out again from the mended sources: release 1.4 is the release 1.2 function in release 1.2's slot at 1.45 GHz (`mk/release14.mk`, `signoff/dpd_engine_r14.toml`), laid out anew with release 1.2's pins and then taken through the leakage stage, release 2.1 the 1.6 GHz grade and release 3.1 the compact derivative, built as releases 2.0 and 3.0 were. Every layout reads release 1.2's slot from committed files (`views/release-1.2/dpd_engine_frame.def`, written by `scripts/def_frame.py` from the release 1.2 DEF, and `views/release-1.2/dpd_engine_pins.tcl`), so no build depends on releases 1.1 and 1.2 any more. ECO 1's layout stage (`mk/eco1_layout.mk`, `flow/eco1.tcl`) is not needed by the new layouts and stays in the tree outside the build and CI; releases 1.1 to 3.0, with ECO 1 and the release checksums, build at commit ecb4ddc, and the layouts of 1.4, 2.1 and 3.1 before the sixth mend (runs r14-record, r21-record, r31-record, clean-mends and r14-frame) at commit 9962fd9. Release 2.1's first layout from the mended sources (run r21-drop) read 2.92% of static drop on VSS against the grade's 2.85%; its layout now adds extra M6 straps halfway between the core M6 pairs over the east of the centre band just before global route (`flow/pdn_east_m6.tcl`), so that placement and tree stay as they were: 20 on VSS, the worse rail, and 7 on VDD around its worst point, within the plan's 20% of M6 tracks. A scripted routing ECO then gives the buffer and the inverter that drove pins over the slew limit twice their size and routes their nets again (`flow/eco_slew_route.tcl`). Its leakage stage is followed by the setup ECO (`flow/eco_setup_vt.tcl`), which swaps the cells of path ends under 1 ps at SS to faster flavours and found none on this layout. Release 3.1 needed the clock-buffer ECO (`flow/eco_clock_vt.tcl`) on 6 buffers for the insertion limit, a flavour swap that moves no cell and changes no wire. Release 3.1's slew ECO (`flow/eco_slew.tcl`) is not needed by its new layout, which has no pin over its slew limit, and stays in the tree outside the build and CI; it runs at commit 9962fd9. `make r14-signoff`, `make 1g6-signoff` and `make compact-signoff`, each with `--record`, gave SIGNOFF PASS with 31 checks passed (runs r14-drop, r21-rails and r31-drop), and the own checks pass on all three; release 2.1's drop is 2.68% on both rails and its M6 straps take 19.6% of the M6 tracks (run record Queue drop at fine idle). The table below gives their figures. In a new clone of commit b0bb247 with an empty `build/` (run clean-rails), the three layouts came out with the main build's DEF, netlists and views, and `make signoff` without `--record` gave SIGNOFF PASS for all three (31 checks each, the record check comparing 17 of 17 figures in each; the lock check N/A, since that clone has no locked limits beside it), with every own check passing (`runs/clean_rails_signoff.txt`).
+**Releases 1.4, 2.1 and 3.1: the mends at the ports.** Five faults seen at the ports were in every release up to 3.0: an access acknowledged before a core reset ended with a cleared answer, a stale request could execute after a short core reset, a queued stripe whose `fr_sos` was lost stopped a reader that keeps the lead from both sides, a reader in exact lockstep stopped when a stripe started late, and a stripe whose first start was taken before ENABLE fell never paired (run record Mends at the ports). A sixth came with the mend of the third and was in releases 1.4, 2.1 and 3.1 as first signed off: in the cycle in which the fine pass went idle, the drop of a queued stripe whose `fr_sos` was lost read ring room computed for the last flush slot, so after lost starts in two neighbouring stripes it dropped the next stripe before its `fr_sos`, and a reader that sends the half-resolution stream only as the full-resolution one moves then stopped both streams (run record Queue drop at fine idle). The RTL mends all six, and through it the ECO 1 copy and the grade's sources; each fault has a bench run that failed on the unmended RTL and passes now (the sixth's `lost_starts` failed at 16 lanes and `lost_starts_both` at 16 and 8), and the register and intake unit benches have cases of their own for the first five. Each product was laid out again from the mended sources: release 1.4 is the release 1.2 function in release 1.2's slot at 1.45 GHz (`mk/release14.mk`, `signoff/dpd_engine_r14.toml`), laid out anew with release 1.2's pins and then taken through the leakage stage, release 2.1 the 1.6 GHz grade and release 3.1 the compact derivative, built as releases 2.0 and 3.0 were. Every layout reads release 1.2's slot from committed files (`views/release-1.2/dpd_engine_frame.def`, written by `scripts/def_frame.py` from the release 1.2 DEF, and `views/release-1.2/dpd_engine_pins.tcl`), so no build depends on releases 1.1 and 1.2 any more. ECO 1's layout stage (`mk/eco1_layout.mk`, `flow/eco1.tcl`) is not needed by the new layouts and stays in the tree outside the build and CI; releases 1.1 to 3.0, with ECO 1 and the release checksums, build at commit ecb4ddc, and the layouts of 1.4, 2.1 and 3.1 before the sixth mend (runs r14-record, r21-record, r31-record, clean-mends and r14-frame) at commit 9962fd9. Release 2.1's first layout from the mended sources (run r21-drop) read 2.92% of static drop on VSS against the grade's 2.85%; its layout now adds extra M6 straps halfway between the core M6 pairs over the east of the centre band just before global route (`flow/pdn_east_m6.tcl`), so that placement and tree stay as they were: 20 on VSS, the worse rail, and 7 on VDD around its worst point, within the plan's 20% of M6 tracks. A scripted routing ECO then gives the buffer and the inverter that drove pins over the slew limit twice their size and routes their nets again (`flow/eco_slew_route.tcl`). Its leakage stage is followed by the setup ECO (`flow/eco_setup_vt.tcl`), which swaps the cells of path ends under 1 ps at SS to faster flavours and found none on this layout. Release 3.1 needed the clock-buffer ECO (`flow/eco_clock_vt.tcl`) on 6 buffers for the insertion limit, a flavour swap that moves no cell and changes no wire. Release 3.1's slew ECO (`flow/eco_slew.tcl`) is not needed by its new layout, which has no pin over its slew limit, and stays in the tree outside the build and CI; it runs at commit 9962fd9. `make r14-signoff`, `make 1g6-signoff` and `make compact-signoff`, each with `--record`, gave SIGNOFF PASS with 31 checks passed (runs r14-drop, r21-rails and r31-drop), and the own checks pass on all three; release 2.1's drop is 2.68% on both rails and its M6 straps take 19.6% of the M6 tracks (run record Queue drop at fine idle). The table below gives their figures. In a new clone of commit b0bb247 with an empty `build/` (run clean-rails), the three layouts came out with the main build's DEF, netlists and views, and `make signoff` without `--record` gave SIGNOFF PASS for all three (31 checks each, the record check comparing 17 of 17 figures in each; the lock check N/A, since that clone has no locked limits beside it), with every own check passing (`runs/clean_rails_signoff.txt`). The release runs `signoff run signoff/dpd_engine_r14.toml --release`, `signoff/dpd_engine_1g6.toml --release` and `signoff/dpd_engine_compact.toml --release` on the main build at commit 2c8d67c (runs rel-14, rel-21 and rel-31) gave SIGNOFF PASS with 32 checks each, the lock and the record check comparing 17 figures among them, antenna and levels not applicable (`runs/release14_release.json`, `runs/release21_release.json`, `runs/release31_release.json`).
 
 ![Routed layout of release 1.4](runs/release14_routed.png)
 
@@ -100,7 +100,7 @@ The limits are those of each release's line (`signoff/dpd_engine.limits.toml`, `
 | function | bench (12 runs), coverage, mutants, gate-level, equivalence; `make bench-ports` | all pass; lines 99.9%, branches 99.6%, mutants 96.7% and 80% in control | all pass; lines 99.9%, branches 99.6%, mutants 96.7% and 85% in control | all pass; lines 99.9%, branches 99.6%, mutants 96.7% and 85% in control | met |
 | scan | 16 chains | 16 chains shift with no mismatch, longest 1,355 (own) | 16 chains shift with no mismatch, longest 1,357 (own) | 16 chains shift with no mismatch, longest 1,357 (own) | met |
 | DRC, LVS | no class of error beyond a stock block's | default draw passes, 114 of 570 windows (20.0%); LVS passes | default draw passes, 114 of 570 windows (20.0%); LVS passes | default draw passes, 103 of 513 windows (20.1%); LVS passes | met on the windows drawn; coverage open (`tb/pending`) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (r14-drop) | SIGNOFF PASS, 31 checks (r21-rails); r21-drop: SIGNOFF FAIL on the drop alone | SIGNOFF PASS, 31 checks (r31-drop) | signed off |
+| sign-off | SIGNOFF PASS and the release run | SIGNOFF PASS, 31 checks (r14-drop); clean checkout: SIGNOFF PASS (clean-rails); `--release`: SIGNOFF PASS, 32 checks (rel-14) | SIGNOFF PASS, 31 checks (r21-rails); clean checkout: SIGNOFF PASS (clean-rails); `--release`: SIGNOFF PASS, 32 checks (rel-21); r21-drop: SIGNOFF FAIL on the drop alone | SIGNOFF PASS, 31 checks (r31-drop); clean checkout: SIGNOFF PASS (clean-rails); `--release`: SIGNOFF PASS, 32 checks (rel-31) | signed off |
 
 ## Release 3.0 targets and measured results
 
