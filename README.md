@@ -195,7 +195,7 @@ One was made: `LANES` = 8, which the requirements' architecture allows and the f
 - The leakage stage leaves a path that started under its guard at its new figure where it moved by up to 0.5 ps with no swapped cell on or beside it; on release 2.0, 218 such moves of at most 0.159 ps were logged.
 - Release 2.0's clock tree is SLVT (x8 and up), the largest part of its leakage left, as in 1.x.
 - Release 2.0's coarse-band SRAM reads keep +60.0 ps at SS, less than the 90 ps that the leakage recovery holds on SRAM paths (design review, case 25) and close to the SRAM slow view's own spread; every figure through the SRAMs is an estimate (run record 1.6 GHz grade, worst paths after).
-- CI (`.ci/run` in a clean clone with an empty HOME) passed at commit 34fa1de in 28.9 minutes on an idle machine, with the derivative's checks (about three minutes), and at commit ddae0c3 in 39.8 minutes beside the clean-checkout run of release 3.0; it passed at commit 6471ce2 in 26.4 minutes on an idle machine and at commit 24fb6c5 in 28.5 minutes beside the first hour of run release-2.0b, both within its 30-minute aim; it passed at commit d286b9e in 41.3 minutes beside a whole sign-off run and at commit 46f8655 in 42.4 minutes beside the clean-checkout run and two DRC draws, so on a loaded machine it can run over the aim; the grade adds its function checks and placement (about five minutes alone). A first CI run at 8d05573 stopped when the disk filled (no space left on device) and was run again. With release 1.4's flow in place of release 1.1's, it passed at commit 4322204 in 24.5 minutes beside the clean-checkout `make signoff` of releases 1.4, 2.1 and 3.1, the six port runs on all three sources included. It passed again at commit f6f9c08 in 20.0 minutes on an otherwise idle machine. It passed at commit 3328656 (documents only) in 18.9 minutes on an otherwise idle machine, and at commit 31edea1 (release 1.2's frame DEF with its generator's comment line) in 20.8 minutes. With the queue-drop mend it passed at commit 5a35067 in 55 minutes and at commit 6d40418 in 45 minutes, each beside layout runs and a sign-off. It passed at commit edc4816, the last commit that changes code, in 56 minutes beside a sign-off and the clean-checkout builds, and at commit b0bb247 in 53 minutes beside the clean-checkout sign-off; the commits after b0bb247 change documents only.
+- CI (`.ci/run` in a clean clone with an empty HOME) passed at commit 34fa1de in 28.9 minutes on an idle machine, with the derivative's checks (about three minutes), and at commit ddae0c3 in 39.8 minutes beside the clean-checkout run of release 3.0; it passed at commit 6471ce2 in 26.4 minutes on an idle machine and at commit 24fb6c5 in 28.5 minutes beside the first hour of run release-2.0b, both within its 30-minute aim; it passed at commit d286b9e in 41.3 minutes beside a whole sign-off run and at commit 46f8655 in 42.4 minutes beside the clean-checkout run and two DRC draws, so on a loaded machine it can run over the aim; the grade adds its function checks and placement (about five minutes alone). A first CI run at 8d05573 stopped when the disk filled (no space left on device) and was run again. With release 1.4's flow in place of release 1.1's, it passed at commit 4322204 in 24.5 minutes beside the clean-checkout `make signoff` of releases 1.4, 2.1 and 3.1, the six port runs on all three sources included. It passed again at commit f6f9c08 in 20.0 minutes on an otherwise idle machine. It passed at commit 3328656 (documents only) in 18.9 minutes on an otherwise idle machine, and at commit 31edea1 (release 1.2's frame DEF with its generator's comment line) in 20.8 minutes. With the queue-drop mend it passed at commit 5a35067 in 55 minutes and at commit 6d40418 in 45 minutes, each beside layout runs and a sign-off. It passed at commit edc4816, the last commit that changes code, in 56 minutes beside a sign-off and the clean-checkout builds, and at commit b0bb247 in 53 minutes beside the clean-checkout sign-off; it passed at commit 85a7057 (documents only after b0bb247) in 38 minutes on an otherwise idle machine.
 
 - DRC coverage (`tb/pending`, `drc_window_coverage`): eleven draws of the sign-off command (seeds 2 to 11 and the default) checked 310 of the die's 570 windows of release 1.1 (54.4%), four draws (seeds 2 to 4 and the default) 243 windows of release 1.3 (42.6%), and five draws (seeds 2 to 5 and the default) 258 windows of release 2.0 (45.3%), short of 95%, all passing. The draw favours windows with standard cells (250 of 273 covered); the windows over the SRAMs are the least sampled (60 of 297), and the last seeds added 5 to 17 windows each (run record Release 1.1).
 - The eight-lane variant (`tb/pending`, `lanes8_logic_saving`) saves 4.4% of the cells against the requirements' "about a third"; only the lanes scale (run record Eight-lane variant).
